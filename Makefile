@@ -6,7 +6,9 @@ export NUM_CORES
 
 .PHONY: ci bench bench-channel mutants place-channel place-top early-channel early-top check-floorplan scan-check vectors model clean
 
-FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(NUM_CORES)
+# The layout tools give the same result only at the same thread count, so the flow keeps its own.
+FLOW_CORES ?= 4
+FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 
 CI_PARTS = bench bench-channel mutants fourstate fourstate-bad place-channel early-channel early-top check-floorplan scan-check
 

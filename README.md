@@ -86,6 +86,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, 
 flow's IHP platform in `$FLOW_HOME/platforms/ihp-sg13g2`, and the sign-off command `signoff`,
 which judges every level. `make model` also needs Debian's `rumur`.
 
+`NUM_CORES` (8 by default) sets the threads of the sign-off and check runs. The layout flow runs
+at `FLOW_CORES` threads (4 by default): its results repeat exactly only at one thread count, and
+every database that the records in `runs/` describe was built at 4.
+
 | command | what it does |
 |---|---|
 | `make ci` | the test command: testbench and coverage at both levels, mutants, the four-state reset run and its bad input, the partition through global placement, early sign-off of both levels, the floorplan and scan checks |
