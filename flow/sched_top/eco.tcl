@@ -45,6 +45,25 @@ if {$mode eq "func"} {
   exit
 }
 
+# This round judges its new routes on global-route estimates, with nothing after it to repair what
+# they miss. The platform reads Metal5, which carries the north strip's long buses, at 0.086 fF/um;
+# the routed top's extraction gave 0.206, and a 1.1 mm net estimated at 143 fF came out at 340 fF
+# over its driver's 300 fF limit. So Metal5 takes the extraction's figure here.
+source flow/$design/wire_caps.tcl
+
+# scan_clk reaches both clock muxes through the port buffer that placement gave it, a 1x buffer on
+# about 1.1 mm of wire: 0.76 ns at slow, which took shift mode's insertion to 4.636 ns against the
+# 4.6 ns cap. Only shift mode uses the net, and this round routes the layout afresh, so the buffer
+# takes a stronger cell here.
+set scan_clock_port_buffer sg13g2_buf_8
+set scan_clock_loads [[[$block findBTerm scan_clk] getNet] getITerms]
+set scan_clock_buffer [[lindex $scan_clock_loads 0] getInst]
+if {[llength $scan_clock_loads] != 1 || ![string match sg13g2_buf_* [[$scan_clock_buffer getMaster] getName]]} {
+  error "scan_clk does not drive one port buffer"
+}
+puts "scan clock: [$scan_clock_buffer getName] [[$scan_clock_buffer getMaster] getName] becomes $scan_clock_port_buffer"
+$scan_clock_buffer swapMaster [[ord::get_db] findMaster $scan_clock_port_buffer]
+
 # The router cannot read back its own wires where they start on a pin at the die's or a partition's
 # edge (DRT-1010, a diagonal segment from the pin), and in a partial route it then shorts its new
 # wires against the old ones. So every signal wire goes, and the layout is routed afresh.
