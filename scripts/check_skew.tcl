@@ -37,7 +37,12 @@ if {$faults} {
 }
 set corners [list $skew_corner]
 set ::clock_tree_built 1
-load_stage $out/$stage.odb func
+# The top is judged in each mode: in shift mode scan_clk drives every tree through the clock muxes
+# and the partitions' clock pins. The partition has one clock in both modes.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set partition_clock [dict get {func sched_clk shift scan_clk} $mode]
+puts "mode: $mode"
+load_stage $out/$stage.odb $mode
 set_propagated_clock [all_clocks]
 puts "parasitics: $spef"
 read_spef $spef
@@ -78,7 +83,7 @@ proc check_top {} {
     set low [tcl::mathfunc::min {*}$mids]
     set high [tcl::mathfunc::max {*}$mids]
     puts [format "%s: %d top registers, %.3f to %.3f ns" $clock [llength $mids] $low $high]
-    if {$clock eq $::clock_port} {
+    if {$clock eq $::partition_clock} {
       foreach pin $partition_pins {
         set mid [clock_arrival $pin $::skew_corner]
         set late [clock_arrival $pin $::skew_corner late]
@@ -150,7 +155,7 @@ if {[llength $blocks]} {
 }
 
 if {$faults} {
-  puts "check_skew $design $stage: $faults failed"
+  puts "check_skew $design $stage $mode: $faults failed"
   exit 1
 }
-puts "check_skew $design $stage: all passed"
+puts "check_skew $design $stage $mode: all passed"
