@@ -77,6 +77,12 @@ global_route -congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_shift_cap_margin
 return_to_strips
+# Hold goes back to the platform's figures. With Metal5 at the fitted figure on every net, this
+# repair left four synchronizer inputs between the two shift trees 0.011 ns short at the fast
+# corner once routed, where the platform's figures had left none. The fit covers signal nets
+# only, and those paths' margin is the skew between two clock trunks.
+set_wire_models
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $eco_shift_hold_margin
 return_to_strips
 global_route -start_incremental
