@@ -70,9 +70,11 @@ line.
        Each schedule entry within 0.15 ns in every partition copy.
      - ``bad-flat-timing`` (``tests/checks/flat_timing_tight.sdc``)
    * - skew schedule and tree
-     - ``check-skew-channel``, ``check-skew-top``, ``scripts/check_skew.tcl``
+     - ``check-skew-channel``, ``check-skew-top``, ``check-skew-top-shift``,
+       ``scripts/check_skew.tcl``
      - Each schedule entry within 0.15 ns. Skew outside the schedule at most 0.6 ns. Insertion at
-       most 2.7 ns in the partition and 4.6 ns from the top's clock pin.
+       most 2.7 ns in the partition and 4.6 ns from the top's clock pin, in ``func`` and, at the
+       top, in ``shift``.
      - ``bad-skew-channel`` (``tests/checks/skew_schedule_early.tcl``), ``bad-skew-top``
        (``tests/checks/partition_view_late.tcl``)
    * - hold-buffer area
@@ -94,6 +96,14 @@ line.
      - ``check-clock-slew``, ``scripts/check_clock_slew.py``
      - No clock-path slew limit in an SDC without a measurement of it.
      - ``bad-clock-slew`` (``tests/checks/clock_path_slew.sdc``)
+   * - strict antennas
+     - ``check-antenna-strict``, ``scripts/check_antenna_strict.sh`` and
+       ``scripts/antenna_report.py``
+     - No gate over the kit deck's ratios, counting only antenna diodes as protection.
+     - none of its own; the top's GDS fails it (see below)
+
+The flow runs at ``FLOW_CORES`` threads (4 by default), since its results repeat exactly only at
+one thread count; ``NUM_CORES`` sets the threads of the sign-off runs and the own checks.
 
 Flat timing
 ~~~~~~~~~~~
@@ -139,8 +149,14 @@ insertion adds each partition's own tree, as the maximum clock tree path of its 
 arrival at its clock pin. The skew across the hierarchy and the schedule in each copy are judged
 by flat timing.
 
-Not covered: the schedule at the fast corner. The view's tree path includes the early SRAM port A
-clocks, so the top's figures are bounds, not arrivals.
+With ``MODE=shift`` (``check-skew-top-shift``) the top is read with its shift-mode constraints,
+where ``scan_clk`` drives every tree through the clock muxes, and the partitions' registers count
+through their clock pins as in ``func``. A database whose ``scan_clk`` port buffer was a 1x cell
+failed it at 5.029 ns (``runs/top_closure.rst``).
+
+Not covered: the schedule at the fast corner, and the partition in shift mode (one clock pin in
+both modes). The view's tree path includes the early SRAM port A clocks, so the top's figures are
+bounds, not arrivals.
 
 Hold-buffer area
 ~~~~~~~~~~~~~~~~
@@ -262,3 +278,23 @@ The worst hold paths of the top run from the ``dfi_retime`` registers of channel
 3.102 to 3.745 ns at the slow corner, the partitions' 3.572 to 3.938 ns), and the output budget
 counts from the mean arrival over both levels, which lies about 0.2 ns later than the top's own
 mean.
+
+Strict antennas
+~~~~~~~~~~~~~~~
+
+``signoff`` runs the kit's antenna deck, which takes any diffusion on a net as its protection
+diode and so counts a driver that only a higher metal joins. The check builds a copy of that deck
+at run time from the kit (``sed`` on ``antenna.drc``, nothing of it committed) that credits only a
+diode of more than 0.16 um2, which is an antenna cell, and runs it with KLayout on the top's GDS,
+which holds the partitions' layout. Each of the three edits must be found in the copy, or the
+check fails before it runs. ``scripts/antenna_report.py`` reads the report and prints one
+``FAIL`` line for each gate, with its cell (a partition's gates stand once in the partition's
+cell, for all four instances), its corner in that cell, the rules it breaks and its largest
+ratio. A report that names no ``Ant.b`` rule, cannot be read, or holds an item without a polygon
+fails. The run takes about ten minutes.
+
+The check has no bad input of its own: every database of the top so far fails it (five gates on
+the final one, listed in ``signoff/pending``), and an empty or missing report fails it too.
+
+Not covered: a driver whose diffusion does join the gate on a lower metal is protected in fact,
+so the check can read a net as worse than it is; the deck's limits are the kit's.

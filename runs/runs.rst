@@ -138,3 +138,36 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 211,100 standard cells
      - top_route.rst
+   * - partition in ``make signoff`` from a clean clone
+     - 89e5e64
+     - ``sched_channel``
+     - ``signoff run``, PASS
+     - +0.303
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 386,420 standard cells (same netlist and views as bdb3cd1)
+     - top_closure.rst
+   * - top, Metal5 fitted in the shift round
+     - db86eef
+     - ``sched_top``
+     - ``signoff run``, FAIL (slack)
+     - +0.229
+     - 0
+     - -0.011 (shift, fast)
+     - 0
+     - 0
+     - 210,700 standard cells
+     - top_closure.rst
+   * - top, Metal5 fitted for capacitance repair only
+     - 15e7cc3
+     - ``sched_top``
+     - ``signoff run``, PASS
+     - +0.098
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 211,187 standard cells
+     - top_closure.rst
