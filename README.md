@@ -20,25 +20,24 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is not signed off. `sched_channel` gave `SIGNOFF PASS` (28 checks) on its routed
-database, and `sched_top` gave `SIGNOFF FAIL` (29 checks passed) on one capacitance miss
-(`req_line[23]`, 375.6 fF against 300 fF). The own checks all pass on
-the final databases of both levels. The partition's figures come from the database that the flow
-of commit bdb3cd1 made, which a rebuild from a clean clone of feb47a5 reproduced with the same
-netlist, views and parasitics. The top's come from the database of commit 1f01a91, made stage
-by stage, and `make signoff` has not yet been run from a clean checkout. The testbench gained one
-part of the `faults` run after the partition's passing run, so that run's bench, gate-level and
-mutant figures are from the bench before it. The open items stand in
-[signoff/pending](signoff/pending) with their figures:
+Both levels give `SIGNOFF PASS`. `sched_channel` passed 28 checks (setup +0.303 ns, hold
++0.030 ns) on the database that `make signoff` rebuilt from a clean clone of commit 89e5e64, with
+the same netlist and views as the database of commit bdb3cd1 and the present testbench.
+`sched_top` passed 30 checks (setup +0.098 ns, hold +0.053 ns) on the database that the flow of
+commit 15e7cc3 built from its functional ECO round, which is the same byte for byte in both
+builds (runs/top_closure.rst). The own checks pass on these databases except the strict antenna
+check, and `make signoff` from a clean clone is described in doc/signoff.rst with its result.
+The open items stand in [signoff/pending](signoff/pending) with their figures:
 
 | item | figure | limit |
 |---|---|---|
-| `sched_top` capacitance, `req_line[23]` router register | 375.6 fF slow, 340.6 fF typ, 305.7 fF fast | 300 fF |
-| `scan_clk` insertion in shift mode, top | 4.636 ns | 4.6 ns |
+| strict antenna deck (no driver credit), partition's shadow SRAM inputs | 238.9, 234.4, 209.9, 205.8 | 200 |
+| strict antenna deck, top, `u_channel3/cfg_t_ras[3]` input gate (its diode joins above Metal3) | 973.2 | 200 |
 
-The review findings that stay open are listed in doc/design_review.rst (P4 to P6 and P9, and the
-second review's case 4 for bank, ID and write bits). `signoff` itself has shown no fault, so no
-item is pending as a fault of the tool, and no project check stands in for one.
+The kit's own antenna deck, which `signoff` runs, passes both levels. The review findings that
+stay open are listed in doc/design_review.rst (P4 to P6 and P9, and the second review's case 4
+for bank, ID and write bits). `signoff` itself has shown no fault, so no item is pending as a
+fault of the tool, and no project check stands in for one.
 
 ## RTL freeze
 
@@ -48,7 +47,7 @@ unchanged since. Later RTL changes need a reason from a report, a review or a fa
 | level | standard cells, synthesized | standard cells, placed with scan | standard cells, routed | macros |
 |---|---|---|---|---|
 | `sched_channel` | 297,376 um2 | 337,872 um2 | 386,420 um2 | 192,533 um2 (two SRAMs) |
-| `sched_top` | 124,519 um2 | not recorded | 211,100 um2 | 4,050,554 um2 (four partitions) |
+| `sched_top` | 124,519 um2 | not recorded | 211,187 um2 | 4,050,554 um2 (four partitions) |
 
 The partition's outline follows from the placed area with scan (530,405 um2 with the SRAMs) at
 53% utilization and 1.5:1, which gives a core of 816.96 x 1224.72 um on the site and row grid and
@@ -63,16 +62,16 @@ router and the ingress, and a south strip for the DFI retiming give the top's di
 |---|---|---|---|
 | `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.303 ns | runs/partition_signoff.rst |
 | hold, partition, fast corner | >= 0 | +0.030 ns | runs/partition_signoff.rst |
-| `sched_clk` setup, top, slow corner | 7.142 ns | +0.007 ns (signoff), +0.007 ns flat | runs/top_route.rst |
-| hold, top, fast corner | >= 0 | +0.044 ns (signoff), +0.020 ns flat in shift | runs/top_route.rst |
-| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met | -0.323 to -0.329 ns in all eight SRAMs | runs/top_route.rst |
-| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.405 ns (`sched_clk`), 0.184 ns (`fab_clk`) | runs/top_route.rst |
+| `sched_clk` setup, top, slow corner | 7.142 ns | +0.098 ns (signoff), +0.098 ns flat | runs/top_closure.rst |
+| hold, top, fast corner | >= 0 | +0.053 ns (signoff), +0.055 ns flat in shift | runs/top_closure.rst |
+| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met | -0.323 to -0.329 ns in all eight SRAMs | runs/top_closure.rst |
+| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.377 ns (`sched_clk`), 0.207 ns (`fab_clk`) | runs/top_closure.rst |
 | insertion inside a partition | at most 2.7 ns | 1.780 ns | runs/partition_signoff.rst |
-| insertion from the top's clock pin | at most 4.6 ns | 4.029 ns (`sched_clk`), 4.055 ns (`fab_clk`), 4.636 ns (`scan_clk`, shift) | runs/top_route.rst |
-| hold buffers | under 8% of standard-cell area | 0.31% partition, 6.52% top | make own-checks |
+| insertion from the top's clock pin | at most 4.6 ns | 3.993 ns (`sched_clk`), 4.063 ns (`fab_clk`), 4.255 ns (`scan_clk`, shift) | runs/top_closure.rst |
+| hold buffers | under 8% of standard-cell area | 0.31% partition, 6.38% top | make own-checks |
 | partition utilization, aspect | 53%, 1.5:1 | 53% at the floorplan, 57.9% routed, 1.499 | make own-checks |
 | channels between partitions | at most 30 um | 29.76 um | make own-checks |
-| DRC, LVS, antennas, IR drop | clean, 2% | clean at both levels; 0.87% partition, 0.108% top | runs/partition_signoff.rst, runs/top_route.rst |
+| DRC, LVS, antennas, IR drop | clean, 2% | clean at both levels (kit's antenna deck); 0.87% partition, 0.108% top | runs/partition_signoff.rst, runs/top_closure.rst |
 | row-hit column commands per 1000 cycles | 1000 | 1000 | bench, +test=workload |
 | idle latency, FIFO output to DFI port | at most 11 cycles | 9 | bench, +test=idle_latency |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 27 / 19 | signoff mutants |
