@@ -5,6 +5,7 @@ source flow/$design/route.tcl
 
 set ::clock_tree_built 1
 load_stage $out/3_1_trim.odb func
+annotate_block_antennas
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer

@@ -36,3 +36,29 @@ set eco_cap_margin 20
 # capacitance on a long net than the first routes, so it keeps more margin.
 set eco_shift_hold_margin 0.08
 set eco_shift_cap_margin 30
+
+# The partition's abstract states no gate area, so the antenna checker and its repair saw no gate
+# on a net into a partition. On the first signed-off top the strict antenna deck read the port
+# buffer behind u_channel3/cfg_t_ras[3] at a ratio of 973: the router had joined the diode beside
+# the pin through Metal4 and run 780 um of Metal3 to the pin. From global routing on, each input
+# pin of the partition's master in the database carries a gate area: that of the smallest cell a
+# partition input drives (sg13g2_dlygate4sd3_1, 0.1092 um2, against 0.1807 for sg13g2_buf_1, the
+# port buffer of most inputs), which is the strictest. The database keeps it for the later stages.
+set block_input_gate_area 0.1092
+proc annotate_block_antennas {} {
+  foreach name $::blocks {
+    set master [[ord::get_db] findMaster $name]
+    set inputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+      if {![$mterm hasDefaultAntennaModel]} {
+        [$mterm createDefaultAntennaModel] addGateAreaEntry $::block_input_gate_area
+      }
+      incr inputs
+    }
+    if {!$inputs} {
+      error "$name has no input pin"
+    }
+    puts "antenna: $inputs inputs of $name carry a gate area of $::block_input_gate_area um2"
+  }
+}
