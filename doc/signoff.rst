@@ -46,6 +46,25 @@ databases, ``CHECKS_OUT`` moves the logs, and ``NUM_CORES`` sets the threads of 
 whose database is missing fails its checks. The own checks take about four minutes on four
 threads, and the bad-input demonstrations about five.
 
+Runs from a clean clone
+-----------------------
+
+``make signoff NUM_CORES=4`` ran in a clone of commit 89e5e64 with an empty ``build/``. It
+rebuilt the partition to GDS and views (24 min), with the same netlist, LEF and Liberty as the
+database of bdb3cd1, and the top up to its functional ECO round, whose database came out the
+same byte for byte as the one beside it in the working build. The top's shift round changed
+twice while it ran (db86eef and 15e7cc3); each time the run was stopped, the clone was updated,
+and ``make signoff`` was started again in it, so that make rebuilt the top from that round on.
+At fca3d2f it ended::
+
+   signoff: signoff-channel PASS (SIGNOFF PASS sched_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults)
+   signoff: signoff-top PASS (SIGNOFF PASS sched_top: 30 passed; not applicable: lock, frozen, rebuilt, faults)
+   signoff: check-antenna-strict FAIL (check_antenna_strict sched_top: 5 failed)
+   signoff: 14 passed, 1 failed, 1 not applicable
+
+Every other own check passed, and the clock-slew check was not applicable. The strict antenna
+misses stand in ``signoff/pending``.
+
 Own checks
 ----------
 

@@ -171,3 +171,25 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 211,187 standard cells
      - top_closure.rst
+   * - top, the partition's input gates annotated for antenna repair
+     - 8330a5e
+     - ``sched_top``
+     - ``signoff run``, PASS
+     - +0.154
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 211,118 standard cells
+     - top_closure.rst
+   * - ``make signoff`` in a clone of 89e5e64, updated to fca3d2f
+     - fca3d2f
+     - both
+     - every item; PASS but for ``check-antenna-strict``
+     - +0.303 and +0.098
+     - 0
+     - +0.030 and +0.053
+     - 0
+     - 0
+     - as the databases of bdb3cd1 and 15e7cc3
+     - ../doc/signoff.rst

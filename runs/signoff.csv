@@ -15,16 +15,16 @@ sched_channel,timed_endpoints,16510
 sched_channel,wire_length_um,1.15907e+06
 sched_top,bench_idle_latency_cycles,9
 sched_top,bench_rowhit_cas_per_1000,1000
-sched_top,cell_area_um2,211187
+sched_top,cell_area_um2,211118
 sched_top,core_area_um2,5.13005e+06
 sched_top,die_area_um2,5.16323e+06
 sched_top,excepted_endpoints,502
 sched_top,exceptions,10
-sched_top,hold_slack_ns,0.053319
+sched_top,hold_slack_ns,0.048143
 sched_top,max_delays_ns,7
 sched_top,period_ns,7.142
-sched_top,power_mw,147.828
-sched_top,setup_slack_ns,0.097949
+sched_top,power_mw,147.866
+sched_top,setup_slack_ns,0.154391
 sched_top,synth_cells,6071
 sched_top,timed_endpoints,10359
-sched_top,wire_length_um,1.0924e+06
+sched_top,wire_length_um,1.09125e+06

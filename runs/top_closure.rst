@@ -1,9 +1,10 @@
 Top level, closing the capacitance miss and the shift-mode insertion
 ====================================================================
 
-Three routed databases of the top, each built from the functional ECO round (``5_1_eco``) of
-``runs/top_route.rst`` by the shift round (``5_2_eco``) and the final stage, and judged by
-``signoff run signoff/sched_top.toml``. The partition is the one of ``runs/partition_signoff.rst``.
+Four routed databases of the top, judged by ``signoff run signoff/sched_top.toml``. The first
+three were built from the functional ECO round (``5_1_eco``) of ``runs/top_route.rst`` by the
+shift round (``5_2_eco``) and the final stage; the fourth from the clock-tree database by the
+stages after it. The partition is the one of ``runs/partition_signoff.rst``.
 The flow ran at 4 threads.
 
 Before: one capacitance miss
@@ -92,8 +93,8 @@ and ended at +0.080 ns on estimates. The flow's final report: setup +0.098 ns at
    SIGNOFF FAIL sched_top (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
 
 The capacitance and hold misses are gone, and the only item left is the pending row that they
-had needed. With the row removed, the recording run on the same database (``--record``, which
-wrote the top's rows of ``runs/signoff.csv``) ended::
+had needed. With the row removed, the recording run on the same database (``--record``, whose
+rows in ``runs/signoff.csv`` the third run's have since replaced) ended::
 
    PASS  drc          3 of 3 items passed, 1160 s
    SIGNOFF PASS sched_top: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -128,12 +129,47 @@ Its figures: setup +0.098 ns at slow, hold +0.053 ns, standard cells 211,187 um2
      - 0
      - 825
      - PASS
+   * - 8330a5e
+     - +0.154
+     - +0.048
+     - 0
+     - 821
+     - PASS
 
 Own checks on the second run's database (``make own-checks``): flat timing setup +0.098 ns at
 slow and hold +0.055 ns in shift at fast; skew outside the schedule across the hierarchy 0.377 ns
 (``sched_clk``) and 0.207 ns (``fab_clk``); insertion 3.993 and 4.063 ns in ``func`` and
 4.255 ns for ``scan_clk`` in shift mode; S3 between -0.323 and -0.329 ns in all eight SRAMs;
 hold buffers 6.38% at the top and 0.31% in the partition; 20 of 20 scan chains.
+
+Third run: the partition's input gates made visible to antenna repair
+---------------------------------------------------------------------
+
+The strict antenna deck (``make check-antenna-strict``) on the second run's GDS found, besides
+the four gates inside the partition below, the port buffer behind ``u_channel3/cfg_t_ras[3]`` at
+a ratio of 973.2. Its top net runs 780 um on Metal3 from the shared driver to the partition pin
+on Metal2, and the diode that the tree stage put beside the pin joins the net only through
+Metal4, so up to Metal3 the gate has no diode. The kit's deck passes it, since it credits any
+diffusion on the net at every layer; the flow's ``check_antennas`` passes it, since the
+partition's abstract states no gate area. With a gate area of 0.1092 um2 set on that input pin
+in a scratch session, ``check_antennas -net net3628`` read the net at 1641.3 on Metal3 against
+200 (VIOLATED).
+
+Commit 8330a5e sets that gate area on each of the partition's 164 input pins in the database at
+global routing (``annotate_block_antennas`` in ``flow/sched_top/route.tcl``), and the top was
+built again from its clock-tree database. Antenna repair at global routing then inserted 53 and
+1 diodes where it had inserted none. The flow's final report: setup +0.154 ns at slow, hold
++0.050 ns at fast in ``func`` and +0.043 ns in ``shift``, hold buffers 821 (6.35%). ``signoff``::
+
+   SIGNOFF PASS sched_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+with setup +0.154 ns at slow, hold +0.048 ns at fast, standard cells 211,118 um2 and
+147.9 mW. A second run with ``--record`` on the same database ended ``SIGNOFF PASS sched_top:
+30 passed`` and wrote these figures into ``runs/signoff.csv``.
+The strict deck now finds two gates at the top instead of one, both hold buffers at inputs of
+``u_channel3``: ``cfg_t_refi[11]`` at 279.1 and ``cfg_t_refi[3]`` at 218.8. Their gate area is
+the one set, so what the flow's check leaves out is the metal inside the partition between the
+pin and the buffer, which the abstract does not state either.
 
 Open
 ----
@@ -143,5 +179,7 @@ gates inside the shadow SRAM of the partition, at the macro's input pins, with c
 of 238.9, 234.4, 209.9 and 205.8 against the deck's 200. They stand once in the partition's
 cell and so in all four copies. The kit's own deck, which ``signoff`` runs, passes them. A diode
 beside each SRAM input before global routing of the partition should clear them, at the cost of
-a rebuild of both levels. Setup at the top is left with 0.098 ns, and each complete reroute of
+a rebuild of both levels. The two gates at the top's partition inputs (279.1 and 218.8) need the
+partition's own metal on each input net stated beside the gate area, as an
+``ANTENNAPARTIALMETALAREA`` per layer that the partition's view step would write. Setup at the top is left with 0.098 ns, and each complete reroute of
 the shift round has moved the worst setup path by up to 0.3 ns (0.13 ns between the last two).

@@ -21,18 +21,17 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 ## Status
 
 Both levels give `SIGNOFF PASS`. `sched_channel` passed 28 checks (setup +0.303 ns, hold
-+0.030 ns) on the database that `make signoff` rebuilt from a clean clone of commit 89e5e64, with
-the same netlist and views as the database of commit bdb3cd1 and the present testbench.
-`sched_top` passed 30 checks (setup +0.098 ns, hold +0.053 ns) on the database that the flow of
-commit 15e7cc3 built from its functional ECO round, which is the same byte for byte in both
-builds (runs/top_closure.rst). The own checks pass on these databases except the strict antenna
-check, and `make signoff` from a clean clone is described in doc/signoff.rst with its result.
-The open items stand in [signoff/pending](signoff/pending) with their figures:
++0.030 ns) on a database rebuilt by `make signoff` from a clean clone, with the same netlist and
+views as the database of commit bdb3cd1, and with the present testbench. `sched_top` passed 31
+checks (setup +0.154 ns, hold +0.048 ns) on the database that the flow of commit 8330a5e built
+(runs/top_closure.rst). The own checks pass on these databases except the strict antenna check.
+doc/signoff.rst gives the runs of `make signoff` from a clean clone and their results. The open
+items stand in [signoff/pending](signoff/pending) with their figures:
 
 | item | figure | limit |
 |---|---|---|
-| strict antenna deck (no driver credit), partition's shadow SRAM inputs | 238.9, 234.4, 209.9, 205.8 | 200 |
-| strict antenna deck, top, `u_channel3/cfg_t_ras[3]` input gate (its diode joins above Metal3) | 973.2 | 200 |
+| strict antenna deck (no driver credit), inputs of each partition's shadow SRAM | 238.9, 234.4, 209.9, 205.8 | 200 |
+| strict antenna deck, top, hold buffers behind `u_channel3` inputs `cfg_t_refi[11]` and `cfg_t_refi[3]` | 279.1, 218.8 | 200 |
 
 The kit's own antenna deck, which `signoff` runs, passes both levels. The review findings that
 stay open are listed in doc/design_review.rst (P4 to P6 and P9, and the second review's case 4
@@ -47,7 +46,7 @@ unchanged since. Later RTL changes need a reason from a report, a review or a fa
 | level | standard cells, synthesized | standard cells, placed with scan | standard cells, routed | macros |
 |---|---|---|---|---|
 | `sched_channel` | 297,376 um2 | 337,872 um2 | 386,420 um2 | 192,533 um2 (two SRAMs) |
-| `sched_top` | 124,519 um2 | not recorded | 211,187 um2 | 4,050,554 um2 (four partitions) |
+| `sched_top` | 124,519 um2 | not recorded | 211,118 um2 | 4,050,554 um2 (four partitions) |
 
 The partition's outline follows from the placed area with scan (530,405 um2 with the SRAMs) at
 53% utilization and 1.5:1, which gives a core of 816.96 x 1224.72 um on the site and row grid and
@@ -62,13 +61,13 @@ router and the ingress, and a south strip for the DFI retiming give the top's di
 |---|---|---|---|
 | `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.303 ns | runs/partition_signoff.rst |
 | hold, partition, fast corner | >= 0 | +0.030 ns | runs/partition_signoff.rst |
-| `sched_clk` setup, top, slow corner | 7.142 ns | +0.098 ns (signoff), +0.098 ns flat | runs/top_closure.rst |
-| hold, top, fast corner | >= 0 | +0.053 ns (signoff), +0.055 ns flat in shift | runs/top_closure.rst |
+| `sched_clk` setup, top, slow corner | 7.142 ns | +0.154 ns (signoff), +0.154 ns flat | runs/top_closure.rst |
+| hold, top, fast corner | >= 0 | +0.048 ns (signoff), +0.044 ns flat in shift | runs/top_closure.rst |
 | skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met | -0.323 to -0.329 ns in all eight SRAMs | runs/top_closure.rst |
-| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.377 ns (`sched_clk`), 0.207 ns (`fab_clk`) | runs/top_closure.rst |
+| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.343 ns (`sched_clk`), 0.160 ns (`fab_clk`) | runs/top_closure.rst |
 | insertion inside a partition | at most 2.7 ns | 1.780 ns | runs/partition_signoff.rst |
-| insertion from the top's clock pin | at most 4.6 ns | 3.993 ns (`sched_clk`), 4.063 ns (`fab_clk`), 4.255 ns (`scan_clk`, shift) | runs/top_closure.rst |
-| hold buffers | under 8% of standard-cell area | 0.31% partition, 6.38% top | make own-checks |
+| insertion from the top's clock pin | at most 4.6 ns | 4.035 ns (`sched_clk`), 4.064 ns (`fab_clk`), 4.255 ns (`scan_clk`, shift) | runs/top_closure.rst |
+| hold buffers | under 8% of standard-cell area | 0.31% partition, 6.35% top | make own-checks |
 | partition utilization, aspect | 53%, 1.5:1 | 53% at the floorplan, 57.9% routed, 1.499 | make own-checks |
 | channels between partitions | at most 30 um | 29.76 um | make own-checks |
 | DRC, LVS, antennas, IR drop | clean, 2% | clean at both levels (kit's antenna deck); 0.87% partition, 0.108% top | runs/partition_signoff.rst, runs/top_closure.rst |
