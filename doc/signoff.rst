@@ -65,6 +65,20 @@ At fca3d2f it ended::
 Every other own check passed, and the clock-slew check was not applicable. The strict antenna
 misses stand in ``signoff/pending``.
 
+``make signoff NUM_CORES=8`` (the flow at its own 4 threads) then ran in a fresh clone of commit
+8330a5e with an empty ``build/``, from start to end without a stop, in 1 h 50 min: the partition
+to GDS and views in 18 min, the top to GDS in 34 min, the partition's ``signoff run`` in 13 min,
+the top's in 19 min and the own checks in 26 min. Its top database came out the same byte for
+byte (DEF and netlist) as the one that the records of commit 8330a5e describe. It ended::
+
+   signoff: signoff-channel PASS (SIGNOFF PASS sched_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults)
+   signoff: signoff-top PASS (SIGNOFF PASS sched_top: 30 passed; not applicable: lock, frozen, rebuilt, faults)
+   signoff: check-antenna-strict FAIL (check_antenna_strict sched_top: 6 failed)
+   signoff: 14 passed, 1 failed, 1 not applicable
+
+The exit status is therefore nonzero: the six gates of the strict antenna deck are listed in
+``signoff/pending``.
+
 Own checks
 ----------
 

@@ -193,3 +193,14 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - as the databases of bdb3cd1 and 15e7cc3
      - ../doc/signoff.rst
+   * - ``make signoff`` in a fresh clone, no stop
+     - 8330a5e
+     - both
+     - every item; PASS but for ``check-antenna-strict``
+     - +0.303 and +0.154
+     - 0
+     - +0.030 and +0.048
+     - 0
+     - 0
+     - as the databases of bdb3cd1 and 8330a5e
+     - ../doc/signoff.rst

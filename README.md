@@ -25,8 +25,9 @@ Both levels give `SIGNOFF PASS`. `sched_channel` passed 28 checks (setup +0.303 
 views as the database of commit bdb3cd1, and with the present testbench. `sched_top` passed 31
 checks (setup +0.154 ns, hold +0.048 ns) on the database that the flow of commit 8330a5e built
 (runs/top_closure.rst). The own checks pass on these databases except the strict antenna check.
-doc/signoff.rst gives the runs of `make signoff` from a clean clone and their results. The open
-items stand in [signoff/pending](signoff/pending) with their figures:
+`make signoff` ran from a fresh clone of 8330a5e without a stop (1 h 50 min), rebuilt the same
+partition netlist and views and the same top DEF and netlist, and gave both verdicts again; its
+run and result are in doc/signoff.rst. The open items stand in [signoff/pending](signoff/pending) with their figures:
 
 | item | figure | limit |
 |---|---|---|
