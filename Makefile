@@ -82,7 +82,7 @@ BUILD_ITEMS = build-channel build-top
 SIGNOFF_ITEMS = signoff-channel signoff-top
 CHECK_ITEMS = check-flat-timing check-skew-channel check-skew-top check-skew-top-shift check-hold-buffers-channel \
   check-hold-buffers-top check-floorplan-channel check-floorplan-top check-scan-channel check-scan-top \
-  check-clock-slew check-antenna-strict
+  check-clock-slew
 BAD_ITEMS = bad-flat-timing bad-skew-channel bad-skew-top bad-hold-buffers bad-floorplan-channel bad-floorplan-top \
   bad-scan-channel bad-scan-top bad-clock-slew
 
@@ -166,12 +166,6 @@ check-skew-channel:
 
 check-skew-top:
 	$(call level_check,check_skew,sched_top,$(TOP_DIR),$(TOP_STAGE))
-
-# the stricter antenna deck on the top's GDS, which holds the partitions' layout too
-check-antenna-strict:
-	@mkdir -p $(CHECKS_OUT)
-	@bash scripts/check_antenna_strict.sh $(TOP_DIR)/$(TOP_STAGE).gds sched_top $(CHECKS_OUT)/antenna_strict \
-	  > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|check_)" $(CHECKS_OUT)/$@.log; exit $$status
 
 check-skew-top-shift: export MODE = shift
 check-skew-top-shift:

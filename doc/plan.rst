@@ -479,9 +479,12 @@ notice overrides an issue notice. This is open.
 Floorplan
 ---------
 
-The partition is an upright rectangle of 1.5:1 whose core is sized from the synthesized area at
-53% utilization (816.48 x 1224.72 um of core, a die of 821.28 x 1232.28 um at present; the
-outline is fixed from the measured area at RTL freeze). Each copy's SRAM sits against the west
+Both outlines were fixed at RTL freeze and are fixed figures in the floorplan scripts. The
+partition's synthesized area then (standard cells and both SRAMs, 530,300 um2) at 53% utilization
+and 1.5:1 gave a core of 816.96 x 1224.72 um, the width rounded to the 0.48 um site and the height
+to the 3.78 um row. Five sites on each side and one row at the top and bottom make a die of
+821.76 x 1232.28 um (1,012,640 um2). A later RTL change that adds cells raises the utilization
+instead, and the floorplan step and the floorplan check report it against 53%. Each copy's SRAM sits against the west
 edge, the primary's at the north edge in R0 with its pins facing down, the shadow's at the south
 edge mirrored (MX) with its pins facing up, so that both face the logic between them. Each SRAM
 has a keep-out of 10 um. The primary's logic is placed under its SRAM's address pins, the shadow's
@@ -495,10 +498,15 @@ a 22.68 um pitch over each SRAM that cross its Metal4 supply pins (``VDD!``, ``V
 ``VSS!``), and vertical TopMetal1 straps of 2.2 um at a 75.6 um pitch, which are the partition's
 supply pins. Signals route on Metal2 to Metal5, Metal1 only inside cells.
 
-The top is 3440.64 x 1421.28 um. The four partitions stand in R0 from west to east, 29.76 um
-apart, and the channels between them hold no cells. The north strip (120.96 um) holds the ingress
-FIFOs, the router, the AHB registers, ``config_sync``, ``fault_collect`` and ``notice_retime``,
-and the south strip (60.48 um) holds ``dfi_retime`` under each partition. The north edge has the
+The top's core is four partitions wide with five channels of 29.76 um (3435.84 um) and stacks
+the south strip (60.48 um), the partition band (1232.28 um) and the north strip (200.34 um), so
+the die is 3440.64 x 1500.66 um (5,163,230 um2). The four partitions stand in R0 from west to
+east, 29.76 um apart, and the channels between them hold no cells. The partitions' abstracts
+block every layer over them, so the north strip carries all horizontal wiring between the router,
+the partitions and the east and west edges, and its height was set by that wiring (at least
+200 um) rather than by its cells, which filled 21% of it at RTL freeze. The north strip holds the
+ingress FIFOs, the router, the AHB registers, ``config_sync``, ``fault_collect`` and
+``notice_retime``, and the south strip (60.48 um) holds ``dfi_retime`` under each partition. The north edge has the
 AXI, AHB, clock, reset and scan pins in its centre, the south edge the four DFI ports from west to
 east, the east edge the issue notices and the west edge the fault outputs. The top's grid adds
 horizontal TopMetal2 straps of 4 um at a 37.8 um pitch, which join the partitions' TopMetal1

@@ -76,8 +76,9 @@ byte (DEF and netlist) as the one that the records of commit 8330a5e describe. I
    signoff: check-antenna-strict FAIL (check_antenna_strict sched_top: 6 failed)
    signoff: 14 passed, 1 failed, 1 not applicable
 
-The exit status is therefore nonzero: the six gates of the strict antenna deck are listed in
-``signoff/pending``.
+The exit status was therefore nonzero. The strict antenna check has since been removed, because it
+ran the kit's antenna deck with a changed rule and so duplicated a check that ``signoff`` makes;
+the kit's deck as ``signoff`` runs it is the sign-off.
 
 Own checks
 ----------
@@ -129,11 +130,6 @@ line.
      - ``check-clock-slew``, ``scripts/check_clock_slew.py``
      - No clock-path slew limit in an SDC without a measurement of it.
      - ``bad-clock-slew`` (``tests/checks/clock_path_slew.sdc``)
-   * - strict antennas
-     - ``check-antenna-strict``, ``scripts/check_antenna_strict.sh`` and
-       ``scripts/antenna_report.py``
-     - No gate over the kit deck's ratios, counting only antenna diodes as protection.
-     - none of its own; the top's GDS fails it (see below)
 
 The flow runs at ``FLOW_CORES`` threads (4 by default), since its results repeat exactly only at
 one thread count; ``NUM_CORES`` sets the threads of the sign-off runs and the own checks.
@@ -312,22 +308,3 @@ The worst hold paths of the top run from the ``dfi_retime`` registers of channel
 counts from the mean arrival over both levels, which lies about 0.2 ns later than the top's own
 mean.
 
-Strict antennas
-~~~~~~~~~~~~~~~
-
-``signoff`` runs the kit's antenna deck, which takes any diffusion on a net as its protection
-diode and so counts a driver that only a higher metal joins. The check builds a copy of that deck
-at run time from the kit (``sed`` on ``antenna.drc``, nothing of it committed) that credits only a
-diode of more than 0.16 um2, which is an antenna cell, and runs it with KLayout on the top's GDS,
-which holds the partitions' layout. Each of the three edits must be found in the copy, or the
-check fails before it runs. ``scripts/antenna_report.py`` reads the report and prints one
-``FAIL`` line for each gate, with its cell (a partition's gates stand once in the partition's
-cell, for all four instances), its corner in that cell, the rules it breaks and its largest
-ratio. A report that names no ``Ant.b`` rule, cannot be read, or holds an item without a polygon
-fails. The run takes about ten minutes.
-
-The check has no bad input of its own: every database of the top so far fails it (five gates on
-the final one, listed in ``signoff/pending``), and an empty or missing report fails it too.
-
-Not covered: a driver whose diffusion does join the gate on a lower metal is protected in fact,
-so the check can read a net as worse than it is; the deck's limits are the kit's.

@@ -265,7 +265,7 @@ proc check_partition {} {
   if {$placed < $::utilization - 0.01 || $placed > $::utilization + 0.10} {
     fault "utilization is $placed, outside [expr {$::utilization - 0.01}]-[expr {$::utilization + 0.10}]"
   } else {
-    pass "utilization is $placed (outline sized for $::utilization before repair)"
+    pass "utilization is $placed (outline fixed at $::utilization of the area at RTL freeze)"
   }
 
   # SRAMs: primary north facing down, shadow south facing up, both flush west

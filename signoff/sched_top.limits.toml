@@ -85,3 +85,7 @@ min = 1000
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 5163300

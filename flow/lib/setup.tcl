@@ -116,10 +116,6 @@ proc macro_area {} {
   return $area
 }
 
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
 proc site_width {} {
   return [um [[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
 }

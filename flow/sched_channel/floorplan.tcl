@@ -1,18 +1,17 @@
-# outline from the measured area, upright at 1.5:1
+# fixed outline; the synthesized area's share of it is reported against the planned utilization
 set row_height 3.78
 set site 0.48
-set core_area [expr {([cell_area] + [macro_area]) / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect_ratio)}] $site]
-set core_height [snap [expr {$core_width * $aspect_ratio}] $row_height]
 set margin_x [expr {$margin_sites * $site}]
 set margin_y [expr {$margin_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set synthesized [expr {([cell_area] + [macro_area]) / ($core_width * $core_height)}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 make_routing_tracks
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "utilization: %.3f of the core at synthesis, planned %.2f" $synthesized $utilization]
 
 # queue SRAMs: primary against the north edge facing down, shadow against the south edge facing up
 set core [[ord::get_db_block] getCoreArea]

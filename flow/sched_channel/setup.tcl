@@ -9,7 +9,9 @@ set blocks {}
 set sdc(func) constraints/sched_channel.func.sdc
 set sdc(shift) constraints/sched_channel.shift.sdc
 
-# floorplan: outline
+# floorplan: outline, fixed at RTL freeze (specification, Floorplan)
+set core_width 816.96
+set core_height 1224.72
 set utilization 0.53
 set aspect_ratio 1.5
 set margin_sites 5

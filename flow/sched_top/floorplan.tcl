@@ -1,5 +1,5 @@
-# strips sized from the top's own cells: those on the DFI ports (dfi_retime) in the south strip,
-# the rest in the north strip
+# fixed strips above and below the partition band: dfi_retime's cells in the south strip, the
+# rest in the north strip
 set row_height 3.78
 set site 0.48
 set master [[ord::get_db] findMaster sched_channel]
@@ -7,6 +7,13 @@ set partition_width [um [$master getWidth]]
 set partition_height [um [$master getHeight]]
 set channel [expr {floor($channel_limit / $site) * $site}]
 set core_width [expr {4 * $partition_width + 5 * $channel}]
+set core_height [expr {$south_height + $partition_height + $north_height}]
+set margin_x [expr {$margin_sites * $site}]
+set margin_y [expr {$margin_rows * $row_height}]
+if {abs($core_width + 2 * $margin_x - $die_width) > 0.005 || abs($core_height + 2 * $margin_y - $die_height) > 0.005} {
+  error [format "partitions of %.2f x %.2f um do not fit the fixed outline of %.2f x %.2f um" \
+    $partition_width $partition_height $die_width $die_height]
+}
 
 set south_cells {}
 foreach port [ports_matching $south_ports] {
@@ -26,15 +33,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set north_area [expr {$north_area + $area}]
   }
 }
-set north_height [expr {ceil(max($north_min_height, $north_area / $north_utilization / $core_width) / $row_height) * $row_height}]
-set south_height [expr {ceil(max($south_min_height, $south_area / $south_utilization / $core_width) / $row_height) * $row_height}]
-set core_height [expr {$south_height + $partition_height + $north_height}]
-puts [format "strips: north %.2f um for %.0f um2, south %.2f um for %.0f um2" $north_height $north_area $south_height $south_area]
+puts [format "strips: north %.2f um at %.3f for %.0f um2, south %.2f um at %.3f for %.0f um2, limit %.2f" \
+  $north_height [expr {$north_area / ($north_height * $core_width)}] $north_area \
+  $south_height [expr {$south_area / ($south_height * $core_width)}] $south_area $strip_utilization]
 
-set margin_x [expr {$margin_sites * $site}]
-set margin_y [expr {$margin_rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

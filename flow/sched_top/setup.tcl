@@ -13,15 +13,16 @@ set sdc(shift) constraints/sched_top.shift.sdc
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 set channel_limit 30.0
 set partition_halo 7.56
-set north_utilization 0.45
-set south_utilization 0.45
 # The partitions' routed abstracts block every layer over them, so the north strip carries all the
 # horizontal wiring between the router, the partitions and the east and west edges.
-set north_min_height 200.0
-set south_min_height 60.0
+set north_height 200.34
+set south_height 60.48
+set strip_utilization 0.45
 set south_ports dfi*
 set margin_sites 5
 set margin_rows 1
+set die_width 3440.64
+set die_height 1500.66
 
 # floorplan: ties and scan
 set tie_separation 5.0
