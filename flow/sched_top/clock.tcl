@@ -26,8 +26,9 @@ set skew_tolerance 0.15
 set skew_limit 0.6
 set insertion_limit 4.6
 
-# repair after the tree: setup at slow, hold at both corners
-set cts_setup_margin 0.05
+# Repair after the tree: setup at slow, hold at both corners. Each complete reroute moved the worst
+# setup path by up to 0.3 ns, so setup keeps that margin from here on.
+set cts_setup_margin 0.3
 set cts_hold_margin 0.03
 
 # chains never mix the two functional clocks: two for each
