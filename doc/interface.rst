@@ -12,9 +12,11 @@ Conventions
 -----------
 
 A cycle is one period of ``sched_clk`` (7.142 ns), which is two DDR2 clocks. All DRAM timing
-registers count cycles. Every output port is driven by a register. Inputs are sampled on the
-rising edge of their domain's clock. Resets are active low, asserted asynchronously and released
-synchronously inside the block.
+registers count cycles. Every output port is driven by a register, except the constant ones
+(``ahb_hreadyout``, ``ahb_hresp`` and the phase 1 command signals of the DFI ports) and
+``scan_out``, which scan insertion connects to the last flop of each chain. Inputs are sampled on
+the rising edge of their domain's clock. Resets are active low, asserted asynchronously and
+released synchronously inside the block.
 
 Clocks, resets and test
 -----------------------
@@ -104,10 +106,17 @@ AHB-Lite register port
 ----------------------
 
 The slave has zero wait states (``ahb_hreadyout`` is always 1) and always answers OKAY
-(``ahb_hresp`` is 0). Only word accesses are defined, and other sizes behave as word accesses.
-Read data is driven in the data phase from a register. A transfer is taken when ``ahb_hsel``,
-``ahb_hready`` and ``ahb_htrans[1]`` are 1. During a ``fab_clk`` reset and while the
-configuration handshake after it is running, writes are ignored and reads return 0.
+(``ahb_hresp`` is 0). Only word accesses are defined, and other sizes behave as word accesses. Read
+data is driven in the data phase from a register. A transfer is taken when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are 1. During a ``fab_clk`` reset, and after either reset
+until the edge given under Resets, writes are ignored and reads return 0. When ``sched_rst_n``
+falls, the address phases sampled at the first and second ``fab_clk`` rising edges after the fall
+are still taken, and from the third edge on they are ignored. (An assertion within a setup time of
+an edge may count from the next edge.) A write taken in these two cycles lands in its data phase
+like any other and is carried by the copy after the reset, but a write to ``INJECT``,
+``FAULT_INJECT`` or ``FAULT_STATUS`` has no effect, and neither has a write to ``CTRL.enable`` or
+``CTRL.refresh_en``. These two bits are held at 0 from the assertion of either reset pin until the
+slave takes transfers again, so neither can be set while a reset is held.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +160,8 @@ at a 1:2 frequency ratio. Commands leave on phase 0 only. Phase 1 is always dese
      - Bank and address of the command, 0 when no command.
    * - ``dfiN_cke_p0``, ``dfiN_cke_p1``
      - out
-     - Clock enable, equal to ``CTRL.cke``.
+     - Clock enable, equal to ``CTRL.cke``, except during and after a ``sched_clk`` reset (see
+       Resets) and while the channel is blocked or frozen (see Lockstep faults).
    * - ``dfiN_odt_p0``, ``dfiN_odt_p1``
      - out
      - 1 in the cycle of a WRITE command when ``CTRL.odt_en`` is 1.
@@ -169,7 +179,7 @@ at a 1:2 frequency ratio. Commands leave on phase 0 only. Phase 1 is always dese
      - PHY update request (see PHY update).
    * - ``dfiN_phyupd_ack``
      - out
-     - PHY update acknowledge.
+     - PHY update acknowledge (see PHY update).
 
 .. list-table:: Commands
    :header-rows: 1
@@ -221,12 +231,59 @@ There is one notice port per channel, ``issue0_`` to ``issue3_``, on the east ed
      - out
      - 0: the request's first column command leaves ``dfiN_`` in this cycle. 1: the request was
        cancelled and will not be issued.
+   * - ``issueN_bank[2:0]``
+     - out
+     - The request's bank (address bits ``[17:15]``).
+   * - ``issueN_override``
+     - out
+     - 1 on a notice with ``issueN_flush`` at 1 for a request that already had its notice with
+       ``issueN_flush`` at 0. 0 on every other notice.
 
 Every accepted request gets exactly one notice with ``issueN_flush`` at 0, or one with
 ``issueN_flush`` at 1, or a notice at 0 followed later by one at 1. The last case happens only
 after a lockstep mismatch that blocked the request's second column command, and the notice at 1
-then overrides the earlier one. A notice at 0 leaves in the same cycle as the request's first
-column command. Requests lost in a reset of ``sched_clk`` get no notice (see Resets).
+then carries ``issueN_override`` at 1 and replaces the earlier one. At most one request of a
+channel is in this case at each recovery. A notice at 0 leaves in the same cycle as the request's
+first column command. Requests lost in a reset or held by a frozen channel get no notice (see
+Resets and Lockstep faults). The partition ``sched_channel`` has the same fields as
+``issue_valid``, ``issue_write``, ``issue_id[5:0]``, ``issue_flush``, ``issue_bank[2:0]`` and
+``issue_override``, one cycle ahead of the top's ports.
+
+The data path identifies the request of a notice from the notice alone. For each channel, bank
+and direction (``issueN_write``) it keeps the outstanding requests in the order in which
+``axi_arready`` or ``axi_awready`` accepted them. A notice on ``issueN_`` with bank b and write
+flag w refers to exactly one of them:
+
+- with ``issueN_override`` at 0, the oldest request of channel N, bank b and direction w that has
+  had no notice yet;
+- with ``issueN_override`` at 1, the latest request of channel N, bank b and direction w that has
+  had a notice with ``issueN_flush`` at 0.
+
+The request's ID equals ``issueN_id`` in both cases and serves as a check. The rule holds because
+requests of one bank and direction are issued in acceptance order (see Ordering), because the
+cancellation after a mismatch sends the flush notices of one bank in queue order, and because the
+request whose second column command was blocked is the oldest request its bank still holds, so
+its flush notice is the first one of its bank. The router's notices for a frozen channel carry
+the bank of the request's address and ``issueN_override`` at 0, in acceptance order.
+
+The rule holds up to a freeze of the channel. Take R as the first cycle in which
+``fault_frozen[N]`` is 1. The notices of channel N up to cycle R-2 follow the rule. From cycle
+R-1 until the next ``sched_clk`` reset they can fall outside it, for these reasons:
+
+- the notice in R-1 can be false when the freeze comes from an upset in the compare stage (see
+  Lockstep faults);
+- requests that the channel holds when it freezes get no notice, so each of the router's flush
+  notices for a dropped request, which start in R+2, can match one of them instead of the
+  dropped request.
+
+The data path takes the rise of ``fault_frozen[N]`` as the loss of every outstanding request of
+channel N. To discard the notice of R-1 it holds each notice for one cycle before acting on it.
+
+A ``sched_clk`` reset loses every outstanding request without a notice, so the data path starts
+its lists again at it. A ``fab_clk`` reset alone loses some requests without a notice and lets
+the others finish with their usual notices (see Resets). Since the rule gives no way to tell the
+two groups apart, the lists stay exact only if the block is idle when the reset comes, which
+Resets requires anyway.
 
 Fault outputs
 -------------
@@ -239,11 +296,17 @@ Fault outputs
      - description
    * - ``fault_channel[3:0]``
      - out
-     - Lockstep mismatch seen on channel N. Sticky until cleared through ``FAULT_STATUS`` or a
+     - Lockstep mismatch seen on channel N, or a difference between the copies of its compare
+       stage (see Lockstep faults). Sticky until cleared through ``FAULT_STATUS`` or a
        ``sched_clk`` reset. A clear has no effect while the channel is frozen.
    * - ``fault_recovery[3:0]``
      - out
      - Recovery running on channel N. Stays 1 while the channel is frozen.
+   * - ``fault_frozen[3:0]``
+     - out
+     - Channel N frozen, from the cycle given under Lockstep faults until the next
+       ``sched_clk`` reset. The notices of channel N from the cycle before it rises can fall
+       outside the matching rule (see Issue notices).
 
 Registers
 ---------
@@ -263,7 +326,8 @@ configuration handshake, a few cycles after the write (see Configuration).
    * - 0x000
      - ``CTRL``
      - read, write
-     - [0] ``enable`` (0), [1] ``refresh_en`` (1), [2] ``cke`` (0), [3] ``odt_en`` (0)
+     - [0] ``enable`` (0), [1] ``refresh_en`` (0), [2] ``cke`` (0), [3] ``odt_en`` (0).
+       ``enable`` and ``refresh_en`` are also cleared by a ``sched_clk`` reset.
    * - 0x004
      - ``TIMING0``
      - read, write
@@ -363,10 +427,24 @@ Operation
 Enable and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After reset ``CTRL.enable`` is 0 and no request is taken from the ingress FIFOs. Software sets
-``CTRL.cke``, waits for ``dfiN_init_complete``, runs the DDR2 initialization through ``INJECT``
-(PRE all, EMRS, MRS, REF) and then sets ``CTRL.enable``. The scheduler does not look at ``CTRL.cke`` when it picks, so
-``CTRL.enable`` must stay 0 while CKE is low. An injected command is held until the
+A reset of either domain clears ``CTRL.enable`` and ``CTRL.refresh_en``. Once the scheduler has
+taken the copy that follows the reset, no request is taken from the ingress FIFOs and no REF is
+issued until software sets them again. After power-up, with both resets, software initializes a
+channel in this order:
+
+1. write ``CTRL.cke`` = 1, with ``enable`` and ``refresh_en`` at 0;
+2. wait for ``dfiN_init_complete``;
+3. run the DDR2 initialization through ``INJECT`` (PRE all, EMRS, MRS, REF);
+4. write ``CTRL`` with ``enable``, ``refresh_en`` and ``cke`` at 1.
+
+A ``sched_clk`` reset alone keeps ``CTRL.cke``, and ``dfiN_cke`` returns to it after the reset
+(see Resets). The scheduler then takes every bank as closed while the DRAM may still have open
+rows, so software first closes them with a PRE all through ``INJECT`` and then writes ``CTRL``
+with ``enable`` and ``refresh_en`` at 1. No ACT can reach an active bank in between, because the
+router takes no request while ``enable`` is 0.
+
+The scheduler does not look at ``CTRL.cke`` when it picks, so ``CTRL.enable`` and
+``CTRL.refresh_en`` must stay 0 while CKE is low. An injected command is held until the
 channel has no column command pending, all open banks are closed by a PRE all, and ``t_rpa`` has
 passed. It is then issued as written, followed by ``t_rfc`` (REF) or ``t_mrd`` (any other
 command) with no command. All banks are taken as closed afterwards, so ACT, READ and WRITE must
@@ -376,14 +454,21 @@ Refresh
 ~~~~~~~
 
 With ``CTRL.refresh_en`` at 1 and the PHY initialized, a REF falls due every ``t_refi`` cycles,
-counted from the previous REF. The first one is due at once after the ``sched_clk`` reset, and
-leaves 22 cycles after the release at the reset values. ``CTRL.refresh_en`` resets to 1 and the
-scheduler does not look at ``CTRL.cke``, so software must clear ``CTRL.refresh_en`` before it
-raises ``CTRL.cke`` and set it again once the initialization sequence is done. A ``t_rfc``
-written while a REF is on its way counts for the scheduler from the next REF it picks, and for
-the recovery sequence from the REF it next sees checked. No new ACT or request is started once it is due. The open banks
-are closed by one PRE all when ``t_ras``, ``t_rtp`` and ``t_wr`` allow, and the REF follows
-``t_rpa`` later. Normal issue resumes ``t_rfc`` after the REF.
+counted from the previous REF. The first one falls due ``t_refi`` cycles after the scheduler has
+taken the copy that sets ``CTRL.refresh_en``, and the same holds whenever refresh is enabled again
+after being 0. After a ``sched_clk`` reset, and so after power-up with both resets, no REF leaves a
+channel until software has written ``CTRL.refresh_en`` = 1 and that write has been copied. This is
+the reset that precedes the DDR2 initialization, and the rule covers the recovery's REF as well
+(see Lockstep faults). A ``fab_clk`` reset alone clears ``CTRL.refresh_en`` too, but the scheduler
+works from its earlier copy until it takes the copy of the reset values, so a REF can still leave a
+channel in that window (see Resets). A REF written to ``INJECT`` is software's own command and is
+issued whatever ``CTRL.refresh_en`` holds. A ``t_rfc`` written while a REF is on its way counts for
+the scheduler from the next REF it picks, and for the recovery sequence from the REF it next sees
+checked. No new ACT or request is started once it is due. The open banks are closed by one PRE all
+when ``t_ras``, ``t_rtp`` and ``t_wr`` allow, and the REF follows ``t_rpa`` later. Normal issue
+resumes ``t_rfc`` after the REF. If the scheduler takes a copy with ``CTRL.refresh_en`` at 0 after
+the PRE all and before it has picked the REF, the REF is not issued. The banks stay closed and
+normal issue resumes, or a pending injected command is issued first.
 
 PHY update
 ~~~~~~~~~~
@@ -392,7 +477,10 @@ While ``dfiN_phyupd_req`` is 1, no new command is started. ``dfiN_phyupd_ack`` r
 last command has left, at least ``rd_idle`` cycles after the last READ and ``wr_idle`` cycles
 after the last WRITE. No command leaves while the acknowledge is 1. The acknowledge falls in the
 cycle after the request is seen low. A request that arrives during a lockstep recovery is
-acknowledged after the recovery ends.
+acknowledged after the recovery ends. A frozen channel never raises the acknowledge, so its PHY
+update requests are not acknowledged until the next ``sched_clk`` reset. An acknowledge that is
+high when the channel freezes, or when a recovery blocks its outputs, stays high until the request
+is seen low and then falls.
 
 Lockstep faults
 ~~~~~~~~~~~~~~~
@@ -402,20 +490,64 @@ a mismatch the channel issues nothing more from its copies, sets ``fault_channel
 ``fault_recovery[N]``, and takes no new request. The recovery then waits for the running
 DRAM timing (``t_ras``, ``t_rtp``, ``t_wr``, ``t_rfc``), issues PRE all, waits ``t_rpa``, issues
 REF, waits ``t_rfc`` and cancels every request that the channel holds, each with a notice at
-``issueN_flush`` = 1. ``fault_recovery[N]`` then falls and the channel takes requests again. If
-the two copies disagree during the cancellation, or the two copies of the recovery sequencer
-disagree, the channel is frozen: it issues nothing until the next ``sched_clk`` reset and
-``fault_recovery[N]`` stays 1. Requests that reach the router for a frozen channel are not
-queued. Each comes back at once as a notice at ``issueN_flush`` = 1, so the other channels keep
-running. Requests that the channel held when it froze get no notice, and a frozen
-channel in ``FAULT_STATUS`` (bits [11:8]) means that they are lost.
+``issueN_flush`` = 1. ``fault_recovery[N]`` then falls and the channel takes requests again.
+
+The recovery decides twice which commands it issues. At the end of the wait for the running
+timing it leaves out PRE all and REF if the PHY is not initialized or the channel's CKE is 0. In
+the last cycle of the ``t_rpa`` wait after its PRE all it leaves out the REF and its ``t_rfc``
+wait if the scheduler's copy of ``CTRL.refresh_en`` is 0. A later change of these inputs, a
+register copy included, does not change a decision once taken.
+
+From the cycle after a mismatch until the cancellation starts, the channel's outputs are blocked.
+They carry the recovery's PRE all and REF and are otherwise idle, except ``dfiN_cke``, which keeps
+the last value that passed the comparison. A write to ``CTRL.cke`` therefore reaches the port
+only once the cancellation has started. ``dfiN_phyupd_ack`` behaves as given under PHY update.
+
+If the two copies disagree during the cancellation, or the two copies of the recovery sequencer
+disagree, the channel is frozen. It issues nothing until the next ``sched_clk`` reset,
+``fault_recovery[N]`` stays 1 and ``fault_frozen[N]`` rises two cycles after the cycle in which the
+difference is found. ``dfiN_cke`` keeps the last value that passed the comparison until the reset.
+Requests that reach the router for a frozen channel are not queued. Each comes back at once as a
+notice at ``issueN_flush`` = 1, so the other channels keep running. Requests that the channel held
+when it froze get no notice, and ``fault_frozen[N]`` means that they are lost.
+
+The compare stage checks its own state too. The register that drives the partition's outputs,
+and the flags that block and freeze the channel, each have a second copy, and the channel freezes
+when a copy differs from its original. Take U as the first cycle in which an upset value stands
+in one of these flops. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``dfiN_`` and ``issueN_`` ports
+     - ``fault_channel[N]``, ``fault_recovery[N]``, ``fault_frozen[N]``
+   * - U
+     - as before the upset
+     - as before the upset
+   * - U+1
+     - what the checked register held in U, which is the upset value of the command, CKE,
+       ``phyupd_ack`` or notice if the upset hit that register itself
+     - if the upset set the frozen flag itself, ``fault_channel[N]`` and ``fault_frozen[N]`` 1
+       and ``fault_recovery[N]`` as before, else all three as before
+   * - U+2 on
+     - idle, CKE at its value from before the upset, ``phyupd_ack`` as in a frozen channel
+     - all three 1, the channel frozen
+
+``fault_channel[N]`` and ``fault_frozen[N]`` are therefore 1 at most two cycles after the upset,
+and the one cycle in which the upset can show at the ports is the cycle before. A notice in that
+cycle may be false, and the matching rule leaves it out (see Issue notices). When the CKE bit
+itself was upset, CKE is loaded once from the primary copy's own value, which is ``CTRL.cke`` as
+that copy last received it, and is held from then on.
 
 Ordering
 ~~~~~~~~
 
 Requests to one bank of one channel are issued in the order in which the router takes them from
-the ingress FIFOs. Requests on one AXI channel leave their FIFO in acceptance order, so reads
-keep their order among themselves, and so do writes. Between a read and a write to the same bank,
+the ingress FIFOs. Requests on one AXI channel leave their FIFO in acceptance order, and the
+router takes a FIFO's output only in that order (a request that waits for a bank credit or for
+its channel holds back the requests behind it). Reads to one bank of a channel are therefore
+issued in acceptance order, and so are writes. Between a read and a write to the same bank,
 the order is the router's. When both FIFO outputs hold a request for the same channel in one
 cycle, the one with the higher AxQOS enters first, and at equal AxQOS the port that did not win
 the previous such tie on this channel goes first (AR wins the first tie after reset). A request
@@ -442,20 +574,67 @@ Resets
    * - event
      - outcome
    * - ``fab_rst_n`` alone
-     - AHB registers take their reset values. Both ingress FIFOs are emptied, and requests still in
-       them are lost with no notice. AR and AW ready stay low until the FIFO handshake ends. The
-       reset values are copied to the scheduler, so ``CTRL.enable`` falls there and no new request
-       is taken. Requests already in the channels are issued and notified as usual, but with
-       ``CTRL.cke`` back at 0, so a ``fab_clk`` reset alone is safe only while the channels are
-       idle.
+     - AHB registers take their reset values. AR and AW ready fall at the assertion and stay low
+       until the FIFO handshake ends. Both ingress FIFOs are emptied, and the requests that the
+       router has not taken from them are lost with no notice (see below). Requests that the
+       router has taken are issued and notified as usual. The scheduler works from its earlier
+       copy of the registers until the copy of the reset values is taken, so a REF can still
+       leave a channel until then. From that copy on ``CTRL.enable``, ``CTRL.refresh_en`` and
+       ``CTRL.cke`` are 0 in the scheduler, so requests still in the channels are issued with CKE
+       low. A ``fab_clk`` reset alone is therefore safe only while the channels are idle.
    * - ``sched_rst_n`` alone
      - Channels, router, fault flags and output registers are reset. Requests inside them are lost
        with no notice, and the DFI outputs return to idle. Both ingress FIFOs are emptied. AHB
-       registers keep their values and are copied again, and nothing is issued until that copy is
-       taken. The scheduler then takes every bank as closed, so the DRAM's open rows must be
-       closed (PRE all through ``INJECT`` with ``CTRL.enable`` at 0) before traffic resumes.
+       registers keep their values, except ``CTRL.enable`` and ``CTRL.refresh_en``, which are
+       cleared through the reset synchronizer that also stops the FIFOs' ``fab_clk`` sides. The
+       registers are copied again, and nothing is issued until that copy is taken.
+       ``dfiN_cke_p0`` and ``dfiN_cke_p1`` are 0 from the assertion, and they return to
+       ``CTRL.cke`` at the sixth ``sched_clk`` edge after the edge that takes the copy. Software
+       then closes the open rows and sets ``CTRL.enable`` and ``CTRL.refresh_en`` again (see
+       Enable and initialization).
    * - both together
      - Both of the above.
 
 No port accepts a transfer while the logic behind it is in reset. A reset shorter than its
 minimum length may leave the block in an undefined state.
+
+The ports accept transfers again at a fixed point after the release, counted in ``fab_clk``
+rising edges from edge 0, the first edge at which the released pin is seen high (for both pins,
+the one released later). The numbers are the same for ``fab_rst_n`` alone, ``sched_rst_n`` alone
+and both, and assume a fabric and software that wait with their requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge that raises the ready signal
+     - first transfer taken at edge
+   * - ``axi_arready``, ``axi_awready``
+     - 9 or 10
+     - 10 or 11
+   * - AHB (``ahb_hreadyout`` stays 1)
+     - 10 or 11, internally
+     - 11 or 12
+
+Each reset runs the same handshake. Edge 1 releases the ``fab_clk`` reset synchronizer, edge 3
+shows the ``sched_clk`` side stopped, edge 4 clears the pointers and edge 5 lets the ``fab_clk``
+side run. The ``sched_clk`` side sees this two of its own edges later and resumes on the third,
+and the ``fab_clk`` side sees that resumption at edge 8 or 9. The earlier value holds when the
+first ``sched_clk`` edge after ``fab_clk`` edge 5 comes less than 5.716 ns after it, which is
+4 phases in 5 at the nominal clocks. The AHB slave waits for the same handshake in
+``config_sync`` and resamples its end through one more two-stage synchronizer, so an address
+phase sampled before edge 11 or 12 is ignored (a write is dropped and a read returns 0).
+
+After a ``fab_clk`` reset alone, ``config_sync`` requests the copy of the reset values at edge 9 or
+10 and the scheduler takes it at the third ``sched_clk`` edge after the request. A REF that a
+channel picked before that edge reaches ``dfiN_`` in the fifth cycle after it at the latest, which
+at the nominal clocks is at most 158 ns after edge 0. The window in which a REF can still leave
+therefore runs from the assertion of ``fab_rst_n`` to that point.
+
+A ``fab_clk`` reset alone in mid-traffic loses requests as follows. The request accepted at the
+last ``fab_clk`` edge before the assertion is always lost, because its write pointer is never
+published. An earlier request is issued and notified if the router takes it from its FIFO by the
+fourth ``sched_clk`` edge after the assertion (the fifth when the assertion comes within a setup
+time of a ``sched_clk`` edge), and lost with no notice otherwise. Which requests the router takes
+in that time depends on the phase of the clocks, on the router's credits and on the order in which
+it serves the two FIFOs, and is not specified further.

@@ -34,7 +34,8 @@ Structure
      - copies the registers into ``sched_clk`` by request and acknowledge
    * - top
      - ``fault_collect``
-     - sticky fault flags, recovery flags, status towards ``FAULT_STATUS``
+     - sticky fault flags, recovery and frozen flags at the fault outputs, status towards
+       ``FAULT_STATUS``
    * - top
      - ``dfi_retime``, ``notice_retime``
      - one register stage on every DFI signal (south strip, under each partition) and on every
@@ -203,15 +204,27 @@ Refresh, injection and PHY update
 Special work is taken in this priority: recovery, PHY update, refresh, injected command, normal
 pick. None of them comes between the two column commands of a request.
 
-Refresh runs only with ``CTRL.refresh_en``, the configuration copied and ``dfiN_init_complete``.
-A counter loads ``t_refi`` when a REF is picked and at the start of a cancellation walk, and
-counts down. When it reaches zero the refresh is due and the pick issues no normal command. One
-PRE all closes the open banks once every open bank's ``t_ras``, ``t_rtp`` and ``t_wr`` allow. REF
-follows when no bank is open, every bank's ``t_rp`` and ``t_rc`` have passed and ``t_rpa`` has
-passed since the PRE all. Normal issue resumes ``t_rfc`` after the REF. If no bank is open the PRE
-all is skipped. Because the counter restarts at the REF, the mean refresh interval is ``t_refi``
-plus the closing time, so ``t_refi`` must be programmed below the DRAM's tREFI by the longest
-closing time (``t_ras`` plus ``t_rpa``, about 11 cycles at the reset values).
+Refresh runs only with ``CTRL.refresh_en``, the configuration copied and ``dfiN_init_complete``. A
+counter loads ``t_refi`` when a REF is picked, at the start of a cancellation walk and in every
+cycle in which refresh is off, and counts down. ``CTRL.refresh_en`` resets to 0, so after a
+``sched_clk`` reset the first REF falls due ``t_refi`` cycles after the copy that sets it. When the
+counter reaches zero the refresh is due and the pick issues no normal command. One PRE all closes
+the open banks once every open bank's ``t_ras``, ``t_rtp`` and ``t_wr`` allow. REF follows when no
+bank is open, every bank's ``t_rp`` and ``t_rc`` have passed and ``t_rpa`` has passed since the PRE
+all. Normal issue resumes ``t_rfc`` after the REF. If no bank is open the PRE all is skipped.
+Because the counter restarts at the REF, the mean refresh interval is ``t_refi`` plus the closing
+time, so ``t_refi`` must be programmed below the DRAM's tREFI by the longest closing time
+(``t_ras`` plus ``t_rpa``, about 11 cycles at the reset values).
+
+This margin does not hold across a recovery. The counter then restarts at the walk start, S in the
+recovery table below, which is ``t_rfc`` - 3 cycles after the recovery's REF leaves the partition.
+The next REF is picked ``t_refi`` plus the closing time after S and leaves the partition 4 cycles
+after its pick, so it follows the recovery's REF by ``t_refi`` + ``t_rfc`` + 1 cycles plus the
+closing time. That interval is longer than the bound above by ``t_rfc`` + 1 cycles (21 at the reset
+values). The interval that ends at the recovery's REF can also be longer than ``t_refi`` plus the
+closing time, when the mismatch blocks a REF that was due, by up to the recovery's drain and
+``t_rpa``. The specification derives no margin for either interval, so with ``t_refi`` set only by
+the rule above, the DRAM's tREFI can be exceeded in the intervals around each recovery.
 
 An injected command is taken from ``INJECT`` and follows the same path as a refresh: PRE all if a
 bank is open, ``t_rpa``, the command as written, then ``t_rfc`` after a REF or ``t_mrd`` after any
@@ -237,11 +250,38 @@ R7).
 
 The shadow stores every queue bit inverted, in SRAM and in the head-slot flops, and produces the
 same outputs as the primary. The compared set is the phase 0 command with bank, address, ODT and
-CKE, the issue notice, the credit return, ``phyupd_ack``, the per-bank open flags and the end of
-the walk. ``delay_line`` holds the primary's compared outputs for two cycles, and
-``lockstep_compare`` loads the checked register with them only when they equal the shadow's. On
-a difference the checked register takes idle values in that cycle and stays blocked, the
-partition pulses ``fault_mismatch`` towards ``fault_collect``, and the recovery starts.
+CKE, the issue notice (valid, write, ID, flush, bank and override), the credit return,
+``phyupd_ack``, the per-bank open flags and the end of the walk, 50 bits in all. ``delay_line``
+holds the primary's compared outputs for two cycles, and ``lockstep_compare`` loads the checked
+register with them only when they equal the shadow's. On a difference the checked register takes
+idle values in that cycle and stays blocked, the partition pulses ``fault_mismatch`` towards
+``fault_collect``, and the recovery starts.
+
+The compare stage's own state exists twice. The checked register (42 bits), the blocked flag and
+the frozen flag each have a copy that loads the same next value and stores it inverted, so that
+synthesis cannot merge it with the original. Each copy is compared with its original in every
+cycle, and a difference is handled as a freeze found in that cycle: nothing passes, no recovery
+command is loaded, and in the next cycle ``fault_mismatch`` pulses and both frozen flags are 1.
+While the checked register is blocked or frozen it holds idle values, apart from the recovery's
+commands. CKE keeps its last checked value instead, and ``phyupd_ack`` stays high until the request
+falls and is not raised again. Where the two copies of one of these two bits differ, that bit is
+reloaded from the primary's delayed output instead, so an upset value never stays.
+
+If an upset value first stands in one of these flops in cycle U, the partition's outputs carry it
+in cycle U, ``fault_mismatch`` and ``fault_frozen`` are 1 in U+1, and ``fault_channel[N]``,
+``fault_recovery[N]`` and ``fault_frozen[N]`` at the top are 1 in U+2. When the upset sets the
+primary frozen flag, the partition's ``fault_frozen`` is already 1 in U, so ``fault_channel[N]``
+and ``fault_frozen[N]`` rise in U+1 and ``fault_recovery[N]`` still in U+2. The DFI and notice
+ports show the upset value in U+1 only, through ``dfi_retime`` and ``notice_retime``, and are idle
+from U+2. A simulation that flipped each kind of flop in turn (a command bit, CKE, the notice valid
+bit, a bit of the copy, each flag and each flag's copy) gave exactly these cycles at the ports and
+for ``fault_channel[N]``. The cycles of ``fault_recovery[N]`` and ``fault_frozen[N]`` are derived
+from ``fault_collect``, which registers both from the partition's flags in the same way. The
+duplication adds 44 flops per partition. ``recovery_start``, ``fault_mismatch`` and
+``fault_recovery`` remain single flops: an upset in ``recovery_start`` starts an orderly recovery
+that sets no fault, one in ``fault_mismatch`` sets ``fault_channel`` without a freeze, and one in
+``fault_recovery`` holds the router off for a cycle. The retiming registers at the top are single
+as well, so an upset there reaches a DFI or notice port for one cycle with no fault.
 
 The AHB register ``FAULT_INJECT`` arms one channel's ``channel_input`` to flip one chosen bit of
 the next request that enters the shadow, so the comparator, the recovery and the fault path can
@@ -255,14 +295,25 @@ router sends nothing), and halts both copies, which then pick nothing. It times 
 checked command stream, since that is what the DRAM received: it waits ``t_ras`` after the last
 ACT, ``t_rtp`` after the last READ, ``t_wr`` after the last WRITE and ``t_rfc`` after the last
 REF, issues PRE all, waits ``t_rpa``, issues REF, waits ``t_rfc``, and starts the cancellation
-walk. The recovery ignores the comparator until the walk starts, so a mismatch in the cycle after
-a REF or an ACT cannot shorten a DRAM timing (design review R8).
+walk. The REF and its wait are left out when ``CTRL.refresh_en`` is 0, so that no REF leaves a
+channel whose DRAM software may still be initializing. Each copy of the sequencer reads its
+channel input's ``cfg_refresh_en`` in the last cycle of its ``t_rpa`` wait, when it chooses
+between REF and the walk, and copy B reads the shadow's input, which carries the same value two
+cycles later. A copy of the registers taken after that cycle does not change the sequence. The
+recovery ignores the comparator until the walk starts, so a mismatch in the cycle after a REF or
+an ACT cannot shorten a DRAM timing (design review R8).
 
 The walk restores both copies from their retire pointers, which only checked credits advance.
-Each copy reads every live word of each bank, bank 0 first, and sends each as a notice with
-``issueN_flush`` set, its ID and write flag, and a credit for its bank, one per cycle. This
-includes a request whose first column command passed the compare and whose second did not, whose
-flush notice overrides the earlier issue notice (second design review, case 2). Each walk
+Each copy reads every live word of each bank, bank 0 first and each bank from its retire pointer
+upwards, so in queue order, and sends each as a notice with ``issueN_flush`` set, its ID, write
+flag and bank, and a credit for its bank, one per cycle. This includes a request whose first
+column command passed the compare and whose second did not, whose flush notice overrides the
+earlier issue notice (second design review, case 2). That request is the oldest live word of its
+bank, since every older one has had its checked credit, so its notice is the first of its bank in
+the walk. Each core marks it from the checked stream: a checked issue notice (flush 0) sets a flag
+with the notice's bank, the checked credit of that bank clears it, and while the flag is set the
+walk's first notice of that bank carries ``issue_override`` and clears it. The checked notice
+reaches the shadow two cycles late, like the retire signal. Each walk
 credit advances its bank's retire pointer like a column credit, so the retire pointers reach the
 write pointers when the last walk credit returns. At the end of the walk the head slots are
 emptied, the banks closed and the timers made legal. The refresh counter restarts at the start
@@ -284,7 +335,7 @@ The recovery runs in these cycles, where F is the compare cycle of the first dif
        and ``t_mrd`` from the last checked ACT, READ, WRITE, REF and injected command, and 4 cycles
        after the checked ``phyupd_ack`` is low
    * - P + ``t_rpa``
-     - REF
+     - REF, only if ``CTRL.refresh_en`` is 1 (otherwise S = P + ``t_rpa`` - 3)
    * - S = REF + ``t_rfc`` - 3
      - ``flush_start`` at the primary (S+2 at the shadow), so that the first walk notice reaches the
        compare once ``t_rfc`` has passed
@@ -294,12 +345,10 @@ The recovery runs in these cycles, where F is the compare cycle of the first dif
      - ``fault_recovery`` falls, where W is the primary's ``walk_done`` cycle
 
 If the configuration is not copied, the PHY is not initialized or CKE is low when the drain ends,
-no PRE all or REF is issued and the walk starts in the next cycle. While the outputs are blocked
-or the channel is frozen, a high ``phyupd_ack`` stays high until the request falls and is not
-raised again, and CKE keeps its last checked value. The per-bank open flags are not compared
-during the walk, since the cores clear them only at its end. A fault injected on a row or line
-bit ends in a completed recovery, and one on a bank, ID or write bit in a frozen channel, because
-those fields appear in the walk's notices or decide its order.
+no PRE all or REF is issued and the walk starts in the next cycle. The per-bank open flags are not
+compared during the walk, since the cores clear them only at its end. A fault injected on a row or
+line bit ends in a completed recovery, and one on a bank, ID or write bit in a frozen channel,
+because those fields appear in the walk's notices or decide its order.
 
 ``recovery_seq`` exists twice. Copy A runs with the primary's timing. Copy B receives its inputs
 two cycles later and stores its state inverted. Copy A's outputs wait two cycles and are compared
@@ -310,9 +359,12 @@ A difference between the cores during the walk, or between the two recovery copi
 freezes the channel. It then issues nothing until the next ``sched_clk`` reset, and
 ``fault_recovery`` stays 1. The router drops every request for a frozen channel and returns it at
 once as a flush notice generated at the top, so the ingress FIFOs keep moving and the other
-channels are not blocked (second design review, case 3). Requests that were inside the partition
-when it froze get no notice, and the data path must take ``fault_recovery`` staying high as the
-loss of every outstanding request of that channel.
+channels are not blocked (second design review, case 3). The router's notice carries the bank of
+the request and override 0. ``fault_collect`` registers the partition's ``fault_frozen`` once, and
+that register drives the router, the ``fault_frozen`` output and ``FAULT_STATUS``. Requests that
+were inside the partition when it froze get no notice, and the data path must take the rise of
+``fault_frozen`` as the loss of every outstanding request of that channel, from the cycle given
+in the interface specification (Issue notices).
 
 A single upset in a head slot, a timer, the age matrix or an open-row flag of either copy is
 cleared by the walk, since the walk reads the SRAM words. A request whose bank field is flipped
@@ -332,6 +384,16 @@ when both sides have stopped, and resumes only when neither side is in reset or 
 A reset of one domain therefore never changes a value that the other domain is sampling (second
 design review, case 5).
 
+``CTRL.enable`` and ``CTRL.refresh_en`` in ``ahb_regs`` have their own asynchronous reset from the
+``fab_clk`` synchronizer of both pins, the one that also resets the FIFOs' write sides and the
+``fab_clk`` half of ``config_sync``. A ``sched_clk`` reset therefore clears them while leaving the
+other registers, and the copy that follows the reset carries them as 0. The router then takes no
+request and no REF leaves a channel until software sets them again, which it does once it has
+closed through ``INJECT`` the rows that the DRAM still holds open, since the scheduler takes every
+bank as closed after the reset. A ``fab_clk`` reset alone clears them with the other registers, but
+the scheduler works from its earlier copy until it takes the copy of the reset values, and the
+interface specification (Resets) gives that window.
+
 The minimum reset assertion is 4 cycles of the domain's own clock, with both clocks running. It
 covers the two-stage synchronizer release and the slowest pipeline in the domain, and the FIFO
 handshake extends itself for as long as it needs after the release.
@@ -349,7 +411,7 @@ heads, the pick and the forced second column command. Both advance one ``sched_c
 step. A request is named by a tag that stands for its fields, and a message that arrives in a
 state that does not expect it is an error.
 
-``make model`` runs both with rumur on 4 threads, outside CI, and takes about a minute. A model fails on an error, on a
+``make model`` runs both with rumur on 4 threads, outside CI, and takes about four minutes. A model fails on an error, on a
 cover point that is never reached, on a run longer than 300 s, or on output that cannot be read.
 
 .. list-table::
@@ -364,9 +426,12 @@ cover point that is never reached, on a run longer than 300 s, or on output that
        copies, or an injected ID flip) and 1 ``sched_clk`` reset
      - every accepted request ends once, with an issue notice and its column credit or with a
        flush notice, which may follow the issue notice of a request whose second column command
-       was blocked; the router's credits plus the credits held by requests equal the depth in
-       every state; issue notices keep bank order; no difference without a fault; the channel
-       can always drain, or when frozen keeps its FIFOs moving
+       was blocked; the data path finds the request of every notice from its bank, direction and
+       override alone, by the rule of the interface specification (Issue notices), and a notice
+       that matches no request or another one is an error; the router's credits plus the credits
+       held by requests equal the depth in every state; issue notices keep bank order; no
+       difference without a fault; the channel can always drain, or when frozen keeps its FIFOs
+       moving
    * - ``pipeline_head2``
      - ``HEAD_DEPTH`` 2, 2 banks, 3 words per bank, 2 rows, 5 requests
      - every request is issued once with both column commands, to the head of its own bank, on
@@ -377,7 +442,7 @@ cover point that is never reached, on a run longer than 300 s, or on output that
      - ``HEAD_DEPTH`` 3, 4 words per bank, 6 requests
      - as ``pipeline_head2``
 
-Results of ``make model``:
+Results of ``make model`` (rumur v2025.02.02, four threads held to three CPUs):
 
 .. list-table::
    :header-rows: 1
@@ -387,16 +452,16 @@ Results of ``make model``:
      - time
      - result
    * - ``messages``
-     - 335,197
-     - 20 s
+     - 1,570,214
+     - 134 s
      - no error
    * - ``pipeline_head2``
      - 16,513
-     - 6 s
+     - 7 s
      - no error
    * - ``pipeline_head3``
      - 79,281
-     - 40 s
+     - 51 s
      - no error
 
 The message model leaves out the DRAM timing. The primary may pick in any cycle, the shadow
@@ -404,7 +469,9 @@ repeats the pick two cycles later, and each recovery wait may last any number of
 minimum (``t_rpa`` and ``t_rfc`` of 1, no timer pending). It also leaves out ACT, PRE, refresh,
 PHY update and injected commands, the SRAM pipeline (each bank queue is a list), the other
 channels, a ``fab_clk`` reset and the FIFO crossing. A ``sched_clk`` reset clears the whole
-domain in one step. A walk step may take one cycle or more, alike in both copies. The pipeline
+domain in one step. At a router notice for a frozen channel the data path skips the requests
+still held inside, which the rule's freeze exception counts as lost, and holds the notice to the
+rule among the others. A walk step may take one cycle or more, alike in both copies. The pipeline
 model leaves out the timers, which are one free choice per bank head and cycle, the lap bit
 (pointers are kept from the retire pointer), the walk and the halt. It retires a word at its
 second column command, three cycles before the checked credit does, so it lets requests arrive
@@ -469,12 +536,18 @@ testbench's general checkers and their own expectations.
      - message model with a data path that tells requests apart by ID and write flag alone: it
        takes the flush notice of one write for the override of another write's issue notice
 
-A notice carries only the ID and the write flag. Issue notices of requests with the same ID and
-direction on different banks of one channel can arrive in either order. When such a request is
-still queued at a recovery, the data path cannot tell its flush notice from the override of the
-other request's issue notice (case ``flush_same_id``). The notice interface must either carry
-more than the ID, or the issue notice must move to the second column command so that no flush
-notice overrides an issue notice. This is open.
+Issue notices of requests with the same ID and direction on different banks of one channel can
+arrive in either order, so with the ID and the write flag alone the data path could not tell a
+flush notice from the override of another request's issue notice (case ``flush_same_id``).
+Every notice therefore carries the request's bank and an override bit, and the data path
+identifies the request from bank, direction and override by the rule of the interface
+specification (Issue notices). The message model checks that rule at its data path. Three
+changed copies of the model were each seen to fail it: one whose walk never sets the override
+(a flush notice without override for a request that had its notice), one that keeps the override
+flag after the walk has sent it, and one whose cores mark a request when they pick its first
+column command instead of when the checked notice returns (both an override that matches no
+request). The model takes the override flag from the checked issue notice as the RTL does, with
+the shadow's copy two cycles late.
 
 Floorplan
 ---------

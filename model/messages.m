@@ -12,6 +12,7 @@ type
   count_t: 0..DEPTH;
   stage_t: 0..1;
   tag_t: scalarset(REQUESTS);
+  direction_t: 0..1;
 
   kind_t: enum { Idle, Column1, Column2, Flush, WalkDone };
 
@@ -21,10 +22,13 @@ type
     flipped: boolean;
   end;
 
+  -- bank and override are those of the notice; the bank is the queue's that held the word
   output_t: record
     kind: kind_t;
     tag: tag_t;
     flipped: boolean;
+    bank: bank_t;
+    override: boolean;
   end;
 
   core_t: record
@@ -35,6 +39,8 @@ type
     walk: boolean;
     walk_bank: bank_t;
     walk_offset: count_t;
+    notified: boolean;
+    notified_bank: bank_t;
     out: output_t;
   end;
 
@@ -49,12 +55,15 @@ type
     booting: boolean;
     notice: tag_t;
     notice_flush: boolean;
+    notice_bank: bank_t;
+    notice_override: boolean;
   end;
 
   partition_t: record
     input: tag_t;
     shadow_input: array[stage_t] of word_t;
     retire: array[stage_t] of bank_t;
+    issued: array[stage_t] of bank_t;
     halt: array[stage_t] of boolean;
     flush: array[stage_t] of boolean;
     pick: array[stage_t] of choice_t;
@@ -70,18 +79,24 @@ type
   life_t: enum { Free, Waiting, Inside, Dropped };
   credit_t: enum { Held, Returned };
 
+  -- ahead: accepted before that request, on the same bank and direction
   request_t: record
     life: life_t;
     bank: bank_t;
+    write: direction_t;
     noticed: boolean;
     credit: credit_t;
     older: array[tag_t] of boolean;
+    ahead: array[tag_t] of boolean;
   end;
 
 var
   router: router_t;
   part: partition_t;
   request: array[tag_t] of request_t;
+  -- the data path's latest request with an issue notice, per bank and direction; a request
+  -- that ends leaves it undefined, so an override aimed at a finished request matches nothing
+  latest: array[bank_t] of array[direction_t] of tag_t;
   resets_left: 0..RESETS;
   faults_left: 0..FAULTS;
   recovered: boolean;
@@ -93,6 +108,8 @@ begin
   o.kind := Idle;
   undefine o.tag;
   undefine o.flipped;
+  undefine o.bank;
+  undefine o.override;
 end;
 
 procedure clear_word(var w: word_t);
@@ -114,6 +131,8 @@ begin
   c.walk := false;
   undefine c.walk_bank;
   undefine c.walk_offset;
+  c.notified := false;
+  undefine c.notified_bank;
   clear_output(c.out);
 end;
 
@@ -121,18 +140,45 @@ procedure clear_request(var r: request_t);
 begin
   r.life := Free;
   undefine r.bank;
+  undefine r.write;
   r.noticed := false;
   r.credit := Held;
   for u: tag_t do
     r.older[u] := false;
+    r.ahead[u] := false;
   end;
 end;
 
 procedure release(t: tag_t);
 begin
+  for b: bank_t do
+    for d: direction_t do
+      if !isundefined(latest[b][d]) then
+        if latest[b][d] = t then
+          undefine latest[b][d];
+        end;
+      end;
+    end;
+  end;
   clear_request(request[t]);
   for u: tag_t do
     request[u].older[t] := false;
+    request[u].ahead[t] := false;
+  end;
+end;
+
+-- a request reaches the fifo output, after every earlier one of its direction
+procedure accept(t: tag_t; b: bank_t; d: direction_t);
+begin
+  request[t].life := Waiting;
+  request[t].bank := b;
+  request[t].write := d;
+  for u: tag_t do
+    if u != t & request[u].life != Free then
+      if request[u].bank = b & request[u].write = d then
+        request[u].ahead[t] := true;
+      end;
+    end;
   end;
 end;
 
@@ -147,11 +193,14 @@ begin
   router.booting := true;
   undefine router.notice;
   undefine router.notice_flush;
+  undefine router.notice_bank;
+  undefine router.notice_override;
 
   undefine part.input;
   for s: stage_t do
     clear_word(part.shadow_input[s]);
     undefine part.retire[s];
+    undefine part.issued[s];
     part.halt[s] := false;
     part.flush[s] := false;
     part.pick[s] := BANKS;
@@ -166,6 +215,11 @@ begin
 
   for t: tag_t do
     clear_request(request[t]);
+  end;
+  for b: bank_t do
+    for d: direction_t do
+      undefine latest[b][d];
+    end;
   end;
 end;
 
@@ -216,7 +270,10 @@ begin
   if a.kind = Column2 then
     return a.tag = b.tag;
   end;
-  return a.tag = b.tag & a.flipped = b.flipped;
+  if a.kind = Flush then
+    return a.tag = b.tag & a.flipped = b.flipped & a.bank = b.bank & a.override = b.override;
+  end;
+  return a.tag = b.tag & a.flipped = b.flipped & a.bank = b.bank;
 end;
 
 function word_has(w: word_t; t: tag_t): boolean;
@@ -282,15 +339,19 @@ end;
 
 -- one copy of sched_core for one cycle
 -- c is updated to its next state; chosen returns the bank picked, BANKS for none
-procedure core_cycle(var c: core_t; arriving: word_t; retire: bank_t; halt: boolean;
-                     flush: boolean; choice: choice_t; var chosen: choice_t);
+-- issued: the bank of a checked issue notice, which marks the request whose credit may be
+-- blocked; its flush notice, the first of its bank in the walk, then carries the override
+procedure core_cycle(var c: core_t; arriving: word_t; retire: bank_t; issued: bank_t;
+                     halt: boolean; flush: boolean; choice: choice_t; var chosen: choice_t);
 var
   o: output_t;
   b: choice_t;
   offset: count_t;
   found: boolean;
   target: bank_t;
+  overridden: boolean;
 begin
+  overridden := false;
   clear_output(o);
   chosen := BANKS;
 
@@ -324,6 +385,9 @@ begin
       o.kind := Flush;
       o.tag := c.word[b][offset].tag;
       o.flipped := c.word[b][offset].flipped;
+      o.bank := b;
+      o.override := c.notified & c.notified_bank = b;
+      overridden := o.override;
       c.walk_bank := b;
       c.walk_offset := offset + 1;
       if c.issued[b] < offset + 1 then
@@ -349,9 +413,24 @@ begin
       o.kind := Column1;
       o.tag := c.word[choice][c.issued[choice]].tag;
       o.flipped := c.word[choice][c.issued[choice]].flipped;
+      o.bank := choice;
       c.second := c.word[choice][c.issued[choice]];
       c.issued[choice] := c.issued[choice] + 1;
       chosen := choice;
+    end;
+  end;
+
+  -- request with a checked issue notice and no checked credit
+  if !isundefined(issued) then
+    c.notified := true;
+    c.notified_bank := issued;
+  elsif overridden then
+    c.notified := false;
+    undefine c.notified_bank;
+  elsif !isundefined(retire) & c.notified then
+    if retire = c.notified_bank then
+      c.notified := false;
+      undefine c.notified_bank;
     end;
   end;
 
@@ -403,8 +482,7 @@ ruleset t: tag_t; b: bank_t do
   ==>
   begin
     router.ar := t;
-    request[t].life := Waiting;
-    request[t].bank := b;
+    accept(t, b, 0);
   end;
 
   rule "write request at the fifo output"
@@ -412,8 +490,7 @@ ruleset t: tag_t; b: bank_t do
   ==>
   begin
     router.aw := t;
-    request[t].life := Waiting;
-    request[t].bank := b;
+    accept(t, b, 1);
   end;
 end;
 
@@ -473,25 +550,52 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
     p: partition_t;
     t: tag_t;
     b: bank_t;
+    d: direction_t;
     retire: bank_t;
+    issued: bank_t;
     chosen: choice_t;
     replayed: choice_t;
     equal: boolean;
     cause: boolean;
     notice: tag_t;
     notice_flush: boolean;
+    notice_bank: bank_t;
+    notice_override: boolean;
     arriving: word_t;
   begin
     r := router;
     p := part;
     undefine notice;
     undefine notice_flush;
+    undefine notice_bank;
+    undefine notice_override;
     undefine retire;
+    undefine issued;
     faults_left := faults_left - upset - freeze;
 
-    -- data path receives the notice register
+    -- data path receives the notice register and finds its request from bank, direction and
+    -- override alone; the tag only checks the answer
     if !isundefined(r.notice) then
       t := r.notice;
+      b := r.notice_bank;
+      assert request[t].life != Free "notice for a request that does not exist";
+      assert request[t].bank = b "notice with another bank than its request's";
+      d := request[t].write;
+      if r.notice_override then
+        assert r.notice_flush "override on an issue notice";
+        assert !isundefined(latest[b][d]) "override notice matches no request";
+        assert latest[b][d] = t "override notice matches another request";
+      else
+        assert !request[t].noticed "notice without override for a request that had its notice";
+        -- a frozen channel's lost requests are the exception that the rule states
+        for u: tag_t do
+          if u != t & request[u].ahead[t] & !request[u].noticed then
+            if !(request[t].life = Dropped & request[u].life = Inside) then
+              error "notice matches an older request of its bank and direction";
+            end;
+          end;
+        end;
+      end;
       if !r.notice_flush then
         assert request[t].life = Inside & !request[t].noticed & request[t].credit = Held
           "issue notice that the data path does not expect";
@@ -503,6 +607,7 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
           end;
         end;
         request[t].noticed := true;
+        latest[b][d] := t;
       elsif request[t].life = Dropped then
         release(t);
       else
@@ -518,6 +623,9 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
       assert p.recovery = Run "issue notice passes the comparator during recovery";
       notice := p.checked.tag;
       notice_flush := false;
+      notice_bank := p.checked.bank;
+      notice_override := false;
+      issued := p.checked.bank;
     case Column2:
       t := p.checked.tag;
       assert p.recovery = Run "column credit passes the comparator during recovery";
@@ -534,6 +642,8 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
       request[t].credit := Returned;
       notice := t;
       notice_flush := true;
+      notice_bank := p.checked.bank;
+      notice_override := p.checked.override;
     case WalkDone:
       assert p.recovery = Walk "walk done outside the walk";
     else
@@ -558,6 +668,8 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
         assert isundefined(notice) "top flush notice meets a partition notice";
         notice := t;
         notice_flush := true;
+        notice_bank := request[t].bank;
+        notice_override := false;
         request[t].life := Dropped;
       else
         b := request[t].bank;
@@ -576,8 +688,12 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
     copy_tag(router.notice, notice);
     if isundefined(notice) then
       undefine router.notice_flush;
+      undefine router.notice_bank;
+      undefine router.notice_override;
     else
       router.notice_flush := notice_flush;
+      router.notice_bank := notice_bank;
+      router.notice_override := notice_override;
     end;
 
     -- channel_input
@@ -594,6 +710,8 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
     end;
     copy_bank(part.retire[0], retire);
     copy_bank(part.retire[1], p.retire[0]);
+    copy_bank(part.issued[0], issued);
+    copy_bank(part.issued[1], p.issued[0]);
     part.halt[0] := halted(p.recovery);
     part.halt[1] := p.halt[0];
     part.flush[0] := p.recovery = FlushStart;
@@ -605,12 +723,12 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
       arriving.tag := p.input;
       arriving.flipped := false;
     end;
-    core_cycle(part.primary, arriving, retire, halted(p.recovery),
+    core_cycle(part.primary, arriving, retire, issued, halted(p.recovery),
                p.recovery = FlushStart, choice, chosen);
     part.pick[0] := chosen;
     part.pick[1] := p.pick[0];
-    core_cycle(part.shadow, p.shadow_input[1], p.retire[1], p.halt[1], p.flush[1],
-               p.pick[1], replayed);
+    core_cycle(part.shadow, p.shadow_input[1], p.retire[1], p.issued[1], p.halt[1],
+               p.flush[1], p.pick[1], replayed);
     assert replayed = p.pick[1] "shadow cannot repeat the primary's pick";
 
     -- delay line and comparator
@@ -689,6 +807,12 @@ liveness "the channel drains or stays frozen with its fifo moving"
 
 cover "a flush notice overrides an issue notice"
   exists t: tag_t do request[t].noticed & request[t].credit = Returned end;
+
+cover "an override comes while a request of the same bank and direction waits for its notice"
+  !isundefined(router.notice)
+  & exists u: tag_t do
+    router.notice_override & request[router.notice].ahead[u] & !request[u].noticed
+  end;
 
 cover "a walk credit returns while the walk runs"
   part.primary.walk & part.checked.kind = Flush;

@@ -1,6 +1,7 @@
 module ahb_regs (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
+  input  logic        either_rst_n,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -42,8 +43,8 @@ module ahb_regs (
   localparam logic [2:0] AddrFaultInject = 3'd6;
   localparam logic [2:0] AddrFaultStatus = 3'd7;
 
-  // reset values: enable 0, refresh_en 1, cke 0, odt_en 0; timing in cycles
-  localparam logic [3:0]  CtrlReset     = 4'b0010;
+  // reset values: enable 0, refresh_en 0, cke 0, odt_en 0; timing in cycles
+  localparam logic [3:0]  CtrlReset     = 4'b0000;
   localparam logic [31:0] Timing0Reset  = {4'd2, 5'd7, 4'd2, 6'd10, 5'd7, 4'd3, 4'd3};
   localparam logic [31:0] Timing1Reset  = {6'd2, 8'd20, 4'd4, 4'd3, 5'd5, 5'd6};
   localparam logic [15:0] RefreshReset  = 16'd1092;
@@ -62,6 +63,8 @@ module ahb_regs (
   logic [31:0] stored;
   logic [31:0] written;
   logic [31:0] read_word;
+  logic [1:0]  ctrl_kept;
+  logic [1:0]  ctrl_cleared;
 
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp     = 1'b0;
@@ -136,7 +139,7 @@ module ahb_regs (
   // data phase writes
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
-      ctrl         <= CtrlReset;
+      ctrl_kept    <= CtrlReset[3:2];
       timing0      <= Timing0Reset;
       timing1      <= Timing1Reset;
       refresh      <= RefreshReset;
@@ -145,7 +148,7 @@ module ahb_regs (
       fault_inject <= 7'd0;
     end else if (write_pending) begin
       case (write_index)
-        AddrCtrl:        ctrl         <= ahb_hwdata[3:0];
+        AddrCtrl:        ctrl_kept    <= ahb_hwdata[3:2];
         AddrTiming0:     timing0      <= ahb_hwdata;
         AddrTiming1:     timing1      <= ahb_hwdata;
         AddrRefresh:     refresh      <= ahb_hwdata[15:0];
@@ -156,6 +159,18 @@ module ahb_regs (
       endcase
     end
   end
+
+  // A sched_clk reset clears enable and refresh_en as well. The scheduler then takes every bank
+  // as closed, so no request and no REF may start before software has closed the open rows.
+  always_ff @(posedge fab_clk or negedge either_rst_n) begin
+    if (!either_rst_n) begin
+      ctrl_cleared <= CtrlReset[1:0];
+    end else if (write_pending && write_index == AddrCtrl) begin
+      ctrl_cleared <= ahb_hwdata[1:0];
+    end
+  end
+
+  assign ctrl = {ctrl_kept, ctrl_cleared};
 
   // strobes, one cycle after the register update
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin

@@ -26,6 +26,8 @@ module channel_input (
   // internal signals of primary timing
   input  logic        retire_valid,
   input  logic [2:0]  retire_bank,
+  input  logic        issued_valid,
+  input  logic [2:0]  issued_bank,
   input  logic        halt,
   input  logic        flush_start,
 
@@ -73,6 +75,8 @@ module channel_input (
   output logic        shadow_dfi_init_complete, shadow_dfi_phyupd_req,
   output logic        shadow_retire_valid,
   output logic [2:0]  shadow_retire_bank,
+  output logic        shadow_issued_valid,
+  output logic [2:0]  shadow_issued_bank,
   output logic        shadow_halt,
   output logic        shadow_flush_start
 );
@@ -188,11 +192,12 @@ module channel_input (
   } = shadow_settings;
 
   delay_line #(
-    .WIDTH(6)
+    .WIDTH(10)
   ) u_internal_delay (
     .clk(clk),
-    .d  ({retire_valid, retire_bank, halt, flush_start}),
-    .q  ({shadow_retire_valid, shadow_retire_bank, shadow_halt, shadow_flush_start})
+    .d  ({retire_valid, retire_bank, issued_valid, issued_bank, halt, flush_start}),
+    .q  ({shadow_retire_valid, shadow_retire_bank, shadow_issued_valid, shadow_issued_bank,
+          shadow_halt, shadow_flush_start})
   );
 
   // shadow reset, released two edges after the partition's

@@ -28,6 +28,10 @@ module command_issue (
   input  logic [2:0]        walk_bank,
   input  logic              walk_write,
   input  logic [5:0]        walk_id,
+  input  logic              issued_valid,
+  input  logic [2:0]        issued_bank,
+  input  logic              retire_valid,
+  input  logic [2:0]        retire_bank,
   output logic              column_go,
   output logic [7:0]        pop,
   output logic [7:0]        activate,
@@ -50,6 +54,8 @@ module command_issue (
   output logic              notice_write,
   output logic              notice_flush,
   output logic [5:0]        notice_id,
+  output logic [2:0]        notice_bank,
+  output logic              notice_override,
   output logic              credit_valid,
   output logic [2:0]        credit_bank,
   output logic              phyupd_ack
@@ -83,6 +89,11 @@ module command_issue (
   logic        next_notice_write;
   logic        next_notice_flush;
   logic [5:0]  next_notice_id;
+  logic [2:0]  next_notice_bank;
+  logic        next_notice_override;
+  logic        notified;
+  logic [2:0]  notified_bank;
+  logic        walk_override;
   logic        next_credit;
   logic [2:0]  next_credit_bank;
 
@@ -187,59 +198,84 @@ module command_issue (
     end
   end
 
+  // Request whose issue notice passed the compare and whose credit has not. Only a mismatch
+  // between its two column commands leaves it set, and the walk reaches that request first in
+  // its bank, because the walk starts each bank at the oldest word without a checked credit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notified      <= 1'b0;
+      notified_bank <= 3'd0;
+    end else if (issued_valid) begin
+      notified      <= 1'b1;
+      notified_bank <= issued_bank;
+    end else if (walk_override || (retire_valid && retire_bank == notified_bank)) begin
+      notified      <= 1'b0;
+    end
+  end
+
+  assign walk_override = walk_notice & notified & (walk_bank == notified_bank);
+
   // walk notices never meet issue notices, because the walk runs under halt
   always_comb begin
     if (walk_notice) begin
-      next_notice       = 1'b1;
-      next_notice_write = walk_write;
-      next_notice_flush = 1'b1;
-      next_notice_id    = walk_id;
-      next_credit       = 1'b1;
-      next_credit_bank  = walk_bank;
+      next_notice          = 1'b1;
+      next_notice_write    = walk_write;
+      next_notice_flush    = 1'b1;
+      next_notice_id       = walk_id;
+      next_notice_bank     = walk_bank;
+      next_notice_override = walk_override;
+      next_credit          = 1'b1;
+      next_credit_bank     = walk_bank;
     end else begin
-      next_notice       = column_go;
-      next_notice_write = column_go & chosen_word[27];
-      next_notice_flush = 1'b0;
-      next_notice_id    = {6{column_go}} & chosen_word[26:21];
-      next_credit       = second_pending;
-      next_credit_bank  = {3{second_pending}} & second_bank;
+      next_notice          = column_go;
+      next_notice_write    = column_go & chosen_word[27];
+      next_notice_flush    = 1'b0;
+      next_notice_id       = {6{column_go}} & chosen_word[26:21];
+      next_notice_bank     = {3{column_go}} & chosen_bank;
+      next_notice_override = 1'b0;
+      next_credit          = second_pending;
+      next_credit_bank     = {3{second_pending}} & second_bank;
     end
   end
 
   // output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cmd_valid    <= 1'b0;
-      cmd_ras_n    <= 1'b1;
-      cmd_cas_n    <= 1'b1;
-      cmd_we_n     <= 1'b1;
-      cmd_bank     <= 3'd0;
-      cmd_address  <= 14'd0;
-      cmd_odt      <= 1'b0;
-      cmd_cke      <= 1'b0;
-      notice_valid <= 1'b0;
-      notice_write <= 1'b0;
-      notice_flush <= 1'b0;
-      notice_id    <= 6'd0;
-      credit_valid <= 1'b0;
-      credit_bank  <= 3'd0;
-      phyupd_ack   <= 1'b0;
+      cmd_valid       <= 1'b0;
+      cmd_ras_n       <= 1'b1;
+      cmd_cas_n       <= 1'b1;
+      cmd_we_n        <= 1'b1;
+      cmd_bank        <= 3'd0;
+      cmd_address     <= 14'd0;
+      cmd_odt         <= 1'b0;
+      cmd_cke         <= 1'b0;
+      notice_valid    <= 1'b0;
+      notice_write    <= 1'b0;
+      notice_flush    <= 1'b0;
+      notice_id       <= 6'd0;
+      notice_bank     <= 3'd0;
+      notice_override <= 1'b0;
+      credit_valid    <= 1'b0;
+      credit_bank     <= 3'd0;
+      phyupd_ack      <= 1'b0;
     end else begin
-      cmd_valid    <= next_valid;
-      cmd_ras_n    <= next_ras_n;
-      cmd_cas_n    <= next_cas_n;
-      cmd_we_n     <= next_we_n;
-      cmd_bank     <= next_bank;
-      cmd_address  <= next_address;
-      cmd_odt      <= cfg_odt_en & next_valid & next_ras_n & ~next_cas_n & ~next_we_n;
-      cmd_cke      <= cfg_cke;
-      notice_valid <= next_notice;
-      notice_write <= next_notice_write;
-      notice_flush <= next_notice_flush;
-      notice_id    <= next_notice_id;
-      credit_valid <= next_credit;
-      credit_bank  <= next_credit_bank;
-      phyupd_ack   <= phyupd_req & ~halt & rd_idle & wr_idle & ~second_pending;
+      cmd_valid       <= next_valid;
+      cmd_ras_n       <= next_ras_n;
+      cmd_cas_n       <= next_cas_n;
+      cmd_we_n        <= next_we_n;
+      cmd_bank        <= next_bank;
+      cmd_address     <= next_address;
+      cmd_odt         <= cfg_odt_en & next_valid & next_ras_n & ~next_cas_n & ~next_we_n;
+      cmd_cke         <= cfg_cke;
+      notice_valid    <= next_notice;
+      notice_write    <= next_notice_write;
+      notice_flush    <= next_notice_flush;
+      notice_id       <= next_notice_id;
+      notice_bank     <= next_notice_bank;
+      notice_override <= next_notice_override;
+      credit_valid    <= next_credit;
+      credit_bank     <= next_credit_bank;
+      phyupd_ack      <= phyupd_req & ~halt & rd_idle & wr_idle & ~second_pending;
     end
   end
 

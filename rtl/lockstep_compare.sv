@@ -10,6 +10,8 @@ module lockstep_compare (
   input  logic        primary_cmd_odt, primary_cmd_cke,
   input  logic        primary_notice_valid, primary_notice_write, primary_notice_flush,
   input  logic [5:0]  primary_notice_id,
+  input  logic [2:0]  primary_notice_bank,
+  input  logic        primary_notice_override,
   input  logic        primary_credit_valid,
   input  logic [2:0]  primary_credit_bank,
   input  logic        primary_phyupd_ack,
@@ -24,6 +26,8 @@ module lockstep_compare (
   input  logic        shadow_cmd_odt, shadow_cmd_cke,
   input  logic        shadow_notice_valid, shadow_notice_write, shadow_notice_flush,
   input  logic [5:0]  shadow_notice_id,
+  input  logic [2:0]  shadow_notice_bank,
+  input  logic        shadow_notice_override,
   input  logic        shadow_credit_valid,
   input  logic [2:0]  shadow_credit_bank,
   input  logic        shadow_phyupd_ack,
@@ -47,6 +51,8 @@ module lockstep_compare (
   output logic        checked_phyupd_ack,
   output logic        checked_notice_valid, checked_notice_write, checked_notice_flush,
   output logic [5:0]  checked_notice_id,
+  output logic [2:0]  checked_notice_bank,
+  output logic        checked_notice_override,
   output logic        checked_credit_valid,
   output logic [2:0]  checked_credit_bank,
   output logic        checked_walk_done,
@@ -57,17 +63,36 @@ module lockstep_compare (
   output logic        fault_frozen
 );
 
+  localparam int CHECKED = 42;
+  localparam int CKE_BIT = 19;
+  localparam int ACK_BIT = 18;
+
+  // checked register, idle command and nothing to report
+  localparam logic [CHECKED-1:0] CheckedReset = {4'b1111, 38'd0};
+
   logic        outputs_equal;
   logic        cores_equal;
   logic        walk_equal;
   logic        copies_equal;
+  logic        duplicates_equal;
   logic        blocked;
+  logic        blocked_copy_n;
+  logic        blocked_copy;
   logic        blocked_next;
+  logic        frozen_copy_n;
+  logic        frozen_copy;
   logic        frozen_next;
   logic        start_event;
   logic        freeze_event;
   logic        pass;
   logic        load_recovery;
+
+  logic [CHECKED-1:0] checked;
+  logic [CHECKED-1:0] checked_copy_n;
+  logic [CHECKED-1:0] checked_copy;
+  logic [CHECKED-1:0] checked_next;
+  logic               cke_hold;
+  logic               phyupd_ack_hold;
 
   logic        cs_n_next;
   logic        ras_n_next, cas_n_next, we_n_next;
@@ -76,6 +101,8 @@ module lockstep_compare (
   logic        odt_next, cke_next, phyupd_ack_next;
   logic        notice_valid_next, notice_write_next, notice_flush_next;
   logic [5:0]  notice_id_next;
+  logic [2:0]  notice_bank_next;
+  logic        notice_override_next;
   logic        credit_valid_next;
   logic [2:0]  credit_bank_next;
   logic        walk_done_next;
@@ -84,13 +111,15 @@ module lockstep_compare (
                           primary_cmd_we_n, primary_cmd_bank, primary_cmd_address,
                           primary_cmd_odt, primary_cmd_cke,
                           primary_notice_valid, primary_notice_write, primary_notice_flush,
-                          primary_notice_id, primary_credit_valid, primary_credit_bank,
+                          primary_notice_id, primary_notice_bank, primary_notice_override,
+                          primary_credit_valid, primary_credit_bank,
                           primary_phyupd_ack, primary_walk_done}
                       == {shadow_cmd_valid, shadow_cmd_ras_n, shadow_cmd_cas_n,
                           shadow_cmd_we_n, shadow_cmd_bank, shadow_cmd_address,
                           shadow_cmd_odt, shadow_cmd_cke,
                           shadow_notice_valid, shadow_notice_write, shadow_notice_flush,
-                          shadow_notice_id, shadow_credit_valid, shadow_credit_bank,
+                          shadow_notice_id, shadow_notice_bank, shadow_notice_override,
+                          shadow_credit_valid, shadow_credit_bank,
                           shadow_phyupd_ack, shadow_walk_done};
 
   // the open flags keep the state of the mismatch until the walk ends, so the walk skips them
@@ -101,37 +130,52 @@ module lockstep_compare (
                      == {recovery_b_halt, recovery_b_precharge_all, recovery_b_refresh,
                          recovery_b_flush_start, recovery_b_walk};
 
+  // own state against its inverted copy
+  assign duplicates_equal = {checked, blocked, fault_frozen}
+                         == {checked_copy, blocked_copy, frozen_copy};
+
   // fault decisions
   assign walk_equal    = recovery_a_walk & outputs_equal;
-  assign freeze_event  = !fault_frozen & (!copies_equal | (recovery_a_walk & !outputs_equal));
+  assign freeze_event  = !duplicates_equal
+                       | (!fault_frozen & (!copies_equal | (recovery_a_walk & !outputs_equal)));
 
   // a core difference while blocked is ignored, since the recovery is already timing the dram
-  assign start_event   = !fault_frozen & copies_equal & !recovery_a_walk & !blocked
-                       & !cores_equal;
-  assign pass          = !fault_frozen & copies_equal & (walk_equal | (!blocked & cores_equal));
-  assign load_recovery = !fault_frozen & copies_equal
+  assign start_event   = !fault_frozen & duplicates_equal & copies_equal & !recovery_a_walk
+                       & !blocked & !cores_equal;
+  assign pass          = !fault_frozen & duplicates_equal & copies_equal
+                       & (walk_equal | (!blocked & cores_equal));
+  assign load_recovery = !fault_frozen & duplicates_equal & copies_equal
                        & (recovery_a_precharge_all | recovery_a_refresh);
   assign blocked_next  = (blocked | start_event) & !recovery_a_walk;
   assign frozen_next   = fault_frozen | freeze_event;
 
+  // A held field whose two copies differ is taken from the scheduler copies instead, so the
+  // upset value leaves for one cycle only.
+  assign cke_hold        = (checked_cke != checked_copy[CKE_BIT])
+                         ? primary_cmd_cke : checked_cke;
+  assign phyupd_ack_hold = (checked_phyupd_ack != checked_copy[ACK_BIT])
+                         ? primary_phyupd_ack : checked_phyupd_ack;
+
   // output multiplexer
   always_comb begin
-    cs_n_next         = 1'b1;
-    ras_n_next        = 1'b1;
-    cas_n_next        = 1'b1;
-    we_n_next         = 1'b1;
-    bank_next         = '0;
-    address_next      = '0;
-    odt_next          = 1'b0;
-    cke_next          = checked_cke;
-    phyupd_ack_next   = checked_phyupd_ack & phyupd_req;
-    notice_valid_next = 1'b0;
-    notice_write_next = 1'b0;
-    notice_flush_next = 1'b0;
-    notice_id_next    = '0;
-    credit_valid_next = 1'b0;
-    credit_bank_next  = '0;
-    walk_done_next    = 1'b0;
+    cs_n_next            = 1'b1;
+    ras_n_next           = 1'b1;
+    cas_n_next           = 1'b1;
+    we_n_next            = 1'b1;
+    bank_next            = '0;
+    address_next         = '0;
+    odt_next             = 1'b0;
+    cke_next             = cke_hold;
+    phyupd_ack_next      = phyupd_ack_hold & phyupd_req;
+    notice_valid_next    = 1'b0;
+    notice_write_next    = 1'b0;
+    notice_flush_next    = 1'b0;
+    notice_id_next       = '0;
+    notice_bank_next     = '0;
+    notice_override_next = 1'b0;
+    credit_valid_next    = 1'b0;
+    credit_bank_next     = '0;
+    walk_done_next       = 1'b0;
 
     if (load_recovery) begin
       cs_n_next        = 1'b0;
@@ -140,15 +184,17 @@ module lockstep_compare (
       we_n_next        = recovery_a_refresh;
       address_next[10] = recovery_a_precharge_all;
     end else if (pass) begin
-      cke_next          = primary_cmd_cke;
-      phyupd_ack_next   = primary_phyupd_ack;
-      notice_valid_next = primary_notice_valid;
-      notice_write_next = primary_notice_write;
-      notice_flush_next = primary_notice_flush;
-      notice_id_next    = primary_notice_id;
-      credit_valid_next = primary_credit_valid;
-      credit_bank_next  = primary_credit_bank;
-      walk_done_next    = primary_walk_done;
+      cke_next             = primary_cmd_cke;
+      phyupd_ack_next      = primary_phyupd_ack;
+      notice_valid_next    = primary_notice_valid;
+      notice_write_next    = primary_notice_write;
+      notice_flush_next    = primary_notice_flush;
+      notice_id_next       = primary_notice_id;
+      notice_bank_next     = primary_notice_bank;
+      notice_override_next = primary_notice_override;
+      credit_valid_next    = primary_credit_valid;
+      credit_bank_next     = primary_credit_bank;
+      walk_done_next       = primary_walk_done;
       if (primary_cmd_valid) begin
         cs_n_next    = 1'b0;
         ras_n_next   = primary_cmd_ras_n;
@@ -161,44 +207,36 @@ module lockstep_compare (
     end
   end
 
-  // checked register
+  assign checked_next = {cs_n_next, ras_n_next, cas_n_next, we_n_next, bank_next, address_next,
+                         odt_next, cke_next, phyupd_ack_next,
+                         notice_valid_next, notice_write_next, notice_flush_next, notice_id_next,
+                         notice_bank_next, notice_override_next,
+                         credit_valid_next, credit_bank_next, walk_done_next};
+
+  // checked register and its inverted copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      checked_cs_n         <= 1'b1;
-      checked_ras_n        <= 1'b1;
-      checked_cas_n        <= 1'b1;
-      checked_we_n         <= 1'b1;
-      checked_bank         <= '0;
-      checked_address      <= '0;
-      checked_odt          <= 1'b0;
-      checked_cke          <= 1'b0;
-      checked_phyupd_ack   <= 1'b0;
-      checked_notice_valid <= 1'b0;
-      checked_notice_write <= 1'b0;
-      checked_notice_flush <= 1'b0;
-      checked_notice_id    <= '0;
-      checked_credit_valid <= 1'b0;
-      checked_credit_bank  <= '0;
-      checked_walk_done    <= 1'b0;
+      checked <= CheckedReset;
     end else begin
-      checked_cs_n         <= cs_n_next;
-      checked_ras_n        <= ras_n_next;
-      checked_cas_n        <= cas_n_next;
-      checked_we_n         <= we_n_next;
-      checked_bank         <= bank_next;
-      checked_address      <= address_next;
-      checked_odt          <= odt_next;
-      checked_cke          <= cke_next;
-      checked_phyupd_ack   <= phyupd_ack_next;
-      checked_notice_valid <= notice_valid_next;
-      checked_notice_write <= notice_write_next;
-      checked_notice_flush <= notice_flush_next;
-      checked_notice_id    <= notice_id_next;
-      checked_credit_valid <= credit_valid_next;
-      checked_credit_bank  <= credit_bank_next;
-      checked_walk_done    <= walk_done_next;
+      checked <= checked_next;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checked_copy_n <= ~CheckedReset;
+    end else begin
+      checked_copy_n <= ~checked_next;
+    end
+  end
+
+  assign checked_copy = ~checked_copy_n;
+
+  assign {checked_cs_n, checked_ras_n, checked_cas_n, checked_we_n, checked_bank,
+          checked_address, checked_odt, checked_cke, checked_phyupd_ack,
+          checked_notice_valid, checked_notice_write, checked_notice_flush, checked_notice_id,
+          checked_notice_bank, checked_notice_override,
+          checked_credit_valid, checked_credit_bank, checked_walk_done} = checked;
 
   // fault state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -216,5 +254,19 @@ module lockstep_compare (
       fault_frozen   <= frozen_next;
     end
   end
+
+  // inverted copies of the two flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocked_copy_n <= 1'b1;
+      frozen_copy_n  <= 1'b1;
+    end else begin
+      blocked_copy_n <= ~blocked_next;
+      frozen_copy_n  <= ~frozen_next;
+    end
+  end
+
+  assign blocked_copy = ~blocked_copy_n;
+  assign frozen_copy  = ~frozen_copy_n;
 
 endmodule

@@ -6,6 +6,7 @@ module recovery_seq #(
   input  logic       start,
 
   input  logic       cfg_valid,
+  input  logic       cfg_refresh_en,
   input  logic       init_complete,
   input  logic [4:0] cfg_t_ras,
   input  logic [3:0] cfg_t_rtp,
@@ -167,8 +168,13 @@ module recovery_seq #(
           state_next = commands_allowed ? PRECHARGE : FLUSH;
         end
       end
+      // no REF before software has enabled refresh, since the dram may still be initializing
       PRECHARGE, PRECHARGE_WAIT: begin
-        state_next = step_done ? REFRESH : PRECHARGE_WAIT;
+        if (step_done) begin
+          state_next = cfg_refresh_en ? REFRESH : FLUSH;
+        end else begin
+          state_next = PRECHARGE_WAIT;
+        end
       end
       REFRESH, REFRESH_WAIT: begin
         state_next = step_done ? FLUSH : REFRESH_WAIT;

@@ -61,6 +61,8 @@ module sched_channel #(
   output logic        issue_write,
   output logic        issue_flush,
   output logic [5:0]  issue_id,
+  output logic [2:0]  issue_bank,
+  output logic        issue_override,
   output logic        credit_valid,
   output logic [2:0]  credit_bank,
 
@@ -69,7 +71,7 @@ module sched_channel #(
   output logic        fault_frozen
 );
 
-  localparam int COMPARED = 46;
+  localparam int COMPARED = 50;
 
   logic        test_enable;
   logic        shadow_rst_n;
@@ -115,6 +117,8 @@ module sched_channel #(
   logic        shadow_dfi_init_complete, shadow_dfi_phyupd_req;
   logic        shadow_retire_valid;
   logic [2:0]  shadow_retire_bank;
+  logic        shadow_issued_valid;
+  logic [2:0]  shadow_issued_bank;
   logic        shadow_halt, shadow_flush_start;
 
   // core outputs
@@ -124,6 +128,8 @@ module sched_channel #(
   logic        primary_cmd_odt, primary_cmd_cke;
   logic        primary_notice_valid, primary_notice_write, primary_notice_flush;
   logic [5:0]  primary_notice_id;
+  logic [2:0]  primary_notice_bank;
+  logic        primary_notice_override;
   logic        primary_credit_valid;
   logic [2:0]  primary_credit_bank;
   logic        primary_phyupd_ack;
@@ -136,6 +142,8 @@ module sched_channel #(
   logic        shadow_cmd_odt, shadow_cmd_cke;
   logic        shadow_notice_valid, shadow_notice_write, shadow_notice_flush;
   logic [5:0]  shadow_notice_id;
+  logic [2:0]  shadow_notice_bank;
+  logic        shadow_notice_override;
   logic        shadow_credit_valid;
   logic [2:0]  shadow_credit_bank;
   logic        shadow_phyupd_ack;
@@ -151,6 +159,8 @@ module sched_channel #(
   logic        delayed_cmd_odt, delayed_cmd_cke;
   logic        delayed_notice_valid, delayed_notice_write, delayed_notice_flush;
   logic [5:0]  delayed_notice_id;
+  logic [2:0]  delayed_notice_bank;
+  logic        delayed_notice_override;
   logic        delayed_credit_valid;
   logic [2:0]  delayed_credit_bank;
   logic        delayed_phyupd_ack;
@@ -164,10 +174,13 @@ module sched_channel #(
   logic        checked_odt, checked_cke, checked_phyupd_ack;
   logic        checked_notice_valid, checked_notice_write, checked_notice_flush;
   logic [5:0]  checked_notice_id;
+  logic [2:0]  checked_notice_bank;
+  logic        checked_notice_override;
   logic        checked_credit_valid;
   logic [2:0]  checked_credit_bank;
   logic        checked_walk_done;
   logic        retire_valid;
+  logic        issued_valid;
 
   // recovery
   logic        recovery_start;
@@ -227,6 +240,8 @@ module sched_channel #(
     .dfi_phyupd_req             (dfi_phyupd_req),
     .retire_valid               (retire_valid),
     .retire_bank                (checked_credit_bank),
+    .issued_valid               (issued_valid),
+    .issued_bank                (checked_notice_bank),
     .halt                       (recovery_a_halt),
     .flush_start                (recovery_a_flush_start),
     .primary_req_valid          (primary_req_valid),
@@ -300,6 +315,8 @@ module sched_channel #(
     .shadow_dfi_phyupd_req      (shadow_dfi_phyupd_req),
     .shadow_retire_valid        (shadow_retire_valid),
     .shadow_retire_bank         (shadow_retire_bank),
+    .shadow_issued_valid        (shadow_issued_valid),
+    .shadow_issued_bank         (shadow_issued_bank),
     .shadow_halt                (shadow_halt),
     .shadow_flush_start         (shadow_flush_start)
   );
@@ -347,6 +364,8 @@ module sched_channel #(
     .dfi_phyupd_req    (primary_dfi_phyupd_req),
     .retire_valid      (retire_valid),
     .retire_bank       (checked_credit_bank),
+    .issued_valid      (issued_valid),
+    .issued_bank       (checked_notice_bank),
     .halt              (recovery_a_halt),
     .flush_start       (recovery_a_flush_start),
     .cmd_valid         (primary_cmd_valid),
@@ -361,6 +380,8 @@ module sched_channel #(
     .notice_write      (primary_notice_write),
     .notice_flush      (primary_notice_flush),
     .notice_id         (primary_notice_id),
+    .notice_bank       (primary_notice_bank),
+    .notice_override   (primary_notice_override),
     .credit_valid      (primary_credit_valid),
     .credit_bank       (primary_credit_bank),
     .phyupd_ack        (primary_phyupd_ack),
@@ -411,6 +432,8 @@ module sched_channel #(
     .dfi_phyupd_req    (shadow_dfi_phyupd_req),
     .retire_valid      (shadow_retire_valid),
     .retire_bank       (shadow_retire_bank),
+    .issued_valid      (shadow_issued_valid),
+    .issued_bank       (shadow_issued_bank),
     .halt              (shadow_halt),
     .flush_start       (shadow_flush_start),
     .cmd_valid         (shadow_cmd_valid),
@@ -425,6 +448,8 @@ module sched_channel #(
     .notice_write      (shadow_notice_write),
     .notice_flush      (shadow_notice_flush),
     .notice_id         (shadow_notice_id),
+    .notice_bank       (shadow_notice_bank),
+    .notice_override   (shadow_notice_override),
     .credit_valid      (shadow_credit_valid),
     .credit_bank       (shadow_credit_bank),
     .phyupd_ack        (shadow_phyupd_ack),
@@ -437,8 +462,8 @@ module sched_channel #(
     primary_cmd_valid, primary_cmd_ras_n, primary_cmd_cas_n, primary_cmd_we_n,
     primary_cmd_bank, primary_cmd_address, primary_cmd_odt, primary_cmd_cke,
     primary_notice_valid, primary_notice_write, primary_notice_flush, primary_notice_id,
-    primary_credit_valid, primary_credit_bank, primary_phyupd_ack, primary_bank_open,
-    primary_walk_done
+    primary_notice_bank, primary_notice_override, primary_credit_valid, primary_credit_bank,
+    primary_phyupd_ack, primary_bank_open, primary_walk_done
   };
 
   delay_line #(
@@ -453,8 +478,8 @@ module sched_channel #(
     delayed_cmd_valid, delayed_cmd_ras_n, delayed_cmd_cas_n, delayed_cmd_we_n,
     delayed_cmd_bank, delayed_cmd_address, delayed_cmd_odt, delayed_cmd_cke,
     delayed_notice_valid, delayed_notice_write, delayed_notice_flush, delayed_notice_id,
-    delayed_credit_valid, delayed_credit_bank, delayed_phyupd_ack, delayed_bank_open,
-    delayed_walk_done
+    delayed_notice_bank, delayed_notice_override, delayed_credit_valid, delayed_credit_bank,
+    delayed_phyupd_ack, delayed_bank_open, delayed_walk_done
   } = delayed_compared;
 
   lockstep_compare u_compare (
@@ -472,6 +497,8 @@ module sched_channel #(
     .primary_notice_write    (delayed_notice_write),
     .primary_notice_flush    (delayed_notice_flush),
     .primary_notice_id       (delayed_notice_id),
+    .primary_notice_bank     (delayed_notice_bank),
+    .primary_notice_override (delayed_notice_override),
     .primary_credit_valid    (delayed_credit_valid),
     .primary_credit_bank     (delayed_credit_bank),
     .primary_phyupd_ack      (delayed_phyupd_ack),
@@ -489,6 +516,8 @@ module sched_channel #(
     .shadow_notice_write     (shadow_notice_write),
     .shadow_notice_flush     (shadow_notice_flush),
     .shadow_notice_id        (shadow_notice_id),
+    .shadow_notice_bank      (shadow_notice_bank),
+    .shadow_notice_override  (shadow_notice_override),
     .shadow_credit_valid     (shadow_credit_valid),
     .shadow_credit_bank      (shadow_credit_bank),
     .shadow_phyupd_ack       (shadow_phyupd_ack),
@@ -519,6 +548,8 @@ module sched_channel #(
     .checked_notice_write    (checked_notice_write),
     .checked_notice_flush    (checked_notice_flush),
     .checked_notice_id       (checked_notice_id),
+    .checked_notice_bank     (checked_notice_bank),
+    .checked_notice_override (checked_notice_override),
     .checked_credit_valid    (checked_credit_valid),
     .checked_credit_bank     (checked_credit_bank),
     .checked_walk_done       (checked_walk_done),
@@ -532,6 +563,9 @@ module sched_channel #(
   // to the write pointers
   assign retire_valid = checked_credit_valid;
 
+  // a checked issue notice tells both copies which request may need an override at the walk
+  assign issued_valid = checked_notice_valid & ~checked_notice_flush;
+
   // recovery, copy A on primary timing
   recovery_seq #(
     .INVERT(1'b0)
@@ -540,6 +574,7 @@ module sched_channel #(
     .rst_n             (sched_rst_n),
     .start             (recovery_start),
     .cfg_valid         (primary_cfg_valid),
+    .cfg_refresh_en    (primary_cfg_refresh_en),
     .init_complete     (primary_dfi_init_complete),
     .cfg_t_ras         (primary_cfg_t_ras),
     .cfg_t_rtp         (primary_cfg_t_rtp),
@@ -588,6 +623,7 @@ module sched_channel #(
     .rst_n             (shadow_rst_n),
     .start             (late_start),
     .cfg_valid         (shadow_cfg_valid),
+    .cfg_refresh_en    (shadow_cfg_refresh_en),
     .init_complete     (shadow_dfi_init_complete),
     .cfg_t_ras         (shadow_cfg_t_ras),
     .cfg_t_rtp         (shadow_cfg_t_rtp),
@@ -620,11 +656,13 @@ module sched_channel #(
   assign dfi_cke_p0     = checked_cke;
   assign dfi_phyupd_ack = checked_phyupd_ack;
 
-  assign issue_valid  = checked_notice_valid;
-  assign issue_write  = checked_notice_write;
-  assign issue_flush  = checked_notice_flush;
-  assign issue_id     = checked_notice_id;
-  assign credit_valid = checked_credit_valid;
-  assign credit_bank  = checked_credit_bank;
+  assign issue_valid    = checked_notice_valid;
+  assign issue_write    = checked_notice_write;
+  assign issue_flush    = checked_notice_flush;
+  assign issue_id       = checked_notice_id;
+  assign issue_bank     = checked_notice_bank;
+  assign issue_override = checked_notice_override;
+  assign credit_valid   = checked_credit_valid;
+  assign credit_bank    = checked_credit_bank;
 
 endmodule

@@ -26,6 +26,8 @@ module sched_core #(
   // from the checked stream and recovery (shadow: two cycles later)
   input  logic        retire_valid,      // checked credit return
   input  logic [2:0]  retire_bank,
+  input  logic        issued_valid,      // checked issue notice
+  input  logic [2:0]  issued_bank,
   input  logic        halt,              // recovery running: pick nothing, ack no PHY update
   input  logic        flush_start,       // one-cycle pulse: start the walk
   // compared outputs, all registered (the primary command register)
@@ -36,6 +38,8 @@ module sched_core #(
   output logic        cmd_odt, cmd_cke,
   output logic        notice_valid, notice_write, notice_flush,
   output logic [5:0]  notice_id,
+  output logic [2:0]  notice_bank,
+  output logic        notice_override,
   output logic        credit_valid,
   output logic [2:0]  credit_bank,
   output logic        phyupd_ack,
@@ -309,6 +313,10 @@ module sched_core #(
     .walk_bank     (walk_bank),
     .walk_write    (land_word[27]),
     .walk_id       (land_word[26:21]),
+    .issued_valid  (issued_valid),
+    .issued_bank   (issued_bank),
+    .retire_valid  (retire_valid),
+    .retire_bank   (retire_bank),
     .column_go     (column_go),
     .pop           (pop),
     .activate      (activate),
@@ -331,6 +339,8 @@ module sched_core #(
     .notice_write  (notice_write),
     .notice_flush  (notice_flush),
     .notice_id     (notice_id),
+    .notice_bank   (notice_bank),
+    .notice_override(notice_override),
     .credit_valid  (credit_valid),
     .credit_bank   (credit_bank),
     .phyupd_ack    (phyupd_ack)

@@ -24,19 +24,19 @@ module sched_top (
 
   // AHB-Lite
   input  logic        ahb_hsel,
-  input  logic [11:0]  ahb_haddr,
+  input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
-  input  logic [31:0]  ahb_hwdata,
+  input  logic [31:0] ahb_hwdata,
   input  logic        ahb_hready,
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
-  output logic [31:0]  ahb_hrdata,
+  output logic [31:0] ahb_hrdata,
 
   // DFI 0
-  output logic [13:0]  dfi0_address_p0,
-  output logic [13:0]  dfi0_address_p1,
+  output logic [13:0] dfi0_address_p0,
+  output logic [13:0] dfi0_address_p1,
   output logic [2:0]  dfi0_bank_p0,
   output logic [2:0]  dfi0_bank_p1,
   output logic        dfi0_ras_n_p0,
@@ -56,8 +56,8 @@ module sched_top (
   input  logic        dfi0_phyupd_req,
 
   // DFI 1
-  output logic [13:0]  dfi1_address_p0,
-  output logic [13:0]  dfi1_address_p1,
+  output logic [13:0] dfi1_address_p0,
+  output logic [13:0] dfi1_address_p1,
   output logic [2:0]  dfi1_bank_p0,
   output logic [2:0]  dfi1_bank_p1,
   output logic        dfi1_ras_n_p0,
@@ -77,8 +77,8 @@ module sched_top (
   input  logic        dfi1_phyupd_req,
 
   // DFI 2
-  output logic [13:0]  dfi2_address_p0,
-  output logic [13:0]  dfi2_address_p1,
+  output logic [13:0] dfi2_address_p0,
+  output logic [13:0] dfi2_address_p1,
   output logic [2:0]  dfi2_bank_p0,
   output logic [2:0]  dfi2_bank_p1,
   output logic        dfi2_ras_n_p0,
@@ -98,8 +98,8 @@ module sched_top (
   input  logic        dfi2_phyupd_req,
 
   // DFI 3
-  output logic [13:0]  dfi3_address_p0,
-  output logic [13:0]  dfi3_address_p1,
+  output logic [13:0] dfi3_address_p0,
+  output logic [13:0] dfi3_address_p1,
   output logic [2:0]  dfi3_bank_p0,
   output logic [2:0]  dfi3_bank_p1,
   output logic        dfi3_ras_n_p0,
@@ -123,28 +123,37 @@ module sched_top (
   output logic        issue0_write,
   output logic [5:0]  issue0_id,
   output logic        issue0_flush,
+  output logic [2:0]  issue0_bank,
+  output logic        issue0_override,
 
   // issue notices 1
   output logic        issue1_valid,
   output logic        issue1_write,
   output logic [5:0]  issue1_id,
   output logic        issue1_flush,
+  output logic [2:0]  issue1_bank,
+  output logic        issue1_override,
 
   // issue notices 2
   output logic        issue2_valid,
   output logic        issue2_write,
   output logic [5:0]  issue2_id,
   output logic        issue2_flush,
+  output logic [2:0]  issue2_bank,
+  output logic        issue2_override,
 
   // issue notices 3
   output logic        issue3_valid,
   output logic        issue3_write,
   output logic [5:0]  issue3_id,
   output logic        issue3_flush,
+  output logic [2:0]  issue3_bank,
+  output logic        issue3_override,
 
   // safety controller
   output logic [3:0]  fault_channel,
-  output logic [3:0]  fault_recovery
+  output logic [3:0]  fault_recovery,
+  output logic [3:0]  fault_frozen
 );
 
   logic sched_clock;
@@ -226,6 +235,8 @@ module sched_top (
   logic [3:0]      issue_write;
   logic [3:0]      issue_flush;
   logic [3:0][5:0] issue_id;
+  logic [3:0][2:0] issue_bank;
+  logic [3:0]      issue_override;
   logic [3:0]      credit_valid;
   logic [3:0][2:0] credit_bank;
   logic [3:0]      fault_mismatch;
@@ -361,6 +372,7 @@ module sched_top (
   ahb_regs u_ahb_regs (
     .fab_clk           (fab_clock),
     .fab_rst_n         (fab_reset_n),
+    .either_rst_n      (either_reset_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -436,6 +448,7 @@ module sched_top (
   );
 
   assign fault_recovery = recovery_seen;
+  assign fault_frozen   = frozen_seen;
 
   // channels, west to east
   sched_channel u_channel0 (
@@ -495,6 +508,8 @@ module sched_top (
     .issue_write       (issue_write[0]),
     .issue_flush       (issue_flush[0]),
     .issue_id          (issue_id[0]),
+    .issue_bank        (issue_bank[0]),
+    .issue_override    (issue_override[0]),
     .credit_valid      (credit_valid[0]),
     .credit_bank       (credit_bank[0]),
     .fault_mismatch    (fault_mismatch[0]),
@@ -559,6 +574,8 @@ module sched_top (
     .issue_write       (issue_write[1]),
     .issue_flush       (issue_flush[1]),
     .issue_id          (issue_id[1]),
+    .issue_bank        (issue_bank[1]),
+    .issue_override    (issue_override[1]),
     .credit_valid      (credit_valid[1]),
     .credit_bank       (credit_bank[1]),
     .fault_mismatch    (fault_mismatch[1]),
@@ -623,6 +640,8 @@ module sched_top (
     .issue_write       (issue_write[2]),
     .issue_flush       (issue_flush[2]),
     .issue_id          (issue_id[2]),
+    .issue_bank        (issue_bank[2]),
+    .issue_override    (issue_override[2]),
     .credit_valid      (credit_valid[2]),
     .credit_bank       (credit_bank[2]),
     .fault_mismatch    (fault_mismatch[2]),
@@ -687,6 +706,8 @@ module sched_top (
     .issue_write       (issue_write[3]),
     .issue_flush       (issue_flush[3]),
     .issue_id          (issue_id[3]),
+    .issue_bank        (issue_bank[3]),
+    .issue_override    (issue_override[3]),
     .credit_valid      (credit_valid[3]),
     .credit_bank       (credit_bank[3]),
     .fault_mismatch    (fault_mismatch[3]),
@@ -835,67 +856,87 @@ module sched_top (
   );
 
   notice_retime u_notice_retime0 (
-    .clk         (sched_clock),
-    .rst_n       (sched_reset_n),
-    .issue_valid (issue_valid[0]),
-    .issue_write (issue_write[0]),
-    .issue_flush (issue_flush[0]),
-    .issue_id    (issue_id[0]),
-    .drop_valid  (drop_valid[0]),
-    .drop_write  (req_write[0]),
-    .drop_id     (req_id[0]),
-    .notice_valid(issue0_valid),
-    .notice_write(issue0_write),
-    .notice_flush(issue0_flush),
-    .notice_id   (issue0_id)
+    .clk            (sched_clock),
+    .rst_n          (sched_reset_n),
+    .issue_valid    (issue_valid[0]),
+    .issue_write    (issue_write[0]),
+    .issue_flush    (issue_flush[0]),
+    .issue_id       (issue_id[0]),
+    .issue_bank     (issue_bank[0]),
+    .issue_override (issue_override[0]),
+    .drop_valid     (drop_valid[0]),
+    .drop_write     (req_write[0]),
+    .drop_id        (req_id[0]),
+    .drop_bank      (req_bank[0]),
+    .notice_valid   (issue0_valid),
+    .notice_write   (issue0_write),
+    .notice_flush   (issue0_flush),
+    .notice_id      (issue0_id),
+    .notice_bank    (issue0_bank),
+    .notice_override(issue0_override)
   );
 
   notice_retime u_notice_retime1 (
-    .clk         (sched_clock),
-    .rst_n       (sched_reset_n),
-    .issue_valid (issue_valid[1]),
-    .issue_write (issue_write[1]),
-    .issue_flush (issue_flush[1]),
-    .issue_id    (issue_id[1]),
-    .drop_valid  (drop_valid[1]),
-    .drop_write  (req_write[1]),
-    .drop_id     (req_id[1]),
-    .notice_valid(issue1_valid),
-    .notice_write(issue1_write),
-    .notice_flush(issue1_flush),
-    .notice_id   (issue1_id)
+    .clk            (sched_clock),
+    .rst_n          (sched_reset_n),
+    .issue_valid    (issue_valid[1]),
+    .issue_write    (issue_write[1]),
+    .issue_flush    (issue_flush[1]),
+    .issue_id       (issue_id[1]),
+    .issue_bank     (issue_bank[1]),
+    .issue_override (issue_override[1]),
+    .drop_valid     (drop_valid[1]),
+    .drop_write     (req_write[1]),
+    .drop_id        (req_id[1]),
+    .drop_bank      (req_bank[1]),
+    .notice_valid   (issue1_valid),
+    .notice_write   (issue1_write),
+    .notice_flush   (issue1_flush),
+    .notice_id      (issue1_id),
+    .notice_bank    (issue1_bank),
+    .notice_override(issue1_override)
   );
 
   notice_retime u_notice_retime2 (
-    .clk         (sched_clock),
-    .rst_n       (sched_reset_n),
-    .issue_valid (issue_valid[2]),
-    .issue_write (issue_write[2]),
-    .issue_flush (issue_flush[2]),
-    .issue_id    (issue_id[2]),
-    .drop_valid  (drop_valid[2]),
-    .drop_write  (req_write[2]),
-    .drop_id     (req_id[2]),
-    .notice_valid(issue2_valid),
-    .notice_write(issue2_write),
-    .notice_flush(issue2_flush),
-    .notice_id   (issue2_id)
+    .clk            (sched_clock),
+    .rst_n          (sched_reset_n),
+    .issue_valid    (issue_valid[2]),
+    .issue_write    (issue_write[2]),
+    .issue_flush    (issue_flush[2]),
+    .issue_id       (issue_id[2]),
+    .issue_bank     (issue_bank[2]),
+    .issue_override (issue_override[2]),
+    .drop_valid     (drop_valid[2]),
+    .drop_write     (req_write[2]),
+    .drop_id        (req_id[2]),
+    .drop_bank      (req_bank[2]),
+    .notice_valid   (issue2_valid),
+    .notice_write   (issue2_write),
+    .notice_flush   (issue2_flush),
+    .notice_id      (issue2_id),
+    .notice_bank    (issue2_bank),
+    .notice_override(issue2_override)
   );
 
   notice_retime u_notice_retime3 (
-    .clk         (sched_clock),
-    .rst_n       (sched_reset_n),
-    .issue_valid (issue_valid[3]),
-    .issue_write (issue_write[3]),
-    .issue_flush (issue_flush[3]),
-    .issue_id    (issue_id[3]),
-    .drop_valid  (drop_valid[3]),
-    .drop_write  (req_write[3]),
-    .drop_id     (req_id[3]),
-    .notice_valid(issue3_valid),
-    .notice_write(issue3_write),
-    .notice_flush(issue3_flush),
-    .notice_id   (issue3_id)
+    .clk            (sched_clock),
+    .rst_n          (sched_reset_n),
+    .issue_valid    (issue_valid[3]),
+    .issue_write    (issue_write[3]),
+    .issue_flush    (issue_flush[3]),
+    .issue_id       (issue_id[3]),
+    .issue_bank     (issue_bank[3]),
+    .issue_override (issue_override[3]),
+    .drop_valid     (drop_valid[3]),
+    .drop_write     (req_write[3]),
+    .drop_id        (req_id[3]),
+    .drop_bank      (req_bank[3]),
+    .notice_valid   (issue3_valid),
+    .notice_write   (issue3_write),
+    .notice_flush   (issue3_flush),
+    .notice_id      (issue3_id),
+    .notice_bank    (issue3_bank),
+    .notice_override(issue3_override)
   );
 
 endmodule
