@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+source flow/lib/lef_antennas.tcl
 
 # one corner in the session, so each view keeps its own clock-to-output
 set corner $::env(CORNER)
@@ -21,6 +22,10 @@ if {$routed} {
 
 file mkdir $out/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
+
+# The abstract has no antenna figures of its own, so the top's antenna checker would see no gate
+# behind an input pin. Each signal pin gets the figures of its net inside the partition.
 if {$corner eq "slow"} {
   write_abstract_lef $out/views/$design.lef
+  write_lef_antennas $out/views/$design.lef [pin_antenna_figures [lef_antenna_figures [master_lefs]]]
 }

@@ -5,7 +5,7 @@ source flow/$design/route.tcl
 
 set ::clock_tree_built 1
 load_stage $out/3_1_trim.odb func
-annotate_block_antennas
+apply_block_antennas
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -37,10 +37,12 @@ global_route -end_incremental -congestion_report_file $out/reports/4_route_globa
 
 set_case_analysis 0 [get_ports $test_controls]
 
-# antennas
+# antennas, counted before and after the repair
+set antenna_nets [check_antennas -report_file $out/reports/4_route_global.antenna_before.txt]
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement
-check_antennas -report_file $out/reports/4_route_global.antenna.txt
+set repaired_nets [check_antennas -report_file $out/reports/4_route_global.antenna.txt]
+puts "antenna: $antenna_nets nets over the ratios before repair, $repaired_nets after"
 
 estimate_parasitics -global_routing
 global_connect

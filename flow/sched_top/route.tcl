@@ -2,8 +2,8 @@
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set congestion_iterations 50
 
-# repair at global route
-set route_setup_margin 0.0
+# repair at global route, with the tree's setup margin
+set route_setup_margin 0.3
 set route_hold_margin 0.03
 
 # antennas
@@ -37,28 +37,92 @@ set eco_cap_margin 20
 set eco_shift_hold_margin 0.08
 set eco_shift_cap_margin 30
 
-# The partition's abstract states no gate area, so the antenna checker and its repair saw no gate
-# on a net into a partition. On the first signed-off top the strict antenna deck read the port
-# buffer behind u_channel3/cfg_t_ras[3] at a ratio of 973: the router had joined the diode beside
-# the pin through Metal4 and run 780 um of Metal3 to the pin. From global routing on, each input
-# pin of the partition's master in the database carries a gate area: that of the smallest cell a
-# partition input drives (sg13g2_dlygate4sd3_1, 0.1092 um2, against 0.1807 for sg13g2_buf_1, the
-# port buffer of most inputs), which is the strictest. The database keeps it for the later stages.
-set block_input_gate_area 0.1092
-proc annotate_block_antennas {} {
+source flow/lib/lef_antennas.tcl
+
+# The partition's abstract states, for each signal pin, the gate and diffusion area behind it and
+# the partition's own metal on each layer (flow/lib/lef_antennas.tcl), so that the antenna checker
+# and its repair count the gates inside the partition. On the first signed-off top, whose abstract
+# had none, the kit's antenna deck without credit for the driver read the port buffer behind
+# u_channel3/cfg_t_ras[3] at a ratio of 973: the router had joined the diode beside the pin
+# through Metal4 and run 780 um of Metal3 to the pin. The database keeps the partition's master
+# from the floorplan on, so one made from an abstract without the figures gets them here, and one
+# whose figures differ from the abstract's stops the flow, since odb can add antenna figures to a
+# pin but not take them away.
+proc apply_block_antennas {} {
   foreach name $::blocks {
     set master [[ord::get_db] findMaster $name]
-    set inputs 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
-      if {![$mterm hasDefaultAntennaModel]} {
-        [$mterm createDefaultAntennaModel] addGateAreaEntry $::block_input_gate_area
+    set lef [macro_lef $name]
+    set wanted [lef_antenna_figures [list $lef]]
+    if {![dict size [dict get $wanted $name]]} {
+      error "$lef states no antenna figures"
+    }
+    set copy $::out/reports/$name.held.lef
+    odb::write_macro_lef [$master getLib] $copy
+    set held [lef_antenna_figures [list $copy]]
+    if {[dict size [dict get $held $name]]} {
+      set differ [antenna_differences $held $wanted $name]
+      if {[llength $differ]} {
+        error "the database's $name carries other antenna figures than $lef on [llength $differ] pins, such as [lrange $differ 0 2]; rebuild the top from its floorplan"
       }
-      incr inputs
+      puts "antenna: $name carries the figures of $lef on [dict size [dict get $wanted $name]] pins"
+      continue
     }
-    if {!$inputs} {
-      error "$name has no input pin"
+    set tech [ord::get_db_tech]
+    foreach pin [dict keys [dict get $wanted $name]] {
+      set mterm [$master findMTerm $pin]
+      if {$mterm eq "NULL"} {
+        error "$lef names pin $pin, which $name has not"
+      }
+      dict for {layer area} [antenna_figure $wanted $name $pin metal] {
+        $mterm addPartialMetalAreaEntry $area [$tech findLayer $layer]
+      }
+      if {[antenna_figure $wanted $name $pin diff] > 0} {
+        $mterm addDiffAreaEntry [antenna_figure $wanted $name $pin diff] [$tech findLayer [pin_layer $mterm]]
+      }
+      if {[antenna_figure $wanted $name $pin gate] > 0} {
+        [$mterm createDefaultAntennaModel] addGateAreaEntry [antenna_figure $wanted $name $pin gate] \
+          [$tech findLayer [pin_layer $mterm]]
+      }
     }
-    puts "antenna: $inputs inputs of $name carry a gate area of $::block_input_gate_area um2"
+    puts "antenna: $name takes the figures of $lef on [dict size [dict get $wanted $name]] pins"
   }
+}
+
+# pins whose figures differ by more than the rounding of either LEF (odb writes six digits)
+proc antenna_differences {held wanted name} {
+  set differ {}
+  foreach pin [lsort -unique [concat [dict keys [dict get $held $name]] [dict keys [dict get $wanted $name]]]] {
+    foreach kind {gate diff} {
+      if {![same_area [antenna_figure $held $name $pin $kind] [antenna_figure $wanted $name $pin $kind]]} {
+        lappend differ $pin
+      }
+    }
+    set held_metal [antenna_figure $held $name $pin metal]
+    set wanted_metal [antenna_figure $wanted $name $pin metal]
+    foreach layer [lsort -unique [concat [dict keys $held_metal] [dict keys $wanted_metal]]] {
+      set a [expr {[dict exists $held_metal $layer] ? [dict get $held_metal $layer] : 0.0}]
+      set b [expr {[dict exists $wanted_metal $layer] ? [dict get $wanted_metal $layer] : 0.0}]
+      if {![same_area $a $b]} {
+        lappend differ $pin
+      }
+    }
+  }
+  return [lsort -unique $differ]
+}
+
+proc same_area {a b} {
+  return [expr {abs($a - $b) <= 1e-4 + 1e-5 * abs($b)}]
+}
+
+proc pin_layer {mterm} {
+  set lowest ""
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && ($lowest eq "" || [$layer getRoutingLevel] < [$lowest getRoutingLevel])} {
+        set lowest $layer
+      }
+    }
+  }
+  return [$lowest getName]
 }
