@@ -188,6 +188,38 @@ proc walk_bands {units from} {
   return $walked
 }
 
+# The flops of one clock net in a row, each net's flops walked in bands, starting with the net
+# whose flops lie nearest the point where the chain arrives. A scan path has no logic, so a link
+# between two gated branches needs hold buffers for the skew between them.
+proc walk_clock_nets {units from} {
+  set nets [dict create]
+  foreach unit $units {
+    set clock [[[lindex $unit 2 0] findITerm CLK] getNet]
+    dict lappend nets [expr {$clock eq "NULL" ? "" : [$clock getName]}] $unit
+  }
+  set walked {}
+  while {[dict size $nets]} {
+    lassign $from fx fy
+    set best ""
+    dict for {net members} $nets {
+      set ys [lmap unit $members {lindex $unit 0}]
+      set xs [lmap unit $members {lindex $unit 1}]
+      set distance [expr {abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $fx) +
+                          abs([tcl::mathop::+ {*}$ys] / [llength $ys] - $fy)}]
+      if {$best eq "" || $distance < $nearest} {
+        set best $net
+        set nearest $distance
+      }
+    }
+    set part [walk_bands [dict get $nets $best] $from]
+    dict unset nets $best
+    lappend walked {*}$part
+    lassign [lindex $part end] y x
+    set from [list $x $y]
+  }
+  return $walked
+}
+
 # each scan port gets its own buffer at the pin, as buffer_ports gave the other ports
 proc port_buffer {bterm name} {
   set block [ord::get_db_block]
@@ -278,9 +310,14 @@ proc stitch_scan_chains {plan file} {
     set flops 0
     set lockups 0
     set wire 0
+    set changes 0
     foreach part [dict get $plan $chain] {
-      foreach unit [walk_bands $part $point] {
+      set walk [expr {$::scan_walk eq "clock_nets" ? "walk_clock_nets" : "walk_bands"}]
+      foreach unit [$walk $part $point] {
         foreach inst [lindex $unit 2] {
+          if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+            incr changes
+          }
           if {$previous ne "" && [needs_lockup $previous $inst $members]} {
             if {[dict exists $stages [$inst getName]]} {
               error "chain $chain would enter synchronizer [$inst getName] behind a lockup latch"
@@ -306,7 +343,7 @@ proc stitch_scan_chains {plan file} {
       error "scan chain $chain has no flops"
     }
     scan_output $chain $data
-    lappend lines [list $chain $flops $lockups [format %.0f [um $wire]] $first [$previous getName]]
+    lappend lines [list $chain $flops $lockups $changes [format %.0f [um $wire]] $first [$previous getName]]
     incr total_flops $flops
     incr total_lockups $lockups
   }
@@ -315,10 +352,10 @@ proc stitch_scan_chains {plan file} {
   }
 
   set report [open $file w]
-  puts $report [format "%-6s %6s %8s %9s  %s" chain flops lockups wire_um "first, last"]
+  puts $report [format "%-6s %6s %8s %13s %9s  %s" chain flops lockups clock_changes wire_um "first, last"]
   foreach line $lines {
-    lassign $line chain flops lockups wire first last
-    puts $report [format "%-6s %6s %8s %9s  %s, %s" $chain $flops $lockups $wire $first $last]
+    lassign $line chain flops lockups changes wire first last
+    puts $report [format "%-6s %6s %8s %13s %9s  %s, %s" $chain $flops $lockups $changes $wire $first $last]
   }
   close $report
   puts [exec cat $file]

@@ -22,6 +22,8 @@ set sram_halo 10.0
 set tie_separation 5.0
 set scan_chains 4
 set scan_stitched 1
+# chain order: the flops of a segment in bands across the rows
+set scan_walk bands
 
 # floorplan: pins
 set north_prefixes {sched_clk sched_rst_n test_mode scan_* req_* cfg_* credit_* issue_* fault_*}

@@ -28,6 +28,9 @@ set die_height 1500.66
 set tie_separation 5.0
 set scan_chains 4
 set scan_stitched 1
+# chain order: each clock gate's flops in a row, since the gated branches of the ingress FIFOs
+# differ by 0.14 ns at the fast corner and every link between two of them took hold buffers
+set scan_walk clock_nets
 
 # floorplan: pins
 set north_prefixes {axi_ar* axi_aw* sched_clk fab_clk scan_clk sched_rst_n fab_rst_n test_mode scan_en scan_in* scan_out* ahb_*}
