@@ -19,6 +19,11 @@ proc fault {message} {
   incr ::faults
 }
 
+# the schedule holds at every corner; CORNER picks one other than the schedule's own
+if {[info exists ::env(CORNER)]} {
+  set skew_corner $::env(CORNER)
+}
+
 # the routed tree with its extracted parasitics, at the schedule's corner alone, from the corner's
 # own copy where the flow wrote one
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]

@@ -177,7 +177,7 @@ proc attach_early_sinks {detached corner} {
   set index 0
   foreach {group iterm} $detached {
     set name [iterm_name $iterm]
-    set target [expr {$reference + [dict get $::skew_offsets $group]}]
+    set target [expr {$reference + [dict get $::skew_targets $group]}]
     set net_name skew_${group}_net_$index
     set buffer_name skew_${group}_buf_$index
     set leaf [odb::dbNet_create $block $net_name]

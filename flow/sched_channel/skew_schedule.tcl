@@ -5,6 +5,7 @@ set skew_schedule {
   S3 {
     sinks {sram_clock_pins A_CLK}
     offset -0.30
+    target -0.40
     reason "Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow."
   }
 }
@@ -14,6 +15,14 @@ set skew_schedule {
 # S1 (B_CLK late) and S2 (capture registers late) are left out.
 
 set skew_offsets [dict map {group entry} $skew_schedule {dict get $entry offset}]
+
+# An early sink taps the tree a few buffers up, so its offset shrinks with the buffers' delay: on
+# the routed layout of 8330a5e, -0.325 ns at slow came out as -0.140 ns at fast, 0.16 ns short of
+# the plan. The tree therefore aims at the target, so that both corners fall within the
+# tolerance of the planned offset.
+set skew_targets [dict map {group entry} $skew_schedule {
+  expr {[dict exists $entry target] ? [dict get $entry target] : [dict get $entry offset]}
+}]
 
 proc skew_group {group} {
   return [{*}[dict get $::skew_schedule $group sinks]]
