@@ -661,7 +661,10 @@ and registers outside the skew schedule lie within 0.6 ns of each other across t
      - the macro's input hold (about 1.0 ns at slow, 0.4 ns at fast)
 
 The offsets are set from placed slack, with the slow-corner address setup of port B counted,
-and the schedule file records each entry with its planned and achieved value. Scan chains keep
+and the schedule file records each entry with its planned and achieved value. Every entry must
+hold within 0.15 ns at the slow and at the fast corner. An early sink taps the tree a few buffers
+up, so its offset shrinks with the buffers' delay at fast (-0.325 ns at slow gave -0.140 ns at
+fast), and the tree therefore aims S3 at -0.40 ns at slow. Scan chains keep
 each group in its own segments.
 
 Sizes and margins
