@@ -37,6 +37,9 @@ the last line of its log, and a count. The exit status is nonzero unless every i
    * - ``check-*``
      - the own checks, as in the next table
      - the check exits with 0
+   * - ``views``
+     - the hand-off views and tables of both levels into ``build/views`` (Integration notes)
+     - every view is written and every step ends without error
 
 ``make own-checks`` runs only the ``check-*`` items on the databases that exist, and
 ``make own-checks-bad`` runs the bad-input demonstrations. Both summarize like ``make signoff``.
@@ -104,13 +107,14 @@ line.
        Each schedule entry within 0.15 ns in every partition copy.
      - ``bad-flat-timing`` (``tests/checks/flat_timing_tight.sdc``)
    * - skew schedule and tree
-     - ``check-skew-channel``, ``check-skew-top``, ``check-skew-top-shift``,
-       ``scripts/check_skew.tcl``
-     - Each schedule entry within 0.15 ns. Skew outside the schedule at most 0.6 ns. Insertion at
-       most 2.7 ns in the partition and 4.6 ns from the top's clock pin, in ``func`` and, at the
-       top, in ``shift``.
+     - ``check-skew-channel``, ``check-skew-channel-fast``, ``check-skew-top``,
+       ``check-skew-top-shift``, ``scripts/check_skew.tcl``
+     - Each schedule entry within 0.15 ns, at the slow corner and, in the partition, at the fast
+       corner. Skew outside the schedule at most 0.6 ns. Insertion at most 2.7 ns in the partition
+       and 4.6 ns from the top's clock pin, in ``func`` and, at the top, in ``shift``.
      - ``bad-skew-channel`` (``tests/checks/skew_schedule_early.tcl``), ``bad-skew-top``
-       (``tests/checks/partition_view_late.tcl``)
+       (``tests/checks/partition_view_late.tcl``); the fast corner failed on the partition of
+       8330a5e (S3 at -0.140 ns, off by +0.161 ns)
    * - hold-buffer area
      - ``check-hold-buffers-channel``, ``check-hold-buffers-top``,
        ``scripts/check_hold_buffers.tcl``
