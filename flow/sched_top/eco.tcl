@@ -32,6 +32,7 @@ if {$mode eq "func"} {
   for {set pass 0} {$pass < $trim_passes} {incr pass} {
     if {![trim_trees $skew_corner]} break
   }
+  set_max_transition $eco_max_transition [current_design]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   return_to_strips
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -75,6 +76,7 @@ foreach net [$block getNets] {
 pin_access
 global_route -congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing
+set_max_transition $eco_max_transition [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_shift_cap_margin
 return_to_strips
 # Hold goes back to the platform's figures. With Metal5 at the fitted figure on every net, this

@@ -32,6 +32,10 @@ set eco_hold_margin 0.03
 set eco_setup_margin 0.3
 set eco_slew_margin 20
 set eco_cap_margin 20
+# A 1x gate on 1 mm of wire ran at 2.1 ns of slew, under the Liberty's limit, and a complete
+# reroute moved its path by up to 0.3 ns. The repairs on the routed layout hold signal slew to
+# this figure, so that no long net hangs on a weak driver.
+set eco_max_transition 1.0
 # The shift round repairs on global-route estimates of the new routes, which put up to 26% more
 # capacitance on a long net than the first routes, so it keeps more margin.
 set eco_shift_hold_margin 0.08
