@@ -80,9 +80,10 @@ TOP_STAGE ?= 6_final
 
 BUILD_ITEMS = build-channel build-top
 SIGNOFF_ITEMS = signoff-channel signoff-top
-CHECK_ITEMS = check-flat-timing check-skew-channel check-skew-top check-skew-top-shift check-hold-buffers-channel \
+CHECK_ITEMS = check-flat-timing check-skew-channel check-skew-channel-fast check-skew-top check-skew-top-shift check-hold-buffers-channel \
   check-hold-buffers-top check-floorplan-channel check-floorplan-top check-scan-channel check-scan-top \
   check-clock-slew
+HANDOFF_ITEMS = views
 BAD_ITEMS = bad-flat-timing bad-skew-channel bad-skew-top bad-hold-buffers bad-floorplan-channel bad-floorplan-top \
   bad-scan-channel bad-scan-top bad-clock-slew
 
@@ -106,7 +107,7 @@ echo "$(1): $$passed passed, $$failed failed, $$other not applicable"; \
 endef
 
 signoff:
-	$(call run_items,signoff,$(BUILD_ITEMS) $(SIGNOFF_ITEMS) $(CHECK_ITEMS))
+	$(call run_items,signoff,$(BUILD_ITEMS) $(SIGNOFF_ITEMS) $(CHECK_ITEMS) $(HANDOFF_ITEMS))
 
 own-checks:
 	$(call run_items,own-checks,$(CHECK_ITEMS))
@@ -162,6 +163,10 @@ define level_check
 endef
 
 check-skew-channel:
+	$(call level_check,check_skew,sched_channel,$(CHANNEL_DIR),$(CHANNEL_STAGE))
+
+check-skew-channel-fast: export CORNER = fast
+check-skew-channel-fast:
 	$(call level_check,check_skew,sched_channel,$(CHANNEL_DIR),$(CHANNEL_STAGE))
 
 check-skew-top:
@@ -285,3 +290,107 @@ bad-clock-slew:
 	  echo "$@: check_clock_slew passed on its bad input" | tee $(CHECKS_OUT)/$@.log; exit 1; fi; \
 	  cat $(CHECKS_OUT)/$@.full.log; \
 	  echo "$@: check_clock_slew failed on its bad input as expected" | tee $(CHECKS_OUT)/$@.log
+
+# Hand-off views of both levels from their final databases, into $(VIEWS_OUT)/LEVEL: GDS, netlists,
+# abstract, timing models, parasitics and constraints, then the tables of the skew schedule, the
+# hold buffers and the integration notes. The parasitics are sign-off's own extraction, so views
+# runs after the signoff items. Each step logs to $(VIEWS_OUT)/logs, and the first that fails stops
+# the target.
+VIEWS_OUT ?= build/views
+CHANNEL_PARASITICS ?= $(SIGNOFF_OUT)/sched_channel/parasitics
+TOP_PARASITICS ?= $(SIGNOFF_OUT)/sched_top/parasitics
+CHANNEL_REPORT ?= $(SIGNOFF_OUT)/sched_channel/report.json
+TOP_REPORT ?= $(SIGNOFF_OUT)/sched_top/report.json
+VIEW_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEW_MODES = func shift
+
+VIEW_LEVEL_channel = sched_channel
+VIEW_LEVEL_top = sched_top
+VIEW_PARASITICS_channel = $(CHANNEL_PARASITICS)
+VIEW_PARASITICS_top = $(TOP_PARASITICS)
+VIEW_GDS_CELLS_channel = RM_IHPSG13_2P_256x32_c2_bm_bist
+VIEW_GDS_CELLS_top = sched_channel RM_IHPSG13_2P_256x32_c2_bm_bist
+
+.PHONY: views views-all views-channel views-top views-tables
+
+views:
+	@mkdir -p $(CHECKS_OUT)
+	@$(MAKE) --no-print-directory views-all > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; \
+	  tail -n 12 $(CHECKS_OUT)/$@.log; exit $$status
+
+views-all: views-channel views-top views-tables
+	@views=$$(find $(VIEWS_OUT)/sched_channel $(VIEWS_OUT)/sched_top -maxdepth 1 -type f | wc -l); \
+	  tables=$$(ls $(VIEWS_OUT)/*.rst $(VIEWS_OUT)/integration/*.rst | wc -l); \
+	  echo "views: $$views views and $$tables tables in $(VIEWS_OUT)"
+
+# $(1) step name, $(2) command; the step's log is $(VIEWS_OUT)/logs/$(1).log
+define view_step
+@echo "views: $(1)"
+@$(2) > $(VIEWS_OUT)/logs/$(1).log 2>&1 || { tail -n 20 $(VIEWS_OUT)/logs/$(1).log; echo "views: $(1) failed"; exit 1; }
+endef
+
+view_env = LEVEL=$(VIEW_LEVEL_$(1)) BUILD_DIR=$(LEVEL_DIR_$(1)) STAGE=$(LEVEL_STAGE_$(1)) NUM_CORES=$(NUM_CORES)
+
+# the partition goes first, since the top's antenna figures read its abstract
+views-top: views-channel
+
+views-channel views-top: views-%:
+	@mkdir -p $(VIEWS_OUT)/logs $(VIEWS_OUT)/$(VIEW_LEVEL_$*)/work
+	@for file in $(LEVEL_DIR_$*)/$(LEVEL_STAGE_$*).odb $(LEVEL_DIR_$*)/$(LEVEL_STAGE_$*).gds \
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEW_PARASITICS_$*)/$(word 2,$(subst :, ,$(corner))).spef) \
+	  constraints/$(VIEW_LEVEL_$*).func.sdc constraints/$(VIEW_LEVEL_$*).shift.sdc; do \
+	  [ -f $$file ] || { echo "views: missing $$file"; exit 1; }; done
+	@[ $(LEVEL_DIR_$*)/$(LEVEL_STAGE_$*).gds -nt $(LEVEL_DIR_$*)/$(LEVEL_STAGE_$*).odb ] || \
+	  { echo "views: $(LEVEL_DIR_$*)/$(LEVEL_STAGE_$*).gds is older than its database"; exit 1; }
+	cp $(LEVEL_DIR_$*)/$(LEVEL_STAGE_$*).gds $(VIEWS_OUT)/$(VIEW_LEVEL_$*)/$(VIEW_LEVEL_$*).gds
+	$(call view_step,$(VIEW_LEVEL_$*).gds,$(PYTHON) scripts/gds_cells.py $(VIEWS_OUT)/$(VIEW_LEVEL_$*)/$(VIEW_LEVEL_$*).gds \
+	  $(VIEW_LEVEL_$*) $(VIEW_GDS_CELLS_$*))
+	$(call view_step,$(VIEW_LEVEL_$*).abstract,$(call view_env,$*) VIEW=abstract VIEWS_DIR=$(VIEWS_OUT)/$(VIEW_LEVEL_$*) \
+	  BLOCK_VIEWS=$(VIEWS_OUT) $(OPENROAD) -no_init -exit flow/lib/handoff.tcl)
+	@for pair in $(VIEW_CORNERS); do corner=$${pair%%:*}; spef=$(VIEW_PARASITICS_$*)/$${pair#*:}.spef; \
+	  cp $$spef $(VIEWS_OUT)/$(VIEW_LEVEL_$*)/$(VIEW_LEVEL_$*)_$$corner.spef || exit 1; \
+	  log=$(VIEWS_OUT)/logs/$(VIEW_LEVEL_$*).liberty.$$corner.log; echo "views: $(VIEW_LEVEL_$*).liberty.$$corner"; \
+	  $(call view_env,$*) VIEW=liberty CORNER=$$corner SPEF=$$spef VIEWS_DIR=$(VIEWS_OUT)/$(VIEW_LEVEL_$*) \
+	    $(OPENROAD) -no_init -exit flow/lib/handoff.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do cp constraints/$(VIEW_LEVEL_$*).$$mode.sdc $(VIEWS_OUT)/$(VIEW_LEVEL_$*)/ || exit 1; \
+	  for pair in $(VIEW_CORNERS); do corner=$${pair%%:*}; spef=$(VIEW_PARASITICS_$*)/$${pair#*:}.spef; \
+	    name=$(VIEW_LEVEL_$*).$$mode.$$corner; log=$(VIEWS_OUT)/logs/$$name.sdc.log; echo "views: $$name.sdc"; \
+	    run="$(call view_env,$*) MODE=$$mode CORNER=$$corner SPEF=$$spef SLACKS=$(VIEWS_OUT)/$(VIEW_LEVEL_$*)/work/$$name.slacks"; \
+	    env $$run OUTPUT=$(VIEWS_OUT)/$(VIEW_LEVEL_$*)/$$name.sdc $(OPENROAD) -no_init -exit scripts/resolve_sdc.tcl \
+	      > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    env $$run CHECK=$(VIEWS_OUT)/$(VIEW_LEVEL_$*)/$$name.sdc $(OPENROAD) -no_init -exit scripts/resolve_sdc.tcl \
+	      >> $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    grep "^resolve_sdc" $$log; \
+	    figures="$(VIEWS_OUT)/$(VIEW_LEVEL_$*)/work/$$name.figures.csv"; \
+	    layout=$$([ $$mode.$$corner = func.slow ] && echo 1 || echo 0); \
+	    env $$run LAYOUT=$$layout OUTPUT=$$figures $(OPENROAD) -no_init -exit scripts/integration_figures.tcl \
+	      > $(VIEWS_OUT)/logs/$$name.figures.log 2>&1 || { tail -n 20 $(VIEWS_OUT)/logs/$$name.figures.log; exit 1; }; \
+	  done; \
+	done
+	@for pair in $(VIEW_CORNERS); do corner=$${pair%%:*}; [ $$corner = typ ] && continue; \
+	  spef=$(VIEW_PARASITICS_$*)/$${pair#*:}.spef; log=$(VIEWS_OUT)/logs/$(VIEW_LEVEL_$*).schedule.$$corner.log; \
+	  echo "views: $(VIEW_LEVEL_$*).schedule.$$corner"; \
+	  $(call view_env,$*) CORNER=$$corner SPEF=$$spef OUTPUT=$(VIEWS_OUT)/$(VIEW_LEVEL_$*)/work/schedule.$$corner.csv \
+	    $(OPENROAD) -no_init -exit scripts/skew_schedule.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	done
+	$(call view_step,$(VIEW_LEVEL_$*).hold_buffers,$(call view_env,$*) OUTPUT=$(VIEWS_OUT)/$(VIEW_LEVEL_$*)/work/hold_buffers.csv \
+	  $(OPENROAD) -no_init -exit scripts/hold_buffers.tcl)
+
+view_figures = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(VIEWS_OUT)/$(1)/work/$(1).$(mode).$(firstword $(subst :, ,$(corner))).figures.csv))
+
+view_sdcs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(VIEWS_OUT)/$(1)/$(1).$(mode).$(firstword $(subst :, ,$(corner))).sdc))
+
+views-tables:
+	$(PYTHON) scripts/handoff_tables.py schedule --plan doc/plan.rst --flow-schedule flow/sched_channel/skew_schedule.tcl \
+	  --level sched_channel sched_top --output $(VIEWS_OUT)/skew_schedule.rst \
+	  $(foreach level,sched_channel sched_top,$(foreach corner,slow fast,$(VIEWS_OUT)/$(level)/work/schedule.$(corner).csv))
+	$(PYTHON) scripts/handoff_tables.py hold --level sched_channel sched_top --output $(VIEWS_OUT)/hold_buffers.rst \
+	  $(VIEWS_OUT)/sched_channel/work/hold_buffers.csv $(VIEWS_OUT)/sched_top/work/hold_buffers.csv
+	$(PYTHON) scripts/handoff_tables.py integration --output $(VIEWS_OUT)/integration \
+	  --signoff sched_channel=$(CHANNEL_REPORT) sched_top=$(TOP_REPORT) \
+	  --lef $(VIEWS_OUT)/sched_channel/sched_channel.lef $(VIEWS_OUT)/sched_top/sched_top.lef \
+	  --figures $(call view_figures,sched_channel) $(call view_figures,sched_top) \
+	  --sdc $(call view_sdcs,sched_channel) $(call view_sdcs,sched_top)
