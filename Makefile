@@ -4,13 +4,13 @@ SIGNOFF_OUT ?= build/signoff
 
 export NUM_CORES
 
-.PHONY: ci bench bench-channel mutants place-channel place-top early-channel early-top check-floorplan scan-check vectors model clean
+.PHONY: ci bench bench-channel mutants mutants-channel place-channel place-top early-channel early-top check-floorplan scan-check vectors model clean
 
 # The layout tools give the same result only at the same thread count, so the flow keeps its own.
 FLOW_CORES ?= 4
 FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 
-CI_PARTS = bench bench-channel mutants fourstate fourstate-bad place-channel early-channel early-top check-floorplan scan-check
+CI_PARTS = bench bench-channel mutants upset fourstate fourstate-bad fourstate-bad-refresh place-channel early-channel early-top check-floorplan scan-check
 
 # each part runs even when an earlier one failed, and the last line counts them
 ci:
@@ -22,6 +22,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 include tests/fourstate/fourstate.mk
+include tests/upset/upset.mk
 
 # testbench on the RTL, at both levels
 bench:
@@ -32,6 +33,9 @@ bench-channel:
 
 mutants:
 	$(SIGNOFF) run signoff/sched_top.toml -j $(NUM_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants-sched_top
+
+mutants-channel:
+	$(SIGNOFF) run signoff/sched_channel.toml -j $(NUM_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants-sched_channel
 
 # expected streams of the directed runs, from the reference model
 vectors:

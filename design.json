@@ -46,7 +46,7 @@
    "tb"
   ],
   "data": [
-   "tb/vectors"
+   "tests/cases"
   ],
   "seconds": 40,
   "plusargs": [
@@ -56,11 +56,11 @@
    "+test=order",
    "+test=pick",
    "+test=cases",
+   "+test=flush_same_id",
    "+test=refresh_phyupd",
    "+test=faults",
    "+test=frozen",
    "+test=resets",
-   "+test=ahb",
    "+test=random +seed=7"
   ]
  },

@@ -59,7 +59,7 @@
    "tb"
   ],
   "data": [
-   "tb/vectors"
+   "tests/cases"
   ],
   "seconds": 40,
   "plusargs": [
@@ -69,11 +69,11 @@
    "+test=order",
    "+test=pick",
    "+test=cases",
+   "+test=flush_same_id",
    "+test=refresh_phyupd",
    "+test=faults",
    "+test=frozen",
    "+test=resets",
-   "+test=ahb",
    "+test=random +seed=7"
   ],
   "instance": "dut.u_channel0"

@@ -180,9 +180,9 @@ These came from the protocol models, the testbench and the implementation runs.
      - A notice carries only the ID and the write flag. Two writes with one ID on different banks
        of a channel can be notified in either order, and a flush notice at a recovery cannot be
        told from the override of the other's issue notice.
-     - Open. The notice would need the bank, or the issue notice would have to move to the
-       second column command, and both change the plan's ports or latency.
-     - message model, case ``flush_same_id``
+     - Each notice carries the request's bank and an override flag, and the interface
+       specification gives the matching rule per channel, bank and direction (Issue notices).
+     - message model (matching rule), notice checker in every run, ``flush_same_id``
    * - P5
      - medium
      - Requests inside a channel when it freezes get no notice and no credit until the next
@@ -194,8 +194,10 @@ These came from the protocol models, the testbench and the implementation runs.
      - medium
      - The compare's blocked and frozen flags and the checked register exist once, so an upset in
        them can stall the channel without ``fault_mismatch``.
-     - Open. Not duplicated in this design.
-     - none
+     - Each has an inverted copy, compared every cycle. A difference freezes the channel, and an
+       upset reaches ``fault_channel`` within the cycles that the interface specification states
+       (Lockstep faults).
+     - upset run (``make upset``)
    * - P7
      - low
      - A ``fab_clk`` reset alone copies ``CTRL.cke`` = 0 while the channels still issue what they
@@ -214,6 +216,93 @@ These came from the protocol models, the testbench and the implementation runs.
        channel issues a REF 22 cycles after the ``sched_clk`` reset is released, and every
        ``t_refi`` after that, while ``CTRL.cke`` is still 0 and in the middle of software's DDR2
        initialization.
-     - Open in the RTL. The interface specification tells software to clear ``CTRL.refresh_en``
-       before it raises ``CTRL.cke`` and to set it again after the initialization.
-     - four-state reset run (``make fourstate``), which shows the REFs
+     - ``CTRL.refresh_en`` resets to 0 and either reset clears it, so no REF leaves a channel
+       until software enables refresh. A recovery while refresh is disabled issues PRE all and no
+       REF, which departs from the requirement's recovery sequence in that state only.
+     - four-state reset run (no command after reset), ``resets``, ``refresh_phyupd``
+
+Review of the notice and compare changes
+----------------------------------------
+
+The changes for P4, P6 and P9 were reviewed against the requirements and the changed
+specification alone, by working cases through it. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N1
+     - high
+     - A ``sched_clk`` reset alone kept ``CTRL.enable`` at 1, so the router took requests before
+       software could close the DRAM's open rows, and an ACT could reach an active bank.
+     - Either reset clears ``CTRL.enable`` with ``CTRL.refresh_en``. The Resets table states
+       ``dfiN_cke`` during the reset and after it.
+     - ``resets``
+   * - N2
+     - medium
+     - The two documents gave different rules for ``dfiN_cke`` while the outputs are blocked or
+       frozen.
+     - One rule in both: the last checked value, reloaded once from the primary after a copy
+       difference.
+     - upset run
+   * - N3
+     - medium
+     - No port showed a freeze, so the data path could not tell from which cycle a channel's
+       notices fall outside the matching rule.
+     - New output ``fault_frozen[3:0]``. The rule holds up to two cycles before it rises.
+     - ``frozen``, upset run
+   * - N4
+     - medium
+     - After a ``fab_clk`` reset alone a REF can still leave until the copy of the reset values is
+       taken, and the requests lost in mid-traffic were not stated.
+     - Specification only: the window (at most 158 ns) and the lost requests are stated. The
+       no-REF promise concerns the ``sched_clk`` reset that precedes initialization.
+     - ``resets``
+   * - N5
+     - medium
+     - The cycle in which the recovery decides on its REF was not stated.
+     - Specification only: the last cycle of the ``t_rpa`` wait, unchanged by later copies.
+     - none; stated, not tested
+   * - N6
+     - medium
+     - An upset in ``dfi_retime`` or ``notice_retime`` at the top reaches the DRAM or the data
+       path for one cycle with no fault.
+     - Open. The retime registers exist once. The case was confirmed on the RTL.
+     - none
+   * - N7
+     - low
+     - An upset that sets the primary frozen flag could let a drop notice meet the partition's
+       last notice in ``notice_retime``.
+     - None needed: the router sees the freeze a cycle later, so the notices never meet. The
+       related upset of a checked notice bit in a frozen channel falls inside the N3 exclusion.
+     - none
+   * - N8
+     - low
+     - An upset of ``fault_recovery`` from 1 to 0 during a walk lets the router send a request
+       into a halted channel.
+     - Open. On the RTL each such request was flushed by the walk or issued after it, with one
+       notice, in the offsets tried, but the outcome is not specified.
+     - none
+   * - N9
+     - low
+     - The upset table left out ``fault_recovery`` and the acknowledge of a frozen channel.
+     - Specification only: both are stated.
+     - upset run
+   * - N10
+     - low
+     - The AHB write window at the assertion of ``sched_rst_n`` was not defined.
+     - Specification only: by the address-phase edge. ``enable`` and ``refresh_en`` cannot be set
+       while either reset is held.
+     - ``resets``
+   * - N11
+     - low
+     - After a recovery, the next REF follows the recovery's REF by ``t_refi`` + ``t_rfc`` + 1
+       cycles, beyond the plan's stated refresh margin.
+     - Open. The specification states the interval and that the margin does not hold across a
+       recovery.
+     - none

@@ -53,15 +53,14 @@ module axi_master
     if (!ready) lose_until_stopped[port] = 0;
     if (!rst_n) reset_acted = 1;
 
-    if (rst_n) begin
-      if (valid && ready) begin
-        void'(accept(port, address, id, qos, current.must_cancel));
-        holding = 0;
-      end
-      if (!holding && send_queue[port].size() > 0) begin
-        current = send_queue[port].pop_front();
-        holding = 1;
-      end
+    // a request queued during a reset is held, so that it is presented from the release on
+    if (rst_n && valid && ready) begin
+      void'(accept(port, address, id, qos, current.must_cancel));
+      holding = 0;
+    end
+    if (!holding && send_queue[port].size() > 0) begin
+      current = send_queue[port].pop_front();
+      holding = 1;
     end
     sender_busy[port] = holding || send_queue[port].size() > 0;
 

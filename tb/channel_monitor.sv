@@ -27,8 +27,11 @@ module channel_monitor
   input logic        issue_write,
   input logic        issue_flush,
   input logic [5:0]  issue_id,
+  input logic [2:0]  issue_bank,
+  input logic        issue_override,
   input logic        fault_channel,
-  input logic        fault_recovery
+  input logic        fault_recovery,
+  input logic        fault_frozen
 );
 
   // a word waits at most for the other banks' refills (two each) and the freed banks' turns,
@@ -85,11 +88,26 @@ module channel_monitor
   int     recovery_prea;
   int     recovery_ref;
   bit     recovery_commands;
+  bit     recovery_refresh;
   int     walk_bank;
   longint flushes_at_rise;
   bit     frozen_reported;
   bit     flag_seen;
+  longint flag_rise;
   string  held_faults [$];
+
+  // flush notices that no request takes, judged in the next cycle, when fault_frozen may have risen
+  typedef struct {
+    longint t;
+    int     bank;
+    bit     write;
+    int     id;
+    bit     override;
+  } notice_t;
+  notice_t held_notices [$];
+  bit      frozen_seen;
+  bit      frozen_port_seen;
+  bit      frozen_port_reported;
 
   // init
   longint init_low_since;
@@ -148,7 +166,11 @@ module channel_monitor
     recovery_ref = 0;
     recovery_commands = 1;
     frozen_reported = 0;
+    frozen_seen = 0;
+    frozen_port_seen = 0;
+    frozen_port_reported = 0;
     flag_seen = 0;
+    flag_rise = NEVER;
     flushes_at_rise = 0;
     missing_serial = 0;
     second_serial = 0;
@@ -386,27 +408,8 @@ module channel_monitor
 
   // notices
 
-  function automatic int find_started(int bank, int row, int line, int id, bit write);
-    foreach (live[channel][bank][k]) begin
-      int s;
-      s = live[channel][bank][k];
-      if (requests[s].state == QUEUED && requests[s].row == row && requests[s].line == line &&
-          requests[s].id == id && requests[s].write == write)
-        return s;
-    end
-    return -1;
-  endfunction
-
-  function automatic int find_flushed(int id, bit write);
-    for (int b = 0; b < 8; b++)
-      foreach (live[channel][b][k]) begin
-        int s;
-        s = live[channel][b][k];
-        if (requests[s].id == id && requests[s].write == write &&
-            (requests[s].state == QUEUED || (requests[s].state == STARTED && !(second_due && second_serial == s))))
-          return s;
-      end
-    return -1;
+  function automatic string notice_text(int bank, bit write, int id, bit flush, bit override);
+    return $sformatf("notice bank %0d id %0d %s flush %b override %b", bank, id, write ? "write" : "read", flush, override);
   endfunction
 
   function automatic void log_command(int kind, int bank, int address);
@@ -422,6 +425,46 @@ module channel_monitor
   function automatic void judge_held();
     foreach (held_faults[k]) fail(held_faults[k]);
     held_faults.delete();
+    foreach (held_notices[k])
+      fail($sformatf("ch %0d: %s in cycle %0d matches no request, and the channel did not freeze", channel,
+                     notice_text(held_notices[k].bank, held_notices[k].write, held_notices[k].id, 1,
+                                 held_notices[k].override), held_notices[k].t));
+    held_notices.delete();
+  endfunction
+
+  // a flush notice taken by its request
+  function automatic void flushed(int x, bit override, longint t);
+    if (override) begin
+      if (requests[x].state == DONE) begin
+        fail($sformatf("ch %0d: override of %s, whose second column command left", channel, name(x)));
+        return;
+      end
+      if (requests[x].state != STARTED) begin
+        fail($sformatf("ch %0d: override of %s, which has its final notice already", channel, name(x)));
+        return;
+      end
+    end
+    observed(x, t + DROP_LEAD);
+    flush_notices[channel]++;
+    take_notice(x, 0, override);
+    finish_request(x, FLUSHED);
+  endfunction
+
+  // once the bench has seen the freeze, the requests inside are open to loss and held notices are judged again
+  function automatic void judge_frozen();
+    foreach (held_notices[k]) begin
+      string problem;
+      int x;
+      x = notice_request(channel, held_notices[k].bank, held_notices[k].write, held_notices[k].id,
+                         held_notices[k].override, problem);
+      if (x < 0)
+        fail($sformatf("ch %0d: %s in cycle %0d, before the freeze was seen: %s", channel,
+                       notice_text(held_notices[k].bank, held_notices[k].write, held_notices[k].id, 1,
+                                   held_notices[k].override), held_notices[k].t, problem));
+      else
+        flushed(x, held_notices[k].override, held_notices[k].t);
+    end
+    held_notices.delete();
   endfunction
 
   always @(posedge clk) if (sched_cycle >= 4) step();
@@ -434,7 +477,12 @@ module channel_monitor
     int address;
     bit injected;
     bit is_second;
+    int notice;
     t = sched_cycle;
+
+    // an upset value of the checked register leaves the ports for one cycle, and the channel freezes
+    if (t == upset_cycle[channel]) return;
+
     kind = CMD_NONE;
     bank = bank_p0;
     address = address_p0;
@@ -470,7 +518,8 @@ module channel_monitor
       if (kind != CMD_NONE) fail($sformatf("ch %0d: command during sched_clk reset", channel));
       if (issue_valid) fail($sformatf("ch %0d: notice during sched_clk reset", channel));
       if (phyupd_ack) fail($sformatf("ch %0d: phyupd_ack during sched_clk reset", channel));
-      if (fault_channel || fault_recovery) fail($sformatf("ch %0d: fault output during sched_clk reset", channel));
+      if (fault_channel || fault_recovery || fault_frozen)
+        fail($sformatf("ch %0d: fault output during sched_clk reset", channel));
       forget_dram();
       clear_progress();
       judge_held();
@@ -480,7 +529,33 @@ module channel_monitor
       recovery_seen = 0;
       flag_seen = 0;
       ack_seen = 0;
+      frozen_seen = 0;
+      frozen_port_seen = 0;
+      frozen_port_reported = 0;
     end else begin
+
+      // freeze: the requests inside are lost, and notices from the cycle before may fall outside the rule
+      if (fault_frozen && !frozen_port_seen) begin
+        if (!fault_channel) fail($sformatf("ch %0d: fault_frozen rose without fault_channel", channel));
+        frozen[channel] = 1;
+        lose_frozen(channel);
+        note($sformatf("ch %0d fault_frozen rises in cycle %0d", channel, t));
+      end
+      if (!fault_frozen && frozen_port_seen) fail($sformatf("ch %0d: fault_frozen fell without a sched_clk reset", channel));
+      if (frozen[channel] && !fault_frozen && !frozen_port_reported) begin
+        fail($sformatf("ch %0d: FAULT_STATUS shows the channel frozen, but fault_frozen is 0", channel));
+        frozen_port_reported = 1;
+      end
+      frozen_port_seen = fault_frozen;
+      if (frozen[channel] && !frozen_seen) judge_frozen();
+      frozen_seen = frozen[channel];
+      if (!frozen[channel]) begin
+        foreach (held_notices[k])
+          fail($sformatf("ch %0d: %s in cycle %0d matches no request, and fault_frozen did not rise in the next cycle",
+                         channel, notice_text(held_notices[k].bank, held_notices[k].write, held_notices[k].id, 1,
+                                              held_notices[k].override), held_notices[k].t));
+        held_notices.delete();
+      end
 
       // init and phy update
       if (init_complete) init_low_since = UNKNOWN;
@@ -530,23 +605,27 @@ module channel_monitor
         else if (faults_allowed[channel] > 0) faults_allowed[channel]--;
         else fail($sformatf("ch %0d: lockstep recovery with no fault injected", channel));
 
-        // with CKE low or the PHY not initialized the recovery issues nothing and goes to the walk
+        // with CKE low or the PHY not initialized the recovery issues nothing and goes to the walk,
+        // and with refresh disabled it issues no REF
         recovery_commands = ctrl_cke && init_complete;
+        recovery_refresh = recovery_commands && ctrl_refresh;
       end
       if (!fault_recovery && recovery_seen) begin
         judge_held();
         recovery_fall = t;
         note($sformatf("ch %0d recovery from cycle %0d to %0d, %0d flush notices", channel, recovery_rise, t,
                        flush_notices[channel] - flushes_at_rise));
-        if (recovery_prea != int'(recovery_commands) || recovery_ref != int'(recovery_commands))
-          fail($sformatf("ch %0d: recovery ended after %0d PRE all and %0d REF, expected %0d each", channel,
-                         recovery_prea, recovery_ref, recovery_commands));
+        if (recovery_prea != int'(recovery_commands) || recovery_ref != int'(recovery_refresh))
+          fail($sformatf("ch %0d: recovery ended after %0d PRE all and %0d REF, expected %0d and %0d", channel,
+                         recovery_prea, recovery_ref, recovery_commands, recovery_refresh));
         have_refresh = 0;
         clear_progress();
       end
       recovery_seen = fault_recovery;
-      if (fault_channel && !flag_seen && !fault_recovery)
-        fail($sformatf("ch %0d: fault_channel rose without a recovery", channel));
+      // an upset of the frozen flag raises fault_channel one cycle ahead of fault_recovery
+      if (fault_channel && !flag_seen) flag_rise = t;
+      if (t == flag_rise + 1 && !fault_recovery)
+        fail($sformatf("ch %0d: fault_channel rose without fault_recovery in the next cycle", channel));
       flag_seen = fault_channel;
       if (frozen[channel]) held_faults.delete();
       if (fault_recovery && recovery_commands && !frozen[channel] && recovery_prea == 0 && t - recovery_rise > 120 &&
@@ -599,19 +678,46 @@ module channel_monitor
         fail($sformatf("ch %0d: %s %0d cycles after a REF, with t_refi %0d the next REF was due", channel,
                        kind == CMD_ACT ? "ACT" : "column command", t - last_refresh, timing.t_refi));
 
-      // first column command and its notice
+      // the notice and the request it refers to
+      notice = -1;
+      if (issue_valid) begin
+        string problem;
+        if (issue_override && !issue_flush)
+          fail($sformatf("ch %0d: override on a notice with flush 0", channel));
+        notice = notice_request(channel, issue_bank, issue_write, issue_id, issue_override, problem);
+        if (notice < 0) begin
+          if (issue_flush && !frozen[channel]) begin
+            notice_t held;
+            held.t = t;
+            held.bank = issue_bank;
+            held.write = issue_write;
+            held.id = issue_id;
+            held.override = issue_override;
+            held_notices.push_back(held);
+          end else begin
+            fail($sformatf("ch %0d: %s: %s", channel,
+                           notice_text(issue_bank, issue_write, issue_id, issue_flush, issue_override), problem));
+          end
+        end
+      end
+
+      // first column command and its issue notice
       if ((kind == CMD_READ || kind == CMD_WRITE) && !is_second) begin
         int x;
         column_count[channel]++;
         if (address[13:10] != 0 || address[2:0] != 0)
           fail($sformatf("ch %0d: first column address %h is not {line, 000}", channel, address));
-        if (!issue_valid || issue_flush || issue_write != (kind == CMD_WRITE))
-          fail($sformatf("ch %0d: first column command without its issue notice", channel));
-        x = find_started(bank, open_row[bank], address[9:3], issue_id, kind == CMD_WRITE);
-        if (x < 0) begin
-          fail($sformatf("ch %0d: column to bank %0d row %0d line %0d id %0d matches no queued request", channel,
-                         bank, open_row[bank], address[9:3], issue_id));
-        end else begin
+        x = -1;
+        if (!issue_valid || issue_flush || issue_write != (kind == CMD_WRITE) || issue_bank != bank)
+          fail($sformatf("ch %0d: first column command to bank %0d without its issue notice", channel, bank));
+        else
+          x = notice;
+        if (x >= 0 && (requests[x].row != open_row[bank] || requests[x].line != address[9:3])) begin
+          fail($sformatf("ch %0d: the issue notice refers to %s, but the column command is for row %0d line %0d",
+                         channel, name(x), open_row[bank], address[9:3]));
+          x = -1;
+        end
+        if (x >= 0) begin
           if (requests[x].must_cancel)
             fail($sformatf("ch %0d: column command of %s, which its case expects cancelled", channel, name(x)));
           foreach (live[channel][bank][k]) begin
@@ -625,6 +731,7 @@ module channel_monitor
           requests[x].started_at = t;
           if (requests[x].first_command == NEVER) requests[x].first_command = t;
           observed(x, t);
+          take_notice(x, 1, 0);
           first_column[bank][1] = first_column[bank][0];
           first_column[bank][0] = t;
           second_due = 1;
@@ -665,42 +772,35 @@ module channel_monitor
       if (kind == CMD_NONE && !pick_exempt(t) && !(missing_check_at < UNKNOWN)) check_pick(t, kind, -1, 0);
 
       // flush notices
-      if (issue_valid && issue_flush) begin
+      if (issue_valid && issue_flush && notice >= 0) begin
         int x;
+        x = notice;
         if (!fault_recovery && t - recovery_fall > 3)
           fail($sformatf("ch %0d: flush notice outside a recovery", channel));
-        x = find_flushed(issue_id, issue_write);
-        if (x < 0) begin
-          fail($sformatf("ch %0d: flush notice id %0d %s matches no live request", channel, issue_id,
-                         issue_write ? "write" : "read"));
-        end else begin
-          if (!frozen[channel]) begin
-            string faults [$];
-            if (requests[x].bank < walk_bank)
-              faults.push_back($sformatf("ch %0d: walk flushed bank %0d after bank %0d", channel, requests[x].bank,
-                                         walk_bank));
-            walk_bank = requests[x].bank;
-            foreach (live[channel][requests[x].bank][k]) begin
-              int q;
-              q = live[channel][requests[x].bank][k];
-              if (q != x && !requests[q].may_be_lost && surely_before(q, x))
-                faults.push_back($sformatf("ch %0d walk order: %s flushed before %s", channel, name(x), name(q)));
-            end
-
-            // a request surely inside before the recovery leaves only by the walk, but any other may
-            // be a drop notice of a channel that froze, which FAULT_STATUS shows some cycles later,
-            // so its faults wait for the end of the recovery or for the freeze
-            if (requests[x].entered_by < recovery_rise) begin
-              foreach (faults[k]) fail(faults[k]);
-            end else begin
-              foreach (faults[k]) held_faults.push_back($sformatf("%s, notice in cycle %0d", faults[k], t));
-            end
+        if (!frozen[channel]) begin
+          string faults [$];
+          if (requests[x].bank < walk_bank)
+            faults.push_back($sformatf("ch %0d: walk flushed bank %0d after bank %0d", channel, requests[x].bank,
+                                       walk_bank));
+          walk_bank = requests[x].bank;
+          foreach (live[channel][requests[x].bank][k]) begin
+            int q;
+            q = live[channel][requests[x].bank][k];
+            if (q != x && !requests[q].may_be_lost && surely_before(q, x))
+              faults.push_back($sformatf("ch %0d walk order: %s flushed before %s", channel, name(x), name(q)));
           end
-          observed(x, t + DROP_LEAD);
-          flush_notices[channel]++;
-          finish_request(x, FLUSHED);
-          if (logging) notice_log[channel].push_back((int'(issue_id) << 24) | (int'(issue_write) << 23) | (1 << 22));
+
+          // a request surely inside before the recovery leaves only by the walk, but any other may
+          // be a drop notice of a channel that froze, which FAULT_STATUS shows some cycles later,
+          // so its faults wait for the end of the recovery or for the freeze
+          if (requests[x].entered_by < recovery_rise) begin
+            foreach (faults[k]) fail(faults[k]);
+          end else begin
+            foreach (faults[k]) held_faults.push_back($sformatf("%s, notice in cycle %0d", faults[k], t));
+          end
         end
+        flushed(x, issue_override, t);
+        if (logging) notice_log[channel].push_back((int'(issue_id) << 24) | (int'(issue_write) << 23) | (1 << 22));
       end
 
       // refresh

@@ -63,8 +63,11 @@ module sched_tb;
   wire         issue_write [4];
   wire  [5:0]  issue_id [4];
   wire         issue_flush [4];
+  wire  [2:0]  issue_bank [4];
+  wire         issue_override [4];
   wire  [3:0]  fault_channel;
   wire  [3:0]  fault_recovery;
+  wire  [3:0]  fault_frozen;
 
   sched_top dut (
     .sched_clk         (sched_clk),
@@ -176,20 +179,29 @@ module sched_tb;
     .issue0_write      (issue_write[0]),
     .issue0_id         (issue_id[0]),
     .issue0_flush      (issue_flush[0]),
+    .issue0_bank       (issue_bank[0]),
+    .issue0_override   (issue_override[0]),
     .issue1_valid      (issue_valid[1]),
     .issue1_write      (issue_write[1]),
     .issue1_id         (issue_id[1]),
     .issue1_flush      (issue_flush[1]),
+    .issue1_bank       (issue_bank[1]),
+    .issue1_override   (issue_override[1]),
     .issue2_valid      (issue_valid[2]),
     .issue2_write      (issue_write[2]),
     .issue2_id         (issue_id[2]),
     .issue2_flush      (issue_flush[2]),
+    .issue2_bank       (issue_bank[2]),
+    .issue2_override   (issue_override[2]),
     .issue3_valid      (issue_valid[3]),
     .issue3_write      (issue_write[3]),
     .issue3_id         (issue_id[3]),
     .issue3_flush      (issue_flush[3]),
+    .issue3_bank       (issue_bank[3]),
+    .issue3_override   (issue_override[3]),
     .fault_channel     (fault_channel),
-    .fault_recovery    (fault_recovery)
+    .fault_recovery    (fault_recovery),
+    .fault_frozen      (fault_frozen)
   );
 
   axi_master u_ar_master (
@@ -252,8 +264,11 @@ module sched_tb;
       .issue_write   (issue_write[c]),
       .issue_flush   (issue_flush[c]),
       .issue_id      (issue_id[c]),
+      .issue_bank    (issue_bank[c]),
+      .issue_override(issue_override[c]),
       .fault_channel (fault_channel[c]),
-      .fault_recovery(fault_recovery[c])
+      .fault_recovery(fault_recovery[c]),
+      .fault_frozen  (fault_frozen[c])
     );
   end
 
@@ -1086,6 +1101,31 @@ module sched_tb;
     ahb_write(REG_REFRESH, {16'd0, t.t_refi[15:0]});
     wait_config();
 
+    // Walks that end on each bank of each channel: a PHY update holds the channel while banks 0 to
+    // the last get three requests each, and the row flip of the first one starts the recovery at
+    // its ACT, so the walk's last reads come from the last bank.
+    for (int c = 0; c < 4; c++)
+      for (int last = 0; last < 8; last++) begin
+        int first;
+        bit flushed [8];
+        string what;
+        what = $sformatf("walk ending on bank %0d of ch %0d", last, c);
+        hold_channel(c, 60 + 8 * last);
+        await_phy_ack(4'b1 << c);
+        arm_fault(c, 2);
+        first = requests.size();
+        for (int k = 0; k < 3 * (last + 1); k++) begin
+          while (send_queue[k % 2].size() > 2) @(negedge fab_clk);
+          send(c, k % (last + 1), 60 + k / (last + 1), k, k % 2);
+        end
+        await_recovery(c, what, 4'(0));
+        foreach (flushed[b]) flushed[b] = 0;
+        for (int s = first; s < requests.size(); s++) if (requests[s].state == FLUSHED) flushed[requests[s].bank] = 1;
+        if (!flushed[last]) fail($sformatf("%s: no request of bank %0d cancelled", what, last));
+        clear_fault(c);
+        drain();
+      end
+
     // no further mismatch over three refresh intervals after the recoveries
     for (int c = 0; c < 4; c++) refs_before[c] = refreshes[c];
     random_traffic(1200, 4'hF, 30, 6);
@@ -1096,6 +1136,101 @@ module sched_tb;
       if (fault_channel[c] || fault_recovery[c]) fail($sformatf("ch %0d: mismatch after the recoveries", c));
     end
     expect_register(REG_FAULT_STATUS, 32'h0000_1000, "after the recoveries");
+  endtask
+
+  // same ID and direction on several banks of one channel
+
+  task automatic await_state(int serial, state_t state, string what);
+    for (int k = 0; k < 2000; k++) begin
+      if (serial < requests.size() && requests[serial].state == state) return;
+      @(posedge sched_clk);
+    end
+    fail($sformatf("%s: request %0d never reached state %0d", what, serial, state));
+  endtask
+
+  task automatic expect_ending(int serial, state_t state, string what);
+    if (serial >= requests.size()) begin
+      fail($sformatf("%s: request %0d was never accepted", what, serial));
+      return;
+    end
+    if (requests[serial].state != state || requests[serial].notices != 1)
+      fail($sformatf("%s: request %0d ended in state %0d after %0d notices, expected state %0d after one", what, serial,
+                     requests[serial].state, requests[serial].notices, state));
+  endtask
+
+  task automatic test_flush_same_id();
+    timing_t t;
+    int first;
+    int second;
+    int stream;
+    int flushed;
+    t = reset_timing();
+    bring_up(t, 1, 0);
+    for (int c = 0; c < 4; c++) calm[c] = 1;
+
+    // the message model's case: write 5 to bank 1 is issued, and the flush notice of write 5 to
+    // bank 0 at the recovery must not be taken for an override of the first one's issue notice
+    first = requests.size();
+    send_raw(1, address_of(0, 1, 20, 3), 5, 0);
+    await_state(first, DONE, "flush_same_id");
+    arm_fault(0, 17);
+    second = requests.size();
+    send_raw(1, address_of(0, 0, 21, 4), 5, 0);
+    await_recovery(0, "flush_same_id");
+    expect_ending(first, DONE, "flush_same_id, the issued write");
+    expect_ending(second, FLUSHED, "flush_same_id, the cancelled write");
+    clear_fault(0);
+    drain();
+
+    // both writes queued at the recovery: two flush notices with one ID, told apart by their bank
+    hold_channel(0, 60);
+    await_phy_ack(4'b0001);
+    arm_fault(0, 19);
+    first = requests.size();
+    send_raw(1, address_of(0, 6, 22, 5), 5, 0);
+    send_raw(1, address_of(0, 2, 23, 6), 5, 0);
+    await_recovery(0, "flush_same_id, both queued");
+    expect_ending(first, FLUSHED, "flush_same_id, both queued");
+    expect_ending(first + 1, FLUSHED, "flush_same_id, both queued");
+    clear_fault(0);
+    drain();
+
+    // a stream of writes with one ID over every bank of channel 0, reads with the same ID among them
+    stream = requests.size();
+    for (int k = 0; k < 96; k++) begin
+      while (send_queue[1].size() > 2 || send_queue[0].size() > 2) @(negedge fab_clk);
+      send_raw(1, address_of(0, k % 8, 30 + k / 24, k % 128), 9, 0);
+      if (k % 3 == 0) send_raw(0, address_of(0, (k + 3) % 8, 30, k % 128), 9, 0);
+    end
+    drain();
+    for (int s = stream; s < requests.size(); s++) expect_ending(s, DONE, "same-ID stream");
+
+    // the same stream with a recovery in its middle, whose walk cancels same-ID requests in every bank
+    stream = requests.size();
+    fork
+      for (int k = 0; k < 96; k++) begin
+        while (send_queue[1].size() > 2 || send_queue[0].size() > 2) @(negedge fab_clk);
+        send_raw(1, address_of(0, k % 8, 40 + k / 12, k % 128), 9, 0);
+        if (k % 3 == 0) send_raw(0, address_of(0, (k + 5) % 8, 40 + k / 12, k % 128), 9, 0);
+      end
+      begin
+        wait (requests.size() > stream + 30);
+        arm_fault(0, 20);
+        await_recovery(0, "same-ID stream with a recovery");
+      end
+    join
+    drain();
+    flushed = 0;
+    for (int s = stream; s < requests.size(); s++) begin
+      if (requests[s].state == FLUSHED) flushed++;
+      if (requests[s].notices != 1 || !(requests[s].state inside {DONE, FLUSHED}))
+        fail($sformatf("same-ID stream with a recovery: request %0d ended in state %0d after %0d notices", s,
+                       requests[s].state, requests[s].notices));
+    end
+    note($sformatf("same-ID stream with a recovery: %0d of %0d requests cancelled", flushed, requests.size() - stream));
+    if (flushed < 2) fail($sformatf("same-ID stream with a recovery: only %0d requests cancelled", flushed));
+    clear_fault(0);
+    drain();
   endtask
 
   // the recovery times t_rfc from the checked REF and the cores from the picked one, so a raise that
@@ -1166,9 +1301,22 @@ module sched_tb;
     fail($sformatf("ch %0d did not freeze", channel));
   endtask
 
+  // every request sent to a channel after its freeze was seen comes back as a flush notice
+  task automatic dropped_requests(int channel, int row, int count);
+    int seen;
+    seen = 0;
+    foreach (requests[k]) begin
+      if (requests[k].channel != channel || requests[k].row != row) continue;
+      seen++;
+      if (requests[k].state != FLUSHED)
+        fail($sformatf("ch %0d: request %0d to the frozen channel ended in state %0d, not with a flush notice", channel,
+                       k, requests[k].state));
+    end
+    if (seen != count) fail($sformatf("ch %0d: %0d requests to the frozen channel accepted, %0d sent", channel, seen, count));
+  endtask
+
   task automatic test_frozen();
     timing_t t;
-    int flushed_before;
     t = reset_timing();
     bring_up(t, 1, 0);
     fork
@@ -1179,7 +1327,6 @@ module sched_tb;
         for (int k = 0; k < 10; k++) send(2, k % 2, 3, k, 0);
         await_frozen(2);
         if (!fault_channel[2] || !fault_recovery[2]) fail("ch 2 frozen without fault_channel and fault_recovery");
-        flushed_before = flush_notices[2];
         for (int k = 0; k < 30; k++) send(2, k % 8, 5, k, k % 3 == 0);
         wait_sched(200);
 
@@ -1191,13 +1338,13 @@ module sched_tb;
       end
     join
     drain();
-    if (flush_notices[2] - flushed_before != 30)
-      fail($sformatf("ch 2: %0d flush notices for 30 requests to the frozen channel", flush_notices[2] - flushed_before));
+    dropped_requests(2, 5, 30);
+    dropped_requests(1, 2, 20);
     if (!fault_recovery[2] || !fault_recovery[1]) fail("fault_recovery of a frozen channel fell");
 
     // a sched_clk reset ends the freeze
     sched_reset(4);
-    wait_config();
+    check_after_sched_reset("the reset that ends the freeze");
     expect_register(REG_FAULT_STATUS, 32'h0000_1000, "after the reset that ends the freeze");
     random_traffic(300, 4'hF);
     drain();
@@ -1215,13 +1362,14 @@ module sched_tb;
     phy_updates[0]++;
   endtask
 
-  task automatic sched_reset(int cycles, bit at_once = 0);
-    if (!at_once) begin
-      @(posedge sched_clk);
-      #(sched_period * real'($urandom_range(90, 5)) / 100.0);
-    end
+  function automatic void sched_reset_begin();
     sched_rst_n = 0;
+    fifo_count[0] = 0;
+    fifo_count[1] = 0;
     note($sformatf("sched_clk reset asserted after request %0d", requests.size() - 1));
+    ctrl_enable = 0;
+    ctrl_refresh = 0;
+    config_changed_at = sched_cycle;
     lose_all();
     lose_until_stopped[0] = 1;
     lose_until_stopped[1] = 1;
@@ -1230,6 +1378,26 @@ module sched_tb;
       calm[c] = 0;
       inject_expect[c].delete();
     end
+  endfunction
+
+  function automatic void fab_reset_begin();
+    fab_rst_n = 0;
+    fifo_count[0] = 0;
+    fifo_count[1] = 0;
+    note($sformatf("fab_clk reset asserted after request %0d", requests.size() - 1));
+    may_lose_all();
+    registers_reset();
+    for (int c = 0; c < 4; c++) calm[c] = 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+  endfunction
+
+  task automatic sched_reset(int cycles, bit at_once = 0);
+    if (!at_once) begin
+      @(posedge sched_clk);
+      #(sched_period * real'($urandom_range(90, 5)) / 100.0);
+    end
+    sched_reset_begin();
     #(sched_period * cycles);
     sched_rst_n = 1;
     after_sched_release();
@@ -1240,13 +1408,7 @@ module sched_tb;
       @(posedge fab_clk);
       #(real'($urandom_range(90, 5)) / 10.0);
     end
-    fab_rst_n = 0;
-    note($sformatf("fab_clk reset asserted after request %0d", requests.size() - 1));
-    may_lose_all();
-    registers_reset();
-    for (int c = 0; c < 4; c++) calm[c] = 0;
-    ahb_hsel = 0;
-    ahb_htrans = 2'b00;
+    fab_reset_begin();
     #(10.0 * cycles);
     fab_rst_n = 1;
   endtask
@@ -1262,24 +1424,183 @@ module sched_tb;
     if (value !== 0) fail($sformatf("%s: AHB read during the configuration handshake returned %h", what, value));
     ahb_write(REG_CTRL, 32'hF, 3'd2, 2'b10, 1, 1, 0);
     wait_config();
-    expect_register(REG_CTRL, 32'h2, {what, ", CTRL after a write during the handshake"});
+    expect_register(REG_CTRL, CTRL_RESET, {what, ", CTRL after a write during the handshake"});
     expect_register(REG_REFRESH, 32'd1092, {what, ", REFRESH after the reset"});
     program_timing(t);
     set_control(1, 1, 1);
     for (int c = 0; c < 4; c++) quiet_until[c] = sched_cycle + 100;
   endtask
 
+  // after a sched_clk reset software closes the open rows and enables the channels again
   task automatic check_after_sched_reset(string what);
     logic [31:0] value;
+    bit odt;
     ahb_read(REG_FAULT_STATUS, value);
     if (value[11:0] !== 0) fail($sformatf("%s: FAULT_STATUS %h right after the sched_clk reset", what, value));
     wait_config();
+    expect_register(REG_CTRL, ctrl_word(), {what, ", CTRL after the sched_clk reset"});
+    odt = ctrl_odt;
+    close_banks();
+    set_control(1, 1, odt);
   endtask
 
   task automatic probe(string what);
     for (int c = 0; c < 4; c++) send(c, $urandom_range(7), $urandom_range(20), $urandom_range(127), c % 2);
     drain(4000);
     forget_may_be_lost();
+  endtask
+
+  // The fab_clk edge that takes the first transfer of each port after a reset's release, counted
+  // from edge 0, the first edge after the release. Each AXI master holds a request from before the
+  // release, the AHB master reads TIMING0 in every cycle, and both FIFO pointers stand at the given
+  // value when the reset comes. The handshake ends one edge earlier when the first sched_clk edge
+  // after edge 5 comes early enough for the third one to be seen by edge 8.
+  task automatic first_transfer(int kind, int pointer, timing_t t);
+    string what;
+    int first;
+    int needed [2];
+    longint release_cycle;
+    bit release_low;
+    longint ahb_cycle;
+    real length;
+    realtime edge5;
+    bit early;
+    int ar;
+    int aw;
+    int ahb;
+    int expected;
+    what = $sformatf("%s, FIFO pointers at %0d", kind == 0 ? "fab_clk reset" : kind == 1 ? "sched_clk reset" : "both resets",
+                     pointer);
+
+    // FIFO pointers
+    for (int p = 0; p < 2; p++) begin
+      needed[p] = (pointer - fifo_count[p] % 16 + 16) % 16;
+      for (int k = 0; k < needed[p]; k++) send($urandom_range(3), $urandom_range(7), 3, $urandom_range(127), p);
+    end
+    drain();
+    wait (ahb_completed == ahb_issued);
+
+    // the reset, held for its minimum length and released at a random phase off every clock edge
+    @(posedge fab_clk);
+    #(real'($urandom_range(8, 1)));
+    if (kind != 1) fab_reset_begin();
+    if (kind != 0) sched_reset_begin();
+    first = requests.size();
+    send_raw(0, address_of(1, 2, 9, pointer), 60, 0);
+    send_raw(1, address_of(2, 3, 9, pointer), 61, 0);
+    length = (kind == 1 ? 4.0 * sched_period : 40.0) + real'($urandom_range(8, 1)) + 0.5;
+    ahb_cycle = -1;
+    fork
+      begin
+        #(length);
+        if (kind != 0) sched_rst_n = 1;
+        if (kind != 1) fab_rst_n = 1;
+        release_cycle = fab_cycle;
+        release_low = !fab_clk;
+        repeat (6) @(posedge fab_clk);
+        edge5 = $realtime;
+        @(posedge sched_clk);
+        early = $realtime - edge5 < 2.0 * 10.0 - 2.0 * sched_period;
+      end
+      begin
+        longint previous;
+        bit after;
+        after = 0;
+        previous = fab_cycle;
+        for (int k = 0; k < 200 && ahb_cycle < 0; k++) begin
+          @(posedge fab_clk);
+          if (after && ahb_hrdata !== 32'd0) ahb_cycle = previous;
+          after = sched_rst_n && fab_rst_n;
+          previous = fab_cycle;
+          #1;
+          ahb_hsel = 1;
+          ahb_htrans = 2'b10;
+          ahb_hwrite = 0;
+          ahb_haddr = REG_TIMING0;
+          ahb_hready = 1;
+        end
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+      end
+    join
+    for (int k = 0; k < 200 && requests.size() < first + 2; k++) @(posedge fab_clk);
+    ar = -1;
+    aw = -1;
+    for (int s = first; s < requests.size(); s++) begin
+      if (requests[s].port == 0 && ar < 0) ar = int'(requests[s].accepted_fab - release_cycle) + int'(release_low) - 1;
+      if (requests[s].port == 1 && aw < 0) aw = int'(requests[s].accepted_fab - release_cycle) + int'(release_low) - 1;
+    end
+    ahb = ahb_cycle < 0 ? -1 : int'(ahb_cycle - release_cycle) + int'(release_low) - 1;
+    expected = early ? 10 : 11;
+    if (ar != expected || aw != expected || ahb != expected + 1)
+      fail($sformatf("%s: first transfer at fab_clk edge %0d on AR, %0d on AW and %0d on AHB, expected %0d, %0d and %0d",
+                     what, ar, aw, ahb, expected, expected, expected + 1));
+    first_transfers[early]++;
+
+    // back to traffic
+    if (kind == 1) begin
+      after_sched_release();
+      wait_config();
+    end else begin
+      wait_config();
+      program_timing(t);
+    end
+    set_control(1, 1, 1);
+    drain();
+    forget_may_be_lost();
+  endtask
+
+  int first_transfers [2];
+
+  // After a sched_clk reset no command leaves any channel until software sets CTRL.refresh_en, and
+  // from then on a REF leaves every t_refi cycles on an idle channel. The first one falls due t_refi
+  // cycles after the copy, which lands a few cycles after the write.
+  task automatic refresh_after_reset(timing_t t);
+    localparam int Interval = 150;
+    longint enabled_at;
+    longint refs [$];
+    ahb_write(REG_REFRESH, Interval);
+    set_control(1, 1, 0);
+    wait_sched(2 * Interval);
+    drain();
+    sched_reset(4);
+    for (int c = 0; c < 4; c++) timed_log[c].delete();
+    wait_config();
+    expect_register(REG_CTRL, CTRL_CKE, "CTRL after a sched_clk reset");
+    wait_sched(4 * Interval);
+    ahb_write(REG_CTRL, CTRL_ENABLE | CTRL_CKE);
+    wait_config();
+    wait_sched(2 * Interval);
+    for (int c = 0; c < 4; c++)
+      foreach (timed_log[c][k])
+        fail($sformatf("refresh after a sched_clk reset: ch %0d command kind %0d in cycle %0d with CTRL.refresh_en at 0", c,
+                       log_kind(timed_log[c][k]), log_cycle(timed_log[c][k])));
+    ahb_write(REG_CTRL, CTRL_ENABLE | CTRL_REFRESH | CTRL_CKE);
+    enabled_at = sched_cycle;
+    wait_sched(4 * Interval + 40);
+    for (int c = 0; c < 4; c++) begin
+      refs.delete();
+      foreach (timed_log[c][k]) begin
+        if (log_kind(timed_log[c][k]) == CMD_REF) refs.push_back(log_cycle(timed_log[c][k]));
+        else fail($sformatf("refresh after a sched_clk reset: ch %0d command kind %0d on an idle channel", c,
+                            log_kind(timed_log[c][k])));
+      end
+      if (refs.size() < 4) begin
+        fail($sformatf("refresh after a sched_clk reset: %0d REFs on ch %0d in %0d cycles after the enable", refs.size(), c,
+                       4 * Interval + 40));
+        continue;
+      end
+      if (refs[0] - enabled_at < Interval || refs[0] - enabled_at > Interval + 30)
+        fail($sformatf("refresh after a sched_clk reset: first REF on ch %0d %0d cycles after the enable, t_refi %0d", c,
+                       refs[0] - enabled_at, Interval));
+      for (int k = 1; k < refs.size(); k++)
+        if (refs[k] - refs[k - 1] != Interval)
+          fail($sformatf("refresh after a sched_clk reset: REF on ch %0d %0d cycles after the previous one, t_refi %0d", c,
+                         refs[k] - refs[k - 1], Interval));
+      if (c == 0) note($sformatf("refresh after a sched_clk reset: first REF %0d cycles after the enable", refs[0] - enabled_at));
+    end
+    ahb_write(REG_REFRESH, t.t_refi);
+    wait_config();
   endtask
 
   task automatic await_accept(int count);
@@ -1372,6 +1693,17 @@ module sched_tb;
       probe("fab_clk reset in a configuration copy");
     end
 
+    refresh_after_reset(t);
+
+    // first transfer after each kind of reset, with the FIFO pointers at every value
+    first_transfers[0] = 0;
+    first_transfers[1] = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int pointer = 0; pointer < 16; pointer++) first_transfer(kind, pointer, t);
+    note($sformatf("first transfers: %0d trials with the early sched_clk edge, %0d without", first_transfers[1],
+                   first_transfers[0]));
+    if (first_transfers[0] == 0 || first_transfers[1] == 0) fail("first transfers: one of the two clock phases never came");
+
     // a request that waits at the FIFO output for a credit is lost in a fab_clk reset, also when the
     // credit comes back while the FIFO handshake is still running
     for (int d = 1; d < 6; d += 4) begin
@@ -1456,7 +1788,7 @@ module sched_tb;
     wait_config();
 
     // reset values
-    expect_register(REG_CTRL, 32'h2, "reset value");
+    expect_register(REG_CTRL, CTRL_RESET, "reset value");
     expect_register(REG_TIMING0, timing0_word(r), "reset value");
     expect_register(REG_TIMING1, timing1_word(r), "reset value");
     expect_register(REG_REFRESH, 32'd1092, "reset value");
@@ -1477,7 +1809,7 @@ module sched_tb;
       ahb_write(writable[k], pattern);
       expect_register(writable[k], pattern & masks[k], "pattern");
     end
-    ahb_write(REG_CTRL, 32'h2);
+    ahb_write(REG_CTRL, CTRL_RESET);
     ahb_write(REG_TIMING0, timing0_word(r));
     ahb_write(REG_TIMING1, timing1_word(r));
     ahb_write(REG_PHYUPD, phyupd_word(r));
@@ -1485,7 +1817,7 @@ module sched_tb;
     // writes that must change nothing
     foreach (unmapped[k]) ahb_write(unmapped[k], 32'h1234_5678 ^ k, 3'd2, 2'b10, 1, 1, 0);
     expect_register(REG_TIMING0, timing0_word(r), "after writes to unmapped addresses");
-    expect_register(REG_CTRL, 32'h2, "after writes to unmapped addresses");
+    expect_register(REG_CTRL, CTRL_RESET, "after writes to unmapped addresses");
     foreach (unmapped[k]) expect_register(unmapped[k], 0, "unmapped address after a write");
     ahb_write(REG_INJECT, 32'h00FF_FFF0, 3'd2, 2'b10, 1, 1, 0);
     expect_register(REG_INJECT, 0, "INJECT is write-only");
@@ -1788,14 +2120,17 @@ module sched_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case (test)
-      "workload", "idle_latency", "random", "order", "pick", "cases", "refresh_phyupd", "faults", "frozen", "resets",
-      "ahb": ;
+      "workload", "idle_latency", "random", "order", "pick", "cases", "flush_same_id", "refresh_phyupd", "faults",
+      "frozen", "resets": ;
+
+      // run by the upset bench around this one, which flips flops inside the block
+      "upset", "override", "recovery_upset": ;
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run(test);
       end
     endcase
-    limit_us = (test inside {"random", "faults", "resets", "frozen"}) ? 900 : 400;
+    limit_us = (test inside {"random", "faults", "resets", "frozen", "flush_same_id"}) ? 900 : test == "upset" ? 4000 : 400;
     $display("note: test %s, sched_clk period %0.3f ns, fab_clk period 10.000 ns", test, sched_period);
     started = 1;
     #(limit_us * 1000.0);
@@ -1808,14 +2143,14 @@ module sched_tb;
   initial begin wait (started); if (test == "workload") begin test_workload(); finish_run(test); end end
   initial begin wait (started); if (test == "idle_latency") begin test_idle_latency(); finish_run(test); end end
   initial begin wait (started); if (test == "random") begin test_random(); finish_run(test); end end
-  initial begin wait (started); if (test == "order") begin test_vectors("tb/vectors/order.hex", 0, 1); finish_run(test); end end
-  initial begin wait (started); if (test == "pick") begin test_vectors("tb/vectors/pick.hex", 1, 1); finish_run(test); end end
-  initial begin wait (started); if (test == "cases") begin test_vectors("tb/vectors/cases.hex", 0, 1); finish_run(test); end end
+  initial begin wait (started); if (test == "order") begin test_vectors("tests/cases/order.hex", 0, 1); finish_run(test); end end
+  initial begin wait (started); if (test == "pick") begin test_vectors("tests/cases/pick.hex", 1, 1); finish_run(test); end end
+  initial begin wait (started); if (test == "cases") begin test_vectors("tests/cases/cases.hex", 0, 1); finish_run(test); end end
   initial begin wait (started); if (test == "refresh_phyupd") begin test_refresh_phyupd(); finish_run(test); end end
   initial begin wait (started); if (test == "faults") begin test_faults(); finish_run(test); end end
   initial begin wait (started); if (test == "frozen") begin test_frozen(); finish_run(test); end end
-  initial begin wait (started); if (test == "resets") begin test_resets(); finish_run(test); end end
-  initial begin wait (started); if (test == "ahb") begin test_ahb(); finish_run(test); end end
+  initial begin wait (started); if (test == "resets") begin test_ahb(); test_resets(); finish_run(test); end end
+  initial begin wait (started); if (test == "flush_same_id") begin test_flush_same_id(); finish_run(test); end end
 
   task automatic finish_run(string test);
     int accepted;

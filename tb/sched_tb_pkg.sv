@@ -18,6 +18,7 @@ package sched_tb_pkg;
   localparam logic [31:0] CTRL_REFRESH = 32'h2;
   localparam logic [31:0] CTRL_CKE = 32'h4;
   localparam logic [31:0] CTRL_ODT = 32'h8;
+  localparam logic [31:0] CTRL_RESET = 32'h0;
 
   // command kinds, as in the vector files
   localparam int CMD_NONE = 0;
@@ -69,6 +70,7 @@ package sched_tb_pkg;
     longint started_at;
     longint first_command;
     bit must_cancel;
+    int notices;
   } request_t;
 
   typedef struct {
@@ -91,6 +93,11 @@ package sched_tb_pkg;
 
   request_t requests[$];
   int live[4][8][$];
+
+  // the data path's view: requests of each channel, bank and direction without a notice, in
+  // acceptance order, and the latest one with an issue notice
+  int unnoticed[4][8][2][$];
+  int last_issued[4][8][2];
   int port_open[2][$];
   int port_last[2];
   bit lose_until_stopped[2];
@@ -110,6 +117,9 @@ package sched_tb_pkg;
     int address;
   } inject_t;
   inject_t inject_expect[4][$];
+
+  // requests each AXI port took since the last reset, which clears both FIFO pointers
+  int fifo_count[2];
 
   send_t send_queue[2][$];
   bit sender_busy[2];
@@ -131,6 +141,9 @@ package sched_tb_pkg;
   longint recoveries[4];
   longint flush_notices[4];
   longint pick_checks[4];
+
+  // cycle in which an upset of a channel's checked register is at its ports, which the upset bench sets
+  longint upset_cycle[4];
 
   // an armed fault injection allows one recovery, once a request has followed it
   bit fault_armed[4];
@@ -225,12 +238,16 @@ package sched_tb_pkg;
     endcase
   endfunction
 
+  function automatic logic [31:0] ctrl_word();
+    return {28'd0, ctrl_odt, ctrl_cke, ctrl_refresh, ctrl_enable};
+  endfunction
+
   function automatic void registers_reset();
     timing = reset_timing();
-    ctrl_enable = 0;
-    ctrl_refresh = 1;
-    ctrl_cke = 0;
-    ctrl_odt = 0;
+    ctrl_enable = CTRL_RESET[0];
+    ctrl_refresh = CTRL_RESET[1];
+    ctrl_cke = CTRL_RESET[2];
+    ctrl_odt = CTRL_RESET[3];
     config_changed_at = sched_cycle;
   endfunction
 
@@ -274,6 +291,7 @@ package sched_tb_pkg;
     r.first_command = NEVER;
     r.entered_by = UNKNOWN;
     r.must_cancel = must_cancel;
+    r.notices = 0;
     if (fault_armed[r.channel] && !frozen[r.channel]) begin
       fault_armed[r.channel] = 0;
       faults_allowed[r.channel]++;
@@ -291,9 +309,11 @@ package sched_tb_pkg;
       requests[serial].state = LOST;
     end else begin
       live[r.channel][r.bank].push_back(serial);
+      unnoticed[r.channel][r.bank][r.write].push_back(serial);
     end
     port_open[port].push_back(serial);
     port_last[port] = serial;
+    fifo_count[port]++;
     return serial;
   endfunction
 
@@ -322,6 +342,21 @@ package sched_tb_pkg;
   function automatic void settle(int serial, state_t state);
     requests[serial].state = state;
     id_busy[requests[serial].channel][requests[serial].write][requests[serial].id] = 0;
+  endfunction
+
+  function automatic void drop_unnoticed(int serial);
+    int channel;
+    int bank;
+    bit write;
+    channel = requests[serial].channel;
+    bank = requests[serial].bank;
+    write = requests[serial].write;
+    foreach (unnoticed[channel][bank][write][k]) begin
+      if (unnoticed[channel][bank][write][k] == serial) begin
+        unnoticed[channel][bank][write].delete(k);
+        return;
+      end
+    end
   endfunction
 
   function automatic void drop_live(int serial);
@@ -354,6 +389,10 @@ package sched_tb_pkg;
       for (int b = 0; b < 8; b++) begin
         foreach (live[c][b][k]) settle(live[c][b][k], LOST);
         live[c][b].delete();
+        for (int w = 0; w < 2; w++) begin
+          unnoticed[c][b][w].delete();
+          last_issued[c][b][w] = -1;
+        end
       end
       fault_armed[c] = 0;
       faults_allowed[c] = 0;
@@ -382,15 +421,70 @@ package sched_tb_pkg;
           if (requests[serial].may_be_lost) begin
             settle(serial, LOST);
             live[c][b].delete(k);
+            drop_unnoticed(serial);
           end
         end
   endfunction
 
+  // Requests inside a frozen channel are lost, but those still in an ingress FIFO or at the router
+  // come back as drop notices, and the bench can't tell the two apart, so all are left open to either.
   function automatic void lose_frozen(int channel);
-    for (int b = 0; b < 8; b++) begin
-      foreach (live[channel][b][k]) settle(live[channel][b][k], LOST);
-      live[channel][b].delete();
+    for (int b = 0; b < 8; b++)
+      foreach (live[channel][b][k]) requests[live[channel][b][k]].may_be_lost = 1;
+  endfunction
+
+  // The request that a notice refers to by the data path's rule, or -1 with the reason. A request
+  // that may have been lost in a fab_clk reset or a freeze is passed over when its ID differs,
+  // since it may never get a notice.
+  function automatic int notice_request(int channel, int bank, bit write, int id, bit override, output string problem);
+    int s;
+    problem = "";
+    if (override) begin
+      s = last_issued[channel][bank][write];
+      if (s < 0) begin
+        problem = "override with no earlier issue notice on its bank and direction";
+        return -1;
+      end
+      if (requests[s].id != id) begin
+        problem = $sformatf("override refers to request %0d, whose id is %0d", s, requests[s].id);
+        return -1;
+      end
+      return s;
     end
+    foreach (unnoticed[channel][bank][write][k]) begin
+      s = unnoticed[channel][bank][write][k];
+      if (requests[s].id == id) return s;
+      if (!requests[s].may_be_lost) begin
+        problem = $sformatf("refers to request %0d, whose id is %0d", s, requests[s].id);
+        return -1;
+      end
+    end
+    problem = "no request of its bank and direction is without a notice";
+    return -1;
+  endfunction
+
+  // the notice is taken by its request, and requests passed over ahead of it are lost
+  function automatic void take_notice(int serial, bit issue, bit override);
+    int channel;
+    int bank;
+    bit write;
+    int s;
+    channel = requests[serial].channel;
+    bank = requests[serial].bank;
+    write = requests[serial].write;
+    requests[serial].notices++;
+    if (issue) last_issued[channel][bank][write] = serial;
+    if (override) return;
+    while (unnoticed[channel][bank][write].size() > 0 && unnoticed[channel][bank][write][0] != serial) begin
+      s = unnoticed[channel][bank][write].pop_front();
+      if (!requests[s].may_be_lost) begin
+        fail($sformatf("ch %0d: request %0d passed over by a notice", channel, s));
+      end else begin
+        settle(s, LOST);
+        drop_live(s);
+      end
+    end
+    if (unnoticed[channel][bank][write].size() > 0) void'(unnoticed[channel][bank][write].pop_front());
   endfunction
 
   function automatic void clear_bench();
@@ -399,7 +493,13 @@ package sched_tb_pkg;
     fab_cycle = 0;
     requests.delete();
     for (int c = 0; c < 4; c++) begin
-      for (int b = 0; b < 8; b++) live[c][b].delete();
+      for (int b = 0; b < 8; b++) begin
+        live[c][b].delete();
+        for (int w = 0; w < 2; w++) begin
+          unnoticed[c][b][w].delete();
+          last_issued[c][b][w] = -1;
+        end
+      end
       calm[c] = 0;
       pick_check[c] = 0;
       quiet_until[c] = 0;
@@ -423,6 +523,7 @@ package sched_tb_pkg;
       pick_checks[c] = 0;
       fault_armed[c] = 0;
       faults_allowed[c] = 0;
+      upset_cycle[c] = NEVER;
     end
     port_open[0].delete();
     port_open[1].delete();
@@ -430,6 +531,8 @@ package sched_tb_pkg;
     send_queue[1].delete();
     port_last[0] = -1;
     port_last[1] = -1;
+    fifo_count[0] = 0;
+    fifo_count[1] = 0;
     lose_until_stopped[0] = 0;
     lose_until_stopped[1] = 0;
     logging = 0;

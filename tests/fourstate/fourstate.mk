@@ -3,7 +3,7 @@ FOURSTATE_RUN = python3 tests/fourstate/run_fourstate.py
 FOURSTATE_CHANNEL_NETLIST ?= build/sched_channel/6_final.v
 FOURSTATE_TOP_NETLIST ?= build/sched_top/6_final.v
 
-.PHONY: fourstate fourstate-bad fourstate-netlist fourstate-channel-netlist fourstate-top-netlist
+.PHONY: fourstate fourstate-bad fourstate-bad-refresh fourstate-netlist fourstate-channel-netlist fourstate-top-netlist
 
 # four-state reset run on the RTL
 fourstate:
@@ -21,6 +21,21 @@ fourstate-bad:
 	  echo "fourstate-bad: the bench failed on the missing fault_channel reset and on nothing else"; \
 	else \
 	  echo "fourstate-bad: the bench did not fail on the missing fault_channel reset alone (status $$status)"; \
+	  exit 1; \
+	fi
+
+# passes only when the bench fails on the refresh check of each channel alone, in a copy of the
+# RTL whose CTRL.refresh_en resets to 1
+fourstate-bad-refresh:
+	python3 tests/fourstate/refresh_on_reset.py rtl $(FOURSTATE_DIR)/bad_refresh/rtl
+	@status=0; $(FOURSTATE_RUN) --rtl $(FOURSTATE_DIR)/bad_refresh/rtl --work $(FOURSTATE_DIR)/bad_refresh \
+	  > $(FOURSTATE_DIR)/bad_refresh/fourstate.log 2>&1 || status=$$?; \
+	cat $(FOURSTATE_DIR)/bad_refresh/fourstate.log; \
+	if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL ' $(FOURSTATE_DIR)/bad_refresh/fourstate.log)" -eq 4 ] && \
+	   [ "$$(grep -c '^FAIL refresh: dfi[0-3] issued' $(FOURSTATE_DIR)/bad_refresh/fourstate.log)" -eq 4 ]; then \
+	  echo "fourstate-bad-refresh: the bench failed on the early REFs of every channel and on nothing else"; \
+	else \
+	  echo "fourstate-bad-refresh: the bench did not fail on the early REFs alone (status $$status)"; \
 	  exit 1; \
 	fi
 

@@ -8,10 +8,14 @@ module fourstate_tb;
 
   // Both resets are held for 8 fab_clk cycles (11 sched_clk cycles), twice the minimum, and
   // released off every clock edge. The idle run covers one refresh interval at the reset value
-  // of t_refi (1092 cycles), so a REF passes through every channel's command path.
-  localparam real ResetLength = 83.0;
-  localparam int  ActedCycles = 2;
-  localparam int  RunCycles   = 1200;
+  // of t_refi (1092 cycles), in which no command may leave while CTRL.refresh_en is still 0.
+  // Software then sets it with a shorter t_refi, and a REF passes through every channel's
+  // command path at that interval.
+  localparam real ResetLength  = 83.0;
+  localparam int  ActedCycles  = 2;
+  localparam int  RunCycles    = 1200;
+  localparam int  Interval     = 200;
+  localparam int  EnableCycles = 4 * Interval + 60;
 
   // output groups
   localparam int Groups     = 11;
@@ -84,8 +88,11 @@ module fourstate_tb;
   wire  [3:0]      issue_write;
   wire  [3:0]      issue_flush;
   wire  [3:0][5:0] issue_id;
+  wire  [3:0][2:0] issue_bank;
+  wire  [3:0]      issue_override;
   wire  [3:0]      fault_channel;
   wire  [3:0]      fault_recovery;
+  wire  [3:0]      fault_frozen;
 
   sched_top dut (
     .sched_clk         (sched_clk),
@@ -197,20 +204,29 @@ module fourstate_tb;
     .issue0_write      (issue_write[0]),
     .issue0_id         (issue_id[0]),
     .issue0_flush      (issue_flush[0]),
+    .issue0_bank       (issue_bank[0]),
+    .issue0_override   (issue_override[0]),
     .issue1_valid      (issue_valid[1]),
     .issue1_write      (issue_write[1]),
     .issue1_id         (issue_id[1]),
     .issue1_flush      (issue_flush[1]),
+    .issue1_bank       (issue_bank[1]),
+    .issue1_override   (issue_override[1]),
     .issue2_valid      (issue_valid[2]),
     .issue2_write      (issue_write[2]),
     .issue2_id         (issue_id[2]),
     .issue2_flush      (issue_flush[2]),
+    .issue2_bank       (issue_bank[2]),
+    .issue2_override   (issue_override[2]),
     .issue3_valid      (issue_valid[3]),
     .issue3_write      (issue_write[3]),
     .issue3_id         (issue_id[3]),
     .issue3_flush      (issue_flush[3]),
+    .issue3_bank       (issue_bank[3]),
+    .issue3_override   (issue_override[3]),
     .fault_channel     (fault_channel),
-    .fault_recovery    (fault_recovery)
+    .fault_recovery    (fault_recovery),
+    .fault_frozen      (fault_frozen)
   );
 
   // clocks
@@ -240,6 +256,14 @@ module fourstate_tb;
   realtime  judge_start;
   int       release_cycle;
   int       commands [4];
+  int       early_commands [4];
+  int       other_commands [4];
+  int       refreshes [4];
+  int       bad_intervals [4];
+  int       first_refresh [4];
+  int       last_refresh [4];
+  logic     refresh_enabled = 1'b0;
+  int       enable_cycle;
   int       fault_samples = 0;
 
   initial begin
@@ -304,22 +328,35 @@ module fourstate_tb;
         judge(IssueGroup, $sformatf("issue%0d_valid", c), issue_valid[c], 1);
         judge(IssueGroup, $sformatf("issue%0d_write", c), issue_write[c], 1);
         judge(IssueGroup, $sformatf("issue%0d_flush", c), issue_flush[c], 1);
+        judge(IssueGroup, $sformatf("issue%0d_override", c), issue_override[c], 1);
         judge(FaultGroup, $sformatf("fault_channel[%0d]", c), fault_channel[c], 1);
         judge(FaultGroup, $sformatf("fault_recovery[%0d]", c), fault_recovery[c], 1);
+        judge(FaultGroup, $sformatf("fault_frozen[%0d]", c), fault_frozen[c], 1);
         judge(DfiData, $sformatf("dfi%0d_address_p0", c), address_p0[c], 14);
         judge(DfiData, $sformatf("dfi%0d_address_p1", c), address_p1[c], 14);
         judge(DfiData, $sformatf("dfi%0d_bank_p0", c), bank_p0[c], 3);
         judge(DfiData, $sformatf("dfi%0d_bank_p1", c), bank_p1[c], 3);
         judge(IssueData, $sformatf("issue%0d_id", c), issue_id[c], 6);
+        judge(IssueData, $sformatf("issue%0d_bank", c), issue_bank[c], 3);
       end
       for (int c = 0; c < 4; c++) begin
         if (released && cs_n_p0[c] === 1'b0) begin
           commands[c]++;
           $display("command dfi%0d cycle %0d ras_n %b cas_n %b we_n %b bank %0d address %h", c,
                    sched_cycle - release_cycle, ras_n_p0[c], cas_n_p0[c], we_n_p0[c], bank_p0[c], address_p0[c]);
+          if (!refresh_enabled) begin
+            early_commands[c]++;
+          end else if ({ras_n_p0[c], cas_n_p0[c], we_n_p0[c]} !== 3'b001) begin
+            other_commands[c]++;
+          end else begin
+            if (refreshes[c] > 0 && sched_cycle - last_refresh[c] != Interval) bad_intervals[c]++;
+            if (refreshes[c] == 0) first_refresh[c] = sched_cycle - enable_cycle;
+            refreshes[c]++;
+            last_refresh[c] = sched_cycle;
+          end
         end
       end
-      if ((|fault_channel) === 1'b1 || (|fault_recovery) === 1'b1) begin
+      if ((|fault_channel) === 1'b1 || (|fault_recovery) === 1'b1 || (|fault_frozen) === 1'b1) begin
         fault_samples++;
       end
       count_sample(0, FaultGroup);
@@ -356,12 +393,37 @@ module fourstate_tb;
     release_cycle = sched_cycle;
 
     repeat (RunCycles) @(posedge sched_clk);
+
+    // software enables refresh with a shorter interval, the copy arrives a few cycles later
+    ahb_write(12'h00C, Interval);
+    ahb_write(12'h000, 32'h6);
+    refresh_enabled = 1'b1;
+    enable_cycle    = sched_cycle;
+    repeat (EnableCycles) @(posedge sched_clk);
     @(negedge sched_clk);
     @(negedge fab_clk);
     judging = 1'b0;
     report();
     $finish;
   end
+
+  // one write with no wait state: address phase, then data phase
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    @(posedge fab_clk);
+    #1;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr  = address;
+    @(posedge fab_clk);
+    #1;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+    @(posedge fab_clk);
+    #1;
+  endtask
 
   task automatic report();
     int failed = 0;
@@ -397,10 +459,26 @@ module fourstate_tb;
                ResetLength, release_cycle, sched_cycle - release_cycle, commands[0], commands[1], commands[2], commands[3]);
     end
 
+    // no command before software sets CTRL.refresh_en, then REFs alone at t_refi
+    for (int c = 0; c < 4; c++) begin
+      if (early_commands[c] != 0) begin
+        $display("FAIL refresh: dfi%0d issued %0d commands after the reset with CTRL.refresh_en at 0", c, early_commands[c]);
+        failed++;
+      end else if (other_commands[c] != 0 || refreshes[c] < 4 || bad_intervals[c] != 0 ||
+                   first_refresh[c] < Interval || first_refresh[c] > Interval + 30) begin
+        $display("FAIL refresh: dfi%0d after the enable: %0d REFs, the first %0d cycles after the write, %0d intervals other than %0d, %0d other commands",
+                 c, refreshes[c], first_refresh[c], bad_intervals[c], Interval, other_commands[c]);
+        failed++;
+      end else begin
+        $display("PASS refresh: dfi%0d no command in %0d cycles after the reset, then %0d REFs %0d cycles apart, the first %0d cycles after the write",
+                 c, RunCycles, refreshes[c], Interval, first_refresh[c]);
+      end
+    end
+
     if (failed == 0) begin
-      $display("FOURSTATE PASS: %0d groups, every judged output known from %.1f ns", Groups + 1, judge_start);
+      $display("FOURSTATE PASS: %0d groups, every judged output known from %.1f ns", Groups + 5, judge_start);
     end else begin
-      $display("FOURSTATE FAIL: %0d of %0d groups failed", failed, Groups + 1);
+      $display("FOURSTATE FAIL: %0d of %0d groups failed", failed, Groups + 5);
     end
   endtask
 

@@ -1,0 +1,123 @@
+Rebuild on the notice, compare and refresh changes
+===================================================
+
+Both levels were rebuilt from synthesis on the RTL of commit 21f6dde (issue notices with bank and
+override, inverted copies in the compare stage, refresh and enable cleared by either reset), with
+the fixed outlines, the partition abstract's antenna figures and the top's scan order by clock
+net. The partition came out clean at its first pass. The top missed setup after its last
+reroute, and the cause was a weak driver on a long net.
+
+Partition
+---------
+
+The synthesized area grew by 0.35% (80 flops: 44 inverted copies, 36 for the notices), and the
+fixed outline took it at 53.5% utilization at the floorplan, 58.7% routed. The layout checks of
+``signoff run`` (all but the testbench, coverage, mutants, gate-level simulation and power, which
+waited for the testbench) passed on this database, run ``build/signoff/r4_channel``::
+
+   PASS  slack        42 of 42 items passed, 56 s
+   PASS  drc          3 of 3 items passed, 684 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PARTIAL sched_channel (not signed off): 21 passed; not run: lock, design, bench, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 8330a5e
+     - this rebuild
+   * - setup, slow (signoff)
+     - +0.303 ns
+     - +0.434 ns
+   * - hold, fast (signoff)
+     - +0.030 ns
+     - +0.016 ns
+   * - standard-cell area
+     - 386,420 um2
+     - 394,763 um2
+   * - hold buffers
+     - 74, 0.31%
+     - 152, 0.63%
+   * - IR drop
+     - 0.87%
+     - 1.31%
+   * - S3 at slow, fast
+     - -0.325, -0.140 ns
+     - -0.415, -0.175 ns
+
+S3 was built to -0.40 ns at slow (commit 20ebf59), since the early clock shrinks with the buffers'
+delay at the fast corner. The fast corner is now an own check (``check-skew-channel-fast``),
+which fails the earlier database by 0.011 ns and passes this one with 0.120 ns of error.
+
+Top: setup after the shift round
+--------------------------------
+
+The first top of this rebuild ended at -0.182 ns (5 endpoints) at the slow corner, after the
+shift round's complete reroute. Its worst path by class (``scripts/top_paths.tcl``) was the FIFO
+head to the request register, as on 8330a5e, and the path ended in a 1x select::
+
+     1    0.106    1.605    1.334    8.935 ^ _4853_/Y (sg13g2_o21ai_1)
+     1    0.176    1.112    1.208   10.143 ^ place3162/X (sg13g2_buf_1)
+                   1.114    0.049   10.192 ^ req_row[47]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                    -0.182   slack (VIOLATED)
+
+Another path of the same class had a 1x select on 144 fF at 2.14 ns of slew. Such a net stays
+under the Liberty's transition limit, so neither ECO round buffered it, and a few femtofarads more
+from the reroute move it by tenths of a nanosecond. Both ECO rounds now hold signal slew to
+1.0 ns (commit fcab7da). From the same routed database (``5_route``) the functional round then
+inserted 219 buffers and resized 177 cells, the shift round 85 and 120, and the top came out at
++0.555 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's extraction)
+     - 8330a5e
+     - rebuild, no slew limit
+     - rebuild, slew limit 1.0 ns
+   * - setup, slow, after the functional round
+     - +0.311 ns
+     - +0.269 ns
+     - +0.233 ns
+   * - setup, slow, final
+     - +0.154 ns
+     - -0.182 ns
+     - +0.555 ns
+   * - hold, fast, final
+     - +0.078 ns
+     - +0.064 ns
+     - +0.062 ns
+   * - hold buffers
+     - 821, 6.35%
+     - 337, 2.69%
+     - 329, 2.57%
+   * - standard-cell area
+     - 211,118 um2
+     - 204,608 um2
+     - 208,827 um2
+
+Top: hold buffers
+-----------------
+
+On 8330a5e, 447 of the top's 821 hold buffers sat on scan links between flops of the ingress
+FIFOs, and another 288 on the FIFO entries' data pins (``scripts/hold_buffers.tcl`` with the
+classes of ``scripts/handoff_tables.py``). A scan link has no logic, and the chains had been
+walked by location, so they passed from one FIFO entry's gated branch to another's. The branches'
+arrivals differ by 0.14 ns at the fast corner::
+
+   1.543 ^ u_ar_ingress.entry[224]$_DFF_P_/CLK   (gate g_entry[1])
+   1.683 ^ u_ar_ingress.entry[80]$_DFF_P_/CLK    (gate g_entry[5])
+   0.065   slack (MET), after hold buffers
+
+The top's chains now walk each clock net's flops together (commit b7d9989), so a fab_clk chain
+changes clock net 17 times instead of at nearly every link, and the hold buffers fell to 337, at
+2.69% of the standard-cell area. The data pins' buffers come from the balancing of the gated
+branches against the partitions' insertion and were not changed.
+
+Own checks and sign-off
+-----------------------
+
+The own checks on these databases (``make own-checks``, logs in ``build/checks-r5``) passed: flat
+setup +0.401 ns and hold +0.038 ns, skew across the hierarchy 0.478 ns (``sched_clk``), insertion
+4.135 ns, the schedule at both corners, hold buffers 0.63% and 2.57%, floorplans and all 24 scan
+chains. The clock-slew check had nothing to judge.
