@@ -110,9 +110,39 @@ arrivals differ by 0.14 ns at the fast corner::
    0.065   slack (MET), after hold buffers
 
 The top's chains now walk each clock net's flops together (commit b7d9989), so a fab_clk chain
-changes clock net 17 times instead of at nearly every link, and the hold buffers fell to 337, at
-2.69% of the standard-cell area. The data pins' buffers come from the balancing of the gated
-branches against the partitions' insertion and were not changed.
+changes clock net 17 times instead of at nearly every link. The classes of ``make views``
+(``build/views/hold_buffers.rst``; a buffer counts in the first class that one of its endpoints
+falls in):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class at the top
+     - 8330a5e
+     - this rebuild (fcab7da)
+   * - scan
+     - 525
+     - 32
+   * - DFI retiming
+     - 133
+     - 65
+   * - crossings
+     - 92
+     - 85
+   * - configuration
+     - 70
+     - 147
+   * - notices
+     - 1
+     - 0
+   * - router to partition
+     - 0
+     - 0
+   * - all, share of standard cells
+     - 821, 6.35%
+     - 329, 2.57%
+
+The configuration class doubled, from 70 to 147 buffers. Its cause was not looked into.
 
 Own checks and sign-off
 -----------------------

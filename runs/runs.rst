@@ -204,3 +204,47 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - as the databases of bdb3cd1 and 8330a5e
      - ../doc/signoff.rst
+   * - request registers in regions above the partitions, two variants
+     - 87d3e1e (flow of 8330a5e)
+     - top
+     - placement
+     - -0.029 and +0.074 (against +0.607)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as 8330a5e
+     - top_request_registers.rst
+   * - rebuild on the notice, compare and refresh changes
+     - 20ebf59
+     - partition
+     - GDS and views; ``signoff run`` layout checks PASS
+     - +0.434
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 394,763 standard cells
+     - rebuild_notices.rst
+   * - rebuild, top
+     - b7d9989
+     - top
+     - GDS; ``signoff run`` slack FAIL
+     - -0.182
+     - -0.454
+     - +0.055
+     - 0
+     - 0
+     - 204,608 standard cells
+     - rebuild_notices.rst
+   * - top ECO rounds with a 1.0 ns slew limit, from the same detailed route
+     - fcab7da
+     - top
+     - GDS; ``signoff run`` layout checks PASS, own checks PASS
+     - +0.398
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 208,827 standard cells
+     - rebuild_notices.rst

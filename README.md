@@ -20,58 +20,64 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-Both levels give `SIGNOFF PASS`. `sched_channel` passed 28 checks (setup +0.303 ns, hold
-+0.030 ns) on a database rebuilt by `make signoff` from a clean clone, with the same netlist and
-views as the database of commit bdb3cd1, and with the present testbench. `sched_top` passed 31
-checks (setup +0.154 ns, hold +0.048 ns) on the database that the flow of commit 8330a5e built
-(runs/top_closure.rst). The own checks pass on these databases.
-`make signoff` ran from a fresh clone of 8330a5e without a stop (1 h 50 min), rebuilt the same
-partition netlist and views and the same top DEF and netlist, and gave both verdicts again; its
-run and result are in doc/signoff.rst. [signoff/pending](signoff/pending) is empty.
-
-The kit's own antenna deck, which `signoff` runs, passes both levels. The review findings that
-stay open are listed in doc/design_review.rst (P4 to P6 and P9, and the second review's case 4
-for bank, ID and write bits). `signoff` itself has shown no fault, so no item is pending as a
-fault of the tool, and no project check stands in for one.
-
-## RTL freeze
-
-The RTL is frozen as it stands in commit 44fc2c2 (`rtl/`, `design.json`, `designs/`), which is
-unchanged since. Later RTL changes need a reason from a report, a review or a failing test.
-
-| level | standard cells, synthesized | standard cells, placed with scan | standard cells, routed | macros |
-|---|---|---|---|---|
-| `sched_channel` | 297,376 um2 | 337,872 um2 | 386,420 um2 | 192,533 um2 (two SRAMs) |
-| `sched_top` | 124,519 um2 | not recorded | 211,118 um2 | 4,050,554 um2 (four partitions) |
-
-The partition's outline follows from the placed area with scan (530,405 um2 with the SRAMs) at
-53% utilization and 1.5:1, which gives a core of 816.96 x 1224.72 um on the site and row grid and
-a die of 821.76 x 1232.28 um. Four partitions with 29.76 um channels, a 200 um north strip for the
-router and the ingress, and a south strip for the DFI retiming give the top's die of
-3440.64 x 1500.66 um. After the tree and repair the partition's utilization is 57.9% and the top's
-83.1% (macros included).
+Release 1.0 is not yet declared. Both levels were rebuilt on the RTL of commit 21f6dde (issue
+notices with bank and override, duplicated compare state, refresh and enable cleared by either
+reset) and the flow of commit fcab7da, and the flow's results repeat in a clean clone (the same
+DEF at both levels). On those databases every check of `signoff run` passed at both levels, run
+in parts (layout checks, and testbench, coverage, mutants, gate-level simulation and power), and
+every own check passed (runs/rebuild_notices.rst). A whole `make signoff` from a clean clone of
+commit da52cda was running when these figures were written; doc/signoff.rst gives its result once
+it has ended. [signoff/pending](signoff/pending) is empty.
 
 ## Targets and results
 
+Figures of the databases of commit fcab7da. Sign-off figures are `signoff run`'s; own-check
+figures are from `make own-checks` (logs kept in `build/checks-r5`).
+
 | target | specification | measured | run |
 |---|---|---|---|
-| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.303 ns | runs/partition_signoff.rst |
-| hold, partition, fast corner | >= 0 | +0.030 ns | runs/partition_signoff.rst |
-| `sched_clk` setup, top, slow corner | 7.142 ns | +0.154 ns (signoff), +0.154 ns flat | runs/top_closure.rst |
-| hold, top, fast corner | >= 0 | +0.048 ns (signoff), +0.044 ns flat in shift | runs/top_closure.rst |
-| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met | -0.323 to -0.329 ns in all eight SRAMs | runs/top_closure.rst |
-| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.343 ns (`sched_clk`), 0.160 ns (`fab_clk`) | runs/top_closure.rst |
-| insertion inside a partition | at most 2.7 ns | 1.780 ns | runs/partition_signoff.rst |
-| insertion from the top's clock pin | at most 4.6 ns | 4.035 ns (`sched_clk`), 4.064 ns (`fab_clk`), 4.255 ns (`scan_clk`, shift) | runs/top_closure.rst |
-| hold buffers | under 8% of standard-cell area | 0.31% partition, 6.35% top | make own-checks |
-| partition utilization, aspect | 53%, 1.5:1 | 53% at the floorplan, 57.9% routed, 1.499 | make own-checks |
-| channels between partitions | at most 30 um | 29.76 um | make own-checks |
-| DRC, LVS, antennas, IR drop | clean, 2% | clean at both levels (kit's antenna deck); 0.87% partition, 0.108% top | runs/partition_signoff.rst, runs/top_closure.rst |
+| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.434 ns | signoff, runs/rebuild_notices.rst |
+| hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.016 ns | signoff |
+| `sched_clk` setup, top, slow corner | 7.142 ns | +0.398 ns (signoff), +0.401 ns flat | signoff, check-flat-timing |
+| hold, top, fast corner | >= 0 | +0.044 ns (signoff), +0.038 ns flat | signoff, check-flat-timing |
+| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | -0.414 to -0.418 ns at slow, -0.175 to -0.180 ns at fast | check-skew-channel, check-skew-channel-fast, check-flat-timing |
+| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.478 ns (`sched_clk`), 0.137 ns (`fab_clk`) | check-flat-timing |
+| insertion inside a partition | at most 2.7 ns | 1.832 ns | check-skew-channel |
+| insertion from the top's clock pin | at most 4.6 ns | 4.135 ns (`sched_clk`), 4.009 ns (`fab_clk`), 4.215 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
+| hold buffers | under 8% of standard-cell area | 0.63% partition (152), 2.57% top (329) | check-hold-buffers |
+| partition outline, utilization, aspect | 1,012,700 um2, 53%, 1.5:1 | 1,012,638 um2, 53.5% at the floorplan, 58.7% routed, 1.499 | signoff goals, check-floorplan |
+| top outline | 5,163,300 um2 | 5,163,231 um2 | signoff goals |
+| channels between partitions | at most 30 um | 29.76 um | check-floorplan-top |
+| DRC, LVS, antennas | clean | clean at both levels | signoff |
+| static IR drop | 3% per rail, shared | 1.31% partition, 0.13% top | signoff |
 | row-hit column commands per 1000 cycles | 1000 | 1000 | bench, +test=workload |
 | idle latency, FIFO output to DFI port | at most 11 cycles | 9 | bench, +test=idle_latency |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 27 / 19 | signoff mutants |
-| coverage, lines / branches | 90% | 100% / 99.6% | signoff coverage |
-| power, workload | none set | 33.7 mW partition, 147.8 mW top | signoff power |
+| mutants caught, all / control | 85% / 70% | top 28 of 30 / 19 of 20, partition 29 of 30 / 20 of 20 | signoff mutants |
+| coverage, lines / branches | 90% | 100% / 99.6% top, 100% / 99.4% partition | signoff coverage |
+| scan chains shift every bit | all chains | 4 partition, 20 top | check-scan |
+| power, workload | none set | 34.5 mW partition; 13.5 mW for the top's own cells (the run in parts took no partition figure) | signoff power |
+
+The own checks and the sign-off run in parts gave these figures on databases that a clean clone
+rebuilt the same; they are not yet the figures of one `make signoff`.
+
+## Open items
+
+- Mutant survivors: at the top 13 (the recovery sequencers' copy compare of one channel stuck
+  equal), 25 (the checked notice-valid bit stuck at 0 in the issue-credit logic) and 96
+  (`refill.sv`, a bank's data_here term); at the partition 17 (the shadow reset synchronizer's
+  release stage without a reset). Each is listed in doc/design_review.rst with what covers it.
+- Review findings that stay open: P5 (requests in a frozen channel get no notice) and the second
+  review's case 4 for bank, ID and write bits, since a frozen channel issues nothing and is
+  flagged, and N6, N8 and N11 of the review of the notice and compare changes
+  (doc/design_review.rst).
+- The top's timing model understates its `sched_clk` insertion, so doc/integration.rst gives the
+  insertion from its own table.
+
+## RTL freeze
+
+The RTL was frozen at commit 44fc2c2 and changed once since, in commit 21f6dde, for review
+findings P4, P6 and P9 and the findings of the review of those changes (doc/design_review.rst).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Building
 
