@@ -7,11 +7,17 @@ SRAMs. The chip places it as a macro and joins its supply straps on TopMetal2. T
 registers are specified in the Pulsatilla-SCHED interface specification, and the floorplan and
 clocking in the Pulsatilla-SCHED specification.
 
-The figures below come from one ``make views`` run on the partition's database of the flow of
-commit bdb3cd1, with its sign-off run of ``runs/partition_signoff.rst``, and on the top's
-database of the flow of commit 8330a5e, with its sign-off run of ``runs/top_closure.rst``. Both
-runs gave ``SIGNOFF PASS``. The tables marked as generated are written again by every
-``make views`` into ``build/views`` and were copied here from that run.
+The figures below were taken on the databases of the flow at commit fcab7da, in which both
+levels were rebuilt on the RTL of commit 21f6dde. A clean clone gave the same DEF. The views come
+from one ``make views`` run on these databases. The tables marked as generated are written again
+by every ``make views`` into ``build/views`` and were copied here from that run. The sign-off
+figures come from ``signoff run`` in parts, with the layout checks of the partition in
+``build/signoff/r4_channel`` and those of the top in ``build/signoff/r5_top``, whose parasitics
+the views copy. Every item of these two runs passed. Each ended ``SIGNOFF PARTIAL``, since the
+testbench, coverage, mutants, gate-level simulation, power and the other items outside the layout
+checks were not run in it. No single ``make signoff`` run has yet been made on these databases,
+so the figures are not those of a full sign-off. The rebuild is recorded in Rebuild on the
+notice, compare and refresh changes.
 
 Views
 -----
@@ -20,7 +26,7 @@ Views
 (``build/LEVEL/6_final.odb``) into ``build/views/LEVEL``. ``make signoff`` runs it after the
 sign-off runs and the own checks, since the parasitics are sign-off's. A missing input or a
 failed step stops the target, and each step logs to ``build/views/logs``. On the present
-databases it took 4 min 32 s on 4 threads. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
+databases it took 7 min 23 s on 3 threads. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
 ``TOP_DIR``, ``CHANNEL_STAGE`` and ``TOP_STAGE`` choose the databases as for the own checks, and
 ``CHANNEL_PARASITICS``, ``TOP_PARASITICS``, ``CHANNEL_REPORT`` and ``TOP_REPORT`` point at the
 parasitics folder and ``report.json`` of other sign-off runs.
@@ -80,12 +86,14 @@ the corner's RC scale.
 Outline and pins
 ----------------
 
-The top is 3440.64 x 1500.66 um and the partition 821.76 x 1232.28 um. Signal pins may use Metal2 or Metal4 on the
-north and south edges and Metal3 or Metal5 on the east and west edges, and the table gives the
-layers that they use. The four DFI ports are on
-the south edge in channel order, ``dfi0_`` at the west end and ``dfi3_`` at the east end, each
-under its own partition. Positions count from the west end of a north or south edge and from the
-south end of an east or west edge.
+The top is 3440.64 x 1500.66 um and the partition 821.76 x 1232.28 um. Signal pins may use Metal2 or
+Metal4 on the north and south edges and Metal3 or Metal5 on the east and west edges, and the table
+gives the layers that they use. The four DFI ports are on the south edge in channel order, ``dfi0_``
+at the west end and ``dfi3_`` at the east end, each under its own partition. The issue notices of
+the four channels are on the east edge, with the bank (``issueN_bank[2:0]``) and override flag
+(``issueN_override``) of each, and the fault outputs, ``fault_frozen[3:0]`` among them, are on the
+west edge. Positions count from the west end of a north or south edge and from the south end of an
+east or west edge.
 
 .. list-table:: Pins by edge (position along the edge from its west or south end, um) (generated table ``build/views/integration/pins.rst``)
    :header-rows: 1
@@ -129,39 +137,39 @@ south end of an east or west edge.
    * - ``sched_channel``
      - north
      - ``issue*``
-     - 9
+     - 13
      - Metal2
-     - 769.92 to 773.76
+     - 769.92 to 775.68
    * - ``sched_channel``
      - north
      - ``req*``
      - 32
      - Metal2
-     - 774.24 to 789.12
+     - 776.16 to 791.04
    * - ``sched_channel``
      - north
      - ``scan_en``
      - 1
      - Metal2
-     - 789.60 to 789.60
+     - 791.52 to 791.52
    * - ``sched_channel``
      - north
      - ``sched_clk``
      - 1
      - Metal2
-     - 790.08 to 790.08
+     - 792.00 to 792.00
    * - ``sched_channel``
      - north
      - ``sched_rst_n``
      - 1
      - Metal2
-     - 790.56 to 790.56
+     - 792.48 to 792.48
    * - ``sched_channel``
      - north
      - ``test_mode``
      - 1
      - Metal2
-     - 791.04 to 791.04
+     - 792.96 to 792.96
    * - ``sched_channel``
      - north
      - ``scan_in*``
@@ -185,25 +193,49 @@ south end of an east or west edge.
      - ``issue1``
      - 9
      - Metal3
-     - 1296.54 to 1309.56
+     - 1296.54 to 1317.54
    * - ``sched_top``
      - east
      - ``issue3``
      - 9
      - Metal3
-     - 1296.96 to 1310.82
+     - 1296.96 to 1313.76
+   * - ``sched_top``
+     - east
+     - ``issue2_*``
+     - 4
+     - Metal3
+     - 1297.80 to 1312.08
    * - ``sched_top``
      - east
      - ``issue2``
      - 9
      - Metal3
-     - 1297.38 to 1307.46
+     - 1298.64 to 1317.12
+   * - ``sched_top``
+     - east
+     - ``issue0_*``
+     - 4
+     - Metal3
+     - 1299.06 to 1317.96
+   * - ``sched_top``
+     - east
+     - ``issue1_*``
+     - 4
+     - Metal3
+     - 1299.48 to 1310.82
    * - ``sched_top``
      - east
      - ``issue0``
      - 9
      - Metal3
-     - 1298.64 to 1311.24
+     - 1299.90 to 1316.70
+   * - ``sched_top``
+     - east
+     - ``issue3_*``
+     - 4
+     - Metal3
+     - 1304.94 to 1312.50
    * - ``sched_top``
      - north
      - ``ahb*``
@@ -303,9 +335,9 @@ south end of an east or west edge.
    * - ``sched_top``
      - west
      - ``fault*``
-     - 8
+     - 12
      - Metal3
-     - 1296.96 to 1299.90
+     - 1296.96 to 1301.58
 
 Clocks
 ------
@@ -337,303 +369,304 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - slow
      - SRAM clock pins
      - 4
-     - 1.276
-     - 1.533
-     - 1.807
+     - 1.211
+     - 1.456
+     - 1.743
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - flops
-     - 3160
-     - 1.464
-     - 1.671
-     - 1.834
+     - 3240
+     - 1.423
+     - 1.698
+     - 1.893
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - SRAM clock pins
      - 4
-     - 0.801
-     - 0.964
-     - 1.139
+     - 0.756
+     - 0.913
+     - 1.097
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - flops
-     - 3160
-     - 0.918
-     - 1.050
-     - 1.156
+     - 3240
+     - 0.897
+     - 1.061
+     - 1.180
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - SRAM clock pins
      - 4
-     - 0.539
-     - 0.652
-     - 0.774
-   * - ``sched_channel``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - flops
-     - 3160
+     - 0.508
      - 0.620
-     - 0.707
-     - 0.775
+     - 0.748
+   * - ``sched_channel``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - flops
+     - 3240
+     - 0.602
+     - 0.713
+     - 0.790
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - slow
      - SRAM clock pins
      - 4
-     - 1.276
-     - 1.533
-     - 1.807
+     - 1.211
+     - 1.456
+     - 1.743
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - slow
      - flops
-     - 3160
-     - 1.464
-     - 1.671
-     - 1.834
+     - 3240
+     - 1.423
+     - 1.698
+     - 1.893
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - typ
      - SRAM clock pins
      - 4
-     - 0.801
-     - 0.964
-     - 1.139
+     - 0.756
+     - 0.913
+     - 1.097
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - typ
      - flops
-     - 3160
-     - 0.918
-     - 1.050
-     - 1.156
+     - 3240
+     - 0.897
+     - 1.061
+     - 1.180
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - fast
      - SRAM clock pins
      - 4
-     - 0.539
-     - 0.652
-     - 0.774
-   * - ``sched_channel``
-     - ``sched_clk`` (scan_clk)
-     - shift
-     - fast
-     - flops
-     - 3160
+     - 0.508
      - 0.620
-     - 0.707
-     - 0.775
+     - 0.748
+   * - ``sched_channel``
+     - ``sched_clk`` (scan_clk)
+     - shift
+     - fast
+     - flops
+     - 3240
+     - 0.602
+     - 0.713
+     - 0.790
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - slow
      - flops
      - 968
-     - 3.523
-     - 3.800
-     - 4.064
+     - 3.490
+     - 3.741
+     - 4.009
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - typ
      - flops
      - 968
-     - 2.201
-     - 2.375
-     - 2.548
+     - 2.179
+     - 2.339
+     - 2.510
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - fast
      - flops
      - 968
-     - 1.472
-     - 1.589
-     - 1.714
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - slow
-     - flops
-     - 786
-     - 3.441
-     - 3.696
-     - 4.035
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - slow
-     - partition clock pins
-     - 4
-     - 2.111
-     - 2.309
-     - 2.487
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - slow
-     - partition registers by its view
-     - 4
-     - 3.178
-     - 3.575
-     - 3.953
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - flops
-     - 786
-     - 2.137
-     - 2.305
-     - 2.530
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - partition clock pins
-     - 4
-     - 1.355
-     - 1.447
-     - 1.541
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - partition registers by its view
-     - 4
-     - 2.071
-     - 2.292
-     - 2.515
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - flops
-     - 786
-     - 1.402
-     - 1.531
-     - 1.687
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - partition clock pins
-     - 4
-     - 0.882
-     - 0.957
-     - 1.032
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - partition registers by its view
-     - 4
-     - 1.400
+     - 1.448
      - 1.562
-     - 1.723
+     - 1.681
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - flops
+     - 802
+     - 3.538
+     - 3.788
+     - 4.023
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - partition clock pins
+     - 4
+     - 2.152
+     - 2.403
+     - 2.582
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - partition registers by its view
+     - 4
+     - 3.105
+     - 3.612
+     - 4.049
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - flops
+     - 802
+     - 2.185
+     - 2.356
+     - 2.522
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - partition clock pins
+     - 4
+     - 1.373
+     - 1.503
+     - 1.633
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - partition registers by its view
+     - 4
+     - 2.017
+     - 2.310
+     - 2.604
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - flops
+     - 802
+     - 1.432
+     - 1.560
+     - 1.698
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - partition clock pins
+     - 4
+     - 0.918
+     - 0.989
+     - 1.083
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - partition registers by its view
+     - 4
+     - 1.387
+     - 1.569
+     - 1.775
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - flops
-     - 1754
-     - 3.520
-     - 3.891
-     - 4.255
+     - 1770
+     - 3.626
+     - 3.911
+     - 4.215
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - partition clock pins
      - 4
-     - 2.190
-     - 2.392
-     - 2.575
+     - 2.240
+     - 2.495
+     - 2.680
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - partition registers by its view
      - 4
-     - 3.257
-     - 3.658
-     - 4.040
+     - 3.193
+     - 3.705
+     - 4.146
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - flops
-     - 1754
-     - 2.188
-     - 2.425
-     - 2.658
+     - 1770
+     - 2.239
+     - 2.434
+     - 2.629
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition clock pins
      - 4
-     - 1.406
-     - 1.501
-     - 1.597
+     - 1.427
+     - 1.560
+     - 1.692
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition registers by its view
      - 4
-     - 2.122
-     - 2.345
-     - 2.571
+     - 2.070
+     - 2.367
+     - 2.664
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - flops
-     - 1754
-     - 1.445
+     - 1770
+     - 1.482
+     - 1.628
+     - 1.764
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - fast
+     - partition clock pins
+     - 4
+     - 0.968
+     - 1.041
+     - 1.138
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - fast
+     - partition registers by its view
+     - 4
+     - 1.437
      - 1.621
-     - 1.786
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - fast
-     - partition clock pins
-     - 4
-     - 0.925
-     - 1.003
-     - 1.080
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - fast
-     - partition registers by its view
-     - 4
-     - 1.443
-     - 1.607
-     - 1.771
+     - 1.830
 
 The specification limits the insertion to 4.6 ns from the block's clock pin to any register, so
-that the chip can match the PHYs' trees. The latest arrival was 4.035 ns for ``sched_clk`` and
-4.064 ns for ``fab_clk`` at slow in ``func``, and 4.255 ns for ``scan_clk`` in ``shift``. The
-top's timing model gives a ``sched_clk`` tree path of 2.017 to 3.637 ns at slow and 0.870 to
-0.925 ns at fast, below the arrivals in this table. Part of the difference is the driving cell,
+that the chip can match the PHYs' trees. The latest arrival was 4.049 ns for ``sched_clk``, at a
+partition register through the partition's view, and 4.009 ns for ``fab_clk``, both at slow in
+``func``, and 4.215 ns for ``scan_clk`` in ``shift``. The top's timing model gives a rising
+``sched_clk`` tree path of 2.042 to 2.236 ns at slow and 0.905 to 0.970 ns at fast, below the
+arrivals in this table. Part of the difference is the driving cell,
 which the model leaves out, and the cause of the rest was not found, so the insertion should be
 taken from this table.
 
@@ -711,32 +744,32 @@ table gives the drop of each level and what remains for the chip.
      - sign-off run
    * - ``sched_channel``
      - VDD
-     - 0.862
+     - 1.313
      - 2
-     - ``build/signoff/sched_channel-full2``
+     - ``build/signoff/r4_channel``
    * - ``sched_channel``
      - VSS
-     - 0.873
+     - 0.941
      - 2
-     - ``build/signoff/sched_channel-full2``
+     - ``build/signoff/r4_channel``
    * - ``sched_top``
      - VDD
-     - 0.094
+     - 0.086
      - 1
-     - ``build/signoff/top-rec3``
+     - ``build/signoff/r5_top``
    * - ``sched_top``
      - VSS
-     - 0.107
+     - 0.130
      - 1
-     - ``build/signoff/top-rec3``
+     - ``build/signoff/r5_top``
    * - chip
      - VDD
-     - at most 2.044
+     - at most 1.600
      - 3 less the levels' drops
      - -
    * - chip
      - VSS
-     - at most 2.020
+     - at most 1.929
      - 3 less the levels' drops
      - -
 
@@ -838,107 +871,107 @@ were these in the run above.
      - func
      - sched_clk
      - slow
-     - ``u_primary.older[2]$_DFF_PN0_/CLK``
-     - 1.5877
-     - 1.7548
+     - ``u_shadow.g_bank[2].u_timer.u_rcd.remaining[0]$_DFF_PN0_/CLK``
+     - 1.6188
+     - 1.7892
    * - ``sched_channel``
      - func
      - sched_clk
      - typ
-     - ``u_shadow.g_bank[2].u_queue.u_slots.valid_stored[1]$_DFF_PN1_/CLK``
-     - 0.9979
-     - 1.1029
+     - ``u_shadow.g_bank[2].u_timer.u_rcd.remaining[0]$_DFF_PN0_/CLK``
+     - 1.0085
+     - 1.1146
    * - ``sched_channel``
      - func
      - sched_clk
      - fast
-     - ``u_shadow.capture_word[19]$_DFF_P_/CLK``
-     - 0.6720
-     - 0.7428
+     - ``u_shadow.g_bank[1].u_timer.u_rcd.remaining[1]$_DFF_PN0_/CLK``
+     - 0.6775
+     - 0.7488
    * - ``sched_channel``
      - shift
      - scan_clk
      - slow
-     - ``u_primary.older[2]$_DFF_PN0_/CLK``
-     - 1.5877
-     - 1.7548
+     - ``u_shadow.g_bank[2].u_timer.u_rcd.remaining[0]$_DFF_PN0_/CLK``
+     - 1.6188
+     - 1.7892
    * - ``sched_channel``
      - shift
      - scan_clk
      - typ
-     - ``u_shadow.g_bank[2].u_queue.u_slots.valid_stored[1]$_DFF_PN1_/CLK``
-     - 0.9979
-     - 1.1029
+     - ``u_shadow.g_bank[2].u_timer.u_rcd.remaining[0]$_DFF_PN0_/CLK``
+     - 1.0085
+     - 1.1146
    * - ``sched_channel``
      - shift
      - scan_clk
      - fast
-     - ``u_shadow.capture_word[19]$_DFF_P_/CLK``
-     - 0.6720
-     - 0.7428
+     - ``u_shadow.g_bank[1].u_timer.u_rcd.remaining[1]$_DFF_PN0_/CLK``
+     - 0.6775
+     - 0.7488
    * - ``sched_top``
      - func
      - fab_clk
      - slow
-     - ``u_config_sync.snapshot[121]$_DFF_P_/CLK``
-     - 3.6091
-     - 3.9910
+     - ``u_aw_ingress.entry[12]$_DFF_P_/CLK``
+     - 3.5503
+     - 3.9326
    * - ``sched_top``
      - func
      - fab_clk
      - typ
-     - ``u_config_sync.snapshot[96]$_DFF_P_/CLK``
-     - 2.2548
-     - 2.4944
+     - ``u_aw_ingress.entry[268]$_DFF_P_/CLK``
+     - 2.2198
+     - 2.4574
    * - ``sched_top``
      - func
      - fab_clk
      - fast
-     - ``u_config_sync.snapshot[77]$_DFF_P_/CLK``
-     - 1.5089
-     - 1.6690
+     - ``u_aw_ingress.entry[205]$_DFF_P_/CLK``
+     - 1.4832
+     - 1.6411
    * - ``sched_top``
      - func
      - sched_clk
      - slow
-     - ``u_router.credit_count[134]$_DFFE_PN0P_/CLK``
-     - 3.5106
-     - 3.8818
+     - ``u_router.credit_count[19]$_DFFE_PN0P_/CLK``
+     - 3.5976
+     - 3.9785
    * - ``sched_top``
      - func
      - sched_clk
      - typ
-     - ``u_router.credit_count[93]$_DFFE_PN0P_/CLK``
-     - 2.1881
-     - 2.4210
+     - ``u_router.credit_count[117]$_DFFE_PN0P_/CLK``
+     - 2.2372
+     - 2.4757
    * - ``sched_top``
      - func
      - sched_clk
      - fast
-     - ``dfi3_address_p0[1]$_DFF_PN0_/CLK``
-     - 1.4524
-     - 1.6067
+     - ``u_ar_ingress.read_addr[2]$_SDFF_PP0_/CLK``
+     - 1.4817
+     - 1.6393
    * - ``sched_top``
      - shift
      - scan_clk
      - slow
-     - ``u_aw_ingress.entry[100]$_DFF_P_/CLK``
-     - 3.6957
-     - 4.0867
+     - ``ar_head_row[4]$_DFFE_PP_/CLK``
+     - 3.7148
+     - 4.1081
    * - ``sched_top``
      - shift
      - scan_clk
      - typ
-     - ``u_aw_ingress.entry[102]$_DFF_P_/CLK``
-     - 2.3025
-     - 2.5471
+     - ``cfg_phyupd[6]$_DFF_PN0_/CLK``
+     - 2.3110
+     - 2.5573
    * - ``sched_top``
      - shift
      - scan_clk
      - fast
-     - ``u_ar_ingress.entry[76]$_DFF_P_/CLK``
-     - 1.5397
-     - 1.7029
+     - ``cfg_phyupd[3]$_DFF_PN0_/CLK``
+     - 1.5463
+     - 1.7107
 
 Constraints
 -----------
@@ -950,8 +983,9 @@ as sign-off does. It then writes a copy in which each port delay is given from t
 edge: an input delay is the budget plus the reference register's early (minimum) or late
 (maximum) clock arrival, and an output delay is the budget less it. The copy is meant for
 propagated clocks. A second session reads the copy in place of the committed file and compares
-the worst setup and hold slack of every port. It fails on any difference over 0.001 ns, and on
-the run above the largest was 0.0001 ns in all twelve copies. A copy in which one input budget
+the worst setup and hold slack of every port. It fails on any difference over 0.001 ns, and in
+the run above the largest difference over the twelve copies was 0.0001 ns. On the earlier
+databases (partition of commit bdb3cd1, top of commit 8330a5e), a copy in which one input budget
 was changed by 0.1 ns failed it on 32 ports. The copies differ by corner, since the tree's
 arrival does.
 
@@ -981,7 +1015,7 @@ these figures is never lower than the layout's. A partition pin on a net of the 
 the figures of the partition's abstract, so the top's figures include the gates inside the
 partitions.
 
-.. list-table:: Antenna figures of the abstracts in the run above (um2)
+.. list-table:: Antenna figures of the abstracts in ``build/views`` (um2)
    :header-rows: 1
 
    * - abstract
@@ -990,15 +1024,15 @@ partitions.
      - diffusion area
      - metal on one layer, largest
    * - ``sched_channel``
-     - 208
+     - 212
      - 0.1092 to 2.9016 on 163 pins
-     - 0.7086 to 4.0308 on 94 pins
-     - 102.2 on Metal4 (``sched_clk``)
+     - 0.7086 to 4.0308 on 75 pins
+     - 107.4 on Metal4 (``sched_clk``)
    * - ``sched_top``
-     - 461
+     - 481
      - 0.1092 to 1.4508 on 155 pins
-     - 0.2992 to 6.0462 on 363 pins
-     - 244.6 on Metal5
+     - 0.2992 to 6.0462 on 383 pins
+     - 259.7 on Metal5 (``fault_frozen[2]``)
 
 The one partition input without a gate area is ``cfg_enable``, which is not read, and the top's
 are the 18 inputs that nothing reads.
@@ -1006,10 +1040,11 @@ are the 18 inputs that nothing reads.
 The top's flow reads the partition's figures from its abstract. ``apply_block_antennas`` in
 ``flow/sched_top/route.tcl`` gives them to the partition's master in the database before global
 routing, where the database was made from an abstract without them, and stops the flow where the
-database holds other figures. A global route of the top on a copy of its trimmed clock-tree
-database (``3_1_trim`` of the flow of commit 8330a5e, with the partition abstract of the run
-above) found 88 nets over the kit's
-ratios before antenna repair, four of them at partition pins (``u_channel0/scan_in[2]``,
+database holds other figures. The global route of the present top found 99 nets over the kit's
+ratios before antenna repair and none after it (49 jumpers on 46 nets, then 57 and 1 diodes).
+A global route on a copy of an earlier top's trimmed clock-tree database (``3_1_trim`` of the
+flow of commit 8330a5e, with the abstract of the partition of commit bdb3cd1) found 88 nets over
+the ratios before repair, four of them at partition pins (``u_channel0/scan_in[2]``,
 ``u_channel2/cfg_t_mrd[1]``, ``u_channel3/cfg_t_refi[3]`` and ``u_channel3/cfg_t_refi[9]``), and
 none after it (53 and 1 diodes). With the flat gate area of 0.1092 um2 that the flow gave every
 partition input before, the same stage found 103 nets before repair and none after.
@@ -1017,46 +1052,113 @@ partition input before, the same stage found 103 nets before repair and none aft
 Skew schedule and hold buffers
 ------------------------------
 
-The partition's skew schedule has one entry, S3, which clocks port A of each SRAM early. The flow
-sets and judges it at the slow corner. ``scripts/skew_schedule.tcl`` measures each sink from the
-mean arrival of the flops outside the schedule, on sign-off's parasitics, at the slow and the fast
-corner. The top has no entries of its own.
+The partition's skew schedule has one entry, S3, which clocks port A of each SRAM early. Its
+planned offset is -0.300 ns, and the flow builds it to -0.40 ns at the slow corner because the
+early branch is a share of the tree's delay and shrinks with it at fast (Pulsatilla-SCHED
+specification, Clocks and skew schedule). ``scripts/skew_schedule.tcl`` measures each sink from
+the mean arrival of the flops outside the schedule, on sign-off's parasitics, at the slow and the
+fast corner. The top has no entries of its own.
 
-.. list-table:: Skew schedule in the run above (generated table ``build/views/skew_schedule.rst``)
+.. list-table:: Skew schedule, planned and achieved offsets (generated table ``build/views/skew_schedule.rst``)
+   :header-rows: 1
+
+   * - level
+     - entry
+     - sinks
+     - planned (ns)
+     - reason
+     - corner
+     - sinks measured
+     - achieved min / mean / max (ns)
+     - largest difference (ns)
+     - within 0.15 ns
+   * - ``sched_channel``
+     - S3
+     - ``A_CLK`` of each SRAM
+     - -0.300
+     - Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow.
+     - slow
+     - 2
+     - -0.423 / -0.421 / -0.419
+     - -0.123
+     - yes
+   * - ``sched_channel``
+     - S3
+     - ``A_CLK`` of each SRAM
+     - -0.300
+     - Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow.
+     - fast
+     - 2
+     - -0.178 / -0.175 / -0.173
+     - +0.127
+     - yes
+   * - ``sched_top``
+     - none
+     - -
+     - -
+     - the level has no offsets of its own
+     - -
+     - -
+     - -
+     - -
+     - -
+
+S3 holds within the specification's 0.15 ns at both corners, with an achieved offset of -0.419 to
+-0.423 ns at slow and -0.173 to -0.178 ns at fast. The own schedule checks, which read the flow's
+extraction, gave -0.415 and -0.418 ns at slow and -0.175 and -0.180 ns at fast. S1 and S2 of the
+specification's schedule are left out for the reason in the next table.
+
+.. list-table:: Entries of the specification left out of the schedule (generated table ``build/views/skew_schedule.rst``)
    :header-rows: 1
 
    * - entry
      - sinks
-     - planned (ns)
-     - corner
-     - achieved min / mean / max (ns)
-     - largest difference (ns)
-   * - S3
-     - ``A_CLK`` of each SRAM, 2 sinks
-     - -0.300
-     - slow
-     - -0.328 / -0.325 / -0.321
-     - -0.028
-   * - S3
-     - ``A_CLK`` of each SRAM, 2 sinks
-     - -0.300
-     - fast
-     - -0.140 / -0.140 / -0.139
-     - +0.161
-
-At the fast corner the offset is 0.161 ns short of the planned value, over the specification's
-0.15 ns, because the early branch is a share of the tree's delay and shrinks with it. The
-schedule is defined and checked at the slow corner only, where it is met. S1 (``B_CLK`` late) and
-S2 (the read-data capture registers late) of the specification's schedule are left out, since
-port B's paths had 1.0 ns of setup slack at placement without them.
+     - planned offset
+     - reason
+     - why it was left out
+   * - S1
+     - ``B_CLK`` of each copy's SRAM
+     - late, up to 0.5 ns
+     - the pick to read-address path
+     - Port B's address, enables and read data need no offset: at placement their worst setup slack at slow was 1.0 ns into B_MEN (shadow) and 1.0 ns into the capture registers, so the plan's S1 (B_CLK late) and S2 (capture registers late) are left out.
+   * - S2
+     - read-data capture registers
+     - late, up to 0.5 ns
+     - the 5.3 ns slow-corner access follows S1 and must still meet setup
+     - Port B's address, enables and read data need no offset: at placement their worst setup slack at slow was 1.0 ns into B_MEN (shadow) and 1.0 ns into the capture registers, so the plan's S1 (B_CLK late) and S2 (capture registers late) are left out.
 
 ``scripts/hold_buffers.tcl`` counts hold buffers by the rule of the hold-buffer check (a cell
 named ``hold`` and a number, or a delay cell that drives no clock net) and follows each one's
 output through combinational cells to the registers, macro pins and ports it reaches.
 ``scripts/handoff_tables.py`` puts each buffer into the first class of its level's list that one
-of its endpoints falls in.
+of its endpoints falls in. At each level 5 buffers reach endpoints of more than one class.
 
-.. list-table:: Hold buffers in the run above (generated table ``build/views/hold_buffers.rst``)
+.. list-table:: Hold buffers against the budget (generated table ``build/views/hold_buffers.rst``)
+   :header-rows: 1
+
+   * - level
+     - hold buffers
+     - area (um2)
+     - standard-cell area (um2)
+     - share
+     - budget
+     - within
+   * - ``sched_channel``
+     - 152
+     - 2482.1
+     - 394762.6
+     - 0.63%
+     - under 8%
+     - yes
+   * - ``sched_top``
+     - 329
+     - 5372.4
+     - 208826.6
+     - 2.57%
+     - under 8%
+     - yes
+
+.. list-table:: Hold buffers by path class (generated table ``build/views/hold_buffers.rst``)
    :header-rows: 1
 
    * - level
@@ -1064,61 +1166,93 @@ of its endpoints falls in.
      - buffers
      - area (um2)
      - share of the level's standard cells
+     - an endpoint of the class
    * - ``sched_channel``
      - SRAM inputs
-     - 45
-     - 734.8
-     - 0.19%
-   * - ``sched_channel``
-     - input registers
      - 25
      - 408.2
-     - 0.11%
+     - 0.10%
+     - ``u_primary.u_sram.u_macro/A_DIN[5]``
+   * - ``sched_channel``
+     - delay line
+     - 0
+     - 0.0
+     - 0.00%
+     - -
+   * - ``sched_channel``
+     - input registers
+     - 80
+     - 1306.4
+     - 0.33%
+     - ``primary_cfg_t_refi[4]$_DFF_PN0_/D``
    * - ``sched_channel``
      - scan
-     - 4
-     - 65.3
-     - 0.02%
+     - 47
+     - 767.5
+     - 0.19%
+     - ``u_primary.u_refresh.u_interval.remaining[4]$_DFF_PN0_/SCD``
+   * - ``sched_channel``
+     - others
+     - 0
+     - 0.0
+     - 0.00%
+     - -
    * - ``sched_top``
      - scan
-     - 525
-     - 8573.0
-     - 4.06%
+     - 32
+     - 522.5
+     - 0.25%
+     - ``u_router.credit_count[106]$_DFFE_PN0P_/SCD``
    * - ``sched_top``
      - DFI retiming
-     - 133
-     - 2171.8
-     - 1.03%
+     - 65
+     - 1061.4
+     - 0.51%
+     - ``u_dfi_retime3.phyupd_req$_DFF_PN0_/D``
    * - ``sched_top``
      - notices
-     - 1
-     - 16.3
-     - 0.01%
+     - 0
+     - 0.0
+     - 0.00%
+     - -
    * - ``sched_top``
      - crossings
-     - 92
-     - 1502.3
-     - 0.71%
+     - 85
+     - 1388.0
+     - 0.66%
+     - ``u_ar_ingress.entry[104]$_DFF_P_/D``
+   * - ``sched_top``
+     - router to partition
+     - 0
+     - 0.0
+     - 0.00%
+     - -
    * - ``sched_top``
      - configuration
-     - 70
-     - 1143.1
-     - 0.54%
-   * - ``sched_channel``
-     - all
-     - 74
-     - 1208.4
-     - 0.31% (budget under 8%)
+     - 147
+     - 2400.5
+     - 1.15%
+     - ``ahb_hrdata[3]$_DFF_PN0_/D``
    * - ``sched_top``
-     - all
-     - 821
-     - 13406.6
-     - 6.35% (budget under 8%)
+     - faults
+     - 0
+     - 0.0
+     - 0.00%
+     - -
+   * - ``sched_top``
+     - others
+     - 0
+     - 0.0
+     - 0.00%
+     - -
 
-Both levels are inside the specification's 8%. Most of the top's hold buffers sit on scan paths
-into the scan inputs of the ingress FIFO entries, which hold repair sees because the flow frees
-the test controls while it repairs. The functional ones sit in front of the ``dfi_retime`` and FIFO registers and the
-configuration copy, and none in front of the partitions' request pins.
+Both levels are inside the specification's 8%. In the partition most hold buffers sit in front
+of ``channel_input``'s ``primary_*`` input registers, and the rest on scan inputs and the SRAM
+inputs. At the top most sit in front of the AHB registers and the configuration copy, then the
+crossings into the ingress FIFOs and the ``dfi_retime`` registers. None sit in front of the
+notices, the fault outputs or the partitions' request pins. Few of the top's buffers sit on scan
+links, because its chains take the flops of each clock net together. Hold repair sees the scan
+paths because the flow frees the test controls while it repairs.
 
 Routing blockages and reserved layers
 -------------------------------------
@@ -1135,10 +1269,10 @@ abstract obstructs every layer up to its top layer over its core, apart from its
      - rectangles
    * - ``sched_channel``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
-     - 3856
+     - 3993
    * - ``sched_top``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - 19641
+     - 20337
    * - ``sched_top`` (placement blockages of the database)
      - -
      - 5
@@ -1158,6 +1292,5 @@ Not checked at the block
 - The static drop was computed with ideal supplies on the straps (see Supplies and power grid).
 - The antenna check is the kit's deck, which passes both levels. It takes any diffusion on a net
   as protection, a driver that only a higher metal joins included.
-- The skew schedule at the fast corner (see above) and the partition in shift mode are not
-  judged.
+- The partition's clock tree in shift mode is not judged by the own skew checks.
 - The SRAM's fast view is at -55 C, not at the block's -40 C.
