@@ -1,18 +1,18 @@
 name,figure,value
 sched_channel,bench_idle_latency_cycles,9
 sched_channel,bench_rowhit_cas_per_1000,1000
-sched_channel,cell_area_um2,386420
+sched_channel,cell_area_um2,394763
 sched_channel,core_area_um2,1.00055e+06
 sched_channel,die_area_um2,1.01264e+06
 sched_channel,excepted_endpoints,0
 sched_channel,exceptions,4
-sched_channel,hold_slack_ns,0.02956
+sched_channel,hold_slack_ns,0.015796
 sched_channel,period_ns,7.142
-sched_channel,power_mw,33.7067
-sched_channel,setup_slack_ns,0.302979
-sched_channel,synth_cells,19317
-sched_channel,timed_endpoints,16510
-sched_channel,wire_length_um,1.15907e+06
+sched_channel,power_mw,34.5377
+sched_channel,setup_slack_ns,0.433843
+sched_channel,synth_cells,19538
+sched_channel,timed_endpoints,16966
+sched_channel,wire_length_um,1.17643e+06
 sched_top,bench_idle_latency_cycles,9
 sched_top,bench_rowhit_cas_per_1000,1000
 sched_top,cell_area_um2,211118
