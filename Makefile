@@ -10,7 +10,7 @@ export NUM_CORES
 FLOW_CORES ?= 4
 FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 
-CI_PARTS = bench bench-channel mutants upset fourstate fourstate-bad fourstate-bad-refresh place-channel early-channel early-top check-floorplan scan-check
+CI_PARTS = bench bench-channel mutants upset proofs fourstate fourstate-bad fourstate-bad-refresh place-channel early-channel early-top check-floorplan scan-check
 
 # each part runs even when an earlier one failed, and the last line counts them
 ci:
@@ -23,6 +23,7 @@ ci:
 
 include tests/fourstate/fourstate.mk
 include tests/upset/upset.mk
+include tests/proofs/proofs.mk
 
 # testbench on the RTL, at both levels
 bench:

@@ -113,7 +113,8 @@ Second review
        neither the head slots nor the queue, so the walk loses it, and its credit.
      - Every request stays in SRAM until its checked credit retires it. The walk reads the live
        words, and a flush notice overrides an earlier issue notice.
-     - ``faults``
+     - ``override`` run of ``make upset`` (no run at the ports can block only the second column
+       command, see P10)
    * - 3
      - high
      - A frozen channel stops the in-order ingress FIFOs, and with them all four channels.
@@ -220,6 +221,26 @@ These came from the protocol models, the testbench and the implementation runs.
        until software enables refresh. A recovery while refresh is disabled issues PRE all and no
        REF, which departs from the requirement's recovery sequence in that state only.
      - four-state reset run (no command after reset), ``resets``, ``refresh_phyupd``
+   * - P10
+     - medium
+     - Fault injection cannot block only a request's second column command, since every flip
+       changes what the first column command, its notice or the ACT already carries. No run at the
+       ports reaches the override notice (second review, case 2) or the issued-notice feedback.
+     - None in the design. A bench that wraps the top-level one forces the comparator.
+     - ``override`` run of ``make upset``, on all four channels
+   * - P11
+     - medium
+     - Checks of the first accepted transfer after a reset that take only a lower bound let the
+       ingress FIFO's read side release one ``sched_clk`` cycle late (mutant 13 of the earlier
+       draw).
+     - The interface specification gives the exact first-transfer edge with its phase rule.
+     - ``resets`` (48 first-transfer trials)
+   * - P12
+     - medium
+     - A disagreement between the two recovery sequencer copies needs an upset, and no port input
+       causes one.
+     - None.
+     - ``recovery_upset`` run of ``make upset``
 
 Review of the notice and compare changes
 ----------------------------------------

@@ -83,6 +83,19 @@ The exit status was therefore nonzero. The strict antenna check has since been r
 ran the kit's antenna deck with a changed rule and so duplicated a check that ``signoff`` makes;
 the kit's deck as ``signoff`` runs it is the sign-off.
 
+After the notice, compare and refresh changes, ``make signoff NUM_CORES=8`` ran in a fresh clone
+of commit 111c071 with an empty ``build/``. It rebuilt the partition to GDS and views and the top
+to GDS, with the same DEF at both levels as the working build of the records in
+``runs/rebuild_notices.rst``. The run was stopped once before its sign-off items, and the clone
+was updated to da52cda (testbench and test inputs only, so make rebuilt nothing) and started
+again. The partition's ``signoff run`` then passed 28 checks and failed ``record``: the figures
+in ``runs/signoff.csv`` were those of the earlier design (standard-cell area 386,420 against
+394,763 um2, power, timed endpoints). The run was stopped there. The own checks, run with
+``make own-checks`` in the same clone on its databases, passed 11 and had nothing to judge in the
+clock-slew check. Both levels were then signed off with ``--record`` on the same databases in the
+working build, which wrote the new figures into ``runs/signoff.csv``. A whole ``make signoff`` of
+one commit on the new design has therefore not yet run from start to end.
+
 Own checks
 ----------
 

@@ -167,16 +167,25 @@ the top (19 of 20 in control logic) and 29 of 30 at the partition (20 of 20), wi
    * - top 13
      - ``lockstep_compare.sv``: ``copies_equal`` of ``u_channel3`` stuck at 1 (the compare of the
        two recovery sequencer copies)
-     - survives the testbench; the upset run (``make upset``, ``recovery_upset``) forces a
-       difference between the copies, but it is not one of the runs that the mutants check uses
+     - Not equivalent, and no input at the ports reaches it. The ``recovery_upset`` run of
+       ``make upset``, which forces each state bit of each copy, catches it on a copy of the RTL
+       with the mutant. The mutants check runs only the sign-off benches, so it stays a survivor
+       there.
    * - top 25
      - ``sched_channel.sv``: the checked notice-valid bit stuck at 0 in the issue-credit logic of
        ``u_channel2``
-     - survives; not analysed further
+     - Not equivalent; reached only through a mismatch between a request's two column commands.
+       The ``override`` run of ``make upset`` catches it on a copy of the RTL with the mutant.
+       It stays a survivor in the mutants check, as 13.
    * - top 96
      - ``refill.sv``: ``data_valid & ~data_walk`` stuck at 1 in bank 1's ``data_here`` of a
        primary copy
-     - survives; an equivalence proof was being written and is not part of this commit
+     - Equivalent, by three unbounded proofs that compose (``make proofs``, abc pdr, about 20 s):
+       the router sends a channel nothing within two cycles of its ``fault_recovery``; on that
+       condition a copy is halted and takes no request and no flush start during its walk; and
+       under those conditions the mutant's refill, queue, age matrix and pick hand on the same
+       values as the original. Each proof fails without its assumption.
    * - partition 17
      - ``sync_cell.sv``: the shadow reset synchronizer's release stage without a reset
-     - survives; its earlier proof stayed undecided
+     - No verdict. The argument that the shadow stores only dead state in the one edge it is
+       released late has no proof; an earlier proof stayed undecided after 30 minutes.

@@ -63,9 +63,10 @@ rebuilt the same; they are not yet the figures of one `make signoff`.
 ## Open items
 
 - Mutant survivors: at the top 13 (the recovery sequencers' copy compare of one channel stuck
-  equal), 25 (the checked notice-valid bit stuck at 0 in the issue-credit logic) and 96
-  (`refill.sv`, a bank's data_here term); at the partition 17 (the shadow reset synchronizer's
-  release stage without a reset). Each is listed in doc/design_review.rst with what covers it.
+  equal) and 25 (the checked notice-valid bit stuck at 0 in the issue-credit logic), which only
+  the forced runs of `make upset` reach and catch, and at the partition 17 (the shadow reset
+  synchronizer's release stage without a reset), with no verdict. Top 96 is proved equivalent
+  (`make proofs`). runs/rebuild_notices.rst gives each.
 - Review findings that stay open: P5 (requests in a frozen channel get no notice) and the second
   review's case 4 for bank, ID and write bits, since a frozen channel issues nothing and is
   flagged, and N6, N8 and N11 of the review of the notice and compare changes
