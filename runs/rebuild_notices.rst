@@ -147,6 +147,10 @@ The configuration class doubled, from 70 to 147 buffers. Its cause was not looke
 Own checks and sign-off
 -----------------------
 
+With ``--record``, ``signoff run`` gave ``SIGNOFF PASS sched_channel: 29 passed`` and
+``SIGNOFF PASS sched_top: 30 passed`` on these databases (top setup +0.398 ns, hold +0.044 ns,
+151.6 mW; runs/signoff.csv).
+
 The own checks on these databases (``make own-checks``, logs in ``build/checks-r5``) passed: flat
 setup +0.401 ns and hold +0.038 ns, skew across the hierarchy 0.478 ns (``sched_clk``), insertion
 4.135 ns, the schedule at both corners, hold buffers 0.63% and 2.57%, floorplans and all 24 scan

@@ -248,3 +248,14 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 208,827 standard cells
      - rebuild_notices.rst
+   * - ``signoff run --record``, both levels
+     - 19e3d74, d9bc595
+     - both
+     - every check; SIGNOFF PASS (29 and 30 checks)
+     - +0.434 and +0.398
+     - 0
+     - +0.016 and +0.044
+     - 0
+     - 0
+     - 394,763 and 208,827 standard cells
+     - rebuild_notices.rst

@@ -15,16 +15,16 @@ sched_channel,timed_endpoints,16966
 sched_channel,wire_length_um,1.17643e+06
 sched_top,bench_idle_latency_cycles,9
 sched_top,bench_rowhit_cas_per_1000,1000
-sched_top,cell_area_um2,211118
+sched_top,cell_area_um2,208827
 sched_top,core_area_um2,5.13005e+06
 sched_top,die_area_um2,5.16323e+06
-sched_top,excepted_endpoints,502
+sched_top,excepted_endpoints,506
 sched_top,exceptions,10
-sched_top,hold_slack_ns,0.048143
+sched_top,hold_slack_ns,0.043763
 sched_top,max_delays_ns,7
 sched_top,period_ns,7.142
-sched_top,power_mw,147.866
-sched_top,setup_slack_ns,0.154391
-sched_top,synth_cells,6071
-sched_top,timed_endpoints,10359
-sched_top,wire_length_um,1.09125e+06
+sched_top,power_mw,151.619
+sched_top,setup_slack_ns,0.397533
+sched_top,synth_cells,5867
+sched_top,timed_endpoints,10497
+sched_top,wire_length_um,1.14076e+06

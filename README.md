@@ -20,19 +20,19 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-Release 1.0 is not yet declared. Both levels were rebuilt on the RTL of commit 21f6dde (issue
-notices with bank and override, duplicated compare state, refresh and enable cleared by either
-reset) and the flow of commit fcab7da, and the flow's results repeat in a clean clone (the same
-DEF at both levels). On those databases every check of `signoff run` passed at both levels, run
-in parts (layout checks, and testbench, coverage, mutants, gate-level simulation and power), and
-every own check passed (runs/rebuild_notices.rst). A whole `make signoff` from a clean clone of
-commit da52cda was running when these figures were written; doc/signoff.rst gives its result once
-it has ended. [signoff/pending](signoff/pending) is empty.
+Both levels give `SIGNOFF PASS` on the RTL of commit 21f6dde (issue notices with bank and
+override, duplicated compare state, refresh and enable cleared by either reset) and the flow of
+commit fcab7da: `sched_channel` with 29 checks, `sched_top` with 30, both recorded in
+[runs/signoff.csv](runs/signoff.csv), and every own check passes on the same databases
+(runs/rebuild_notices.rst). A clean clone rebuilt both levels with the same DEF. Release 1.0 is
+not declared: one `make signoff` of one commit has not yet run from start to end on this design
+(doc/signoff.rst gives the clone's run, which stopped at the stale recorded figures).
+[signoff/pending](signoff/pending) is empty.
 
 ## Targets and results
 
-Figures of the databases of commit fcab7da. Sign-off figures are `signoff run`'s; own-check
-figures are from `make own-checks` (logs kept in `build/checks-r5`).
+Figures of the databases of the flow of commit fcab7da. Sign-off figures are those of the
+recorded `signoff run` of each level; own-check figures are from `make own-checks`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,10 +55,9 @@ figures are from `make own-checks` (logs kept in `build/checks-r5`).
 | mutants caught, all / control | 85% / 70% | top 28 of 30 / 19 of 20, partition 29 of 30 / 20 of 20 | signoff mutants |
 | coverage, lines / branches | 90% | 100% / 99.6% top, 100% / 99.4% partition | signoff coverage |
 | scan chains shift every bit | all chains | 4 partition, 20 top | check-scan |
-| power, workload | none set | 34.5 mW partition; 13.5 mW for the top's own cells (the run in parts took no partition figure) | signoff power |
+| power, workload | none set | 34.5 mW partition, 151.6 mW top | signoff power |
 
-The own checks and the sign-off run in parts gave these figures on databases that a clean clone
-rebuilt the same; they are not yet the figures of one `make signoff`.
+These are not yet the figures of one `make signoff` run.
 
 ## Open items
 
