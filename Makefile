@@ -131,10 +131,12 @@ build-top:
 	$(FLOW) LEVEL=sched_top VIEW_STAGE=6_final synth floorplan place cts global-route route final gds \
 	  > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; tail -n 20 $(CHECKS_OUT)/$@.log; exit $$status
 
-# only SIGNOFF PASS counts here; OPEN leaves the level unsigned
+# only SIGNOFF PASS counts here; OPEN leaves the level unsigned. SIGNOFF_FLAGS=--release applies
+# the release bars, which leave out the extra benches and allow nothing open.
+SIGNOFF_FLAGS ?=
 $(SIGNOFF_ITEMS): signoff-%:
 	@mkdir -p $(CHECKS_OUT) $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/$(SIGNOFF_NAME_$*).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$*) \
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME_$*).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$*) \
 	  > $(CHECKS_OUT)/$@.log 2>&1; tail -n 1 $(CHECKS_OUT)/$@.log
 	@grep -q "^SIGNOFF PASS" $(CHECKS_OUT)/$@.log
 
