@@ -142,7 +142,51 @@ falls in):
      - 821, 6.35%
      - 329, 2.57%
 
-The configuration class doubled, from 70 to 147 buffers. Its cause was not looked into.
+The configuration class doubled, from 70 to 147 buffers. 93 of the 147 sit on the data pins of
+``u_config_sync.snapshot``, the registers behind the snapshot clock gate that copy the AHB
+registers, 53 on the AHB read-data registers and 1 on ``u_config_sync.clear_pending``.
+``scripts/clock_arrivals.tcl`` (one corner a
+session, on each ``6_final``) gives the late clock arrivals of the snapshot and of the registers
+that feed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers, mean late arrival
+     - 8330a5e, fast
+     - fcab7da, fast
+     - fcab7da, slow
+   * - ``u_config_sync.snapshot`` (129)
+     - 1.658 ns
+     - 1.658 ns
+     - 3.985 ns
+   * - ``timing0`` (32), ``timing1`` (32), ``ctrl`` (4)
+     - 1.667 to 1.673 ns
+     - 1.595 to 1.596 ns
+     - 3.873 to 3.875 ns
+   * - ``ahb_hrdata`` (32)
+     - 1.678 ns
+     - 1.595 ns
+     - 3.870 ns
+
+Before the rebuild the AHB registers were clocked 0.01 to 0.02 ns after the snapshot; now they
+are clocked 0.06 ns before it at the fast corner and 0.11 ns before it at the slow one. The
+launch and capture clocks part after the third buffer of the ``fab_clk`` tree, 0.26 ns from the
+pin, so each side has 1.2 to 1.4 ns of its own delay chain and subtree, over which the 5% early
+and late derates of the constraints add about 0.13 ns to the hold requirement. The worst path at the fast corner, with
+its buffers in place::
+
+   1.441 ^ timing0[14]$_DFFE_PN1P_/CLK              (early, through the AHB registers' tap)
+   1.636 v u_config_sync.snapshot[107]$_DFF_P_/D     (clock-to-output and one inverter)
+   1.662 ^ u_config_sync.snapshot[107]$_DFF_P_/CLK   (late, behind the snapshot gate)
+   0.055   slack (MET)
+
+Each tap's delay chain is trimmed on the global route's parasitics to one target within 0.03 ns
+(``trim_trees`` in flow/sched_top/clock.tcl), so the two taps stood within that of each other
+then; which later step moved them apart was not traced. The cause is therefore in the tree: two
+separately balanced branches between registers that talk to each other. Feeding the snapshot
+gate from the AHB registers' tap, so that most of the clock path is common, would remove both the
+offset and most of the derate; it is not in this release, which stays at 2.57% of the 8% budget.
 
 Own checks and sign-off
 -----------------------
