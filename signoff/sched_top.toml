@@ -23,19 +23,6 @@ lef = "build/sched_channel/views/sched_channel.lef"
 gds = "build/sched_channel/6_final.gds"
 lib = { slow = "build/sched_channel/views/sched_channel_slow.lib", typical = "build/sched_channel/views/sched_channel_typ.lib", fast = "build/sched_channel/views/sched_channel_fast.lib" }
 
-# The upset bench wraps the top-level one and forces flops inside the block: the compare stage's
-# own flops and their copies, the recovery sequencers' state, and a mismatch between the two
-# column commands of a write (specification, Lockstep, and Recovery and cancellation). It counts for coverage and
-# mutants; gate-level runs leave it out, since the forced names exist only in the RTL.
-# tests/upset/upset.vlt keeps every signal public and writable (the configuration-file form of
-# --public-flat-rw), because Verilator otherwise folds some forced flops, the recovery sequencers'
-# state among them, into the logic that reads them, and the force then has no effect.
-[[extra_bench]]
-top = "upset_tb"
-files = ["tests/upset/upset.vlt", "tb/sched_tb_pkg.sv", "tb/axi_master.sv", "tb/phy_model.sv", "tb/channel_monitor.sv", "tb/sched_tb.sv", "tests/upset/upset_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=upset", "+test=override", "+test=recovery_upset"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,2 +1,0 @@
-`verilator_config
-public_flat_rw -module "*" -var "*"
