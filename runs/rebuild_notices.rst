@@ -218,13 +218,19 @@ the top (19 of 20 in control logic) and 29 of 30 at the partition (20 of 20), wi
      - Not equivalent, and no input at the ports reaches it. The ``recovery_upset`` run of
        ``make upset``, which forces each state bit of each copy, catches it on a copy of the RTL
        with the mutant. The mutants check runs only the sign-off benches, so it stays a survivor
-       there.
+       there. The upset bench cannot join them: the mutants check simulates a flat netlist of the
+       mutated design in which no register keeps its name, so a bench that forces registers by
+       name does not build (tried as an extra bench of the top's sign-off, run
+       ``build/signoff/xb_mut``, and taken out again).
    * - top 25
      - ``sched_channel.sv``: the checked notice-valid bit stuck at 0 in the issue-credit logic of
        ``u_channel2``
      - Not equivalent; reached only through a mismatch between a request's two column commands.
-       The ``override`` run of ``make upset`` catches it on a copy of the RTL with the mutant.
-       It stays a survivor in the mutants check, as 13.
+       In the cycle after a first column command both copies issue the second one from the same
+       stored bank, line and direction, so only an upset in one copy between the two makes them
+       differ there, and no input at the ports, fault injection included, reaches it. The
+       ``override`` run of ``make upset`` catches it on a copy of the RTL with the mutant. It
+       stays a survivor in the mutants check, as 13, for the same reason.
    * - top 96
      - ``refill.sv``: ``data_valid & ~data_walk`` stuck at 1 in bank 1's ``data_here`` of a
        primary copy
@@ -235,5 +241,9 @@ the top (19 of 20 in control logic) and 29 of 30 at the partition (20 of 20), wi
        values as the original. Each proof fails without its assumption.
    * - partition 17
      - ``sync_cell.sv``: the shadow reset synchronizer's release stage without a reset
-     - No verdict. The argument that the shadow stores only dead state in the one edge it is
-       released late has no proof; an earlier proof stayed undecided after 30 minutes.
+     - No verdict. The mutant asserts the shadow's reset one edge late and releases it on the
+       same edge as the original, so within the specification's minimum assertion of 4 cycles
+       with the clock running the shadow runs one cycle into the reset. The argument that what it
+       writes in that cycle (SRAM words and head-slot data, which have no reset) is never read
+       before it is written again has no proof; an earlier proof stayed undecided after 30
+       minutes.
