@@ -7,17 +7,15 @@ SRAMs. The chip places it as a macro and joins its supply straps on TopMetal2. T
 registers are specified in the Pulsatilla-SCHED interface specification, and the floorplan and
 clocking in the Pulsatilla-SCHED specification.
 
-The figures below were taken on the databases of the flow at commit fcab7da, in which both
-levels were rebuilt on the RTL of commit 21f6dde. A clean clone gave the same DEF. The views come
-from one ``make views`` run on these databases. The tables marked as generated are written again
-by every ``make views`` into ``build/views`` and were copied here from that run. The sign-off
-figures come from ``signoff run`` in parts, with the layout checks of the partition in
-``build/signoff/r4_channel`` and those of the top in ``build/signoff/r5_top``, whose parasitics
-the views copy. Every item of these two runs passed. Each ended ``SIGNOFF PARTIAL``, since the
-testbench, coverage, mutants, gate-level simulation, power and the other items outside the layout
-checks were not run in it. No single ``make signoff`` run has yet been made on these databases,
-so the figures are not those of a full sign-off. The rebuild is recorded in Rebuild on the
-notice, compare and refresh changes.
+The figures below are those of the release run: one ``make signoff`` in a clean clone of commit
+e4c491f, recorded in Release 1.0 (runs/release.rst), whose databases are byte for byte those of
+the flow at commit fcab7da, in which both levels were rebuilt on the RTL of commit 21f6dde. The
+tables marked as generated are written again by every ``make views`` into ``build/views``. They
+were first copied here from a ``make views`` run in the working build, on the same databases,
+with the sign-off parasitics of ``signoff run`` in parts; the release run's ``make views``, on
+the parasitics of its own full ``signoff run`` of each level, wrote the same tables, apart from
+the names of the sign-off runs in the IR drop table, which now name the release run's. The rebuild
+is recorded in Rebuild on the notice, compare and refresh changes.
 
 Views
 -----
@@ -746,22 +744,22 @@ table gives the drop of each level and what remains for the chip.
      - VDD
      - 1.313
      - 2
-     - ``build/signoff/r4_channel``
+     - ``build/signoff/sched_channel``
    * - ``sched_channel``
      - VSS
      - 0.941
      - 2
-     - ``build/signoff/r4_channel``
+     - ``build/signoff/sched_channel``
    * - ``sched_top``
      - VDD
      - 0.086
      - 1
-     - ``build/signoff/r5_top``
+     - ``build/signoff/sched_top``
    * - ``sched_top``
      - VSS
      - 0.130
      - 1
-     - ``build/signoff/r5_top``
+     - ``build/signoff/sched_top``
    * - chip
      - VDD
      - at most 1.600

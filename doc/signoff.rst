@@ -93,8 +93,15 @@ in ``runs/signoff.csv`` were those of the earlier design (standard-cell area 386
 394,763 um2, power, timed endpoints). The run was stopped there. The own checks, run with
 ``make own-checks`` in the same clone on its databases, passed 11 and had nothing to judge in the
 clock-slew check. Both levels were then signed off with ``--record`` on the same databases in the
-working build, which wrote the new figures into ``runs/signoff.csv``. A whole ``make signoff`` of
-one commit on the new design has therefore not yet run from start to end.
+working build, which wrote the new figures into ``runs/signoff.csv``.
+
+For release 1.0, ``make signoff NUM_CORES=8`` ran in a fresh clone of commit e4c491f with an empty
+``build/``, from start to end without a stop, in 1 h 18 min (runs/release.rst). Both levels gave
+``SIGNOFF PASS`` (29 and 30 checks, the record check among them), every own check passed, the
+clock-slew check had nothing to judge, and ``make views`` wrote every view. Its databases came
+out byte for byte the same as those of the working build. ``make signoff-channel signoff-top
+SIGNOFF_FLAGS=--release`` then applied the release bars in the same clone, which allow nothing
+open and leave out the extra benches, and passed at both levels.
 
 Own checks
 ----------

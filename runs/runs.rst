@@ -259,3 +259,14 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 394,763 and 208,827 standard cells
      - rebuild_notices.rst
+   * - release 1.0: ``make signoff`` in a clean clone, then ``signoff run --release``
+     - e4c491f
+     - both
+     - every check and own check; SIGNOFF PASS (29 and 30 checks), release bars PASS
+     - +0.434 and +0.398
+     - 0
+     - +0.016 and +0.044
+     - 0
+     - 0
+     - 394,763 and 208,827 standard cells (same databases as fcab7da)
+     - release.rst

@@ -8,7 +8,7 @@ of the scheduler two cycles apart, the second storing every queue bit inverted, 
 command to its DFI 2.1 port only when both agree. Each copy keeps eight bank queues of 32 entries
 in one two-port SRAM and picks one timing-legal command per cycle, row hits first, then oldest.
 
-![routed top level](runs/sched_top_final.png)
+<img src="runs/sched_top_final.png" alt="routed top level: the four partitions in a row, the top's logic along the north edge" width="700">
 
 The routed partition is in [runs/sched_channel_final.png](runs/sched_channel_final.png).
 
@@ -20,21 +20,23 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-Both levels give `SIGNOFF PASS` on the RTL of commit 21f6dde (issue notices with bank and
-override, duplicated compare state, refresh and enable cleared by either reset) and the flow of
-commit fcab7da: `sched_channel` with 29 checks, `sched_top` with 30, both recorded in
-[runs/signoff.csv](runs/signoff.csv), and every own check passes on the same databases
-(runs/rebuild_notices.rst). A clean clone rebuilt both levels with the same DEF. Release 1.0 is
-not declared: one `make signoff` of one commit has not yet run from start to end on this design
-(doc/signoff.rst gives the clone's run, which stopped at the stale recorded figures).
-[signoff/pending](signoff/pending) is empty.
+**Release 1.0 is commit e4c491f.** A `make signoff` in a fresh clone of that commit with an
+empty `build/` ran from start to end in 1 h 18 min and gave `SIGNOFF PASS` at both levels
+(`sched_channel` 29 checks, `sched_top` 30, the outline goals among them), every own check
+passed (the clock-slew check had nothing to judge), and `make views` wrote all 36 views and 9
+tables of both levels ([runs/release.rst](runs/release.rst)). `signoff run --release`, the
+release bars, also passes at both levels on that run's databases. Its databases are byte for
+byte those of the flow of commit fcab7da that the records in runs/ describe, on the RTL of
+commit 21f6dde. Later commits change only this README, doc/ and runs/.
+[signoff/pending](signoff/pending) is empty: no miss remains open at sign-off.
 
 ## Targets and results
 
-Figures of the databases of the flow of commit fcab7da. Sign-off figures are those of the
-recorded `signoff run` of each level; own-check figures are from `make own-checks`.
+Every figure is from the release run of commit e4c491f (runs/release.rst): sign-off figures from
+its `signoff run` of each level, own-check figures from its own checks. The last column names the
+check of that run, and where given the record with the details.
 
-| target | specification | measured | run |
+| target | specification | measured | check of the release run |
 |---|---|---|---|
 | `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.434 ns | signoff, runs/rebuild_notices.rst |
 | hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.016 ns | signoff |
@@ -57,21 +59,25 @@ recorded `signoff run` of each level; own-check figures are from `make own-check
 | scan chains shift every bit | all chains | 4 partition, 20 top | check-scan |
 | power, workload | none set | 34.5 mW partition, 151.6 mW top | signoff power |
 
-These are not yet the figures of one `make signoff` run.
-
 ## Open items
 
 - Mutant survivors: at the top 13 (the recovery sequencers' copy compare of one channel stuck
-  equal) and 25 (the checked notice-valid bit stuck at 0 in the issue-credit logic), which only
-  the forced runs of `make upset` reach and catch, and at the partition 17 (the shadow reset
-  synchronizer's release stage without a reset), with no verdict. Top 96 is proved equivalent
-  (`make proofs`). runs/rebuild_notices.rst gives each.
+  equal) and 25 (the checked notice-valid bit stuck at 0 in the issue-credit logic), which no
+  input at the ports reaches and only the forced runs of `make upset` catch; the mutants check
+  cannot run those, since it simulates a netlist without register names (runs/release.rst). At
+  the partition 17 (the shadow reset synchronizer's release stage without a reset) has neither
+  a test nor a proof. Top 96 is proved equivalent (`make proofs`). runs/rebuild_notices.rst
+  gives each.
 - Review findings that stay open: P5 (requests in a frozen channel get no notice) and the second
   review's case 4 for bank, ID and write bits, since a frozen channel issues nothing and is
   flagged, and N6, N8 and N11 of the review of the notice and compare changes
   (doc/design_review.rst).
 - The top's timing model understates its `sched_clk` insertion, so doc/integration.rst gives the
   insertion from its own table.
+- 93 of the top's 329 hold buffers sit on the configuration snapshot, whose clock gate hangs on
+  another branch of the `fab_clk` tree than the AHB registers that feed it (0.06 ns later at the
+  fast corner, plus the derates of the separate branches). Moving the gate onto the AHB
+  registers' branch is not in this release (runs/rebuild_notices.rst).
 
 ## RTL freeze
 
@@ -93,7 +99,8 @@ every database that the records in `runs/` describe was built at 4.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: testbench and coverage at both levels, mutants, the four-state reset run and its bad input, the partition through global placement, early sign-off of both levels, the floorplan and scan checks |
-| `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and every own check (hours) |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and every own check and `make views` (about 1 h 20 min at `NUM_CORES=8`) |
+| `make signoff-channel signoff-top SIGNOFF_FLAGS=--release` | `signoff run --release` of both levels on the built databases: the release bars |
 | `make own-checks` | the own checks on the final databases: flat timing, skew schedule, hold buffers, floorplan, scan shift, clock slew |
 | `make own-checks-bad` | each own check on a bad input, which it must fail |
 | `make fourstate` | the four-state reset run in Icarus |
