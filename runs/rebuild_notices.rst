@@ -241,9 +241,30 @@ the top (19 of 20 in control logic) and 29 of 30 at the partition (20 of 20), wi
        values as the original. Each proof fails without its assumption.
    * - partition 17
      - ``sync_cell.sv``: the shadow reset synchronizer's release stage without a reset
-     - No verdict. The mutant asserts the shadow's reset one edge late and releases it on the
-       same edge as the original, so within the specification's minimum assertion of 4 cycles
-       with the clock running the shadow runs one cycle into the reset. The argument that what it
-       writes in that cycle (SRAM words and head-slot data, which have no reset) is never read
-       before it is written again has no proof; an earlier proof stayed undecided after 30
-       minutes.
+     - Equivalent in functional mode, by four unbounded proofs (``make proofs``) and an argument
+       that composes them. The mutant asserts the shadow's reset one edge late and releases it on
+       the same edge as the original. In the first cycle of a reset only the shadow core and
+       recovery copy B differ, while the compare stage is already in reset and every partition
+       output comes from a compare register. From the next edge on every flop with a reset holds
+       the same value in both designs, so only the head-slot words, the refill capture register,
+       the SRAM output register and the SRAM words can differ. ``shadow_reset_core`` (smtbmc
+       yices, k-induction, 23 s) shows that two shadow cores from one reset state give the same
+       outputs and drive their SRAMs alike whatever those flops hold, as long as they read the
+       same word. ``shadow_reset_reads`` (abc pdr, 37 s) shows that the shadow reads only words
+       written since its reset, as long as no bank is retired while empty in the write pointer's
+       first lap. ``shadow_reset_retire`` (smtbmc yices, k-induction, 9 s) shows that this holds
+       when a retire is the shadow's own credit three cycles earlier with no flush or reset since,
+       a flush follows a cycle of halt, and the walk runs under halt. ``shadow_reset_interface``
+       (abc pdr, 14 s) shows that the mutant partition gives its shadow exactly that. The
+       composition, the one-cycle argument at the start of each reset and the model of the
+       resets per clock cycle (``async2sync``, which the specification's minimum reset of 4
+       cycles with the clock running allows) are argued, not proved by a tool. z3 also proves
+       the three k-induction and pdr proofs it was given (``core`` in 129 s, ``retire`` in 76 s,
+       ``reads`` in 4 s), and cover runs reach a walk followed by a retire and a read of a
+       written word. Each proof fails on a bad input in a bounded run of 30 cycles: read data
+       not shared between the two cores (step 5), the retire rule taken out (step 4), the "no
+       flush since the credit" condition taken out (step 14, a credit issued in the flush cycle
+       that retires after the rewind), and a partition whose shadow flush or retire comes one
+       cycle early (steps 13 and 13) or whose compare does not block after a mismatch (step 15).
+       The sign-off's mutants check still counts it as a survivor, since its own proof is
+       undecided.

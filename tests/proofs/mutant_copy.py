@@ -20,6 +20,22 @@ MUTANTS = {
         ("sched_core.sv", "  assign clear = walk_done;\n\nendmodule",
          "  assign clear = walk_done;\n\n`include \"refill_mirror.svh\"\n\nendmodule"),
     ],
+    # mutant 17 of the partition: the second stage of the shadow's reset synchronizer without its
+    # reset, so that it clears on the first edge inside a reset
+    "shadow_reset": [
+        ("sync_cell.sv", "module sync_cell (", "module sync_cell #(\n  parameter bit MUTATE = 1'b0\n) ("),
+        ("sync_cell.sv", "  always_ff @(posedge clk or negedge rst_n) begin\n",
+         "  if (MUTATE) begin : g_mutant\n"
+         "    always_ff @(posedge clk or negedge rst_n) begin\n"
+         "      if (!rst_n) begin\n        meta <= 1'b0;\n      end else begin\n        meta <= d;\n      end\n    end\n\n"
+         "    always_ff @(posedge clk) begin\n      q <= meta;\n    end\n"
+         "  end else begin : g_original\n"
+         "  always_ff @(posedge clk or negedge rst_n) begin\n"),
+        ("sync_cell.sv", "  end\n\nendmodule", "  end\n  end\n\nendmodule"),
+        ("reset_sync.sv", "module reset_sync (", "module reset_sync #(\n  parameter bit MUTATE = 1'b0\n) ("),
+        ("reset_sync.sv", "  sync_cell u_release (", "  sync_cell #(\n    .MUTATE(MUTATE)\n  ) u_release ("),
+        ("channel_input.sv", "  reset_sync u_shadow_reset (", "  reset_sync #(\n    .MUTATE(1'b1)\n  ) u_shadow_reset ("),
+    ],
 }
 
 

@@ -1,0 +1,31 @@
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_slang --top sched_core -G INVERT=1 rtl/*.sv models/*.sv shadow_reset_reads.sv shadow_reset_reads_bind.sv
+prep -top sched_core
+flatten
+script cut_mirror.ys
+
+[files]
+rtl/sched_core.sv rtl/sched_core.sv
+rtl/age_matrix.sv rtl/age_matrix.sv
+rtl/bank_queue.sv rtl/bank_queue.sv
+rtl/bank_timer.sv rtl/bank_timer.sv
+rtl/channel_timer.sv rtl/channel_timer.sv
+rtl/command_issue.sv rtl/command_issue.sv
+rtl/flush_walk.sv rtl/flush_walk.sv
+rtl/head_slots.sv rtl/head_slots.sv
+rtl/interval_timer.sv rtl/interval_timer.sv
+rtl/pick.sv rtl/pick.sv
+rtl/queue_sram.sv rtl/queue_sram.sv
+rtl/refill.sv rtl/refill.sv
+rtl/refresh_control.sv rtl/refresh_control.sv
+rtl/wait_timer.sv rtl/wait_timer.sv
+models tests/proofs/models
+cut_mirror.ys tests/proofs/cut_mirror.ys
+shadow_reset_reads.sv tests/proofs/shadow_reset_reads.sv
+shadow_reset_reads_bind.sv tests/proofs/shadow_reset_reads_bind.sv

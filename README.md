@@ -27,7 +27,8 @@ passed (the clock-slew check had nothing to judge), and `make views` wrote all 3
 tables of both levels ([runs/release.rst](runs/release.rst)). `signoff run --release`, the
 release bars, also passes at both levels on that run's databases. Its databases are byte for
 byte those of the flow of commit fcab7da that the records in runs/ describe, on the RTL of
-commit 21f6dde. Later commits change only this README, doc/ and runs/.
+commit 21f6dde. Later commits change only this README, doc/, runs/ and tests/proofs/ (the
+proofs of partition mutant 17, which neither `make signoff` nor `signoff run` reads).
 [signoff/pending](signoff/pending) is empty: no miss remains open at sign-off.
 
 ## Targets and results
@@ -64,10 +65,11 @@ check of that run, and where given the record with the details.
 - Mutant survivors: at the top 13 (the recovery sequencers' copy compare of one channel stuck
   equal) and 25 (the checked notice-valid bit stuck at 0 in the issue-credit logic), which no
   input at the ports reaches and only the forced runs of `make upset` catch; the mutants check
-  cannot run those, since it simulates a netlist without register names (runs/release.rst). At
-  the partition 17 (the shadow reset synchronizer's release stage without a reset) has neither
-  a test nor a proof. Top 96 is proved equivalent (`make proofs`). runs/rebuild_notices.rst
-  gives each.
+  cannot run those, since it simulates a netlist without register names (runs/release.rst).
+  Top 96 and partition 17 (the shadow reset synchronizer's release stage without a reset) are
+  proved equivalent by `make proofs`, 17 in functional mode and with the composition of its
+  four proofs argued. The sign-off's mutants check counts all four as survivors.
+  runs/rebuild_notices.rst gives each.
 - Review findings that stay open: P5 (requests in a frozen channel get no notice) and the second
   review's case 4 for bank, ID and write bits, since a frozen channel issues nothing and is
   flagged, and N6, N8 and N11 of the review of the notice and compare changes
@@ -98,12 +100,14 @@ every database that the records in `runs/` describe was built at 4.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench and coverage at both levels, mutants, the four-state reset run and its bad input, the partition through global placement, early sign-off of both levels, the floorplan and scan checks |
+| `make ci` | the test command: testbench and coverage at both levels, mutants, the forced upset runs, the proofs, the four-state reset run and its bad inputs, the partition through global placement, early sign-off of both levels, the floorplan and scan checks |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and every own check and `make views` (about 1 h 20 min at `NUM_CORES=8`) |
 | `make signoff-channel signoff-top SIGNOFF_FLAGS=--release` | `signoff run --release` of both levels on the built databases: the release bars |
 | `make own-checks` | the own checks on the final databases: flat timing, skew schedule, hold buffers, floorplan, scan shift, clock slew |
 | `make own-checks-bad` | each own check on a bad input, which it must fail |
 | `make fourstate` | the four-state reset run in Icarus |
+| `make upset` | the forced upset runs of the compare stage, the recovery sequencers and a write's second column command |
+| `make proofs` | the unbounded proofs that top mutant 96 and partition mutant 17 are equivalent (about 2 min) |
 | `make bench` | `signoff run signoff/sched_top.toml --only lock,design,bench,coverage` |
 | `make place-top` | the partition's views, then the top through global placement |
 | `make model` | the Murphi models (outside CI) |
