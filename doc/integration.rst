@@ -8,7 +8,7 @@ registers are specified in the Pulsatilla-SCHED interface specification, and the
 clocking in the Pulsatilla-SCHED specification.
 
 The figures below are those of the release run: one ``make signoff`` in a clean clone of commit
-e4c491f, recorded in Release 1.0 (runs/release.rst), whose databases are byte for byte those of
+2925f22, recorded in Release 1.0 (runs/release.rst), whose databases are byte for byte those of
 the flow at commit fcab7da, in which both levels were rebuilt on the RTL of commit 21f6dde. The
 tables marked as generated are written again by every ``make views`` into ``build/views``. They
 were first copied here from a ``make views`` run in the working build, on the same databases,

@@ -95,13 +95,14 @@ in ``runs/signoff.csv`` were those of the earlier design (standard-cell area 386
 clock-slew check. Both levels were then signed off with ``--record`` on the same databases in the
 working build, which wrote the new figures into ``runs/signoff.csv``.
 
-For release 1.0, ``make signoff NUM_CORES=8`` ran in a fresh clone of commit e4c491f with an empty
-``build/``, from start to end without a stop, in 1 h 18 min (runs/release.rst). Both levels gave
-``SIGNOFF PASS`` (29 and 30 checks, the record check among them), every own check passed, the
-clock-slew check had nothing to judge, and ``make views`` wrote every view. Its databases came
-out byte for byte the same as those of the working build. ``make signoff-channel signoff-top
+For release 1.0, ``make signoff NUM_CORES=8`` ran in a fresh clone of commit 2925f22 with an empty
+``build/``, from start to end without a stop (runs/release.rst). Both levels gave ``SIGNOFF
+PASS`` (29 and 30 checks, the record check among them), every own check passed, the clock-slew
+check had nothing to judge, and ``make views`` wrote every view. Its databases came out byte for
+byte the same as those of the working build. ``make signoff-channel signoff-top
 SIGNOFF_FLAGS=--release`` then applied the release bars in the same clone, which allow nothing
-open and leave out the extra benches, and passed at both levels.
+open and leave out the extra benches, and passed at both levels. A run of the same kind at
+commit e4c491f, before the proofs of partition mutant 17 were added, ended the same.
 
 Own checks
 ----------

@@ -2,7 +2,8 @@ Release 1.0: ``make signoff`` from a clean clone
 =================================================
 
 ``make signoff NUM_CORES=8`` (the layout flow at its own 4 threads) ran in a fresh clone of commit
-e4c491f with an empty ``build/``, from start to end without a stop, in 1 h 18 min:
+2925f22 with an empty ``build/``, from start to end without a stop, in 1 h 48 min. A CI run took
+8 of the machine's cores beside it for its first 18 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -11,26 +12,29 @@ e4c491f with an empty ``build/``, from start to end without a stop, in 1 h 18 mi
      - time
      - result
    * - ``build-channel``: synthesis to GDS and the partition's views, one corner a session
-     - 19 min
+     - 25 min
      - PASS
    * - ``build-top``: synthesis to GDS on those views
-     - 27 min
+     - 39 min
      - PASS
    * - ``signoff-channel``
-     - 10 min
+     - 14 min
      - ``SIGNOFF PASS sched_channel: 29 passed``
    * - ``signoff-top``
-     - 14 min
+     - 20 min
      - ``SIGNOFF PASS sched_top: 30 passed``
    * - the own checks (flat timing, skew schedule at both corners, hold buffers, floorplans,
        scan shift, clock slew)
-     - 4 min
+     - 5 min
      - 11 PASS, clock slew not applicable
    * - ``views``
-     - 4 min
+     - 5 min
      - 36 views and 9 tables
 
-It ended::
+An earlier run of the same kind at commit e4c491f, which has the same design, flow, constraints
+and benches and lacks only the proofs of partition mutant 17, ran alone in 1 h 18 min (19, 27,
+10, 14, 4 and 4 min) and ended with the same lines and figures, with the same databases byte for
+byte. The run at 2925f22 exited 0 and ended::
 
    signoff: signoff-channel PASS (SIGNOFF PASS sched_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults)
    signoff: signoff-top PASS (SIGNOFF PASS sched_top: 30 passed; not applicable: lock, frozen, rebuilt, faults)
@@ -116,15 +120,16 @@ Release bars
 
 ``signoff run --release`` applies the release bars: nothing may be open, the extra benches do
 not count, and on IHP a design of over 10,000 cells is checked against the kit's main DRC rules
-without the extra ones. In the same clone, on the run's databases
+without the extra ones. In the clone of 2925f22, on the run's databases
 (``make signoff-channel signoff-top SIGNOFF_FLAGS=--release``), it gave::
 
    SIGNOFF PASS sched_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS sched_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-In the working build, beside the locked limits, it gave ``SIGNOFF PASS sched_channel: 30 passed``
-and ``SIGNOFF PASS sched_top: 31 passed`` on the same databases (runs
-``build/signoff/rel_channel`` and ``build/signoff/rel_top``).
+In the clone of e4c491f it gave ``SIGNOFF PASS sched_channel: 29 passed`` and ``SIGNOFF PASS
+sched_top: 30 passed``, and in the working build, beside the locked limits,
+``SIGNOFF PASS sched_channel: 30 passed`` and ``SIGNOFF PASS sched_top: 31 passed`` on the same
+databases (runs ``build/signoff/rel_channel`` and ``build/signoff/rel_top``).
 
 The upset bench as an extra bench
 ---------------------------------

@@ -260,7 +260,7 @@ Each row is a run that decided something. The records beside this table give the
      - 394,763 and 208,827 standard cells
      - rebuild_notices.rst
    * - release 1.0: ``make signoff`` in a clean clone, then ``signoff run --release``
-     - e4c491f
+     - e4c491f, 2925f22
      - both
      - every check and own check; SIGNOFF PASS (29 and 30 checks), release bars PASS
      - +0.434 and +0.398

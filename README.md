@@ -20,20 +20,19 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-**Release 1.0 is commit e4c491f.** A `make signoff` in a fresh clone of that commit with an
-empty `build/` ran from start to end in 1 h 18 min and gave `SIGNOFF PASS` at both levels
-(`sched_channel` 29 checks, `sched_top` 30, the outline goals among them), every own check
-passed (the clock-slew check had nothing to judge), and `make views` wrote all 36 views and 9
-tables of both levels ([runs/release.rst](runs/release.rst)). `signoff run --release`, the
-release bars, also passes at both levels on that run's databases. Its databases are byte for
-byte those of the flow of commit fcab7da that the records in runs/ describe, on the RTL of
-commit 21f6dde. Later commits change only this README, doc/, runs/ and tests/proofs/ (the
-proofs of partition mutant 17, which neither `make signoff` nor `signoff run` reads).
+**Release 1.0 is commit 2925f22.** A `make signoff` in a fresh clone of that commit with an
+empty `build/` ran from start to end and gave `SIGNOFF PASS` at both levels (`sched_channel` 29
+checks, `sched_top` 30, the outline goals among them), every own check passed (the clock-slew
+check had nothing to judge), and `make views` wrote all 36 views and 9 tables of both levels
+([runs/release.rst](runs/release.rst)). `signoff run --release`, the release bars, also passes
+at both levels on that run's databases. Its databases are byte for byte those of the flow of
+commit fcab7da that the records in runs/ describe, on the RTL of commit 21f6dde. Later commits
+change only this README, doc/ and runs/.
 [signoff/pending](signoff/pending) is empty: no miss remains open at sign-off.
 
 ## Targets and results
 
-Every figure is from the release run of commit e4c491f (runs/release.rst): sign-off figures from
+Every figure is from the release run of commit 2925f22 (runs/release.rst): sign-off figures from
 its `signoff run` of each level, own-check figures from its own checks. The last column names the
 check of that run, and where given the record with the details.
 
