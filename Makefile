@@ -94,10 +94,10 @@ BUILD_ITEMS = build-channel build-top build-eco
 SIGNOFF_ITEMS = signoff-channel signoff-top
 CHECK_ITEMS = check-flat-timing check-skew-channel check-skew-channel-fast check-skew-top check-skew-top-shift check-hold-buffers-channel \
   check-hold-buffers-released-top check-hold-buffers-top check-floorplan-channel check-floorplan-top check-scan-channel check-scan-top \
-  check-clock-slew
+  check-clock-slew check-lanes
 HANDOFF_ITEMS = views check-timing-model
 BAD_ITEMS = bad-timing-model bad-flat-timing bad-skew-channel bad-skew-top bad-hold-buffers bad-floorplan-channel bad-floorplan-top \
-  bad-scan-channel bad-scan-top bad-clock-slew
+  bad-scan-channel bad-scan-top bad-clock-slew bad-lanes
 
 .PHONY: signoff own-checks own-checks-bad signoff-released-top $(BUILD_ITEMS) $(SIGNOFF_ITEMS) $(CHECK_ITEMS) $(BAD_ITEMS)
 
@@ -238,6 +238,12 @@ check-clock-slew:
 	@$(PYTHON) scripts/check_clock_slew.py constraints/*.sdc > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; \
 	  cat $(CHECKS_OUT)/$@.log; exit $$status
 
+# three lanes of each voted retiming unit in the ECO top's final netlist, none merged by synthesis
+check-lanes:
+	@mkdir -p $(CHECKS_OUT)
+	@$(PYTHON) scripts/check_lanes.py $(TOP_DIR)/$(TOP_STAGE).v > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; \
+	  cat $(CHECKS_OUT)/$@.log; exit $$status
+
 # Bad inputs: each item passes only when its check fails on the input made for it, with every
 # expected FAIL line (patterns separated by semicolons).
 BAD_OUT = $(CHECKS_OUT)/bad
@@ -308,6 +314,16 @@ bad-scan-channel bad-scan-top: bad-scan-%: check-scan-%
 SCAN_LEVEL_channel = sched_channel
 SCAN_LEVEL_top = sched_top
 SCAN_BLOCK_top = --block $(SCAN_OUT)/sched_channel/sched_channel.v
+
+# one flop of one lane renamed out of its lane in a copy of the final netlist
+bad-lanes:
+	@mkdir -p $(BAD_OUT)/$@
+	@sed '/u_dfi_retime2.g_lane.1..cke_p0/s/g_lane.1./g_lane_moved/' $(TOP_DIR)/$(TOP_STAGE).v > $(BAD_OUT)/$@/netlist.v
+	@if $(PYTHON) scripts/check_lanes.py $(BAD_OUT)/$@/netlist.v > $(CHECKS_OUT)/$@.full.log 2>&1; then \
+	  echo "$@: check_lanes passed on its bad input" | tee $(CHECKS_OUT)/$@.log; exit 1; fi; \
+	  grep "^FAIL u_dfi_retime2: lane 1 has 26 flops" $(CHECKS_OUT)/$@.full.log || \
+	  { echo "$@: check_lanes failed without the expected line" | tee $(CHECKS_OUT)/$@.log; exit 1; }; \
+	  echo "$@: check_lanes failed on its bad input as expected" | tee $(CHECKS_OUT)/$@.log
 
 bad-clock-slew:
 	@mkdir -p $(CHECKS_OUT)

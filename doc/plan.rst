@@ -954,6 +954,13 @@ chain is still a partition's at 1,192. After a scan shift both resets are applie
 specification requires (Clocks, resets and test), which also clears a ``config_fault`` that the
 shift left at 1.
 
+The new flops take their reset and scan enable from buffer trees of their own: a leaf buffer for
+at most eight new flops of one strip, a branch buffer for at most eight leaves of one strip, and
+buffers beside the top of the released tree for what remains, fed from the highest buffered net of
+the released tree that has room under the fanout limit of 8. Hung on the released trees' last
+buffers instead, they overloaded them, and the repair's chains of single-drive buffers then missed
+recovery (Release 1.1: the layout ECO on the released top, in the run records).
+
 Timing
 ~~~~~~
 
@@ -1120,9 +1127,12 @@ Placement
 Every 1.0 cell keeps its place, and the new cells go where their paths are:
 
 - the new lanes, voters, freeze gates, freeze copies and compare of each ``dfi_retime`` in the south
-  strip under its partition, beside the 1.0 registers under the partition's ``dfi_`` pin gap, where
-  the 1.0 cells under one partition fill 2,630 to 3,040 um2 of about 46,000 um2 of rows and about
-  6,200 um2 is added;
+  strip under its partition, where the 1.0 cells under one partition fill 2,630 to 3,040 um2 of
+  about 46,000 um2 of rows and about 6,200 um2 is added. The cells keep the order in x of their
+  connections but are spread at 35% of the rows, over about 400 um from the partition's east end
+  towards its ports: packed beside the partition's ``dfi_`` pin gap, at up to 75% of the rows, they
+  brought more nets across the strip than its horizontal tracks hold, and the router took some of
+  them round the partition (Release 1.1: the layout ECO on the released top, in the run records);
 - those of each ``notice_retime`` at the east end of the north strip beside the 1.0 notice
   registers, where cells fill 9,800 um2 of the 142,500 um2 east of x = 2,700 um, and about
   13,400 um2 is added for the four channels;

@@ -421,6 +421,42 @@ for inst in created:
     inst.setLocation(int(x), int(y))
     inst.setPlacementStatus("PLACED")
 
+# A DFI unit's cells, at the means of their neighbours, crowd the few hundred microns beside the
+# partition's pins and the released port buffers at up to 75% of the strip's area, and the
+# legaliser piles the rest beyond, so that more nets cross the strip there than its horizontal
+# tracks hold, and the global router sends them round the partition. Each unit's cells are spread
+# at a density of SOUTH_DENSITY of the strip's rows, in the order of their means in x, and evenly over
+# the rows within each column of the spread.
+south_density = float(os.environ.get("SOUTH_DENSITY", "0.35"))
+column = 8 * block.getDbUnitsPerMicron()
+strip_bottom = core.yMin()
+strip_top = band_bottom - halo
+for index, box in sorted(partitions.items()):
+    cells = [inst for inst in created if home.get(inst.getName(), ("north", None)) == ("south", index)]
+    if not cells:
+        continue
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
+    span = min(area / (south_density * (strip_top - strip_bottom)), box.xMax() - box.xMin())
+    middle = sum(inst.getLocation()[0] for inst in cells) / len(cells)
+    left = min(max(middle - span / 2, box.xMin()), box.xMax() - span)
+    cells.sort(key=lambda inst: (inst.getLocation()[0], inst.getName()))
+    spread = {}
+    done = 0
+    for inst in cells:
+        size = inst.getMaster().getWidth() * inst.getMaster().getHeight()
+        spread[inst.getName()] = left + span * (done + size / 2.0) / area
+        done += size
+    columns = {}
+    for inst in cells:
+        columns.setdefault(int((spread[inst.getName()] - left) // column), []).append(inst)
+    for members in columns.values():
+        members.sort(key=lambda inst: (inst.getLocation()[1], inst.getName()))
+        for rank, inst in enumerate(members):
+            height = inst.getMaster().getHeight()
+            y = strip_bottom + (strip_top - strip_bottom - height) * (rank + 0.5) / len(members)
+            x = min(spread[inst.getName()], box.xMax() - inst.getMaster().getWidth())
+            inst.setLocation(int(x), int(y))
+
 # clock, reset and scan link from the nearest flop of the same clock net and reset
 def host_key(netlist, cones, name):
     connections = netlist.cells[name][1]
@@ -540,6 +576,99 @@ for parent_name, (parent, leaf_cell, names) in sorted(groups.items()):
         buffer, net = add_clock_buffer(feed, leaf_cell, sinks, "eco_clock_leaf")
         place_at_sinks(buffer, [flop_insts[name] for name in chunk])
 
+# Reset and scan enable: hung on their hosts' nets, the new flops overloaded the released trees'
+# last buffers, and repair strung chains of single-drive fanout buffers from them, whose reset
+# arrived 0.9 ns after the recovery time. The new flops get trees of their own instead: leaf
+# buffers for at most eight flops of one strip, branch buffers for at most eight leaves of one
+# strip, and buffers beside the released tree's top for what is left, fed from the highest
+# buffered net of the released tree that has room under the fanout limit.
+tree_cells = {"leaf": "sg13g2_buf_4", "branch": "sg13g2_buf_8", "top": "sg13g2_buf_8"}
+trees_made = []
+
+
+def buffered_root(net):
+    chain = [net]
+    while True:
+        driver = driver_inst(chain[-1])
+        if driver is None or not driver.getMaster().getName().startswith("sg13g2_buf_"):
+            break
+        chain.append(driver.findITerm("A").getNet())
+    for candidate in reversed(chain):
+        driver = driver_inst(candidate)
+        if driver is not None and driver.getMaster().getName().startswith("sg13g2_buf_") \
+                and len(loads(candidate)) < max_fanout:
+            return candidate
+    return None
+
+
+def centre(points):
+    return (int(sum(p[0] for p in points) / len(points)), int(sum(p[1] for p in points) / len(points)))
+
+
+def tree_buffer(kind, prefix, sinks, where, strip):
+    buffer = odb.dbInst_create(block, master(tree_cells[kind]), unique(prefix + "_" + kind))
+    created.append(buffer)
+    created_names.add(buffer.getName())
+    home[buffer.getName()] = strip
+    net = odb.dbNet_create(block, buffer.getName() + "_net")
+    buffer.getFirstOutput().connect(net)
+    for sink in sinks:
+        if sink.getNet() is not None:
+            sink.disconnect()
+        sink.connect(net)
+    buffer.setLocation(*where)
+    buffer.setPlacementStatus("PLACED")
+    return buffer
+
+
+def chunks(items, key):
+    items = sorted(items, key=key)
+    return [items[first:first + max_fanout] for first in range(0, len(items), max_fanout)]
+
+
+def build_tree(pin, prefix):
+    by_root = {}
+    for name in new_flops:
+        iterm = flop_insts[name].findITerm(pin)
+        net = iterm.getNet()
+        driver = driver_inst(net)
+        if driver is None or protected.match(driver.getMaster().getName()):
+            continue
+        root = buffered_root(net)
+        if root is None:
+            continue
+        by_root.setdefault(root.getName(), (root, []))[1].append(flop_insts[name])
+    for root_name, (root, insts) in sorted(by_root.items()):
+        nodes = []
+        strips = {}
+        for inst in insts:
+            strips.setdefault(home[inst.getName()], []).append(inst)
+        for strip, members in sorted(strips.items(), key=lambda item: str(item[0])):
+            level = []
+            for group in chunks(members, lambda inst: (inst.getLocation()[0], inst.getName())):
+                where = centre([inst.getLocation() for inst in group])
+                level.append(tree_buffer("leaf", prefix, [inst.findITerm(pin) for inst in group], where, strip))
+            while len(level) > 1:
+                upper = []
+                for group in chunks(level, lambda inst: (inst.getLocation()[0], inst.getName())):
+                    where = centre([inst.getLocation() for inst in group])
+                    upper.append(tree_buffer("branch", prefix, [inst.findITerm("A") for inst in group], where, strip))
+                level = upper
+            nodes.extend(level)
+        room = max_fanout - len(loads(root))
+        top = driver_inst(root).getLocation()
+        while len(nodes) > room:
+            nodes = [tree_buffer("top", prefix, [inst.findITerm("A") for inst in group], top, ("north", None))
+                     for group in chunks(nodes, lambda inst: (inst.getLocation()[0], inst.getName()))]
+        for inst in nodes:
+            inst.findITerm("A").connect(root)
+        trees_made.append((pin, root_name, len(insts)))
+        print("graft: %s tree of %d new flops from %s" % (pin, len(insts), root_name))
+
+
+build_tree("RESET_B", "eco_reset")
+build_tree("SCE", "eco_scan_enable")
+
 odb.write_db(database, odb_out)
 with open(odb_out.replace(".odb", ".nets"), "w") as handle:
     for net in block.getNets():
@@ -568,6 +697,7 @@ summary = {
     "cells_removed": removed,
     "scan_links": links_made,
     "clock_buffers": clock_cells,
+    "reset_and_scan_enable_trees": trees_made,
 }
 with open(report_path, "w") as handle:
     json.dump(summary, handle, indent=1)
