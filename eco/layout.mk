@@ -9,7 +9,7 @@ ECO_LIB = flow/lib/kit.tcl flow/lib/setup.tcl flow/lib/skew.tcl flow/sched_top/c
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: eco eco-synth eco-graft eco-place eco-route eco-repair eco-final eco-gds eco-image eco-frozen-table
+.PHONY: eco eco-synth eco-graft eco-place eco-route eco-repair eco-repair2 eco-final eco-gds eco-image eco-frozen-table
 
 define eco_step
 @echo "$(1) > $(3)"
@@ -23,6 +23,7 @@ eco-graft: $(ECO_DIR)/7_1_graft.odb
 eco-place: $(ECO_DIR)/7_2_place.odb
 eco-route: $(ECO_DIR)/7_3_route.odb
 eco-repair: $(ECO_DIR)/7_4_repair.odb
+eco-repair2: $(ECO_DIR)/7_5_repair.odb
 eco-final: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds
 eco-image: $(ECO_DIR)/6_final.png
@@ -53,8 +54,13 @@ $(ECO_DIR)/7_4_repair.odb: $(ECO_DIR)/7_3_route.odb flow/sched_top_eco/eco.tcl $
 	$(call eco_step,repair eco,$(ECO_RUN) STEP=repair openroad -no_init -exit flow/sched_top_eco/eco.tcl,$(ECO_DIR)/7_4_repair.log)
 	@grep -E "^route:|^placement:|DRT-0199|ANT-0002" $(ECO_DIR)/7_4_repair.log | tail -4
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/7_4_repair.odb flow/sched_top/final.tcl $(ECO_LIB)
-	$(call eco_step,final eco,$(ECO_RUN) START=7_4_repair openroad -no_init -exit flow/sched_top/final.tcl,$(ECO_DIR)/6_final.log)
+# the second repair round, on the extraction of the first round's fresh route, in a session of its own
+$(ECO_DIR)/7_5_repair.odb: $(ECO_DIR)/7_4_repair.odb flow/sched_top_eco/eco.tcl $(ECO_LIB)
+	$(call eco_step,repair2 eco,$(ECO_RUN) STEP=repair2 openroad -no_init -exit flow/sched_top_eco/eco.tcl,$(ECO_DIR)/7_5_repair.log)
+	@grep -E "^route:|^placement:|DRT-0199|ANT-0002" $(ECO_DIR)/7_5_repair.log | tail -4
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/7_5_repair.odb flow/sched_top/final.tcl $(ECO_LIB)
+	$(call eco_step,final eco,$(ECO_RUN) START=7_5_repair openroad -no_init -exit flow/sched_top/final.tcl,$(ECO_DIR)/6_final.log)
 	@cat $(ECO_DIR)/reports/6_final.skew.txt $(ECO_DIR)/reports/6_final.func.slack.txt $(ECO_DIR)/reports/6_final.hold_buffers.txt
 
 $(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt build/sched_channel/views/sched_channel.lef

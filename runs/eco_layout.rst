@@ -181,3 +181,53 @@ structure, equiv, rtl, clocks and frozen. Slack (setup -2.04 ns into ``u_dfi_ret
 pins, worst 702 fF at the port buffer of ``dfi2_address_p0[5]``) still fail, all in the south strip
 under ``u_channel2`` and on the lanes' resets. Gatesim, DRC, LVS and the other checks did not run on
 this database.
+
+Spread south strips and trees of their own (flow of f1e193d)
+------------------------------------------------------------
+
+Two causes of the misses above were found by reading the layout of ``build/eco_try6``:
+
+- The detour. The wire of ``dfi2_address_p0[5]`` (4,221 um for pins 278 um apart) runs from the
+  south strip up the channel between ``u_channel1`` and ``u_channel2``, across the north strip
+  and down the channel east of ``u_channel2``. A global route of that placement with no
+  congestion iterations (a scratch session, every signal wire removed) showed 156 tracks of
+  horizontal overflow in the south strips, 89 of them at x = 2,200 to 2,400 um under
+  ``u_channel2``, and none in the released top's. There the DFI unit's new cells sat at up to 75%
+  of the strip's rows beside the partition's ``dfi_`` pins, and 228 nets crossed the cut at
+  x = 2,380 um against about 176 horizontal tracks; the cells of ``u_dfi_retime1`` that found no
+  room under their own partition were legalized into the next one's strip. The router's
+  iterations removed the overflow by sending nets round the partition.
+- The recovery miss. The new flops were hung on their hosts' reset nets, the released tree's last
+  buffers, whose fanout of 8 was full; the repair then strung single-drive buffers from them.
+
+The graft now spreads each DFI unit's cells at 35% of the strip's rows, in the order in x of their
+places at the means of their neighbours and evenly over the rows within each 8 um column, and
+gives the new flops reset and scan-enable trees of their own (leaf buffers for up to eight flops
+of one strip, branch buffers for up to eight leaves, fed from the highest buffered net of the
+released tree with room). The graft of f1e193d adds 2,884 cells (48,221 um2), 361 new flops, and
+removes 407. At global route of the placed graft, before repair (scratch sessions on the
+databases of ``build/eco_try6`` and ``build/eco_try7``)::
+
+                                    eco_try6 (116f542)   eco_try7 (f1e193d)
+   south-strip overflow, no iterations      156                  0
+   nets across x = 2,380 um                 228                102
+   recovery, slow                       -0.276 ns           +1.513 ns
+   slew and capacitance misses              188                 32
+   overflow after 50 iterations               0                  0
+
+The flow of f1e193d then ran route, repair and final (``build/eco_try7``, route 12 min, repair
+12 min). Its own final extraction gave::
+
+   sched_clk     setup  slow      -2.576    -4.820        6      2998
+   sched_clk     hold   fast       0.044     0.000        0      2998
+   fab_clk       hold   fast       0.046     0.000        0      1979
+   asynchronous  setup  slow       1.504     0.000        0      1176
+   slow sched_clk: 1155 top registers, mean 3.828 ns, 3.691 to 3.919 ns, skew 0.228 ns
+   hold buffers 289, 4719.3 um2 of 256688.6 um2 standard-cell area (1.84%, limit 8%)
+
+Recovery is met and the south strip's setup misses are gone. The six setup misses all start at
+``config_fault`` and end at the status synchronizers of ``u_ahb_regs``: the repair had buffered
+their nets with single-drive buffers on estimated wires, which met setup, and on the route afresh
+that follows the repair the wires between the strips came out up to 40% longer than their boxes
+(``net5337``, 741 um for a box of 520 um). A second repair round on the extraction of the fresh
+route, followed by one more route afresh, was added to the flow's repair step.

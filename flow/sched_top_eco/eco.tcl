@@ -7,8 +7,8 @@ source flow/sched_top/route.tcl
 # Every cell of the released top keeps its place: the cells are locked around each legalization,
 # and repair may only add cells or size the ECO's own.
 set step $::env(STEP)
-set start [dict get {place 7_1_graft route 7_2_place repair 7_3_route} $step]
-set stage [dict get {place 7_2_place route 7_3_route repair 7_4_repair} $step]
+set start [dict get {place 7_1_graft route 7_2_place repair 7_3_route repair2 7_4_repair} $step]
+set stage [dict get {place 7_2_place route 7_3_route repair 7_4_repair repair2 7_5_repair} $step]
 set mode func
 
 set ::clock_tree_built 1
@@ -72,6 +72,10 @@ proc keep_released_sizes {} {
     set strength [expr {[regexp {_(\d+)$} $chosen -> drive] ? $drive : 1}]
     set output [$inst getFirstOutput]
     set net [$output getNet]
+    # names left by an earlier round's session are skipped
+    while {[$block findInst eco_size_$::kept_sizes] ne "NULL" || [$block findNet eco_size_${::kept_sizes}_net] ne "NULL"} {
+      incr ::kept_sizes
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_$strength] eco_size_$::kept_sizes]
     set inner [odb::dbNet_create $block eco_size_${::kept_sizes}_net]
     $output disconnect
@@ -219,22 +223,32 @@ if {$step eq "route"} {
 # margins of the released top's rounds. The test controls are free for the slew and hold repairs,
 # so that the new scan links, which join flops of one leaf net, get their hold repair in the
 # functional mode's tree too.
+proc repair_round {} {
+  remove_fillers
+  unset_case_analysis [get_ports $::test_controls]
+  set_max_transition $::eco_max_transition [current_design]
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  return_to_strips $::released
+  repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set_case_analysis 0 [get_ports $::test_controls]
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  return_to_strips $::released
+  legalize_new_cells
+}
+
+# The first round (step repair) repairs on the first route, whose new nets the router joined to
+# the released wiring, and the route after it is afresh. Its repair buffers were timed on estimated
+# wires, and on the fresh route the longest of them, between the strips, came out up to 40% longer:
+# the paths from config_fault to the status synchronizers then missed setup by 2.58 ns. So a second
+# round (step repair2) repairs on the extraction of the fresh route, and routes afresh once more.
+# Each round runs in a session of its own from the saved database: extracted in the session that
+# had just routed it, the layout of the first round read -4.61 ns at slow, and -2.58 ns from its
+# saved database, as final and sign-off read it.
 extract_corners $out/$stage
 report_clock_slack $stage.routed $mode
 write_partition_clock_report $out/reports/$stage.routed_skew.txt
-remove_fillers
-unset_case_analysis [get_ports $test_controls]
-set_max_transition $eco_max_transition [current_design]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-return_to_strips $released
-repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set_case_analysis 0 [get_ports $test_controls]
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-return_to_strips $released
-legalize_new_cells
+repair_round
 route_changes $stage 1
-report_clock_slack $stage $mode
-write_partition_clock_report $out/reports/$stage.skew.txt
 check_supplies
 puts "placement: [new_cell_count] cells added to the released top"
 write_db $out/$stage.odb
