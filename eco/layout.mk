@@ -9,7 +9,7 @@ ECO_LIB = flow/lib/kit.tcl flow/lib/setup.tcl flow/lib/skew.tcl flow/sched_top/c
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: eco eco-synth eco-graft eco-place eco-route eco-repair eco-repair2 eco-final eco-gds eco-image eco-frozen-table
+.PHONY: eco eco-synth eco-graft eco-place eco-route eco-repair eco-repair2 eco-repair3 eco-final eco-gds eco-image eco-frozen-table
 
 define eco_step
 @echo "$(1) > $(3)"
@@ -24,6 +24,7 @@ eco-place: $(ECO_DIR)/7_2_place.odb
 eco-route: $(ECO_DIR)/7_3_route.odb
 eco-repair: $(ECO_DIR)/7_4_repair.odb
 eco-repair2: $(ECO_DIR)/7_5_repair.odb
+eco-repair3: $(ECO_DIR)/7_6_repair.odb
 eco-final: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds
 eco-image: $(ECO_DIR)/6_final.png
@@ -54,13 +55,24 @@ $(ECO_DIR)/7_4_repair.odb: $(ECO_DIR)/7_3_route.odb flow/sched_top_eco/eco.tcl $
 	$(call eco_step,repair eco,$(ECO_RUN) STEP=repair openroad -no_init -exit flow/sched_top_eco/eco.tcl,$(ECO_DIR)/7_4_repair.log)
 	@grep -E "^route:|^placement:|DRT-0199|ANT-0002" $(ECO_DIR)/7_4_repair.log | tail -4
 
-# the second repair round, on the extraction of the first round's fresh route, in a session of its own
-$(ECO_DIR)/7_5_repair.odb: $(ECO_DIR)/7_4_repair.odb flow/sched_top_eco/eco.tcl $(ECO_LIB)
+# the second and third repair rounds, each on the extraction of the round before, which runs in a
+# session of its own
+$(ECO_DIR)/7_5_repair.input_slow.spef: $(ECO_DIR)/7_4_repair.odb flow/sched_top_eco/eco.tcl $(ECO_LIB)
+	$(call eco_step,extract2 eco,$(ECO_RUN) STEP=extract2 openroad -no_init -exit flow/sched_top_eco/eco.tcl,$(ECO_DIR)/7_5_extract.log)
+
+$(ECO_DIR)/7_5_repair.odb: $(ECO_DIR)/7_4_repair.odb $(ECO_DIR)/7_5_repair.input_slow.spef flow/sched_top_eco/eco.tcl $(ECO_LIB)
 	$(call eco_step,repair2 eco,$(ECO_RUN) STEP=repair2 openroad -no_init -exit flow/sched_top_eco/eco.tcl,$(ECO_DIR)/7_5_repair.log)
 	@grep -E "^route:|^placement:|DRT-0199|ANT-0002" $(ECO_DIR)/7_5_repair.log | tail -4
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/7_5_repair.odb flow/sched_top/final.tcl $(ECO_LIB)
-	$(call eco_step,final eco,$(ECO_RUN) START=7_5_repair openroad -no_init -exit flow/sched_top/final.tcl,$(ECO_DIR)/6_final.log)
+$(ECO_DIR)/7_6_repair.input_slow.spef: $(ECO_DIR)/7_5_repair.odb flow/sched_top_eco/eco.tcl $(ECO_LIB)
+	$(call eco_step,extract3 eco,$(ECO_RUN) STEP=extract3 openroad -no_init -exit flow/sched_top_eco/eco.tcl,$(ECO_DIR)/7_6_extract.log)
+
+$(ECO_DIR)/7_6_repair.odb: $(ECO_DIR)/7_5_repair.odb $(ECO_DIR)/7_6_repair.input_slow.spef flow/sched_top_eco/eco.tcl $(ECO_LIB)
+	$(call eco_step,repair3 eco,$(ECO_RUN) STEP=repair3 openroad -no_init -exit flow/sched_top_eco/eco.tcl,$(ECO_DIR)/7_6_repair.log)
+	@grep -E "^route:|^placement:|DRT-0199|ANT-0002" $(ECO_DIR)/7_6_repair.log | tail -4
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/7_6_repair.odb flow/sched_top/final.tcl $(ECO_LIB)
+	$(call eco_step,final eco,$(ECO_RUN) START=7_6_repair openroad -no_init -exit flow/sched_top/final.tcl,$(ECO_DIR)/6_final.log)
 	@cat $(ECO_DIR)/reports/6_final.skew.txt $(ECO_DIR)/reports/6_final.func.slack.txt $(ECO_DIR)/reports/6_final.hold_buffers.txt
 
 $(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt build/sched_channel/views/sched_channel.lef

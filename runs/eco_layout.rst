@@ -231,3 +231,64 @@ their nets with single-drive buffers on estimated wires, which met setup, and on
 that follows the repair the wires between the strips came out up to 40% longer than their boxes
 (``net5337``, 741 um for a box of 520 um). A second repair round on the extraction of the fresh
 route, followed by one more route afresh, was added to the flow's repair step.
+
+Two repair rounds (flow of 98ef649)
+-----------------------------------
+
+A second repair round ran first in the same session as the first, after its fresh route
+(``build/eco_try8``, stopped). Extracted there, the first round's layout read -4.61 ns of setup at
+slow, 42 endpoints and 350 slew misses, while the same layout read -2.58 ns from its saved
+database in the next session (``build/eco_try9``), as final and sign-off read it. So the second
+round is a step of its own (``repair2``, database ``7_5_repair``), started from the first round's
+saved database. Started so (``build/eco_try9``, from the first round of ``build/eco_try7``), it
+resized 98 cells and added 24 buffers for 112 slew misses, and resized 3 cells for the two setup
+misses left, then routed afresh (9 min). Its own final extraction::
+
+   sched_clk     setup  slow       0.204     0.000        0      2998
+   sched_clk     hold   fast      -0.002    -0.002        1      2998
+   fab_clk       hold   fast       0.066     0.000        0      1979
+   asynchronous  setup  slow       1.411     0.000        0      1176
+   slow sched_clk: 1155 top registers, mean 3.880 ns, 3.683 to 4.036 ns, skew 0.352 ns
+   hold buffers 289, 4719.3 um2 of 257403.5 um2 standard-cell area (1.83%, limit 8%)
+
+``signoff run --only structure,equiv,rtl,slack,clocks,electrical,frozen`` on it passed structure,
+equiv, rtl, clocks and frozen, and found setup met (+0.112 ns), hold missed by 2.5 ps on one
+released scan link (``u_router.credit_count[170]`` to ``[168]``, whose capture clock arrives
+0.26 ns after its launch) and one repair buffer (``wire5509``) driving 316 fF against 300. Both
+come from the route afresh after the round, which was repaired on the wires before it: it moved
+the partitions' clock pins about 70 ps earlier at slow against the top's registers (skew from
+0.228 to 0.352 ns, the limit being 0.6 ns), and lengthened some nets again.
+
+Later rounds that keep the wires
+--------------------------------
+
+Routed afresh, each round moves the clock tree's wires, and with them the arrivals that the round
+repaired against. The later rounds therefore keep what the round before routed, except on the
+nets that they change or whose cells they move, and on every net with a pin at the die's or a
+partition's edge, whose wires the router cannot read back (DRT-1010 above); the global route
+still runs whole.
+
+- Kept in the session that had extracted them (``build/eco_try10``, stopped), the wires gave the
+  detailed router 156,265 violations to start with (57,835 shorts on Metal3, 30,994 minimum areas
+  on Metal2), and 145,687 after its first pass: extraction drops the router's patches from the
+  wires that it reads. The later rounds' extraction now runs in a session of its own (steps
+  ``extract2`` and ``extract3``), and the round reads its parasitics from there.
+- With the extraction apart (``build/eco_try11``, first try), the router ended with 147 nets
+  broken (DRT-0206): the round's legalization had moved new cells whose nets kept their wires. A
+  net is now touched when a cell on it moved or changed size as well.
+
+The second round of ``build/eco_try11`` (from the first round of ``build/eco_try7``) then rerouted
+1,663 nets and ended with no violation and no antenna miss (7 min). Its own final extraction::
+
+   sched_clk     setup  slow      -0.150    -0.150        1      2998
+   sched_clk     hold   fast       0.046     0.000        0      2998
+   fab_clk       hold   fast       0.050     0.000        0      1979
+   asynchronous  setup  slow       1.280     0.000        0      1176
+   slow sched_clk: 1155 top registers, mean 3.758 ns, 3.619 to 3.907 ns, skew 0.287 ns
+   hold buffers 289, 4719.3 um2 of 257430.7 um2 standard-cell area (1.83%, limit 8%)
+
+``signoff run --only structure,equiv,rtl,slack,clocks,electrical,frozen`` on it passed structure,
+equiv, rtl, clocks, frozen and every electrical limit, and missed one output budget:
+``issue0_flush`` by 0.130 ns (-0.150 ns in the flow), which the round had repaired to +0.316 ns
+before its reroute of the port nets. A third round of the same kind (``repair3``) repairs on the
+second round's route.

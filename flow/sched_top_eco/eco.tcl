@@ -7,8 +7,10 @@ source flow/sched_top/route.tcl
 # Every cell of the released top keeps its place: the cells are locked around each legalization,
 # and repair may only add cells or size the ECO's own.
 set step $::env(STEP)
-set start [dict get {place 7_1_graft route 7_2_place repair 7_3_route repair2 7_4_repair} $step]
-set stage [dict get {place 7_2_place route 7_3_route repair 7_4_repair repair2 7_5_repair} $step]
+set start [dict get {place 7_1_graft route 7_2_place repair 7_3_route extract2 7_4_repair repair2 7_4_repair
+  extract3 7_5_repair repair3 7_5_repair} $step]
+set stage [dict get {place 7_2_place route 7_3_route repair 7_4_repair extract2 7_5_repair repair2 7_5_repair
+  extract3 7_6_repair repair3 7_6_repair} $step]
 set mode func
 
 set ::clock_tree_built 1
@@ -127,21 +129,44 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+proc cell_place {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
 proc record_pins {} {
   set ::pins_at_start [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set ::pins_at_start [$net getName] [net_pins $net]
   }
+  set ::places_at_start [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::places_at_start [$inst getName] [cell_place $inst]
+  }
 }
 
+# a net is touched when its pins changed, or a cell on it moved or changed size: the legalizer
+# moves the new cells of a round beside the repair's, and a kept wire then ends beside the pin
 proc touched_nets {} {
+  set moved [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::places_at_start $name] || [dict get $::places_at_start $name] ne [cell_place $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set moved [$net getName] 1
+        }
+      }
+    }
+  }
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     if {[$net getWire] eq "NULL" || ![dict exists $::pins_at_start $name] ||
-        [dict get $::pins_at_start $name] ne [net_pins $net] || [dict exists $::grafted_nets $name]} {
+        [dict get $::pins_at_start $name] ne [net_pins $net] || [dict exists $::grafted_nets $name] ||
+        [dict exists $moved $name]} {
       lappend nets $net
     }
   }
@@ -158,11 +183,41 @@ proc touched_nets {} {
 # at the die's or a partition's edge (DRT-1010, a diagonal segment from the pin), as in the released
 # top's last round. So the route after the repair takes every signal wire away and routes the
 # layout afresh.
-proc route_changes {name {afresh 0}} {
+#
+# The second round's route keeps what the first round's fresh route wrote, except on the nets that
+# it changed and on every net with a pin at the die's or a partition's edge, whose wires are the
+# ones that the router cannot read back. Routed afresh instead, the clock tree's nets moved the
+# partitions' clock pins 70 ps earlier at slow against the top's registers and left a hold miss of
+# 2 ps on a released scan link, which the round had repaired on the wires before.
+proc edge_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc route_changes {name {mode touched}} {
+  set afresh [expr {$mode eq "afresh"}]
   if {$afresh} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
       if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  } elseif {$mode eq "partial"} {
+    set nets [touched_nets]
+    set listed [dict create]
+    foreach net $nets {
+      dict set listed [$net getName] 1
+    }
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![dict exists $listed [$net getName]] && [edge_net $net]} {
         lappend nets $net
       }
     }
@@ -240,15 +295,33 @@ proc repair_round {} {
 # the released wiring, and the route after it is afresh. Its repair buffers were timed on estimated
 # wires, and on the fresh route the longest of them, between the strips, came out up to 40% longer:
 # the paths from config_fault to the status synchronizers then missed setup by 2.58 ns. So a second
-# round (step repair2) repairs on the extraction of the fresh route, and routes afresh once more.
+# round (step repair2) repairs on the extraction of that fresh route, and a third (repair3) on the
+# extraction of the second's route, for the paths that its rerouted port nets moved. The later
+# rounds reroute only the nets that they changed and the nets at an edge (route_changes, partial).
 # Each round runs in a session of its own from the saved database: extracted in the session that
 # had just routed it, the layout of the first round read -4.61 ns at slow, and -2.58 ns from its
 # saved database, as final and sign-off read it.
-extract_corners $out/$stage
+#
+# Extraction also changes the wires that it reads (it drops the router's patches), and the later
+# rounds' routes keep most of them: kept after an extraction in the same session, they gave the
+# detailed router 156,265 violations to start with (shorts and minimum areas on Metal2 to Metal5).
+# The later rounds' extraction therefore runs in a session of its own (steps extract2 and
+# extract3), and the round reads its parasitics.
+if {[string match extract* $step]} {
+  extract_corners $out/$stage.input
+  exit
+}
+if {$step ne "repair"} {
+  foreach corner $corners {
+    read_spef -corner $corner $out/$stage.input_$corner.spef
+  }
+} else {
+  extract_corners $out/$stage
+}
 report_clock_slack $stage.routed $mode
 write_partition_clock_report $out/reports/$stage.routed_skew.txt
 repair_round
-route_changes $stage 1
+route_changes $stage [expr {$step eq "repair" ? "afresh" : "partial"}]
 check_supplies
 puts "placement: [new_cell_count] cells added to the released top"
 write_db $out/$stage.odb
