@@ -33,7 +33,9 @@ the last line of its log, and a count. The exit status is nonzero unless every i
      - every step ends without error
    * - ``build-eco``
      - ``make eco``: synthesis of the patched RTL, graft into the released top's final database,
-       placement, routing, repair, final, GDS and image, into ``build/sched_top_eco``
+       placement, first route, three repair rounds (the later two on an extraction made in a
+       session of its own, rerouting only what they change and the nets at an edge), final, GDS
+       and image, into ``build/sched_top_eco``
      - every step ends without error
    * - ``signoff-channel``, ``signoff-top``
      - ``signoff run`` of ``signoff/sched_channel.toml`` and of ``signoff/sched_top_eco.toml``
@@ -212,6 +214,12 @@ line.
      - ``check-clock-slew``, ``scripts/check_clock_slew.py``
      - No clock-path slew limit in an SDC without a measurement of it.
      - ``bad-clock-slew`` (``tests/checks/clock_path_slew.sdc``)
+   * - voted lanes
+     - ``check-lanes``, ``scripts/check_lanes.py``
+     - In the ECO top's final netlist each of the four DFI and four notice retiming units has three
+       lanes with the same register names, 27 and 14 flops a lane (specification, Release 1.1),
+       none merged by synthesis.
+     - ``bad-lanes`` (one flop of lane 1 of ``u_dfi_retime2`` renamed out of its lane in a copy)
    * - timing model
      - ``check-timing-model``, ``scripts/check_timing_model.tcl``
      - The top's minimum and maximum clock tree paths and every clock-to-output arc within

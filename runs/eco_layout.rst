@@ -140,10 +140,8 @@ and -0.335 ns of hold. The fixes that remain are a reset and enable tree of thei
 flops instead of the released nets, a placement of the south strip's new cells that leaves the
 tracks under ``u_channel2`` free, and a repair round after the final route. None of them has run.
 
-The layout of the database of 116f542 (below), with the ECO's cells highlighted, is in
-``runs/sched_top_eco_working.png``: the DFI lanes, voters and compares in the south strip under
-each partition, the notice lanes at the east end of the north strip, and the configuration check
-beside the copied registers.
+The layout picture of the database of 116f542 stood in the repository until the release
+database of 4fabecf replaced it (``runs/sched_top_eco_final.png``, see the last section).
 
 Sign-off of the working database
 --------------------------------
@@ -292,3 +290,43 @@ equiv, rtl, clocks, frozen and every electrical limit, and missed one output bud
 ``issue0_flush`` by 0.130 ns (-0.150 ns in the flow), which the round had repaired to +0.316 ns
 before its reroute of the port nets. A third round of the same kind (``repair3``) repairs on the
 second round's route.
+
+The third round (flow of 4fabecf)
+---------------------------------
+
+``repair3`` on the second round's database of ``build/eco_try11`` (``build/eco_try12``): on the
+second round's route it found the ``issue0_flush`` budget missed by 0.150 ns, resized 32 cells
+and added 11 buffers for slew, after which setup and hold met their repair margins, and it
+rerouted 1,377 nets (the changed ones and those at an edge) with no violation left (9 min). Its
+own final extraction::
+
+   sched_clk     setup  slow       0.270     0.000        0      2998
+   sched_clk     hold   slow       0.213     0.000        0      2998
+   sched_clk     hold   fast       0.045     0.000        0      2998
+   fab_clk       setup  slow       0.401     0.000        0      1979
+   fab_clk       hold   fast       0.047     0.000        0      1979
+   asynchronous  setup  slow       1.455     0.000        0      1176
+   slow sched_clk: 1155 top registers, mean 3.772 ns, 3.598 to 3.883 ns, skew 0.286 ns
+   hold buffers 289, 4719.3 um2 of 257786.3 um2 standard-cell area (1.83%, limit 8%)
+
+``signoff run --only structure,equiv,rtl,slack,clocks,electrical,frozen`` on it passed every one of
+those checks (setup +0.270 ns, hold +0.045 ns), bar the rows of signoff/pending that named the
+misses now gone. ``--only gatesim`` on the second round's database passed its 24 items, likewise.
+The rows were removed, and ``make signoff`` of commit 4fabecf started in a fresh clone.
+
+The whole ``signoff run`` of that database but DRC, levels and record (``build/eco_try12``, -j 4)
+passed 28 checks, among them slack (setup +0.270, hold +0.045 ns), electrical, clocks, frozen
+(``cells_moved`` 0), goals (``cells_added`` 3,371 of 3,500, ``cells_removed`` 564 of 600), gatesim,
+crossings, antenna, IR drop, bench, coverage and mutants; rebuilt and faults had nothing to judge,
+and LVS stopped on its partition item, which needs the partition's own run beside it, as ``make
+signoff`` runs it. ``make own-checks`` on it passed flat timing in both modes, the skew schedule,
+hold buffers, floorplan, scan shift through all 20 chains and the lane check, once the top's
+``synth_cells.txt`` and first-round log stood beside the database as they do in ``make eco``'s
+folder. ``make views check-timing-model`` on it wrote every view of both levels and passed the
+timing model at all three corners; its tables needed the partition's ``signoff run`` report.
+
+The layout of the database of commit 4fabecf (``make eco`` in a fresh clone, the same
+database byte for byte as ``build/eco_try12``), with the ECO's cells highlighted, is in
+``runs/sched_top_eco_final.png``: the DFI lanes, voters and compares spread along the south strip
+under each partition, the notice lanes at the east end of the north strip, and the configuration
+check beside the copied registers.

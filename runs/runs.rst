@@ -336,3 +336,48 @@ Each row is a run that decided something. The records beside this table give the
      - 0 (router)
      - 256,059 standard cells
      - eco_layout.rst
+   * - release 1.1 ECO, spread south strips, own reset and scan-enable trees (working build)
+     - f1e193d
+     - top (ECO)
+     - final; ``signoff run --only`` structure, equiv, rtl, clocks, frozen PASS; slack, electrical FAIL
+     - -2.576
+     - -4.820
+     - +0.044 (fast)
+     - 0
+     - 0 (router)
+     - 256,689 standard cells
+     - eco_layout.rst
+   * - release 1.1 ECO, second repair round routed afresh (working build)
+     - 98ef649
+     - top (ECO)
+     - final; ``signoff run --only`` slack (hold -0.0025), electrical (one pin) FAIL
+     - +0.204
+     - 0
+     - -0.002 (fast)
+     - 0
+     - 0 (router)
+     - 257,404 standard cells
+     - eco_layout.rst
+   * - release 1.1 ECO, second round keeping wires (working build)
+     - 4fabecf
+     - top (ECO)
+     - final; ``signoff run --only`` slack (``issue0_flush`` -0.130) FAIL, rest PASS
+     - -0.150
+     - -0.150
+     - +0.046 (fast)
+     - 0
+     - 0 (router)
+     - 257,431 standard cells
+     - eco_layout.rst
+   * - release 1.1 ECO, third repair round (working build)
+     - 4fabecf
+     - top (ECO)
+     - final; ``signoff run`` of every check but DRC, levels and record: 28 PASS, LVS without the
+       partition's run beside it
+     - +0.270
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0 (router)
+     - 257,786 standard cells
+     - eco_layout.rst

@@ -14,8 +14,8 @@ top of release 1.0.
 <img src="runs/sched_top_final.png" alt="routed top level: the four partitions in a row, the top's logic along the north edge" width="700">
 
 The routed partition is in [runs/sched_channel_final.png](runs/sched_channel_final.png), and the
-working ECO top of release 1.1, with its new cells highlighted, in
-[runs/sched_top_eco_working.png](runs/sched_top_eco_working.png).
+ECO top of release 1.1, with its new cells highlighted, in
+[runs/sched_top_eco_final.png](runs/sched_top_eco_final.png).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests in
@@ -38,16 +38,11 @@ places where one upset sent a command to a DRAM that no comparison had checked (
 Release 1.1; review findings N6 and P13): the DFI and notice retiming registers are held in three
 lanes and voted at the ports, and the `sched_clk` copy of the configuration is checked by parity
 in every cycle and freezes all four channels when it differs. Its RTL, specification, design
-review and tests are done and pass; its layout is not closed. On the best ECO database of the
-working build (runs/eco_layout.rst, the flow of commit 116f542) the top misses setup by 2.04 ns at
-the slow corner on 5 endpoints and recovery by 0.92 ns on the new lanes' resets, and meets hold and
-the common skew limit. Its `signoff run` passes structure, equiv, rtl, clocks and frozen (no
-released cell moved) and fails slack and electrical, all in the south strip under `u_channel2`
-and on the lanes' resets; on an earlier database, whose whole sign-off ran, it also passed DRC,
-the ECO's goals, crossings, routing, grid, antennas, IR drop, bench, coverage and mutants. The misses stand in [signoff/pending](signoff/pending). No
-`make signoff` of release 1.1 from a clean checkout has run to its end: eight were started on the
-commits of the ECO flow, and each was stopped before it reached the ECO, when the working build
-found the next fault.
+review and tests are done and pass. Its layout closes in the working build: `make eco` of commit
+4fabecf meets setup, hold, recovery and skew, and the whole `signoff run` of that database, with
+DRC, levels and record left out, passed 28 checks, among them frozen and the ECO's goals
+(runs/eco_layout.rst). No `make signoff` of release 1.1 from a clean checkout has run to its end
+yet, so release 1.1 is not signed off.
 
 What the change holds so far:
 
@@ -60,11 +55,12 @@ What the change holds so far:
   released RTL as reference (six runs, all pass, and its bad inputs fail), and `make fourstate-eco`
   passes. The change had a design review of its own (E1 to E10 in doc/design_review.rst).
 - Layout: `make eco` synthesizes the patched top, grafts the new and changed cones into the
-  released top's final database (2,770 cells added, 407 removed, 157 renamed in place), places them
-  beside what they protect with every released cell locked, links each new flop into the existing
-  scan chains and clock tree, routes, repairs and writes the GDS. `signoff/sched_top_eco.toml`
-  signs it off with the top's locked limits unchanged and a `[frozen]` table whose start is the
-  released top. What stops it is in runs/eco_layout.rst.
+  released top's final database, places them beside what they protect with every released cell
+  locked (each DFI unit's cells spread over the south strip under its partition), gives the new
+  flops reset and scan-enable trees of their own, links each new flop into the existing scan
+  chains and clock tree, routes, repairs in three rounds and writes the GDS.
+  `signoff/sched_top_eco.toml` signs it off with the top's locked limits unchanged and a
+  `[frozen]` table whose start is the released top. runs/eco_layout.rst records each run.
 - Hand-off: the top's timing model now agrees with flat timing within 15 ps on the release 1.0
   databases (doc/integration.rst), and `make check-timing-model` checks it.
 - CI runs the bench and mutants of the top that release 1.1 delivers, the ECO, in place of the
@@ -100,29 +96,27 @@ the release 1.1 ECO are in the second table.
 | scan chains shift every bit | all chains | 4 partition, 20 top | check-scan |
 | power, workload | none set | 34.5 mW partition, 151.6 mW top | signoff power |
 
-The ECO top of release 1.1, from the working build's best database (flow of commit 116f542, its
-own final extraction and `signoff run --only` on it; runs/eco_layout.rst). None of these is a
-sign-off figure.
+The ECO top of release 1.1, from the working build's database of commit 4fabecf
+(`build/eco_try12`): the flow's final report and `signoff run` of that database with DRC, levels
+and record left out (runs/eco_layout.rst). They are not yet figures of a release run.
 
 | target | specification | ECO database | source |
 |---|---|---|---|
-| `sched_clk` setup, top, slow corner | WNS >= 0 | -2.038 ns, 5 endpoints | the flow's final report, signoff slack |
-| hold, top, fast and slow corner | >= 0 | +0.057 ns and +0.236 ns (the flow), +0.050 ns (signoff) | the flow's final report, signoff slack |
-| recovery, top, slow corner | >= 0 | -0.921 ns, 62 endpoints (reset of the new lanes) | the flow's final report, signoff slack |
-| skew of the top's `sched_clk` registers | at most 0.6 ns | 0.166 ns (3.695 to 3.861 ns) | the flow's final report, signoff clocks |
-| hold buffers, top | under 8% of standard-cell area | 1.84% (289, of 256,059 um2) against 2.57% (329) in release 1.0 | the flow's final report |
-| cells added, moved, removed | goals 3,500, 0, 600 | 2,770 at the graft, 0 moved, 407 removed | graft report, signoff frozen |
+| `sched_clk` setup, top, slow corner | WNS >= 0 | +0.270 ns | signoff slack |
+| hold, top, fast corner | >= 0 | +0.045 ns (`sched_clk`), +0.047 ns (`fab_clk`) | signoff slack |
+| recovery, top, slow corner | >= 0 | +1.455 ns | the flow's final report |
+| skew of the top's `sched_clk` registers | at most 0.6 ns | 0.286 ns (3.598 to 3.883 ns) | the flow's final report, signoff clocks |
+| hold buffers, top | under 8% of standard-cell area | 1.83% (289, of 257,786 um2) against 2.57% (329) in release 1.0 | the flow's final report, check-hold-buffers |
+| cells added, moved, removed | goals 3,500, 0, 600 | 3,371, 0, 564 | signoff goals and frozen |
+| scan chains shift every bit | all chains | 20 | check-scan |
 | idle latency, row-hit rate | 11 cycles, 1000 | 9 cycles, 1000 (ECO RTL) | bench on the ECO RTL |
 | mutants caught, all / control | 85% / 70% | 26 of 30 / 19 of 20 (ECO RTL) | signoff mutants |
 | coverage, lines / branches | 90% | 100% / 99.3% (ECO RTL) | signoff coverage |
 
 ## Open items
 
-- Release 1.1's layout: the ECO database misses setup and recovery (table above).
-  runs/eco_layout.rst gives the causes found so far: the new lanes' resets, which the repair
-  strings through single-drive buffers from the released reset net, and long detours of nets in
-  the south strip under `u_channel2`, whose cause is not found. The ECO's sign-off has not passed,
-  so release 1.1 is not declared (signoff/pending).
+- Release 1.1: no `make signoff` from a clean checkout has run to its end on the commit whose
+  ECO database closes, so release 1.1 is not declared, and N6 and P13 stay open until it has.
 - Design review of the change: E1 (one more upset of `config_fault` after a configuration fault
   ends the freeze) and E2 (a one-cycle upset of a frozen flag makes the data path drop the
   requests of a running channel) stay open (doc/design_review.rst).
