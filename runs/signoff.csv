@@ -28,3 +28,18 @@ sched_top,setup_slack_ns,0.397533
 sched_top,synth_cells,5867
 sched_top,timed_endpoints,10497
 sched_top,wire_length_um,1.14076e+06
+sched_top_eco,bench_idle_latency_cycles,9
+sched_top_eco,bench_rowhit_cas_per_1000,1000
+sched_top_eco,cell_area_um2,257786
+sched_top_eco,core_area_um2,5.13005e+06
+sched_top_eco,die_area_um2,5.16323e+06
+sched_top_eco,excepted_endpoints,526
+sched_top_eco,exceptions,10
+sched_top_eco,hold_slack_ns,0.044543
+sched_top_eco,max_delays_ns,7
+sched_top_eco,period_ns,7.142
+sched_top_eco,power_mw,155.765
+sched_top_eco,setup_slack_ns,0.270165
+sched_top_eco,synth_cells,8560
+sched_top_eco,timed_endpoints,12648
+sched_top_eco,wire_length_um,1.55251e+06
