@@ -12,8 +12,8 @@ FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 
 # The released top's RTL and bench are held by the lock, so CI runs the bench and mutants of the
 # delivered top, the ECO (doc/signoff.rst).
-CI_PARTS = bench-eco bench-channel mutants-eco upset upset-eco proofs fourstate fourstate-eco fourstate-bad fourstate-bad-refresh \
-  place-channel early-channel early-top check-floorplan scan-check
+CI_PARTS = bench-eco bench-channel mutants-eco upset upset-eco proofs fourstate fourstate-eco fourstate-eco-bad-lanes fourstate-bad \
+  fourstate-bad-refresh place-channel early-channel early-top check-floorplan scan-check
 
 # each part runs even when an earlier one failed, and the last line counts them
 ci:

@@ -3,15 +3,34 @@ FOURSTATE_RUN = python3 tests/fourstate/run_fourstate.py
 FOURSTATE_CHANNEL_NETLIST ?= build/sched_channel/6_final.v
 FOURSTATE_TOP_NETLIST ?= build/sched_top/6_final.v
 
-.PHONY: fourstate fourstate-eco fourstate-bad fourstate-bad-refresh fourstate-netlist fourstate-channel-netlist fourstate-top-netlist
+.PHONY: fourstate fourstate-eco fourstate-eco-bad-lanes fourstate-bad fourstate-bad-refresh fourstate-netlist fourstate-channel-netlist fourstate-top-netlist
 
 # four-state reset run on the RTL
 fourstate:
 	$(FOURSTATE_RUN) --work $(FOURSTATE_DIR)/rtl
 
-# the same run on the ECO's RTL, whose new flops must come out of reset known as well
+# the same run on the ECO's RTL, whose new flops must come out of reset known as well, and each
+# lane flop of the voted units known and equal across its lanes before the first clock edge
 fourstate-eco: eco-rtl
-	$(FOURSTATE_RUN) --rtl build/eco/rtl --work $(FOURSTATE_DIR)/eco
+	$(FOURSTATE_RUN) --rtl build/eco/rtl --work $(FOURSTATE_DIR)/eco --lane-reset
+
+# passes only when the bench fails on the lane check alone, on exactly lane 1's phyupd_ack of
+# each DFI unit and write of each notice unit, in a copy of the ECO's RTL where those flops have
+# lost their reset (the sign-off's mutants 10 and 21, which the vote hides at the ports)
+fourstate-eco-bad-lanes: eco-rtl
+	python3 tests/fourstate/drop_lane_reset.py build/eco/rtl $(FOURSTATE_DIR)/bad_lanes/rtl
+	@status=0; $(FOURSTATE_RUN) --rtl $(FOURSTATE_DIR)/bad_lanes/rtl --work $(FOURSTATE_DIR)/bad_lanes --lane-reset \
+	  > $(FOURSTATE_DIR)/bad_lanes/fourstate.log 2>&1 || status=$$?; \
+	cat $(FOURSTATE_DIR)/bad_lanes/fourstate.log; \
+	fails=$$(grep -c '^FAIL ' $(FOURSTATE_DIR)/bad_lanes/fourstate.log); \
+	dfi=$$(grep -cE '^FAIL lanes: u_dfi_retime[0-3]\.g_lane\[1\]: unknown .*: held, phyupd_ack, state$$' $(FOURSTATE_DIR)/bad_lanes/fourstate.log); \
+	notice=$$(grep -cE '^FAIL lanes: u_notice_retime[0-3]\.g_lane\[1\]: unknown .*: held, state, write$$' $(FOURSTATE_DIR)/bad_lanes/fourstate.log); \
+	if [ $$status -eq 1 ] && [ $$fails -eq 8 ] && [ $$dfi -eq 4 ] && [ $$notice -eq 4 ]; then \
+	  echo "fourstate-eco-bad-lanes: the bench failed on lane 1's phyupd_ack and write in every unit and on nothing else"; \
+	else \
+	  echo "fourstate-eco-bad-lanes: the bench did not fail on the lanes without reset alone (status $$status, $$fails FAIL lines)"; \
+	  exit 1; \
+	fi
 
 # passes only when the bench fails on the fault group alone, in a copy of the RTL whose
 # fault_channel register has lost its reset

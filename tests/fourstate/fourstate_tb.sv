@@ -229,6 +229,16 @@ module fourstate_tb;
     .fault_frozen      (fault_frozen)
   );
 
+`ifdef RESET_STATE
+  // The voted lanes of the ECO's retiming units from the resets' assertion on, for the check
+  // that each lane flop resets asynchronously (tests/fourstate/lane_reset.py).
+  initial begin
+    $dumpfile(`RESET_STATE);
+    $dumpvars(0, dut.u_dfi_retime0, dut.u_dfi_retime1, dut.u_dfi_retime2, dut.u_dfi_retime3,
+              dut.u_notice_retime0, dut.u_notice_retime1, dut.u_notice_retime2, dut.u_notice_retime3);
+  end
+`endif
+
   // clocks
   always #(SchedPeriod / 2) sched_clk = ~sched_clk;
   always #(FabPeriod / 2) fab_clk = ~fab_clk;

@@ -9,6 +9,8 @@ import sys
 import time
 from pathlib import Path
 
+import lane_reset
+
 ROOT = Path(__file__).resolve().parent.parent.parent
 BENCH = ROOT / "tests" / "fourstate" / "fourstate_tb.sv"
 SRAM_MODELS = "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
@@ -24,6 +26,9 @@ ROUTER_SELECTS = 2
 
 # scan_out is defined only in shift mode, where the scan shift check covers it
 NOT_JUDGED = {"scan_out"}
+
+# the lanes' check time: a quarter of the bench's sched_clk period of 7.142 ns
+LANE_CHECK_NS = 7.142 / 4
 
 
 def fail(message):
@@ -96,6 +101,8 @@ def main():
                         help="cell models: the kit's Verilog, or flops with nonblocking updates written from the kit's Liberty")
     parser.add_argument("--expect-commands", type=Path, help="run log whose DFI commands this run must repeat (the RTL run's)")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the build and for the run")
+    parser.add_argument("--lane-reset", action="store_true",
+                        help="also check the voted lanes of the ECO's retiming units in reset, before the first clock edge")
     args = parser.parse_args()
 
     work = args.work.resolve()
@@ -135,7 +142,11 @@ def main():
             level += f" from {args.rtl}"
     sources = [BENCH] + sources + netlists + models
 
-    build_seconds = run(["iverilog", "-g2012", "-s", "fourstate_tb", "-o", str(work / "fourstate.vvp")]
+    dump = work / "lanes.vcd"
+    defines = [f'-DRESET_STATE="{dump}"'] if args.lane_reset else []
+    if dump.exists():
+        dump.unlink()
+    build_seconds = run(["iverilog", "-g2012", "-s", "fourstate_tb", "-o", str(work / "fourstate.vvp")] + defines
                         + [str(source) for source in sources], work / "iverilog.log", args.timeout)
     run_seconds = run(["vvp", "-n", str(work / "fourstate.vvp")], work / "run.log", args.timeout)
 
@@ -177,6 +188,10 @@ def main():
             else:
                 detail = f"expected '{difference[0]}', got '{difference[1]}'"
             checks.append(f"FAIL commands: {detail}")
+
+    # a quarter of the first sched_clk cycle, whose first rising edge comes at half a period
+    if args.lane_reset:
+        checks += lane_reset.check(dump, LANE_CHECK_NS)
 
     failed = [line for line in checks if line.startswith("FAIL ")]
     print("\n".join(checks))
