@@ -253,12 +253,12 @@ the released top.
        event flops, all checked every cycle. A difference sets ``config_fault``, which freezes all
        four channels at the top until the next ``sched_clk`` reset. The copy's handshake, toggles
        and pending flags, the AHB registers and ``config_fault`` itself stay unchecked
-       (specification, Release 1.1, Registers read in common, and E1). Stays open until the
-       ECO's layout is signed off, which it is not yet.
+       (specification, Release 1.1, Registers read in common, and E1). Closed in release 1.1,
+       whose ECO top is signed off (runs/release11.rst).
      - ``make upset-eco`` (an upset in each copied register, event flop, parity flop and
        ``config_fault``, every port compared with an upset-free run up to U+2), passed on the RTL;
-       the ECO's sign-off (``sched_top_eco``) and the own checks on the ECO database have not
-       passed
+       the release 1.1 run: ``signoff run`` of ``sched_top_eco`` (SIGNOFF PASS, equiv and gatesim
+       among its checks) and every own check on the ECO database
 
 Review of the notice and compare changes
 ----------------------------------------
@@ -314,12 +314,12 @@ specification alone, by working cases through it. The findings and what became o
      - Open in release 1.0, where the retime registers exist once. The case was confirmed on the
        RTL. Fixed in the RTL of release 1.1, which holds each of them in three lanes with a bitwise
        vote at the port, sets ``fault_channel[N]`` when the lanes or their freeze copies disagree,
-       and freezes the lanes on a configuration fault (specification, Release 1.1). Stays open
-       until the ECO's layout is signed off, which it is not yet.
+       and freezes the lanes on a configuration fault (specification, Release 1.1). Closed in
+       release 1.1, whose ECO top is signed off (runs/release11.rst).
      - ``make upset-eco`` (an upset in each lane, freeze copy and ``copies_differ`` flop, every
        port compared with an upset-free run) and ``make fourstate-eco``, passed on the RTL; the
-       ECO's sign-off (``sched_top_eco``) and the own checks on the ECO database (flat timing,
-       scan shift, hold buffers) have not passed
+       release 1.1 run: ``signoff run`` of ``sched_top_eco`` (SIGNOFF PASS) and the own checks on
+       the ECO database (flat timing, scan shift, hold buffers, the lane check)
    * - N7
      - low
      - An upset that sets the primary frozen flag could let a drop notice meet the partition's

@@ -7,24 +7,26 @@ SRAMs. The chip places it as a macro and joins its supply straps on TopMetal2. T
 registers are specified in the Pulsatilla-SCHED interface specification, and the floorplan and
 clocking in the Pulsatilla-SCHED specification.
 
-The figures below are those of the release run: one ``make signoff`` in a clean clone of commit
-2925f22, recorded in Release 1.0 (runs/release.rst), whose databases are byte for byte those of
-the flow at commit fcab7da, in which both levels were rebuilt on the RTL of commit 21f6dde. The
-tables marked as generated are written again by every ``make views`` into ``build/views``. They
-were first copied here from a ``make views`` run in the working build, on the same databases,
-with the sign-off parasitics of ``signoff run`` in parts; the release run's ``make views``, on
-the parasitics of its own full ``signoff run`` of each level, wrote the same tables, apart from
-the names of the sign-off runs in the IR drop table, which now name the release run's. The rebuild
-is recorded in Rebuild on the notice, compare and refresh changes.
+The top delivered in release 1.1 is the ECO of the release 1.0 top (Pulsatilla-SCHED
+specification, Release 1.1): the same outline, pins, partitions and grid, with the retiming
+registers held in three voted lanes and a parity check of the configuration copy. The partition is
+that of release 1.0, unchanged. The figures below are those of the release 1.1 run: one ``make
+signoff`` in a clean clone of commit 4fabecf, recorded in Release 1.1 (runs/release11.rst), whose
+ECO database is byte for byte that of the working build's third repair round (runs/eco_layout.rst).
+The tables marked as generated are written again by every ``make views`` into ``build/views``, and
+were copied here from that run's ``make views``. Against release 1.0 the partition's rows are the
+same; the top's rows give the ECO top. The release 1.0 figures are in this file as it stood at
+commit 2925f22.
 
 Views
 -----
 
-``make views`` writes the views of both levels from their final routed databases
-(``build/LEVEL/6_final.odb``) into ``build/views/LEVEL``. ``make signoff`` runs it after the
-sign-off runs and the own checks, since the parasitics are sign-off's. A missing input or a
-failed step stops the target, and each step logs to ``build/views/logs``. On the present
-databases it took 7 min 23 s on 3 threads. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
+``make views`` writes the views of both levels from their final routed databases, the
+partition's ``build/sched_channel/6_final.odb`` and the ECO top's
+``build/sched_top_eco/6_final.odb``, into ``build/views/LEVEL``. ``make signoff`` runs it after
+the sign-off runs and the own checks, since the parasitics are sign-off's. A missing input or a
+failed step stops the target, and each step logs to ``build/views/logs``. In the release 1.1 run
+it took 5 min 22 s at ``NUM_CORES=8``. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
 ``TOP_DIR``, ``CHANNEL_STAGE`` and ``TOP_STAGE`` choose the databases as for the own checks, and
 ``CHANNEL_PARASITICS``, ``TOP_PARASITICS``, ``CHANNEL_REPORT`` and ``TOP_REPORT`` point at the
 parasitics folder and ``report.json`` of other sign-off runs.
@@ -475,207 +477,218 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - func
      - slow
      - flops
-     - 968
-     - 3.490
-     - 3.741
-     - 4.009
+     - 976
+     - 3.497
+     - 3.759
+     - 4.012
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - typ
      - flops
-     - 968
-     - 2.179
-     - 2.339
-     - 2.510
+     - 976
+     - 2.189
+     - 2.348
+     - 2.512
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - fast
      - flops
-     - 968
-     - 1.448
-     - 1.562
+     - 976
+     - 1.460
+     - 1.566
      - 1.681
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - flops
-     - 802
-     - 3.538
-     - 3.788
-     - 4.023
+     - 1155
+     - 3.417
+     - 3.772
+     - 4.078
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - partition clock pins
      - 4
-     - 2.152
-     - 2.403
-     - 2.582
+     - 2.029
+     - 2.258
+     - 2.420
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - partition registers by its view
      - 4
-     - 3.105
-     - 3.612
-     - 4.049
+     - 2.981
+     - 3.467
+     - 3.887
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - flops
-     - 802
-     - 2.185
-     - 2.356
-     - 2.522
+     - 1155
+     - 2.127
+     - 2.353
+     - 2.600
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - partition clock pins
      - 4
-     - 1.373
-     - 1.503
-     - 1.633
+     - 1.290
+     - 1.406
+     - 1.519
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - partition registers by its view
      - 4
-     - 2.017
-     - 2.310
-     - 2.604
+     - 1.933
+     - 2.213
+     - 2.491
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - flops
-     - 802
-     - 1.432
-     - 1.560
-     - 1.698
+     - 1155
+     - 1.422
+     - 1.565
+     - 1.765
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - partition clock pins
      - 4
-     - 0.918
-     - 0.989
-     - 1.083
+     - 0.862
+     - 0.925
+     - 1.007
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - partition registers by its view
      - 4
-     - 1.387
-     - 1.569
-     - 1.775
+     - 1.331
+     - 1.506
+     - 1.699
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - flops
-     - 1770
-     - 3.626
-     - 3.911
-     - 4.215
+     - 2131
+     - 3.599
+     - 3.962
+     - 4.279
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - partition clock pins
      - 4
-     - 2.240
-     - 2.495
-     - 2.680
+     - 2.211
+     - 2.449
+     - 2.621
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - partition registers by its view
      - 4
-     - 3.193
-     - 3.705
-     - 4.146
+     - 3.163
+     - 3.659
+     - 4.088
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - flops
-     - 1770
-     - 2.239
-     - 2.434
-     - 2.629
+     - 2131
+     - 2.236
+     - 2.466
+     - 2.721
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition clock pins
      - 4
-     - 1.427
-     - 1.560
-     - 1.692
+     - 1.399
+     - 1.521
+     - 1.640
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition registers by its view
      - 4
-     - 2.070
-     - 2.367
-     - 2.664
+     - 2.043
+     - 2.328
+     - 2.612
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - flops
-     - 1770
-     - 1.482
-     - 1.628
-     - 1.764
+     - 2131
+     - 1.504
+     - 1.649
+     - 1.857
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition clock pins
      - 4
-     - 0.968
-     - 1.041
-     - 1.138
+     - 0.945
+     - 1.012
+     - 1.098
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition registers by its view
      - 4
-     - 1.437
-     - 1.621
-     - 1.830
+     - 1.414
+     - 1.593
+     - 1.790
 
 The specification limits the insertion to 4.6 ns from the block's clock pin to any register, so
-that the chip can match the PHYs' trees. The latest arrival was 4.049 ns for ``sched_clk``, at a
-partition register through the partition's view, and 4.009 ns for ``fab_clk``, both at slow in
-``func``, and 4.215 ns for ``scan_clk`` in ``shift``.
+that the chip can match the PHYs' trees. The latest arrival was 4.078 ns for ``sched_clk``, at a
+top register, and 4.012 ns for ``fab_clk``, both at slow in ``func``, and 4.279 ns for
+``scan_clk`` in ``shift``. The ECO hung its new flops on leaves of the existing trees, or on new
+leaf buffers at the same depth. Against
+release 1.0, the top's ``sched_clk`` registers arrive from 3.417 to 4.078 ns at slow (3.538 to
+4.023 ns) and the partitions' clock pins from 2.029 to 2.420 ns (2.152 to 2.582 ns). The cells on
+the path to the partitions' pins are the same. The ECO's first repair round routes every signal
+net afresh, the clock tree's too, since the router cannot read back the released wires that start
+on a pin at the die's or a partition's edge (``flow/sched_top_eco/eco.tcl``). It laid the trunk
+that feeds the four partitions' taps (net ``sched_clock_partition``) with about 1,430 um of wire, against
+about 1,640 um in release 1.0, and the two nets above it with 485 um against 500 um, so the
+partitions' pins arrive earlier. The skew of ``sched_clk`` across the hierarchy,
+outside the schedule, is 0.554 ns at slow (0.478 ns in release 1.0), within the specification's
+0.6 ns (``make check-flat-timing``).
 
-The top's timing models give a rising ``sched_clk`` tree path of 3.025 to 3.745 ns at slow, 1.968
-to 2.405 ns at typical and 1.358 to 1.641 ns at fast, where flat timing of both netlists on
-sign-off's parasitics, without derating, gives 3.039 to 3.757, 1.971 to 2.407 and 1.358 to
-1.641 ns. These figures were measured on the 1.0 databases, and ``make check-timing-model`` holds
+The top's timing models give a rising ``sched_clk`` tree path of 2.969 to 3.735 ns at slow, 1.918
+to 2.393 ns at typical and 1.318 to 1.639 ns at fast, where flat timing of both netlists on
+sign-off's parasitics, without derating, gives 2.984 to 3.735, 1.922 to 2.393 and 1.323 to
+1.639 ns. These figures are those of the release 1.1 run, and ``make check-timing-model`` holds
 the models to flat timing within 0.025 ns. ``write_timing_model`` (OpenROAD 26Q2, OpenSTA 3.1.0)
 picks a clock's earliest and latest sink by a latency that includes a hard block's own clock tree
 path from its Liberty, but writes only the arrival at that block's clock pin, so the top's model
 ended the tree at the partition's pin (2.042 to 2.236 ns at slow). After writing the model,
 ``flow/lib/handoff.tcl`` therefore removes the derating and rewrites the minimum and maximum clock
-tree path of each clock port from ``report_clock_latency -include_internal_latency``. The models
-remain 12 to 15 ps low at slow, because the partition's model gives its tree path as one figure
+tree path of each clock port from ``report_clock_latency -include_internal_latency``. The models'
+minimum remains up to 15 ps low at slow, because the partition's model gives its tree path as one figure
 taken with an ideal edge on its clock pin. They leave out the clock pin's driving cell and the
 derating, so the insertion should still be taken from this table.
 
@@ -763,22 +776,22 @@ table gives the drop of each level and what remains for the chip.
      - ``build/signoff/sched_channel``
    * - ``sched_top``
      - VDD
-     - 0.086
+     - 0.121
      - 1
-     - ``build/signoff/sched_top``
+     - ``build/signoff/sched_top_eco``
    * - ``sched_top``
      - VSS
-     - 0.130
+     - 0.127
      - 1
-     - ``build/signoff/sched_top``
+     - ``build/signoff/sched_top_eco``
    * - chip
      - VDD
-     - at most 1.600
+     - at most 1.566
      - 3 less the levels' drops
      - -
    * - chip
      - VSS
-     - at most 1.929
+     - at most 1.932
      - 3 less the levels' drops
      - -
 
@@ -825,13 +838,14 @@ checked register.
    * - ``sched_top``
      - ``dfiN_*`` (south)
      - 3.2
-     - the ``dfiN_*_p0`` and ``phyupd_req``, ``init_complete`` registers of ``u_dfi_retimeN``
-       (``sched_clk``). The ``_p1`` outputs are constants except ``cke_p1`` and ``odt_p1``, which
-       the ``_p0`` registers drive.
+     - the three lanes of the ``dfiN_*_p0``, ``phyupd_req`` and ``init_complete`` registers of
+       ``u_dfi_retimeN`` (``sched_clk``), through the bitwise vote. The ``_p1`` outputs are
+       constants except ``cke_p1`` and ``odt_p1``, which the ``_p0`` lanes' vote drives.
    * - ``sched_top``
      - ``issueN_*`` (east)
      - 3.6
-     - the ``issueN_*`` registers of ``u_notice_retimeN`` (``sched_clk``)
+     - the three lanes of the ``issueN_*`` registers of ``u_notice_retimeN`` (``sched_clk``),
+       through the bitwise vote
    * - ``sched_top``
      - ``fault_*`` (west)
      - 3.9
@@ -922,65 +936,65 @@ were these in the run above.
      - func
      - fab_clk
      - slow
-     - ``u_aw_ingress.entry[12]$_DFF_P_/CLK``
-     - 3.5503
-     - 3.9326
+     - ``u_ahb_regs.g_status_sync[0].u_recovery_sync.meta$_DFF_PN0_/CLK``
+     - 3.5676
+     - 3.9503
    * - ``sched_top``
      - func
      - fab_clk
      - typ
-     - ``u_aw_ingress.entry[268]$_DFF_P_/CLK``
-     - 2.2198
-     - 2.4574
+     - ``u_aw_ingress.entry[56]$_DFF_P_/CLK``
+     - 2.2286
+     - 2.4665
    * - ``sched_top``
      - func
      - fab_clk
      - fast
-     - ``u_aw_ingress.entry[205]$_DFF_P_/CLK``
-     - 1.4832
-     - 1.6411
+     - ``u_ar_ingress.entry[117]$_DFF_P_/CLK``
+     - 1.4874
+     - 1.6454
    * - ``sched_top``
      - func
      - sched_clk
      - slow
-     - ``u_router.credit_count[19]$_DFFE_PN0P_/CLK``
-     - 3.5976
-     - 3.9785
+     - ``ar_head_id[5]$_DFFE_PP_/CLK``
+     - 3.5830
+     - 3.9619
    * - ``sched_top``
      - func
      - sched_clk
      - typ
-     - ``u_router.credit_count[117]$_DFFE_PN0P_/CLK``
-     - 2.2372
-     - 2.4757
+     - ``req_id[6]$_DFF_P_/CLK``
+     - 2.2340
+     - 2.4721
    * - ``sched_top``
      - func
      - sched_clk
      - fast
-     - ``u_ar_ingress.read_addr[2]$_SDFF_PP0_/CLK``
-     - 1.4817
-     - 1.6393
+     - ``req_line[6]$_DFF_P_/CLK``
+     - 1.4860
+     - 1.6440
    * - ``sched_top``
      - shift
      - scan_clk
      - slow
-     - ``ar_head_row[4]$_DFFE_PP_/CLK``
-     - 3.7148
-     - 4.1081
+     - ``inject[14]$_DFFE_PN0P_/CLK``
+     - 3.7601
+     - 4.1631
    * - ``sched_top``
      - shift
      - scan_clk
      - typ
-     - ``cfg_phyupd[6]$_DFF_PN0_/CLK``
-     - 2.3110
-     - 2.5573
+     - ``ar_head_row[3]$_DFFE_PP_/CLK``
+     - 2.3412
+     - 2.5906
    * - ``sched_top``
      - shift
      - scan_clk
      - fast
-     - ``cfg_phyupd[3]$_DFF_PN0_/CLK``
-     - 1.5463
-     - 1.7107
+     - ``u_ar_ingress.entry[154]$_DFF_P_/CLK``
+     - 1.5663
+     - 1.7327
 
 Constraints
 -----------
@@ -1161,10 +1175,10 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - under 8%
      - yes
    * - ``sched_top``
-     - 329
-     - 5372.4
-     - 208826.6
-     - 2.57%
+     - 289
+     - 4719.3
+     - 257786.3
+     - 1.83%
      - under 8%
      - yes
 
@@ -1211,14 +1225,14 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - scan
      - 32
      - 522.5
-     - 0.25%
+     - 0.20%
      - ``u_router.credit_count[106]$_DFFE_PN0P_/SCD``
    * - ``sched_top``
      - DFI retiming
-     - 65
-     - 1061.4
-     - 0.51%
-     - ``u_dfi_retime3.phyupd_req$_DFF_PN0_/D``
+     - 25
+     - 408.2
+     - 0.16%
+     - ``u_dfi_retime3.g_lane[0].phyupd_req$_DFF_PN0_/D``
    * - ``sched_top``
      - notices
      - 0
@@ -1229,7 +1243,7 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - crossings
      - 85
      - 1388.0
-     - 0.66%
+     - 0.54%
      - ``u_ar_ingress.entry[104]$_DFF_P_/D``
    * - ``sched_top``
      - router to partition
@@ -1241,7 +1255,7 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - configuration
      - 147
      - 2400.5
-     - 1.15%
+     - 0.93%
      - ``ahb_hrdata[3]$_DFF_PN0_/D``
    * - ``sched_top``
      - faults
@@ -1259,7 +1273,7 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
 Both levels are inside the specification's 8%. In the partition most hold buffers sit in front
 of ``channel_input``'s ``primary_*`` input registers, and the rest on scan inputs and the SRAM
 inputs. At the top most sit in front of the AHB registers and the configuration copy, then the
-crossings into the ingress FIFOs and the ``dfi_retime`` registers. None sit in front of the
+crossings into the ingress FIFOs, the scan links and the ``dfi_retime`` lanes. None sit in front of the
 notices, the fault outputs or the partitions' request pins. Few of the top's buffers sit on scan
 links, because its chains take the flops of each clock net together. Hold repair sees the scan
 paths because the flow frees the test controls while it repairs.
@@ -1282,7 +1296,7 @@ abstract obstructs every layer up to its top layer over its core, apart from its
      - 3993
    * - ``sched_top``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - 20337
+     - 21366
    * - ``sched_top`` (placement blockages of the database)
      - -
      - 5

@@ -64,10 +64,20 @@ checks. The own checks take about four minutes on four
 threads, and the bad-input demonstrations about five.
 
 CI (``make ci``) runs ``bench-eco``, ``bench-channel``, ``mutants-eco``, ``upset``, ``upset-eco``,
-``proofs``, ``fourstate``, ``fourstate-eco``, ``fourstate-bad``, ``fourstate-bad-refresh``,
-``place-channel``, ``early-channel``, ``early-top``, ``check-floorplan`` and ``scan-check``. The
-released top's bench and mutants left CI with release 1.1, because the lock holds that top's RTL
-and bench unchanged and CI judges the delivered top.
+``proofs``, ``fourstate``, ``fourstate-eco``, ``fourstate-eco-bad-lanes``, ``fourstate-bad``,
+``fourstate-bad-refresh``, ``place-channel``, ``early-channel``, ``early-top``, ``check-floorplan``
+and ``scan-check``. The released top's bench and mutants left CI with release 1.1, because the
+lock holds that top's RTL and bench unchanged and CI judges the delivered top.
+
+``make fourstate-eco`` also checks the voted lanes in reset (``--lane-reset``,
+``tests/fourstate/lane_reset.py``): at a quarter of the first ``sched_clk`` cycle, with both
+resets asserted and before any clock edge, every signal of each lane of the four DFI and four
+notice retiming units must be known and equal across the three lanes. The vote hides a lane flop
+without its reset at the ports, and one clock edge in reset loads it from the partition, so only
+the lanes show it: the sign-off's mutants 10 and 21 of the ECO's RTL survive its benches that way.
+``fourstate-eco-bad-lanes`` removes the reset of lane 1's ``phyupd_ack`` in every DFI unit and of
+its ``write`` in every notice unit, as those mutants do, and passes only when the run fails on
+exactly those eight lanes and on nothing else; every port check passes on that copy.
 
 ECO sign-off configuration
 --------------------------
@@ -161,6 +171,17 @@ byte the same as those of the working build. ``make signoff-channel signoff-top
 SIGNOFF_FLAGS=--release`` then applied the release bars in the same clone, which allow nothing
 open and leave out the extra benches, and passed at both levels. A run of the same kind at
 commit e4c491f, before the proofs of partition mutant 17 were added, ended the same.
+
+For release 1.1, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit 4fabecf with an empty ``build/`` and an empty ``HOME``, from start to end without a stop
+(runs/release11.rst). It rebuilt the release 1.0 databases, made the ECO, and gave ``SIGNOFF PASS``
+for ``sched_channel`` (28 checks) and ``sched_top_eco`` (30 checks); every own check passed, the
+clock-slew check had nothing to judge, and ``make views`` and the timing-model check passed.
+``--record`` wrote the ECO top's figures into ``runs/signoff.csv``, which had no row for it, so
+that its record check was not applicable in that run; commit 4fbe3da adds those rows. ``make
+signoff-channel signoff-top SIGNOFF_FLAGS=--release`` then passed both levels in a second clean
+clone, at 4fbe3da, on databases byte for byte the same (29 and 31 checks, the record compared),
+and in the working build beside the locked limits (30 and 32 checks, the lock among them).
 
 Own checks
 ----------

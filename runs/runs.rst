@@ -381,3 +381,14 @@ Each row is a run that decided something. The records beside this table give the
      - 0 (router)
      - 257,786 standard cells
      - eco_layout.rst
+   * - release 1.1: ``make signoff`` in a clean clone, then ``signoff run --release``
+     - 4fabecf, 4fbe3da
+     - both (ECO top)
+     - every check and own check; SIGNOFF PASS (28 and 30 checks); release bars PASS (29 and 31 checks, record compared)
+     - +0.434 and +0.270
+     - 0
+     - +0.016 and +0.045
+     - 0
+     - 0
+     - 394,763 and 257,786 standard cells (same ECO database as the third repair round)
+     - release11.rst

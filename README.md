@@ -7,15 +7,14 @@ into the scheduler clock, and are steered to one of four identical channel parti
 of the scheduler two cycles apart, the second storing every queue bit inverted, and releases a
 command to its DFI 2.1 port only when both agree. Each copy keeps eight bank queues of 32 entries
 in one two-port SRAM and picks one timing-legal command per cycle, row hits first, then oldest.
-Release 1.1, in progress, adds to the top three voted lanes for its DFI and notice retiming
-registers and a parity check of its copy of the configuration, as a functional ECO of the routed
-top of release 1.0.
+Release 1.1 adds to the top three voted lanes for its DFI and notice retiming registers and a
+parity check of its copy of the configuration, as a functional ECO of the routed top of
+release 1.0.
 
-<img src="runs/sched_top_final.png" alt="routed top level: the four partitions in a row, the top's logic along the north edge" width="700">
+<img src="runs/sched_top_eco_final.png" alt="routed top level of release 1.1: the four partitions in a row, the top's logic along the north edge, the ECO's cells highlighted" width="700">
 
 The routed partition is in [runs/sched_channel_final.png](runs/sched_channel_final.png), and the
-ECO top of release 1.1, with its new cells highlighted, in
-[runs/sched_top_eco_final.png](runs/sched_top_eco_final.png).
+release 1.0 top, before the ECO, in [runs/sched_top_final.png](runs/sched_top_final.png).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests in
@@ -25,26 +24,30 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-**Release 1.0 is commit 2925f22** and stays the signed-off release. A `make signoff` in a fresh
-clone of that commit with an empty `build/` gave `SIGNOFF PASS` at both levels (`sched_channel` 29
-checks, `sched_top` 30), every own check passed, and `make views` wrote every view
-([runs/release.rst](runs/release.rst)). Its databases are still rebuilt byte for byte from this
-checkout: `make signoff` builds them in `build/sched_channel` and `build/sched_top` from `rtl/`
-before the ECO, and `make signoff-released-top` signs off the released top with
-`signoff/sched_top.toml`.
+**Release 1.1 is commit 4fbe3da.** A `make signoff` in a fresh clone of commit 4fabecf, whose
+design, flow, constraints and benches 4fbe3da keeps unchanged, with an empty `build/` rebuilt the
+release 1.0 databases, made the ECO and gave `SIGNOFF PASS` for `sched_channel` (28 checks) and for
+the ECO top `sched_top_eco` (30 checks, `frozen` among them); every own check passed on the ECO
+database, and `make views` wrote every view (runs/release11.rst). That run wrote the ECO top's
+sign-off figures into `runs/signoff.csv`, and 4fbe3da adds only those rows. On the same databases
+in a clone of 4fbe3da, `signoff run --release` passed both levels with the record compared
+(`SIGNOFF PASS sched_channel: 29 passed`, `SIGNOFF PASS sched_top_eco: 31 passed`), and in the
+working build, beside the locked limits, with the lock as well (30 and 32 checks).
 
-**Release 1.1 is not declared.** It is a functional ECO of the released top that closes the two
-places where one upset sent a command to a DRAM that no comparison had checked (doc/plan.rst,
-Release 1.1; review findings N6 and P13): the DFI and notice retiming registers are held in three
-lanes and voted at the ports, and the `sched_clk` copy of the configuration is checked by parity
-in every cycle and freezes all four channels when it differs. Its RTL, specification, design
-review and tests are done and pass. Its layout closes in the working build: `make eco` of commit
-4fabecf meets setup, hold, recovery and skew, and the whole `signoff run` of that database, with
-DRC, levels and record left out, passed 28 checks, among them frozen and the ECO's goals
-(runs/eco_layout.rst). No `make signoff` of release 1.1 from a clean checkout has run to its end
-yet, so release 1.1 is not signed off.
+Release 1.1 is a functional ECO of the released top that closes the two places where one upset
+sent a command to a DRAM that no comparison had checked (doc/plan.rst, Release 1.1; review
+findings N6 and P13, both closed): the DFI and notice retiming registers are held in three lanes
+and voted at the ports, and the `sched_clk` copy of the configuration is checked by parity in
+every cycle and freezes all four channels when it differs. The ports, pins, outline, register map
+and partitions are those of release 1.0.
 
-What the change holds so far:
+**Release 1.0 is commit 2925f22** ([runs/release.rst](runs/release.rst)): `SIGNOFF PASS` at both
+levels (`sched_channel` 29 checks, `sched_top` 30) from a clean clone. It is still built from this
+checkout: `make signoff` builds its databases byte for byte in `build/sched_channel` and
+`build/sched_top` from `rtl/` before the ECO, and `make signoff-released-top` signs off its top
+with `signoff/sched_top.toml`.
+
+What changed since release 1.0:
 
 - RTL: patches in `eco/` to `dfi_retime`, `notice_retime`, `config_sync`, `fault_collect` and
   `sched_top`, applied by `make eco-rtl` to a copy in `build/eco/rtl`. `rtl/` and `tb/` are those of
@@ -53,76 +56,77 @@ What the change holds so far:
   branches, the mutants check catches 26 of 30 and 19 of 20, `make upset-eco` forces every lane,
   freeze copy, compare flag, configuration and parity flop at idle and mid-traffic against the
   released RTL as reference (six runs, all pass, and its bad inputs fail), and `make fourstate-eco`
-  passes. The change had a design review of its own (E1 to E10 in doc/design_review.rst).
+  passes, with each voted lane checked in reset before the first clock edge (added in commit
+  1c98395, after the release commit; it changes no design file). The change had a design review of
+  its own (E1 to E10 in doc/design_review.rst).
 - Layout: `make eco` synthesizes the patched top, grafts the new and changed cones into the
   released top's final database, places them beside what they protect with every released cell
   locked (each DFI unit's cells spread over the south strip under its partition), gives the new
   flops reset and scan-enable trees of their own, links each new flop into the existing scan
-  chains and clock tree, routes, repairs in three rounds and writes the GDS.
-  `signoff/sched_top_eco.toml` signs it off with the top's locked limits unchanged and a
-  `[frozen]` table whose start is the released top. runs/eco_layout.rst records each run.
-- Hand-off: the top's timing model now agrees with flat timing within 15 ps on the release 1.0
-  databases (doc/integration.rst), and `make check-timing-model` checks it.
+  chains and clock tree, routes, repairs in three rounds and writes the GDS: 3,371 cells added,
+  564 removed, none moved. `signoff/sched_top_eco.toml` signs it off with the top's locked limits
+  unchanged and a `[frozen]` table whose start is the released top. runs/eco_layout.rst records
+  each run.
+- Hand-off: `make views` writes the ECO top's views beside the partition's. The top's timing
+  model now agrees with flat timing within 15 ps (doc/integration.rst), and `make
+  check-timing-model` checks it.
+- Own checks: `make check-lanes` checks that each voted unit has three lanes of equal registers in
+  the ECO top's netlist.
 - CI runs the bench and mutants of the top that release 1.1 delivers, the ECO, in place of the
   released top's (doc/signoff.rst).
 
 ## Targets and results
 
-Every figure is from the release run of release 1.0, commit 2925f22 (runs/release.rst): sign-off
-figures from its `signoff run` of each level, own-check figures from its own checks. The last
-column names the check of that run, and where given the record with the details. The figures of
-the release 1.1 ECO are in the second table.
+Every figure is from the release run of release 1.1, `make signoff` in a clean clone of commit
+4fabecf (runs/release11.rst): sign-off figures from its `signoff run` of each level, own-check
+figures from its own checks. Release 1.0's figures are in runs/release.rst. The partition is that of
+release 1.0, and its figures are unchanged. The last column names the check of that run.
 
 | target | specification | measured | check of the release run |
 |---|---|---|---|
-| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.434 ns | signoff, runs/rebuild_notices.rst |
+| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.434 ns | signoff |
 | hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.016 ns | signoff |
-| `sched_clk` setup, top, slow corner | 7.142 ns | +0.398 ns (signoff), +0.401 ns flat | signoff, check-flat-timing |
-| hold, top, fast corner | >= 0 | +0.044 ns (signoff), +0.038 ns flat | signoff, check-flat-timing |
+| `sched_clk` setup, top, slow corner | 7.142 ns | +0.270 ns (signoff), +0.270 ns flat | signoff, check-flat-timing |
+| hold, top, fast corner | >= 0 | +0.045 ns (signoff), +0.037 ns flat | signoff, check-flat-timing |
 | skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | -0.414 to -0.418 ns at slow, -0.175 to -0.180 ns at fast | check-skew-channel, check-skew-channel-fast, check-flat-timing |
-| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.478 ns (`sched_clk`), 0.137 ns (`fab_clk`) | check-flat-timing |
+| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.554 ns (`sched_clk`), 0.133 ns (`fab_clk`) | check-flat-timing |
 | insertion inside a partition | at most 2.7 ns | 1.832 ns | check-skew-channel |
-| insertion from the top's clock pin | at most 4.6 ns | 4.135 ns (`sched_clk`), 4.009 ns (`fab_clk`), 4.215 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
-| hold buffers | under 8% of standard-cell area | 0.63% partition (152), 2.57% top (329) | check-hold-buffers |
+| insertion from the top's clock pin | at most 4.6 ns | 4.078 ns (`sched_clk`), 4.012 ns (`fab_clk`), 4.279 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
+| hold buffers | under 8% of standard-cell area | 0.63% partition (152), 1.83% top (289; 2.57% and 329 before the ECO) | check-hold-buffers |
 | partition outline, utilization, aspect | 1,012,700 um2, 53%, 1.5:1 | 1,012,638 um2, 53.5% at the floorplan, 58.7% routed, 1.499 | signoff goals, check-floorplan |
 | top outline | 5,163,300 um2 | 5,163,231 um2 | signoff goals |
 | channels between partitions | at most 30 um | 29.76 um | check-floorplan-top |
+| ECO: cells added, removed, moved | goals 3,500, 600, 0 | 3,371, 564, 0 | signoff goals, frozen |
+| ECO: released ports, pins, outline and placement kept | `[frozen]` | kept | signoff frozen |
+| single upset in a retiming or configuration flop | no unchecked command at a DFI port | 8 voted units with three equal lanes; every upset masked by the vote or flagged with a freeze | check-lanes, `make upset-eco` (RTL) |
 | DRC, LVS, antennas | clean | clean at both levels | signoff |
 | static IR drop | 3% per rail, shared | 1.31% partition, 0.13% top | signoff |
 | row-hit column commands per 1000 cycles | 1000 | 1000 | bench, +test=workload |
 | idle latency, FIFO output to DFI port | at most 11 cycles | 9 | bench, +test=idle_latency |
-| mutants caught, all / control | 85% / 70% | top 28 of 30 / 19 of 20, partition 29 of 30 / 20 of 20 | signoff mutants |
-| coverage, lines / branches | 90% | 100% / 99.6% top, 100% / 99.4% partition | signoff coverage |
+| mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, partition 29 of 30 / 20 of 20 | signoff mutants |
+| coverage, lines / branches | 90% | 100% / 99.3% top, 100% / 99.4% partition | signoff coverage |
 | scan chains shift every bit | all chains | 4 partition, 20 top | check-scan |
-| power, workload | none set | 34.5 mW partition, 151.6 mW top | signoff power |
-
-The ECO top of release 1.1, from the working build's database of commit 4fabecf
-(`build/eco_try12`): the flow's final report and `signoff run` of that database with DRC, levels
-and record left out (runs/eco_layout.rst). They are not yet figures of a release run.
-
-| target | specification | ECO database | source |
-|---|---|---|---|
-| `sched_clk` setup, top, slow corner | WNS >= 0 | +0.270 ns | signoff slack |
-| hold, top, fast corner | >= 0 | +0.045 ns (`sched_clk`), +0.047 ns (`fab_clk`) | signoff slack |
-| recovery, top, slow corner | >= 0 | +1.455 ns | the flow's final report |
-| skew of the top's `sched_clk` registers | at most 0.6 ns | 0.286 ns (3.598 to 3.883 ns) | the flow's final report, signoff clocks |
-| hold buffers, top | under 8% of standard-cell area | 1.83% (289, of 257,786 um2) against 2.57% (329) in release 1.0 | the flow's final report, check-hold-buffers |
-| cells added, moved, removed | goals 3,500, 0, 600 | 3,371, 0, 564 | signoff goals and frozen |
-| scan chains shift every bit | all chains | 20 | check-scan |
-| idle latency, row-hit rate | 11 cycles, 1000 | 9 cycles, 1000 (ECO RTL) | bench on the ECO RTL |
-| mutants caught, all / control | 85% / 70% | 26 of 30 / 19 of 20 (ECO RTL) | signoff mutants |
-| coverage, lines / branches | 90% | 100% / 99.3% (ECO RTL) | signoff coverage |
+| power, workload | none set | 34.5 mW partition, 155.8 mW top | signoff power |
 
 ## Open items
 
-- Release 1.1: no `make signoff` from a clean checkout has run to its end on the commit whose
-  ECO database closes, so release 1.1 is not declared, and N6 and P13 stay open until it has.
+- The skew of `sched_clk` across the hierarchy is 0.554 ns against the limit of 0.6 ns (0.478 ns
+  in release 1.0). The ECO's first repair round routes every signal net afresh, the clock tree's
+  too, since the router cannot read back the released wires at the edges; it laid the clock trunk
+  to the four partitions shorter, so their clock pins arrive up to 0.16 ns earlier at slow
+  (doc/integration.rst, Clocks). The released clock wires are therefore not kept.
+- `make upset-eco` runs on the RTL, and the mutants check cannot run forced benches (below), so
+  the lanes' masking is checked on the routed netlist only by sign-off's equivalence and gate-level
+  runs and by `make check-lanes`, not by forcing upsets there.
 - Design review of the change: E1 (one more upset of `config_fault` after a configuration fault
   ends the freeze) and E2 (a one-cycle upset of a frozen flag makes the data path drop the
   requests of a running channel) stay open (doc/design_review.rst).
 - Mutants of the ECO's RTL: 10 and 21 (a lane flop of `dfi_retime0` and of `notice_retime3` without
-  its reset) survive, since every clock edge during a reset loads the lane with its reset value and
-  the vote masks one lane; 13 and 26 are release 1.0's survivors 13 and 25.
+  its reset) survive the sign-off's benches, since the vote masks one lane at the ports and a clock
+  edge in reset loads the lane from the partition. The lane check of `make fourstate-eco` catches
+  both (`make fourstate-eco-bad-lanes`, doc/signoff.rst), but the sign-off's mutants check cannot
+  run it, so it still counts them. 13 and 26 are release 1.0's survivors 13 and 25, and 96 is
+  release 1.0's top 96.
 - Mutant survivors of release 1.0: at the top 13 (the recovery sequencers' copy compare of one channel stuck
   equal) and 25 (the checked notice-valid bit stuck at 0 in the issue-credit logic), which no
   input at the ports reaches and only the forced runs of `make upset` catch; the mutants check
@@ -133,12 +137,13 @@ and record left out (runs/eco_layout.rst). They are not yet figures of a release
   runs/rebuild_notices.rst gives each.
 - Review findings that stay open: P5 (requests in a frozen channel get no notice) and the second
   review's case 4 for bank, ID and write bits, since a frozen channel issues nothing and is
-  flagged, and N6, N8 and N11 of the review of the notice and compare changes
+  flagged, and N8 and N11 of the review of the notice and compare changes
   (doc/design_review.rst).
-- 93 of the top's 329 hold buffers sit on the configuration snapshot, whose clock gate hangs on
-  another branch of the `fab_clk` tree than the AHB registers that feed it (0.06 ns later at the
-  fast corner, plus the derates of the separate branches). Moving the gate onto the AHB
-  registers' branch is not in this release (runs/rebuild_notices.rst).
+- 93 of release 1.0's 329 hold buffers sit on the configuration snapshot, whose clock gate hangs
+  on another branch of the `fab_clk` tree than the AHB registers that feed it (0.06 ns later at
+  the fast corner, plus the derates of the separate branches). The ECO keeps them (147 hold
+  buffers of the configuration class in both releases, doc/integration.rst). Moving the gate onto
+  the AHB registers' branch is not in this release (runs/rebuild_notices.rst).
 
 ## RTL freeze
 
@@ -170,7 +175,8 @@ every database that the records in `runs/` describe was built at 4.
 | `make fourstate` | the four-state reset run in Icarus |
 | `make upset` | the forced upset runs of the compare stage, the recovery sequencers and a write's second column command |
 | `make upset-eco`, `make upset-eco-bad` | the forced upset runs of the ECO's lanes, freeze copies, compare flags and configuration and parity flops, against the released RTL, and its bad inputs |
-| `make bench-eco`, `make mutants-eco`, `make fourstate-eco` | the bench with coverage, the mutants and the four-state reset run on the ECO's RTL |
+| `make bench-eco`, `make mutants-eco`, `make fourstate-eco` | the bench with coverage, the mutants and the four-state reset run on the ECO's RTL, with the voted lanes checked in reset |
+| `make fourstate-eco-bad-lanes` | the four-state run on a copy of the ECO's RTL with lane flops of lane 1 without their reset, which the lane check must catch alone |
 | `make proofs` | the unbounded proofs that top mutant 96 and partition mutant 17 are equivalent (about 2 min) |
 | `make bench` | `signoff run signoff/sched_top.toml --only lock,design,bench,coverage`, the released top |
 | `make place-top` | the partition's views, then the top through global placement |
