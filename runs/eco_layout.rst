@@ -312,7 +312,9 @@ own final extraction::
 ``signoff run --only structure,equiv,rtl,slack,clocks,electrical,frozen`` on it passed every one of
 those checks (setup +0.270 ns, hold +0.045 ns), bar the rows of signoff/pending that named the
 misses now gone. ``--only gatesim`` on the second round's database passed its 24 items, likewise.
-The rows were removed, and ``make signoff`` of commit 4fabecf started in a fresh clone.
+The rows were removed, and ``make signoff`` of commit 4fabecf started in a fresh clone. The
+machine stopped that run during the ECO top's sign-off; started again from an empty ``build/``, it
+ran to its end and passed (runs/release11.rst).
 
 The whole ``signoff run`` of that database but DRC, levels and record (``build/eco_try12``, -j 4)
 passed 28 checks, among them slack (setup +0.270, hold +0.045 ns), electrical, clocks, frozen
