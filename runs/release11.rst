@@ -176,3 +176,22 @@ FAIL sched_top_eco (not signed off): 30 passed; failed: record``); that is why 4
 rows. In the working build, on the databases of the run above and beside the locked limits, the
 same bars gave ``SIGNOFF PASS sched_channel: 30 passed`` and ``SIGNOFF PASS sched_top_eco: 32
 passed``, the lock among the checks.
+
+A second clean run at 4fbe3da
+-----------------------------
+
+``make signoff NUM_CORES=8``, without ``--record``, ran in a third fresh clone, of commit 4fbe3da,
+with an empty ``build/`` and an empty ``HOME``, from start to end without a stop, in 2 h 58 min
+beside the other runs and a CI run. Its three databases (the partition, the release 1.0 top and
+the ECO top) came out byte for byte those of the run above, and its record checks compared
+against ``runs/signoff.csv``. It exited 0 and ended with the same own-check lines as the run above
+and::
+
+   signoff: signoff-channel PASS (SIGNOFF PASS sched_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults)
+   signoff: signoff-top PASS (SIGNOFF PASS sched_top_eco: 31 passed; not applicable: lock, rebuilt, faults)
+   signoff: views PASS (views: 36 views and 9 tables in build/views)
+   signoff: check-timing-model PASS (timing_model: slow 0 failed, typ 0 failed, fast 0 failed)
+   signoff: 20 passed, 0 failed, 1 not applicable
+
+Its ``make views`` wrote the same generated tables as the run above, which doc/integration.rst
+gives.

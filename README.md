@@ -32,7 +32,9 @@ database, and `make views` wrote every view (runs/release11.rst). That run wrote
 sign-off figures into `runs/signoff.csv`, and 4fbe3da adds only those rows. On the same databases
 in a clone of 4fbe3da, `signoff run --release` passed both levels with the record compared
 (`SIGNOFF PASS sched_channel: 29 passed`, `SIGNOFF PASS sched_top_eco: 31 passed`), and in the
-working build, beside the locked limits, with the lock as well (30 and 32 checks).
+working build, beside the locked limits, with the lock as well (30 and 32 checks). A second
+`make signoff` from an empty `build/`, in a fresh clone of 4fbe3da itself, rebuilt the same
+databases byte for byte and passed the same way, with the record compared (29 and 31 checks).
 
 Release 1.1 is a functional ECO of the released top that closes the two places where one upset
 sent a command to a DRAM that no comparison had checked (doc/plan.rst, Release 1.1; review
