@@ -181,7 +181,10 @@ clock-slew check had nothing to judge, and ``make views`` and the timing-model c
 that its record check was not applicable in that run; commit 4fbe3da adds those rows. ``make
 signoff-channel signoff-top SIGNOFF_FLAGS=--release`` then passed both levels in a second clean
 clone, at 4fbe3da, on databases byte for byte the same (29 and 31 checks, the record compared),
-and in the working build beside the locked limits (30 and 32 checks, the lock among them).
+and in the working build beside the locked limits (30 and 32 checks, the lock among them). A
+second ``make signoff NUM_CORES=8`` in a fresh clone of 4fbe3da, with an empty ``build/``, rebuilt
+the same databases byte for byte and passed every item, with the record compared (29 and 31
+checks).
 
 Own checks
 ----------
