@@ -85,7 +85,8 @@ path and are not ports of this block.
      - out
      - Address accepted when valid and ready are both 1 on a ``fab_clk`` edge. Low while the
        ingress FIFO holds 8 entries and while either clock domain is in reset or still clearing
-       the FIFO after a reset.
+       the FIFO after a reset. Up to 9 requests per port that the router has not taken are held,
+       in the 8 entries and the FIFO's head register.
    * - ``axi_araddr[31:0]``, ``axi_awaddr[31:0]``
      - in
      - Byte address, mapped as in the table below.
@@ -184,7 +185,8 @@ at a 1:2 frequency ratio. Commands leave on phase 0 only. Phase 1 is always dese
      - Always 0.
    * - ``dfiN_init_complete``
      - in
-     - PHY initialized. Nothing is issued on the channel while it is 0.
+     - PHY initialized. Nothing is issued on the channel while it is 0. A PRE all or REF that a
+       recovery decided while it was 1 is still issued.
    * - ``dfiN_phyupd_req``
      - in
      - PHY update request (see PHY update).
@@ -206,10 +208,11 @@ at a 1:2 frequency ratio. Commands leave on phase 0 only. Phase 1 is always dese
      - ``{3'b000, 1'b0, column[9:0]}``, no auto-precharge
    * - PRE one bank, PRE all
      - 0 1 0
-     - bit 10 is 0 for one bank, 1 for all banks
+     - bit 10 is 0 for one bank, 1 for all banks, and the other bits are 0. The bank of a PRE
+       all is 0.
    * - REF
      - 0 0 1
-     - 0
+     - 0, bank 0
    * - injected MRS or EMRS
      - 0 0 0
      - as written in ``INJECT``
@@ -256,9 +259,7 @@ after a lockstep mismatch that blocked the request's second column command, and 
 then carries ``issueN_override`` at 1 and replaces the earlier one. At most one request of a
 channel is in this case at each recovery. A notice at 0 leaves in the same cycle as the request's
 first column command. Requests lost in a reset or held by a frozen channel get no notice (see
-Resets and Lockstep faults). The partition ``sched_channel`` has the same fields as
-``issue_valid``, ``issue_write``, ``issue_id[5:0]``, ``issue_flush``, ``issue_bank[2:0]`` and
-``issue_override``, one cycle ahead of the top's ports.
+Resets and Lockstep faults).
 
 The data path identifies the request of a notice from the notice alone. For each channel, bank
 and direction (``issueN_write``) it keeps the outstanding requests in the order in which
@@ -324,10 +325,124 @@ Fault outputs
        cycle given under Retiming and configuration faults. The notices of channel N from the
        cycle before it rises can fall outside the matching rule (see Issue notices).
 
+Partition ports
+---------------
+
+Each channel is one ``sched_channel`` partition. Its request, configuration and PHY status inputs
+are registered on entry, and every output leaves from a register. The ``dfi_``, ``issue_`` and
+``fault_`` outputs reach the top's ports one cycle later, through a register of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``sched_clk``
+     - 1
+     - in
+     - The top's ``sched_clk`` after its clock multiplexer, ``scan_clk`` when ``test_mode`` is 1.
+   * - ``sched_rst_n``
+     - 1
+     - in
+     - The top's synchronized ``sched_clk`` reset. The shadow copy's reset is released two cycles
+       later inside the partition.
+   * - ``test_mode``
+     - 1
+     - in
+     - As at the top. Bypasses the shadow copy's reset synchronizer and opens every clock gate.
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift enable. Also opens every clock gate.
+   * - ``scan_in``, ``scan_out``
+     - 4 each
+     - in, out
+     - Scan chains, the top's chains 4N+4 to 4N+7 for partition N.
+   * - ``req_valid``
+     - 1
+     - in
+     - A request in this cycle, at most one per cycle, sent only with a credit for its bank.
+   * - ``req_write``, ``req_id``, ``req_bank``, ``req_row``, ``req_line``
+     - 1, 6, 3, 14, 7
+     - in
+     - The request's direction (1 for AW), AXI ID, and its bank, row and line from the address
+       map.
+   * - ``cfg_valid``
+     - 1
+     - in
+     - 1 from the first copy of the registers after a ``sched_clk`` reset until the next reset.
+   * - ``cfg_enable``, ``cfg_refresh_en``, ``cfg_cke``, ``cfg_odt_en``
+     - 1 each
+     - in
+     - The ``CTRL`` bits of the copy. ``cfg_enable`` is not used inside the partition, because
+       the router applies ``CTRL.enable``.
+   * - ``cfg_t_rcd``, ``cfg_t_rp``, ``cfg_t_ras``, ``cfg_t_rc``, ``cfg_t_rrd``, ``cfg_t_faw``,
+       ``cfg_t_rtp``, ``cfg_t_wr``, ``cfg_t_wtr``, ``cfg_t_rtw``, ``cfg_t_rpa``, ``cfg_t_rfc``,
+       ``cfg_t_mrd``, ``cfg_t_refi``, ``cfg_rd_idle``, ``cfg_wr_idle``
+     - as the register field
+     - in
+     - The ``TIMING0``, ``TIMING1``, ``REFRESH`` and ``PHYUPD`` fields of the same names, from the
+       copy.
+   * - ``cfg_inject_valid``
+     - 1
+     - in
+     - 1 for one cycle for each copy that carries an ``INJECT`` write whose channel mask selects
+       this channel. From the second cycle after it, the primary copy's pick starts no new
+       command for a request until the injected command has been issued.
+   * - ``cfg_inject_ras_n``, ``cfg_inject_cas_n``, ``cfg_inject_we_n``, ``cfg_inject_bank``,
+       ``cfg_inject_address``
+     - 1, 1, 1, 3, 14
+     - in
+     - The ``INJECT`` command of the copy.
+   * - ``cfg_finj_valid``
+     - 1
+     - in
+     - 1 for one cycle for each copy that carries a ``FAULT_INJECT`` write to this channel.
+   * - ``cfg_finj_bit``
+     - 5
+     - in
+     - The ``FAULT_INJECT`` bit of the copy.
+   * - ``dfi_init_complete``, ``dfi_phyupd_req``
+     - 1 each
+     - in
+     - ``dfiN_init_complete`` and ``dfiN_phyupd_req``, one cycle later.
+   * - ``dfi_address_p0``, ``dfi_bank_p0``, ``dfi_ras_n_p0``, ``dfi_cas_n_p0``, ``dfi_we_n_p0``,
+       ``dfi_cs_n_p0``, ``dfi_cke_p0``, ``dfi_odt_p0``, ``dfi_phyupd_ack``
+     - 14, 3, then 1 each
+     - out
+     - The phase 0 signals and the acknowledge of ``dfiN_``. The top drives phase 1.
+   * - ``issue_valid``, ``issue_write``, ``issue_flush``, ``issue_id``, ``issue_bank``,
+       ``issue_override``
+     - 1, 1, 1, 6, 3, 1
+     - out
+     - The notice of ``issueN_``. The router's notices for a frozen channel join it at the top.
+   * - ``credit_valid``, ``credit_bank``
+     - 1, 3
+     - out
+     - One credit of the bank back to the router, in the cycle of the request's second column
+       command at the partition's outputs, or with its flush notice.
+   * - ``fault_mismatch``
+     - 1
+     - out
+     - 1 for one cycle when a mismatch starts a recovery and when the channel freezes. Sets
+       ``fault_channel[N]``.
+   * - ``fault_recovery``
+     - 1
+     - out
+     - 1 while the channel is blocked, recovering or frozen. Drives ``fault_recovery[N]``.
+   * - ``fault_frozen``
+     - 1
+     - out
+     - 1 from the freeze until the next ``sched_clk`` reset. Drives ``fault_frozen[N]``.
+
 Registers
 ---------
 
-Word addresses on ``ahb_haddr``. Other addresses read 0 and ignore writes. Timing values are
+Word addresses on ``ahb_haddr``. Other addresses read 0 and ignore writes, and so do bits that
+the map does not list. A read of ``CTRL`` to ``PHYUPD`` returns the value of every write before
+it, also of a write in the transfer just before. Timing values are
 minimum distances in cycles between two commands, and a value of 0 acts as 1. Column to column
 is always 1 cycle and has no register. The register values reach the scheduler through the
 configuration handshake, a few cycles after the write (see Configuration).
@@ -431,11 +546,18 @@ configuration handshake, a few cycles after the write (see Configuration).
 
 Both column commands of a request count for every rule that names READ or WRITE. A REF and an
 injected command also wait ``t_rp`` after a PRE of any bank and ``t_rc`` after an ACT of any
-bank. The reset values
-suit DDR2 at 280 MHz with a 1 Gb device. ``FAULT_INJECT`` arms the channel's shadow copy to flip
-the chosen bit of the next request that enters it. The bit numbers are 0 to 13 for the row,
-14 to 16 for the bank, 17 to 23 for the line, 24 to 29 for the ID and 30 for the write flag.
-Bit 31 disarms.
+bank, except the recovery's REF, which follows its PRE all by ``t_rpa`` alone (see Lockstep
+faults). ``t_rpa`` must not be set below ``t_rp``. ``t_refi`` must exceed ``t_rfc`` plus
+``t_rcd``, or refresh falls due again before the first request after a REF reaches its column
+command, and no request is served. The reset values suit DDR2 at 280 MHz with a
+1 Gb x4 or x8 device, except ``t_refi``, which is set below the DRAM's tREFI by the longest
+closing time (Pulsatilla-SCHED specification, Refresh, injection and PHY update).
+
+``FAULT_INJECT`` arms the channel's shadow copy to flip the chosen bit of the first request of
+that channel whose router register (cycle 1 in Pulsatilla-SCHED specification, Pipeline and
+latency) is loaded at or after the edge that takes the copy carrying the write. The bit numbers
+are 0 to 13 for the row, 14 to 16 for the bank, 17 to 23 for the line, 24 to 29 for the ID and 30
+for the write flag. Bit 31 disarms.
 
 Operation
 ---------
@@ -457,7 +579,10 @@ A ``sched_clk`` reset alone keeps ``CTRL.cke``, and ``dfiN_cke`` returns to it a
 (see Resets). The scheduler then takes every bank as closed while the DRAM may still have open
 rows, so software first closes them with a PRE all through ``INJECT`` and then writes ``CTRL``
 with ``enable`` and ``refresh_en`` at 1. No ACT can reach an active bank in between, because the
-router takes no request while ``enable`` is 0.
+router takes no request while ``enable`` is 0. The DRAM still runs the timing of the commands
+issued before the reset, which the scheduler no longer knows, so software writes ``INJECT`` no
+earlier than the longest of ``t_ras``, ``t_rtp``, ``t_wr``, ``t_rfc`` and ``t_mrd`` after the
+assertion of ``sched_rst_n``.
 
 The scheduler does not look at ``CTRL.cke`` when it picks, so ``CTRL.enable`` and
 ``CTRL.refresh_en`` must stay 0 while CKE is low. An injected command is held until the
@@ -489,10 +614,14 @@ normal issue resumes, or a pending injected command is issued first.
 PHY update
 ~~~~~~~~~~
 
-While ``dfiN_phyupd_req`` is 1, no new command is started. ``dfiN_phyupd_ack`` rises once the
-last command has left, at least ``rd_idle`` cycles after the last READ and ``wr_idle`` cycles
-after the last WRITE. No command leaves while the acknowledge is 1. The acknowledge falls in the
-cycle after the request is seen low. A request that arrives during a lockstep recovery is
+While ``dfiN_phyupd_req`` is 1, no new command is started. Take T as the first cycle in which
+the request is 1 at the port. ``dfiN_phyupd_ack`` rises in T+7, or later in the first cycle that
+follows the last command on ``dfiN_`` and comes at least ``rd_idle`` cycles after the last READ
+and ``wr_idle`` cycles after the last WRITE there. No command leaves while the acknowledge is 1.
+With the request 0 at the port from cycle U, the acknowledge is 0 from U+7. At the partition,
+with T and U taken at ``dfi_phyupd_req`` and the commands at its ``dfi_`` outputs,
+``dfi_phyupd_ack`` rises in T+5 or later by the same rule and is 0 from U+5. A request that
+arrives during a lockstep recovery is
 acknowledged after the recovery ends. A frozen channel never raises the acknowledge, so its PHY
 update requests are not acknowledged until the next ``sched_clk`` reset. An acknowledge that is
 high when the channel freezes, or when a recovery blocks its outputs, stays high until the request
@@ -509,7 +638,7 @@ REF, waits ``t_rfc`` and cancels every request that the channel holds, each with
 ``issueN_flush`` = 1. ``fault_recovery[N]`` then falls and the channel takes requests again.
 
 The recovery decides twice which commands it issues. At the end of the wait for the running
-timing it leaves out PRE all and REF if the PHY is not initialized or the channel's CKE is 0. In
+timing it leaves out PRE all and REF if the PHY is not initialized or ``dfiN_cke_p0`` is 0. In
 the last cycle of the ``t_rpa`` wait after its PRE all it leaves out the REF and its ``t_rfc``
 wait if the scheduler's copy of ``CTRL.refresh_en`` is 0. A later change of these inputs, a
 register copy included, does not change a decision once taken.
@@ -690,7 +819,8 @@ Ordering
 Requests to one bank of one channel are issued in the order in which the router takes them from
 the ingress FIFOs. Requests on one AXI channel leave their FIFO in acceptance order, and the
 router takes a FIFO's output only in that order (a request that waits for a bank credit or for
-its channel holds back the requests behind it). Reads to one bank of a channel are therefore
+its channel holds back only the requests behind it in its own FIFO, and the other port's
+requests can enter meanwhile). Reads to one bank of a channel are therefore
 issued in acceptance order, and so are writes. Between a read and a write to the same bank,
 the order is the router's. When both FIFO outputs hold a request for the same channel in one
 cycle, the one with the higher AxQOS enters first, and at equal AxQOS the port that did not win

@@ -90,8 +90,10 @@ The queue entry is one 32-bit SRAM word.
 Pipeline and latency
 --------------------
 
-The latency from the cycle in which a request stands at the ingress FIFO output to its first
-command at the DFI port, on an idle channel, is 9 cycles.
+On an idle channel, a request that stands at the ingress FIFO output in cycle 1 has its first
+command at the DFI port in cycle 9, a latency of 9 cycles, and at the partition's outputs 6 cycles
+after it is at ``req_``. Each row up to cycle 8 names the register that is loaded at the end of
+that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +162,8 @@ in cycle P+3. A word is never read in the cycle in which it is written.
 
 Because every request takes two column commands, a bank uses one head every two cycles, and two
 head slots cover the three-cycle refill loop. A single-bank row-hit stream therefore gives one
-column command per cycle at ``HEAD_DEPTH`` 2, and three slots give the same rate.
+column command per cycle at ``HEAD_DEPTH`` 2, and three slots give the same rate. The delivered
+partition has ``HEAD_DEPTH`` 2.
 
 Pick rule
 ---------
@@ -177,6 +180,9 @@ In each cycle the pick chooses at most one command:
    met);
 2. otherwise the oldest head whose ACT (bank closed, ``t_rc``, ``t_rp``, ``t_rrd`` and ``t_faw``
    met) or PRE (bank open on another row, ``t_ras``, ``t_rtp`` and ``t_wr`` met) is legal.
+
+A row miss can wait behind row hits to other banks until the next refresh or injected command
+closes the banks.
 
 A picked first column command frees the head slot, starts its bank's refill, and forces the
 request's second column command in the next cycle, when nothing else is picked. The pick also
@@ -487,10 +493,10 @@ The models fix these rules, with F the cycle in which the comparator finds the m
   ``fault_recovery`` one cycle later needs ``flush_start`` no earlier than F+4.
 - The checked register stays blocked until the shadow has received ``flush_start``, and passes
   compared outputs again from the next cycle. This holds in every path of the recovery, also
-  when it goes from its wait straight to the walk because no command may be issued. A first
-  column command picked by the primary in F leaves the delay line with its credit in F+4.
-  Ending the block at the primary's ``flush_start`` lets that credit pass while the walk also
-  flushes the request.
+  when it goes from its wait straight to the walk because no command may be issued. A request
+  whose first column command the primary picks in F returns its credit with its second column
+  command, which leaves the delay line in F+4. Ending the block at the primary's ``flush_start``
+  lets that credit pass while the walk also flushes the request.
 - The walk reads each bank from its retire pointer at the time it reaches the bank, and never
   resets a retire pointer. Each walk credit advances the retire pointer of its bank like a
   column credit, so the retire pointers reach the write pointers when the last walk credit
