@@ -126,8 +126,9 @@ Second review
        channel.
      - The walk restores both copies from SRAM and their retire pointers, so an upset in a head
        slot, timer, age or open-row flop is cleared. A bank, ID or write bit flipped before the
-       shadow's SRAM write still freezes the channel, and that part stays open.
-     - ``faults``
+       shadow's SRAM write froze the channel up to release 1.1. Release 1.2 completes the
+       recovery in that case too (W1 to W3).
+     - ``faults``, and the release 1.2 cases of W1 to W3
    * - 5
      - high
      - A reset of one domain clears the FIFO pointers asynchronously while the other domain
@@ -453,3 +454,113 @@ and E1 and E2 stay open in release 1.1.
        reset ends it.
      - Specification only: the statement is qualified.
      - none
+
+Review of the release 1.2 recovery change
+-----------------------------------------
+
+Release 1.2 changes the walk so that a recovery completes after a request's ID, write flag or
+bank differs between the copies. Each SRAM word carries even parity over its ID and write flag,
+the walk takes a differing ID and write flag from the primary unless the primary's word fails its
+parity, the port A writes of both copies are compared, and a checked walk end aligns every queue
+of both copies. The change was reviewed against the requirements and the changed specification
+alone, by working cases through it: a flip of each field at the shadow's input and an upset of
+each field in either copy's SRAM, with the word at the head, behind other words and in a full
+queue, at ``HEAD_DEPTH`` 2 and 3, a second upset during the recovery and a request that reaches
+the partition during it. The findings are numbered W1 to W9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - high
+     - A walk that takes the primary's ID and write flag wherever the copies differ sends an upset
+       primary SRAM word as it stands. A read whose primary word has its write bit upset before it
+       is loaded is issued as a WRITE, the command mismatches, and the walk's flush notice then
+       carries write 1, so the data path looks for the request among the writes.
+     - Bit 28 of each word holds even parity over the ID and write flag, written by each copy
+       from its own input and checked after the capture register. A differing ID and write flag
+       come from the primary, or from the shadow where the primary's word fails its parity, and
+       the channel freezes only when both fail.
+     - message model (a copy that always takes the primary's: a flush notice with another write
+       flag than its request's), case ``walk_primary_parity``
+   * - W2
+     - high
+     - A bank flip files the word under another bank of the shadow, so the walks differ in order
+       from that word on. Passing the primary's walk whenever the orders differ would also pass
+       the walk of a primary whose write pointer was upset by one bit: it walks stale words in the
+       shadow's steps, and their credits overfill the router's count of that bank.
+     - The port A writes (valid and bank) of both copies are compared like every other output, so
+       a word filed under another bank starts the recovery at the shadow's write. From that
+       difference to the end of its recovery the walk passes the primary's notices and checks
+       that both copies take the same steps. Every other walk compares bank, override and credit
+       bank as before.
+     - message model (a copy without the write compare: no recovery completes after walks in
+       different orders), case ``walk_bank_order``
+   * - W3
+     - high
+     - After a walk in the primary's order the shadow's retire pointers are one word ahead in the
+       flipped bank and one behind in the bank that took the word, since the checked walk credits
+       retire the primary's banks. The next recovery's walk rewinds to them, reads a stale word in
+       one bank and 63 in the other, and freezes the channel.
+     - The checked walk end sets every retire and read pointer of a halted copy to its write
+       pointer, in the shadow two cycles later. In a copy without a difference this changes
+       nothing, because its last walk credit has already returned.
+     - message model (a copy without the alignment: a request reaches a copy whose queues still
+       differ after its recovery), case ``walk_align``
+   * - W4
+     - medium
+     - A bank flip of a request for bank 1 while bank 0 holds 32 live requests gives the shadow's
+       bank 0 a 33rd word. Its write pointer laps the retire pointer and the SRAM overwrites the
+       oldest live word of that bank in the shadow.
+     - None needed. Only the shadow's walk reads the overwritten word, and a walk after a port A
+       difference compares its steps alone. The shadow's queue counts 33 words by its pointers,
+       so both walks take the same number of steps, and the alignment ends the lap.
+     - message model (found there, the appended word stands for the overwritten one), case
+       ``walk_full_queue``
+   * - W5
+     - medium
+     - The shadow's alignment comes through one flop of the delay line in front of recovery copy
+       B. An upset there outside a recovery would empty the shadow's queues while the primary
+       keeps its words, and the next walk would freeze.
+     - The alignment acts only while the copy is halted. An upset of that flop during a recovery,
+       before its walk, still freezes the channel, which takes a second upset.
+     - none; stated, not tested
+   * - W6
+     - low
+     - The port A write compare is one more way to start a recovery, and it blocks whatever
+       reaches the compare in that cycle, for example the second column command of another
+       request.
+     - None needed. A block at any cycle is one of the cases that the recovery handles, the
+       second column command by the override (second review, case 2).
+     - message model (the port A compare at any cycle); not tested on the RTL
+   * - W7
+     - low
+     - After a port A difference the walk's bank, ID, write flag, override and credit bank come
+       from the primary alone. An upset in the primary's walk during that walk, a second fault,
+       passes unchecked, where a walk without the difference would freeze the channel.
+     - None. The steps of both copies and the primary's parity are still checked, and the single
+       upset that starts the recovery is in the shadow's input path, so the primary holds the
+       request's own values.
+     - none
+   * - W8
+     - low
+     - An ID flip at the shadow's input together with an upset of the same word in the primary's
+       SRAM sends the shadow's flipped ID, since the primary's word fails its parity and the
+       shadow's passes.
+     - None. It takes two upsets, and the design is held to single-cell upsets (E8).
+     - none
+   * - W9
+     - medium
+     - No input at the ports freezes a channel any longer, since every bit of ``FAULT_INJECT``
+       ends in a completed recovery. The ``frozen`` run of the top-level testbench, which freezes
+       channels with an ID flip and a bank flip, fails on the release 1.2 RTL.
+     - The freeze after a difference that the walk cannot resolve is reached only by forcing it
+       inside the block, as the ``recovery_upset`` run of ``make upset`` does for the sequencer
+       copies. The ``frozen`` run needs such a forced difference in place of its injections.
+     - ``frozen`` fails until it is replaced

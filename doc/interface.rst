@@ -17,8 +17,10 @@ registers count cycles. Every output port is driven by a register, except the co
 ``scan_out``, which scan insertion connects to the last flop of each chain. In release 1.1 this no
 longer holds for the other DFI outputs and the issue notices: each of these ports is the bitwise
 majority of three registers (see Retiming and configuration faults). Inputs are sampled on
-the rising edge of their domain's clock. Resets are active low, asserted asynchronously and
-released synchronously inside the block.
+the rising edge of their domain's clock. Resets are active low and may change at any time at the
+pins. ``fab_rst_n`` acts at once inside the block and is released at a ``fab_clk`` edge.
+``sched_rst_n`` is sampled, so the ``sched_clk`` domain enters and leaves its reset at
+``sched_clk`` edges, while on the ``fab_clk`` side it acts at once like ``fab_rst_n`` (see Resets).
 
 Clocks, resets and test
 -----------------------
@@ -40,8 +42,8 @@ Clocks, resets and test
      - 25 MHz shift clock. Used only when ``test_mode`` is 1.
    * - ``sched_rst_n``
      - in
-     - Reset of the ``sched_clk`` domain. Minimum assertion 4 ``sched_clk`` cycles with the clock
-       running.
+     - Reset of the ``sched_clk`` domain, sampled on ``sched_clk``. Minimum assertion 4
+       ``sched_clk`` cycles with the clock running.
    * - ``fab_rst_n``
      - in
      - Reset of the ``fab_clk`` domain. Minimum assertion 4 ``fab_clk`` cycles with the clock
@@ -292,7 +294,7 @@ The data path takes the rise of ``fault_frozen[N]`` as the loss of every outstan
 channel N. To discard the notice of R-1 it holds each notice for one cycle before acting on it.
 
 A ``sched_clk`` reset loses every outstanding request without a notice, so the data path starts
-its lists again at it. A ``fab_clk`` reset alone loses some requests without a notice and lets
+its lists again at the edge at which it takes effect (see Resets). A ``fab_clk`` reset alone loses some requests without a notice and lets
 the others finish with their usual notices (see Resets). Since the rule gives no way to tell the
 two groups apart, the lists stay exact only if the block is idle when the reset comes, which
 Resets requires anyway.
@@ -502,7 +504,7 @@ configuration handshake, a few cycles after the write (see Configuration).
      - ACT
      - READ or WRITE, same bank
    * - ``t_rp``
-     - PRE
+     - PRE or PRE all, the scheduler's own or injected
      - ACT, same bank
    * - ``t_ras``
      - ACT
@@ -529,7 +531,7 @@ configuration handshake, a few cycles after the write (see Configuration).
      - READ
      - WRITE, any bank
    * - ``t_rpa``
-     - PRE all
+     - PRE all, the scheduler's own or injected
      - any command
    * - ``t_rfc``
      - REF
@@ -582,13 +584,15 @@ with ``enable`` and ``refresh_en`` at 1. No ACT can reach an active bank in betw
 router takes no request while ``enable`` is 0. The DRAM still runs the timing of the commands
 issued before the reset, which the scheduler no longer knows, so software writes ``INJECT`` no
 earlier than the longest of ``t_ras``, ``t_rtp``, ``t_wr``, ``t_rfc`` and ``t_mrd`` after the
-assertion of ``sched_rst_n``.
+edge at which the ``sched_clk`` reset takes effect (see Resets).
 
 The scheduler does not look at ``CTRL.cke`` when it picks, so ``CTRL.enable`` and
 ``CTRL.refresh_en`` must stay 0 while CKE is low. An injected command is held until the
 channel has no column command pending, all open banks are closed by a PRE all, and ``t_rpa`` has
-passed. It is then issued as written, followed by ``t_rfc`` (REF) or ``t_mrd`` (any other
-command) with no command. All banks are taken as closed afterwards, so ACT, READ and WRITE must
+passed. It is then issued as written and followed by no command for ``t_rfc`` after a REF, for
+``t_rpa`` or ``t_mrd``, whichever is longer, after a PRE all, and for ``t_mrd`` after any other
+command. An injected PRE or PRE all starts ``t_rp`` of each bank that it precharges, as the
+scheduler's own does. All banks are taken as closed afterwards, so ACT, READ and WRITE must
 not be injected. An injected REF does not restart the refresh interval.
 
 Refresh
@@ -648,8 +652,11 @@ They carry the recovery's PRE all and REF and are otherwise idle, except ``dfiN_
 the last value that passed the comparison. A write to ``CTRL.cke`` therefore reaches the port
 only once the cancellation has started. ``dfiN_phyupd_ack`` behaves as given under PHY update.
 
-If the two copies disagree during the cancellation, or the two copies of the recovery sequencer
-disagree, the channel is frozen. It issues nothing until the next ``sched_clk`` reset,
+A request's ID, write flag or bank that differs between the copies, from a ``FAULT_INJECT`` flip
+or from a single upset of the request's queue word in either copy, does not stop the
+cancellation, and each cancelled request's notice carries its own ID, write flag and bank, in
+bank and queue order. If the two copies disagree during the cancellation in any other way, or
+the two copies of the recovery sequencer disagree, the channel is frozen. It issues nothing until the next ``sched_clk`` reset,
 ``fault_recovery[N]`` stays 1 and ``fault_frozen[N]`` rises two cycles after the cycle in which the
 difference is found. ``dfiN_cke`` keeps the last value that passed the comparison until the reset.
 Requests that reach the router for a frozen channel are not queued. Each comes back at once as a
@@ -834,8 +841,11 @@ Configuration
 ~~~~~~~~~~~~~
 
 Every register write, and each reset of either domain, starts a copy of all register values into
-the ``sched_clk`` domain by a request and acknowledge handshake. ``FAULT_STATUS[12]`` reads 1 once
-the copy of the last write has been taken. Register writes that come while a copy runs are
+the ``sched_clk`` domain by a request and acknowledge handshake. ``FAULT_STATUS[12]`` reads 0 in
+every transfer after a register write until the copy that carries the write has been taken. It
+reads 1 from the address phase sampled at the fifth ``fab_clk`` edge after the ``sched_clk`` edge
+that takes that copy (the sixth when those edges nearly coincide) until the next write or reset.
+Register writes that come while a copy runs are
 carried by the next copy. The scheduler issues nothing after a ``sched_clk`` reset until the first
 copy has been taken.
 
@@ -857,13 +867,17 @@ Resets
        ``CTRL.cke`` are 0 in the scheduler, so requests still in the channels are issued with CKE
        low. A ``fab_clk`` reset alone is therefore safe only while the channels are idle.
    * - ``sched_rst_n`` alone
-     - Channels, router, fault flags and output registers are reset. Requests inside them are lost
-       with no notice, and the DFI outputs return to idle. Both ingress FIFOs are emptied. AHB
+     - The channels, router, fault flags and output registers take the reset at the second
+       ``sched_clk`` rising edge after the pin falls (the third when the fall comes within a
+       setup time of an edge). Up to that edge the channels run on, and the commands and notices
+       that leave are whole. From that edge the DFI outputs are idle (deselect, address and bank
+       0, ODT 0, ``phyupd_ack`` 0), ``dfiN_cke_p0`` and ``dfiN_cke_p1`` are 0, no notice leaves,
+       the fault outputs are 0, and the requests still inside are lost with no notice. Both
+       ingress FIFOs are emptied. AHB
        registers keep their values, except ``CTRL.enable`` and ``CTRL.refresh_en``, which are
        cleared through the reset synchronizer that also stops the FIFOs' ``fab_clk`` sides. The
        registers are copied again, and nothing is issued until that copy is taken.
-       ``dfiN_cke_p0`` and ``dfiN_cke_p1`` are 0 from the assertion, and they return to
-       ``CTRL.cke`` at the sixth ``sched_clk`` edge after the edge that takes the copy. Software
+       ``dfiN_cke_p0`` and ``dfiN_cke_p1`` return to ``CTRL.cke`` at the sixth ``sched_clk`` edge after the edge that takes the copy. Software
        then closes the open rows and sets ``CTRL.enable`` and ``CTRL.refresh_en`` again (see
        Enable and initialization). In release 1.1 this reset also ends a configuration fault,
        which neither a register write nor a ``fab_clk`` reset ends (see Retiming and

@@ -84,7 +84,9 @@ The queue entry is one 32-bit SRAM word.
      - ID
    * - [27]
      - write
-   * - [31:28]
+   * - [28]
+     - even parity over ID and write ([27:21]), written by each copy from its own input
+   * - [31:29]
      - 0
 
 Pipeline and latency
@@ -234,8 +236,9 @@ closing time, when the mismatch blocks a REF that was due, by up to the recovery
 the rule above, the DRAM's tREFI can be exceeded in the intervals around each recovery.
 
 An injected command is taken from ``INJECT`` and follows the same path as a refresh: PRE all if a
-bank is open, ``t_rpa``, the command as written, then ``t_rfc`` after a REF or ``t_mrd`` after any
-other command. The banks are closed afterwards. A new injection that arrives before the pending
+bank is open, ``t_rpa``, the command as written, then ``t_rfc`` after a REF, ``t_rpa`` or ``t_mrd``,
+whichever is longer, after a PRE all, and ``t_mrd`` after any other command. An injected PRE or
+PRE all starts the ``t_rp`` timers of the banks that it precharges, like the scheduler's own. The banks are closed afterwards. A new injection that arrives before the pending
 one has been issued replaces it, and a due refresh goes ahead of a pending injection.
 
 A PHY update request stops the pick from starting anything new. The acknowledge is raised by both
@@ -258,8 +261,9 @@ R7).
 The shadow stores every queue bit inverted, in SRAM and in the head-slot flops, and produces the
 same outputs as the primary. The compared set is the phase 0 command with bank, address, ODT and
 CKE, the issue notice (valid, write, ID, flush, bank and override), the credit return,
-``phyupd_ack``, the per-bank open flags and the end of the walk, 50 bits in all. ``delay_line``
-holds the primary's compared outputs for two cycles, and ``lockstep_compare`` loads the checked
+``phyupd_ack``, the per-bank open flags, the end of the walk and the port A write (valid and bank),
+54 bits in all. ``delay_line`` holds the primary's compared outputs, and whether its walk notice
+passed the parity, for two cycles, and ``lockstep_compare`` loads the checked
 register with them only when they equal the shadow's. On a difference the checked register takes
 idle values in that cycle and stays blocked, the partition pulses ``fault_mismatch`` towards
 ``fault_collect``, and the recovery starts.
@@ -287,7 +291,10 @@ from ``fault_collect``, which registers both from the partition's flags in the s
 duplication adds 44 flops per partition. ``recovery_start``, ``fault_mismatch`` and
 ``fault_recovery`` remain single flops: an upset in ``recovery_start`` starts an orderly recovery
 that sets no fault, one in ``fault_mismatch`` sets ``fault_channel`` without a freeze, and one in
-``fault_recovery`` holds the router off for a cycle. In release 1.0 the retiming registers at the
+``fault_recovery`` holds the router off for a cycle. The flag that marks a port A difference is a
+single flop as well. An upset that sets it lasts one cycle outside a recovery and within one lets
+that recovery's walk pass the primary's order, and an upset that clears it during such a recovery
+freezes the channel. In release 1.0 the retiming registers at the
 top are single as well, so an upset there reaches a DFI or notice port for one cycle with no fault.
 Release 1.1 holds them in three voted lanes (see Release 1.1).
 
@@ -325,7 +332,27 @@ reaches the shadow two cycles late, like the retire signal. Each walk
 credit advances its bank's retire pointer like a column credit, so the retire pointers reach the
 write pointers when the last walk credit returns. At the end of the walk the head slots are
 emptied, the banks closed and the timers made legal. The refresh counter restarts at the start
-of the walk. The walk's notices are compared like any other output.
+of the walk. The walk's notices are compared like any other output, with two exceptions. Where the
+ID or write flag of a notice differs between the copies, the checked notice takes the primary's,
+or the shadow's where the primary's word fails its parity, and the channel freezes only when both
+words fail it. A single upset that makes the two words differ lies either in the shadow's input
+path, and the shadow's word then passes its parity because each copy writes the parity from its
+own input, or in one copy's SRAM word or capture register, whose word then fails it. Either way
+the notice carries the request's own ID and write flag. A request whose bank differs between the
+copies is found at the shadow's port A write, two cycles after the primary's, before any of its
+commands reaches the compare. The shadow has then filed it under another bank, so the two walks
+run in different orders. From that difference to the end of its recovery the walk passes the
+primary's notices with their bank, override and credit, and checks that both copies send a
+notice, a credit and the end of the walk in the same cycles and that the primary's words pass
+their parity. The difference lies in the shadow's input path, so the primary's notices are the
+requests' own, in bank and queue order.
+
+In the cycle in which the checked walk end reaches a halted copy, every retire and read pointer
+of that copy is set to its write pointer, in the shadow two cycles later. In a copy without a
+difference the last walk credit has already returned and nothing changes. In a shadow that filed
+a word under another bank it removes the offsets that the primary's walk credits leave, one word
+in each of the two banks, and the lap of a queue that took a 33rd word, whose SRAM overwrote the
+queue's oldest word.
 
 The recovery runs in these cycles, where F is the compare cycle of the first difference:
 
@@ -354,17 +381,20 @@ The recovery runs in these cycles, where F is the compare cycle of the first dif
 
 If the configuration is not copied, the PHY is not initialized or CKE is low when the drain ends,
 no PRE all or REF is issued and the walk starts in the next cycle. The per-bank open flags are not
-compared during the walk, since the cores clear them only at its end. A fault injected on a row or
-line bit ends in a completed recovery, and one on a bank, ID or write bit in a frozen channel,
-because those fields appear in the walk's notices or decide its order.
+compared during the walk, since the cores clear them only at its end. A fault injected on any bit of a
+request ends in a completed recovery. F is then the compare cycle of the first command or notice
+that differs, or of the shadow's port A write after a bank flip.
 
 ``recovery_seq`` exists twice. Copy A runs with the primary's timing. Copy B receives its inputs
 two cycles later and stores its state inverted. Copy A's outputs wait two cycles and are compared
 with copy B's every cycle, and the recovery's commands and the select of the output multiplexer
 pass only when they agree (second design review, case 6).
 
-A difference between the cores during the walk, or between the two recovery copies at any time,
-freezes the channel. It then issues nothing until the next ``sched_clk`` reset, and
+A difference during the walk that these rules do not resolve, or a difference between the two
+recovery copies at any time, freezes the channel. The walk leaves unresolved a difference in its
+steps, a bank, override or credit bank that differs outside a recovery after a port A difference,
+an ID or write flag whose words both fail the parity, and a primary word that fails it after a
+port A difference. It then issues nothing until the next ``sched_clk`` reset, and
 ``fault_recovery`` stays 1. The router drops every request for a frozen channel and returns it at
 once as a flush notice generated at the top, so the ingress FIFOs keep moving and the other
 channels are not blocked (second design review, case 3). The router's notice carries the bank of
@@ -375,16 +405,22 @@ were inside the partition when it froze get no notice, and the data path must ta
 in the interface specification (Issue notices).
 
 A single upset in a head slot, a timer, the age matrix or an open-row flag of either copy is
-cleared by the walk, since the walk reads the SRAM words. A request whose bank field is flipped
-before it enters the shadow is written to another bank's queue in the shadow, so the two walks
-send their notices in a different order, and the channel freezes (second design review, case 4,
-open).
+cleared by the walk, since the walk reads the SRAM words. A single upset in the ID or write field
+of a live SRAM word of either copy, or a flip of the ID, write or bank field at the shadow's
+input, ends in a completed recovery (second design review, case 4, and design review W1 to W3).
+A single upset of a queue pointer makes the two walks take different numbers of steps and
+freezes the channel.
 
 Resets
 ------
 
 ``reset_sync`` releases each reset two clock edges after the pin rises. ``test_mode`` bypasses
-it. A reset of one domain also empties both sides of each ingress FIFO and of ``config_sync``,
+it. The ``sched_clk`` synchronizer of the top also samples ``sched_rst_n`` like data, so that
+domain, the partitions included, enters the reset at the second edge after the pin falls. The PHYs,
+the data path and the safety controller sample the domain's ports and are not reset with it, and
+a register that cleared between edges would show them a command or notice that is part old and
+part idle. Every register of the domain therefore changes only at a ``sched_clk`` edge, also when
+the reset comes. The ``fab_clk`` synchronizers assert at once. A reset of one domain also empties both sides of each ingress FIFO and of ``config_sync``,
 through a handshake that never changes a pointer asynchronously. The pointer registers have no
 asynchronous reset. Each side stops first (``axi_axready`` low on the write side, no read on the
 read side), tells the other side through a synchronizer, clears its pointer synchronously only
@@ -403,7 +439,7 @@ the scheduler works from its earlier copy until it takes the copy of the reset v
 interface specification (Resets) gives that window.
 
 The minimum reset assertion is 4 cycles of the domain's own clock, with both clocks running. It
-covers the two-stage synchronizer release and the slowest pipeline in the domain, and the FIFO
+covers the two-stage synchronizer at both edges of the pin and the slowest pipeline in the domain, and the FIFO
 handshake extends itself for as long as it needs after the release.
 
 Protocol models
@@ -431,12 +467,15 @@ cover point that is never reached, on a run longer than 300 s, or on output that
    * - ``messages``
      - 1 channel, 2 banks, 2 words and 2 router credits per bank, 3 requests alive at once, 2
        faults (a transient difference at the comparator, a difference between the recovery
-       copies, or an injected ID flip) and 1 ``sched_clk`` reset
+       copies, or an injected ID flip) or a single injected bank flip or upset of the ID or
+       write field of a live SRAM word of either copy, and 1 ``sched_clk`` reset
      - every accepted request ends once, with an issue notice and its column credit or with a
        flush notice, which may follow the issue notice of a request whose second column command
        was blocked; the data path finds the request of every notice from its bank, direction and
        override alone, by the rule of the interface specification (Issue notices), and a notice
-       that matches no request or another one is an error; the router's credits plus the credits
+       that matches no request or another one is an error; every notice carries its request's
+       own ID and write flag; a copy that filed a word under another bank is aligned before the
+       next request reaches it; the router's credits plus the credits
        held by requests equal the depth in every state; issue notices keep bank order; no
        difference without a fault; the channel can always drain, or when frozen keeps its FIFOs
        moving
@@ -460,16 +499,16 @@ Results of ``make model`` (rumur v2025.02.02, four threads held to three CPUs):
      - time
      - result
    * - ``messages``
-     - 1,570,214
-     - 134 s
+     - 2,424,609
+     - 217 s
      - no error
    * - ``pipeline_head2``
      - 16,513
-     - 7 s
+     - 5 s
      - no error
    * - ``pipeline_head3``
      - 79,281
-     - 51 s
+     - 43 s
      - no error
 
 The message model leaves out the DRAM timing. The primary may pick in any cycle, the shadow
@@ -479,7 +518,12 @@ PHY update and injected commands, the SRAM pipeline (each bank queue is a list),
 channels, a ``fab_clk`` reset and the FIFO crossing. A ``sched_clk`` reset clears the whole
 domain in one step. At a router notice for a frozen channel the data path skips the requests
 still held inside, which the rule's freeze exception counts as lost, and holds the notice to the
-rule among the others. A walk step may take one cycle or more, alike in both copies. The pipeline
+rule among the others. A walk step may take one cycle or more, alike in both copies. A bank flip
+and an SRAM upset are the only fault of their run, so the model does not meet them with a second
+fault during their recovery (design review W7), and an ID flip meets no SRAM upset (W8). A word
+that the shadow files under the other bank of a full queue is appended, where the SRAM overwrites
+the queue's oldest word, which only that copy's walk reads. A different request at the same walk
+step counts as a different ID, although the two IDs can be equal in the design. The pipeline
 model leaves out the timers, which are one free choice per bank head and cycle, the lap bit
 (pointers are kept from the retire pointer), the walk and the halt. It retires a word at its
 second column command, three cycles before the checked credit does, so it lets requests arrive
@@ -509,14 +553,22 @@ The models fix these rules, with F the cycle in which the comparator finds the m
 - A request still inside a frozen channel gets no notice and returns no credit until the next
   ``sched_clk`` reset, which ends it without a notice. A request whose first column command
   passed before the freeze keeps its issue notice alone.
-- An injected flip of an ID bit or of the write bit always freezes the channel, because the
-  flipped word is still live at the walk and its flush notice differs between the copies. A
-  completed recovery needs a flip of a row or line bit (bits 0 to 13 and 17 to 23 of the
-  injection vector). A flipped bank bit freezes the channel too (second design review, case 4).
+- A walk notice whose ID or write flag differs between the copies passes with the primary's, or
+  with the shadow's where the primary's word fails its parity. A walk that always takes the
+  primary's sends a flush notice with another write flag than its request's after an upset of
+  the primary's SRAM word.
+- A bank flip must be found at the shadow's port A write. Without that compare no walk can tell
+  a bank flip from other differences in order, and no recovery completes after the walks ran in
+  different orders. A flip into a full queue makes the shadow's queue one word longer than the
+  router's credits allow.
+- The checked walk end aligns every queue of each halted copy. Without it a shadow that filed a
+  word under another bank keeps the offsets of the primary's walk credits, and the next request
+  reaches a copy whose queues differ from the primary's.
 
 Each kind of check, from an unexpected message to the drain property and the cover points, was
 seen to fail on a changed copy of its model. Each counterexample below is a directed case in
-``tests/cases``. A case line is a request, or a control record (bits [40:32] not zero): opcode 1
+``tests/cases``, except the ``walk_`` cases, which are cases of the recovery bench
+(``make recovery-walk``). A case line is a request, or a control record (bits [40:32] not zero): opcode 1
 writes a register (word address in [50:41], data in [31:0]) and waits for the configuration copy,
 opcode 2 waits until a channel ([42:41]) has finished a new recovery, and opcode 3 requires every
 later request of that channel whose ID is in the mask [31:0] (IDs 32 to 63 when [43] is 1) to be
@@ -543,6 +595,19 @@ testbench's general checkers and their own expectations.
    * - ``flush_same_id``
      - message model with a data path that tells requests apart by ID and write flag alone: it
        takes the flush notice of one write for the override of another write's issue notice
+   * - ``walk_primary_parity``
+     - message model with a walk that takes the primary's ID and write flag at every difference:
+       a read whose primary SRAM word has its write bit upset before it is loaded gets a flush
+       notice with write 1 (design review W1)
+   * - ``walk_bank_order``
+     - message model without the port A write compare: a bank flip freezes the channel at the
+       walk, and no recovery completes after walks in different orders (W2)
+   * - ``walk_align``
+     - message model without the alignment at the checked walk end: after a bank flip's
+       recovery the next request reaches a shadow whose queues still differ (W3)
+   * - ``walk_full_queue``
+     - message model, first run of the changed model: a bank flip files a request under a bank
+       that holds the router's full count, so the shadow's queue exceeds it (W4)
 
 Issue notices of requests with the same ID and direction on different banks of one channel can
 arrive in either order, so with the ID and the write flag alone the data path could not tell a
@@ -1313,3 +1378,39 @@ These remain as limitations of release 1.1:
 - Release 1.1 is designed against single-cell upsets. The three lanes of a bit are placed side by
   side on one clock branch for hold, so one multi-cell upset can change two of them and reach the
   port.
+
+Release 1.2
+-----------
+
+Release 1.2 is the release 1.1 RTL with four repairs, laid out anew at both levels. The ports,
+pins, outline, register map and floorplan are those of release 1.1, and so is the partition's
+port list. The RTL is the 1.1 RTL with the patches of release 1.2 applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - unit
+     - release 1.1
+     - release 1.2
+   * - ``command_issue``, ``channel_timer``, ``sched_core``
+     - an injected PRE or PRE all is followed by ``t_mrd`` alone
+     - an injected PRE all loads ``t_rpa`` or ``t_mrd``, whichever is longer, and the ``t_rp``
+       timer of every bank, and an injected PRE the ``t_rp`` timer of its bank, like the
+       scheduler's own (Refresh, injection and PHY update)
+   * - ``ahb_regs``
+     - a write sets ``stale``, and the first 0 of the synchronized copy flag clears it
+     - ``stale`` stays set for the three cycles after a write's data phase, so only a flag
+       sampled after ``config_sync`` has seen the write clears it
+   * - ``reset_sync`` of the ``sched_clk`` domain
+     - the pin clears the synchronizer at once
+     - the pin is sampled, and the domain enters the reset at the second edge (Resets)
+   * - ``lockstep_compare``, ``sched_core``, ``bank_queue``, ``refill``, ``sched_channel``
+     - a difference of ID, write flag or bank during the walk freezes the channel
+     - parity over ID and write in each SRAM word, the port A write compared, and the walk
+       completes with each request's own values (Recovery and cancellation)
+
+The top is laid out from its RTL with the flow of release 1.0. Its placement puts the voted
+lanes of the DFI units, their votes and their compares in the south strip beside the DFI ports,
+found from the ports through the combinational cells up to the registers. The partition grows by
+about 620 cells at synthesis, from the parity and the pointer alignment, within its outline.

@@ -4,22 +4,31 @@ const
   REQUESTS: 3;
   RESETS: 1;
   FAULTS: 2;
+  -- faults on a request's word: an injected id or bank flip, or an SRAM upset
+  WORD_FAULTS: 1;
 
 type
   bank_t: 0..BANKS-1;
   choice_t: 0..BANKS;
-  slot_t: 0..DEPTH-1;
+  -- a word filed under the other bank in the shadow makes that queue one word longer
+  slot_t: 0..DEPTH+WORD_FAULTS-1;
   count_t: 0..DEPTH;
+  fill_t: 0..DEPTH+WORD_FAULTS;
   stage_t: 0..1;
   tag_t: scalarset(REQUESTS);
   direction_t: 0..1;
 
   kind_t: enum { Idle, Column1, Column2, Flush, WalkDone };
 
-  -- flipped: an id bit flipped by fault injection at the shadow's input
+  -- flipped: the id or write flag that the copy issues differs from the request's own
+  -- stored: the same for the SRAM word that the walk reads, bad: that word fails its parity
+  -- misfiled: at the shadow's input only, a bank bit flipped by fault injection
   word_t: record
     tag: tag_t;
     flipped: boolean;
+    stored: boolean;
+    bad: boolean;
+    misfiled: boolean;
   end;
 
   -- bank and override are those of the notice; the bank is the queue's that held the word
@@ -27,20 +36,23 @@ type
     kind: kind_t;
     tag: tag_t;
     flipped: boolean;
+    bad: boolean;
     bank: bank_t;
     override: boolean;
   end;
 
   core_t: record
     word: array[bank_t] of array[slot_t] of word_t;
-    live: array[bank_t] of count_t;
-    issued: array[bank_t] of count_t;
+    live: array[bank_t] of fill_t;
+    issued: array[bank_t] of fill_t;
     second: word_t;
     walk: boolean;
     walk_bank: bank_t;
-    walk_offset: count_t;
+    walk_offset: fill_t;
     notified: boolean;
     notified_bank: bank_t;
+    -- holds a word filed under another bank than in the primary, until the walk's alignment
+    skewed: boolean;
     out: output_t;
   end;
 
@@ -66,13 +78,16 @@ type
     issued: array[stage_t] of bank_t;
     halt: array[stage_t] of boolean;
     flush: array[stage_t] of boolean;
+    align: array[stage_t] of boolean;
     pick: array[stage_t] of choice_t;
-    armed: boolean;
+    -- fault injection armed on an id bit (1) or a bank bit (2)
+    armed: 0..2;
     primary: core_t;
     shadow: core_t;
     delay: array[stage_t] of output_t;
     checked: output_t;
     blocked: boolean;
+    layout: boolean;
     recovery: recovery_t;
   end;
 
@@ -99,7 +114,12 @@ var
   latest: array[bank_t] of array[direction_t] of tag_t;
   resets_left: 0..RESETS;
   faults_left: 0..FAULTS;
+  word_faults_left: 0..WORD_FAULTS;
   recovered: boolean;
+  -- what the running walk passed: 1 a differing id or write flag, 2 the shadow's, 3 another
+  -- order; completed holds it for one step after the walk ends
+  walk_passed: 0..3;
+  completed: 0..3;
 
 -- helpers
 
@@ -108,6 +128,7 @@ begin
   o.kind := Idle;
   undefine o.tag;
   undefine o.flipped;
+  undefine o.bad;
   undefine o.bank;
   undefine o.override;
 end;
@@ -116,6 +137,9 @@ procedure clear_word(var w: word_t);
 begin
   undefine w.tag;
   undefine w.flipped;
+  undefine w.stored;
+  undefine w.bad;
+  undefine w.misfiled;
 end;
 
 procedure clear_core(var c: core_t);
@@ -133,6 +157,7 @@ begin
   undefine c.walk_offset;
   c.notified := false;
   undefine c.notified_bank;
+  c.skewed := false;
   clear_output(c.out);
 end;
 
@@ -203,14 +228,16 @@ begin
     undefine part.issued[s];
     part.halt[s] := false;
     part.flush[s] := false;
+    part.align[s] := false;
     part.pick[s] := BANKS;
     clear_output(part.delay[s]);
   end;
-  part.armed := false;
+  part.armed := 0;
   clear_core(part.primary);
   clear_core(part.shadow);
   clear_output(part.checked);
   part.blocked := false;
+  part.layout := false;
   part.recovery := Run;
 
   for t: tag_t do
@@ -274,6 +301,24 @@ begin
     return a.tag = b.tag & a.flipped = b.flipped & a.bank = b.bank & a.override = b.override;
   end;
   return a.tag = b.tag & a.flipped = b.flipped & a.bank = b.bank;
+end;
+
+-- The walk compares the id and write flag apart from the steps and their order. Where they
+-- differ, the primary's are taken unless its word fails the parity, and then the shadow's.
+-- After a request was filed under different banks the walks differ in order, so the primary's
+-- notice passes when both copies take a step of the same kind and its word passes the parity.
+-- A different request at the same step counts as a different id, although the two ids can be
+-- equal in the design.
+function walk_same(a: output_t; b: output_t; layout: boolean): boolean;
+begin
+  if a.kind != Flush | b.kind != Flush then
+    return same(a, b);
+  end;
+  if layout then
+    return !a.bad;
+  end;
+  return a.bank = b.bank & a.override = b.override
+       & ((a.tag = b.tag & a.flipped = b.flipped) | !a.bad | !b.bad);
 end;
 
 function word_has(w: word_t; t: tag_t): boolean;
@@ -342,11 +387,12 @@ end;
 -- issued: the bank of a checked issue notice, which marks the request whose credit may be
 -- blocked; its flush notice, the first of its bank in the walk, then carries the override
 procedure core_cycle(var c: core_t; arriving: word_t; retire: bank_t; issued: bank_t;
-                     halt: boolean; flush: boolean; choice: choice_t; var chosen: choice_t);
+                     halt: boolean; flush: boolean; align: boolean; choice: choice_t;
+                     var chosen: choice_t);
 var
   o: output_t;
   b: choice_t;
-  offset: count_t;
+  offset: fill_t;
   found: boolean;
   target: bank_t;
   overridden: boolean;
@@ -384,7 +430,8 @@ begin
     if found then
       o.kind := Flush;
       o.tag := c.word[b][offset].tag;
-      o.flipped := c.word[b][offset].flipped;
+      o.flipped := c.word[b][offset].stored;
+      o.bad := c.word[b][offset].bad;
       o.bank := b;
       o.override := c.notified & c.notified_bank = b;
       overridden := o.override;
@@ -397,7 +444,7 @@ begin
       -- the walk leaves the retire pointers to its own credits, which are still in the delay line
       o.kind := WalkDone;
       for k: bank_t do
-        assert c.issued[k] = c.live[k] "a word is never flushed by the walk";
+        assert c.issued[k] = c.live[k] | c.skewed "a word is never flushed by the walk";
       end;
       c.walk := false;
       undefine c.walk_bank;
@@ -435,31 +482,57 @@ begin
   end;
 
   -- retire from the checked credit
+  -- a skewed copy's retire pointer can pass its write pointer, which the alignment repairs
   if !isundefined(retire) then
-    assert c.issued[retire] > 0 "credit for a word that was neither issued nor walked";
-    if c.walk then
+    assert c.issued[retire] > 0 | c.skewed "credit for a word that was neither issued nor walked";
+    if c.walk & !c.skewed then
       assert c.walk_bank > retire | (c.walk_bank = retire & c.walk_offset > 0)
         "credit during the walk for a word not yet walked";
-      if c.walk_bank = retire then
-        c.walk_offset := c.walk_offset - 1;
+    end;
+    if c.walk & c.walk_bank = retire & c.walk_offset > 0 then
+      c.walk_offset := c.walk_offset - 1;
+    end;
+    if c.live[retire] > 0 then
+      for s: slot_t do
+        if s + 1 < c.live[retire] then
+          c.word[retire][s] := c.word[retire][s + 1];
+        end;
+      end;
+      clear_word(c.word[retire][c.live[retire] - 1]);
+      c.live[retire] := c.live[retire] - 1;
+      if c.issued[retire] > 0 then
+        c.issued[retire] := c.issued[retire] - 1;
       end;
     end;
-    for s: slot_t do
-      if s + 1 < c.live[retire] then
-        c.word[retire][s] := c.word[retire][s + 1];
-      end;
-    end;
-    clear_word(c.word[retire][c.live[retire] - 1]);
-    c.live[retire] := c.live[retire] - 1;
-    c.issued[retire] := c.issued[retire] - 1;
   end;
 
-  -- enqueue
+  -- the checked walk end restarts every queue empty, under halt
+  if align & halt then
+    assert !c.walk "alignment during the walk";
+    for k: bank_t do
+      assert c.live[k] = 0 | c.skewed "the alignment drops a live word";
+      for s: slot_t do
+        clear_word(c.word[k][s]);
+      end;
+      c.live[k] := 0;
+      c.issued[k] := 0;
+    end;
+    c.skewed := false;
+  end;
+
+  -- enqueue; the shadow files a word with a flipped bank bit under the other bank, and that
+  -- queue can then exceed the router's credits. The model appends the word where the SRAM
+  -- overwrites the queue's oldest word, which only a skewed copy's walk would read.
   if !isundefined(arriving.tag) then
     target := request[arriving.tag].bank;
+    if arriving.misfiled then
+      target := BANKS - 1 - target;
+      c.skewed := true;
+    end;
     assert !c.walk "request reaches a core during its walk";
-    assert c.live[target] < DEPTH "request for a full bank queue";
+    assert c.live[target] < DEPTH | c.skewed "request for a full bank queue";
     c.word[target][c.live[target]] := arriving;
+    c.word[target][c.live[target]].misfiled := false;
     c.live[target] := c.live[target] + 1;
   end;
 
@@ -471,7 +544,10 @@ begin
   reset_all();
   resets_left := RESETS;
   faults_left := FAULTS;
+  word_faults_left := WORD_FAULTS;
   recovered := false;
+  walk_passed := 0;
+  completed := 0;
 end;
 
 -- ingress fifo outputs
@@ -519,12 +595,51 @@ begin
   faults_left := 0;
 end;
 
-rule "arm fault injection"
-  faults_left > 0 & !part.armed & part.recovery != Frozen
+rule "arm fault injection on an id bit"
+  faults_left > 0 & word_faults_left > 0 & part.armed = 0 & part.recovery != Frozen
 ==>
 begin
-  part.armed := true;
+  part.armed := 1;
   faults_left := faults_left - 1;
+  word_faults_left := word_faults_left - 1;
+end;
+
+-- like an SRAM upset, the only fault of its run
+rule "arm fault injection on a bank bit"
+  faults_left = FAULTS & word_faults_left > 0 & part.armed = 0 & part.recovery != Frozen
+==>
+begin
+  part.armed := 2;
+  faults_left := 0;
+  word_faults_left := word_faults_left - 1;
+end;
+
+-- an upset of the id or write field of a live SRAM word in one copy; a word not yet picked is
+-- loaded into its head slot after the upset, so that copy also issues the upset value; it is
+-- the only fault of its run, which keeps the run within its time
+ruleset shadow: 0..1; b: bank_t; s: slot_t do
+  rule "SRAM upset of an id or write bit"
+    faults_left = FAULTS & word_faults_left > 0 & part.recovery != Frozen
+    & (shadow = 0 -> s < part.primary.live[b])
+    & (shadow = 1 -> s < part.shadow.live[b])
+  ==>
+  begin
+    faults_left := 0;
+    word_faults_left := word_faults_left - 1;
+    if shadow = 0 then
+      part.primary.word[b][s].stored := !part.primary.word[b][s].stored;
+      part.primary.word[b][s].bad := !part.primary.word[b][s].bad;
+      if s >= part.primary.issued[b] then
+        part.primary.word[b][s].flipped := part.primary.word[b][s].stored;
+      end;
+    else
+      part.shadow.word[b][s].stored := !part.shadow.word[b][s].stored;
+      part.shadow.word[b][s].bad := !part.shadow.word[b][s].bad;
+      if s >= part.shadow.issued[b] then
+        part.shadow.word[b][s].flipped := part.shadow.word[b][s].stored;
+      end;
+    end;
+  end;
 end;
 
 -- one sched_clk cycle of the channel
@@ -562,6 +677,8 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
     notice_bank: bank_t;
     notice_override: boolean;
     arriving: word_t;
+    enqueue_equal: boolean;
+    chosen_output: output_t;
   begin
     r := router;
     p := part;
@@ -572,6 +689,7 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
     undefine retire;
     undefine issued;
     faults_left := faults_left - upset - freeze;
+    completed := 0;
 
     -- data path receives the notice register and finds its request from bank, direction and
     -- override alone; the tag only checks the answer
@@ -621,6 +739,7 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
     switch p.checked.kind
     case Column1:
       assert p.recovery = Run "issue notice passes the comparator during recovery";
+      assert !p.checked.flipped "issue notice with another id or write flag than its request's";
       notice := p.checked.tag;
       notice_flush := false;
       notice_bank := p.checked.bank;
@@ -636,6 +755,7 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
     case Flush:
       t := p.checked.tag;
       assert p.recovery = Walk "flush notice outside the walk";
+      assert !p.checked.flipped "flush notice with another id or write flag than its request's";
       assert request[t].life = Inside & request[t].credit = Held
         "flush credit that the router does not expect";
       retire := request[t].bank;
@@ -702,11 +822,19 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
     if !isundefined(p.input) then
       part.shadow_input[0].tag := p.input;
       part.shadow_input[0].flipped := false;
+      part.shadow_input[0].stored := false;
+      part.shadow_input[0].bad := false;
+      part.shadow_input[0].misfiled := false;
     end;
     part.shadow_input[1] := p.shadow_input[0];
-    if p.armed & !isundefined(p.shadow_input[0].tag) then
-      part.shadow_input[1].flipped := true;
-      part.armed := false;
+    if p.armed != 0 & !isundefined(p.shadow_input[0].tag) then
+      if p.armed = 1 then
+        part.shadow_input[1].flipped := true;
+        part.shadow_input[1].stored := true;
+      else
+        part.shadow_input[1].misfiled := true;
+      end;
+      part.armed := 0;
     end;
     copy_bank(part.retire[0], retire);
     copy_bank(part.retire[1], p.retire[0]);
@@ -716,35 +844,68 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
     part.halt[1] := p.halt[0];
     part.flush[0] := p.recovery = FlushStart;
     part.flush[1] := p.flush[0];
+    part.align[0] := p.checked.kind = WalkDone;
+    part.align[1] := p.align[0];
 
     -- cores
     clear_word(arriving);
     if !isundefined(p.input) then
       arriving.tag := p.input;
       arriving.flipped := false;
+      arriving.stored := false;
+      arriving.bad := false;
+      arriving.misfiled := false;
     end;
     core_cycle(part.primary, arriving, retire, issued, halted(p.recovery),
-               p.recovery = FlushStart, choice, chosen);
+               p.recovery = FlushStart, p.checked.kind = WalkDone, choice, chosen);
     part.pick[0] := chosen;
     part.pick[1] := p.pick[0];
+    -- the retire and read pointers of a copy that filed a word under another bank stay apart
+    -- from its queues' contents, which the list model does not show, so it must be aligned
+    -- before the next request arrives
+    if !isundefined(p.shadow_input[1].tag) & !p.shadow_input[1].misfiled & !p.layout then
+      assert !p.shadow.skewed "a request reaches a copy whose queues still differ after its recovery";
+    end;
     core_cycle(part.shadow, p.shadow_input[1], p.retire[1], p.issued[1], p.halt[1],
-               p.flush[1], p.pick[1], replayed);
-    assert replayed = p.pick[1] "shadow cannot repeat the primary's pick";
+               p.flush[1], p.align[1], p.pick[1], replayed);
+    assert replayed = p.pick[1] | p.shadow.skewed "shadow cannot repeat the primary's pick";
 
     -- delay line and comparator
+    -- the port a writes are compared too, so a word filed under another bank is seen at once
     part.delay[0] := p.primary.out;
     part.delay[1] := p.delay[0];
-    equal := same(p.delay[1], p.shadow.out) & upset = 0;
-    cause := upset = 1;
+    enqueue_equal := isundefined(p.shadow_input[1].tag) | !p.shadow_input[1].misfiled;
+    chosen_output := p.delay[1];
+    if p.recovery = FlushStart | p.recovery = Walk then
+      equal := walk_same(p.delay[1], p.shadow.out, p.layout) & enqueue_equal & upset = 0;
+      if p.delay[1].kind = Flush & !p.layout & p.delay[1].bad then
+        chosen_output.tag := p.shadow.out.tag;
+        chosen_output.flipped := p.shadow.out.flipped;
+      end;
+    else
+      equal := same(p.delay[1], p.shadow.out) & enqueue_equal & upset = 0;
+    end;
+    cause := upset = 1 | !enqueue_equal | (p.shadow.skewed & p.layout);
     if carries_id(p.shadow.out) then
       cause := cause | p.shadow.out.flipped;
     end;
+    if carries_id(p.delay[1]) then
+      cause := cause | p.delay[1].flipped;
+    end;
     assert equal | cause "mismatch without a fault";
     if equal & !p.blocked & p.recovery != Frozen & freeze = 0 then
-      part.checked := p.delay[1];
+      part.checked := chosen_output;
+      if p.delay[1].kind = Flush & p.shadow.out.kind = Flush then
+        if p.delay[1].tag != p.shadow.out.tag | p.delay[1].bank != p.shadow.out.bank then
+          walk_passed := 3;
+        elsif p.delay[1].flipped != p.shadow.out.flipped & walk_passed < 2 then
+          walk_passed := p.delay[1].bad ? 2 : 1;
+        end;
+      end;
     else
       clear_output(part.checked);
     end;
+    part.layout := !enqueue_equal | (p.layout & (p.blocked | halted(p.recovery)));
     -- the block ends with the shadow's flush start, after the last command picked
     -- before the halt has left the delay line
     if !equal then
@@ -784,12 +945,17 @@ ruleset choice: choice_t; take: 0..1; settle: 0..2; upset: 0..1; freeze: 0..1 do
       elsif p.checked.kind = WalkDone then
         part.recovery := Run;
         recovered := true;
+        completed := walk_passed;
+        walk_passed := 0;
       end;
     else
     end;
     if freeze = 1 then
       part.recovery := Frozen;
       part.blocked := true;
+    end;
+    if part.recovery = Frozen then
+      walk_passed := 0;
     end;
   end;
 end;
@@ -839,3 +1005,12 @@ cover "a request queues behind an issued request of its bank"
 
 cover "a request is issued after a recovery"
   recovered & exists t: tag_t do request[t].noticed end;
+
+cover "a recovery completes after its walk passed a differing id or write flag"
+  completed = 1;
+
+cover "a recovery completes after its walk took the shadow's id and write flag, where the primary's word failed its parity"
+  completed = 2;
+
+cover "a recovery completes after the two walks ran in different orders"
+  completed = 3;
