@@ -3,7 +3,7 @@ FOURSTATE_RUN = python3 tests/fourstate/run_fourstate.py
 FOURSTATE_CHANNEL_NETLIST ?= build/sched_channel/6_final.v
 FOURSTATE_TOP_NETLIST ?= build/sched_top/6_final.v
 
-.PHONY: fourstate fourstate-eco fourstate-eco-bad-lanes fourstate-bad fourstate-bad-refresh fourstate-netlist fourstate-channel-netlist fourstate-top-netlist
+.PHONY: fourstate fourstate-eco fourstate-eco-bad-lanes fourstate-r12 fourstate-r12-bad-lanes fourstate-bad fourstate-bad-refresh fourstate-netlist fourstate-channel-netlist fourstate-top-netlist
 
 # four-state reset run on the RTL
 fourstate:
@@ -14,23 +14,34 @@ fourstate:
 fourstate-eco: eco-rtl
 	$(FOURSTATE_RUN) --rtl build/eco/rtl --work $(FOURSTATE_DIR)/eco --lane-reset
 
+# release 1.2 asserts the sched_clk reset at the second edge, so its lanes are checked after it
+fourstate-r12: release12-rtl
+	$(FOURSTATE_RUN) --rtl build/release12/rtl --work $(FOURSTATE_DIR)/release12 --lane-reset --lane-edges 2
+
 # passes only when the bench fails on the lane check alone, on exactly lane 1's phyupd_ack of
-# each DFI unit and write of each notice unit, in a copy of the ECO's RTL where those flops have
-# lost their reset (the sign-off's mutants 10 and 21, which the vote hides at the ports)
+# each DFI unit and write of each notice unit, in a copy of the RTL where those flops have lost
+# their reset (the sign-off's mutants 10 and 21 of release 1.1, which the vote hides at the ports):
+# $(1) RTL, $(2) work folder, $(3) lane options, $(4) target
+define fourstate_bad_lanes
+python3 tests/fourstate/drop_lane_reset.py $(1) $(2)/rtl
+@status=0; $(FOURSTATE_RUN) --rtl $(2)/rtl --work $(2) $(3) > $(2)/fourstate.log 2>&1 || status=$$?; \
+cat $(2)/fourstate.log; \
+fails=$$(grep -c '^FAIL ' $(2)/fourstate.log); \
+dfi=$$(grep -cE '^FAIL lanes: u_dfi_retime[0-3]\.g_lane\[1\]: unknown .*: held, phyupd_ack, state$$' $(2)/fourstate.log); \
+notice=$$(grep -cE '^FAIL lanes: u_notice_retime[0-3]\.g_lane\[1\]: unknown .*: held, state, write$$' $(2)/fourstate.log); \
+if [ $$status -eq 1 ] && [ $$fails -eq 8 ] && [ $$dfi -eq 4 ] && [ $$notice -eq 4 ]; then \
+  echo "$(4): the bench failed on lane 1's phyupd_ack and write in every unit and on nothing else"; \
+else \
+  echo "$(4): the bench did not fail on the lanes without reset alone (status $$status, $$fails FAIL lines)"; \
+  exit 1; \
+fi
+endef
+
 fourstate-eco-bad-lanes: eco-rtl
-	python3 tests/fourstate/drop_lane_reset.py build/eco/rtl $(FOURSTATE_DIR)/bad_lanes/rtl
-	@status=0; $(FOURSTATE_RUN) --rtl $(FOURSTATE_DIR)/bad_lanes/rtl --work $(FOURSTATE_DIR)/bad_lanes --lane-reset \
-	  > $(FOURSTATE_DIR)/bad_lanes/fourstate.log 2>&1 || status=$$?; \
-	cat $(FOURSTATE_DIR)/bad_lanes/fourstate.log; \
-	fails=$$(grep -c '^FAIL ' $(FOURSTATE_DIR)/bad_lanes/fourstate.log); \
-	dfi=$$(grep -cE '^FAIL lanes: u_dfi_retime[0-3]\.g_lane\[1\]: unknown .*: held, phyupd_ack, state$$' $(FOURSTATE_DIR)/bad_lanes/fourstate.log); \
-	notice=$$(grep -cE '^FAIL lanes: u_notice_retime[0-3]\.g_lane\[1\]: unknown .*: held, state, write$$' $(FOURSTATE_DIR)/bad_lanes/fourstate.log); \
-	if [ $$status -eq 1 ] && [ $$fails -eq 8 ] && [ $$dfi -eq 4 ] && [ $$notice -eq 4 ]; then \
-	  echo "fourstate-eco-bad-lanes: the bench failed on lane 1's phyupd_ack and write in every unit and on nothing else"; \
-	else \
-	  echo "fourstate-eco-bad-lanes: the bench did not fail on the lanes without reset alone (status $$status, $$fails FAIL lines)"; \
-	  exit 1; \
-	fi
+	$(call fourstate_bad_lanes,build/eco/rtl,$(FOURSTATE_DIR)/bad_lanes,--lane-reset,$@)
+
+fourstate-r12-bad-lanes: release12-rtl
+	$(call fourstate_bad_lanes,build/release12/rtl,$(FOURSTATE_DIR)/bad_lanes_r12,--lane-reset --lane-edges 2,$@)
 
 # passes only when the bench fails on the fault group alone, in a copy of the RTL whose
 # fault_channel register has lost its reset

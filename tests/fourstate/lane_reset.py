@@ -1,12 +1,13 @@
 """Reset state of the voted lanes, read from the four-state run's dump.
 
 Each lane flop of the DFI and notice retiming units takes its reset value from the sched_clk
-reset (Pulsatilla-SCHED specification, Release 1.1, Resets and scan), which is asserted
-asynchronously (Pulsatilla-SCHED interface specification). At a quarter of the first sched_clk
-cycle the resets are asserted and no clock edge has come, so a flop without its reset is still
-unknown there. The vote hides
-such a flop at the ports, since the other two lanes outvote it, and one clock edge in reset then
-loads the reset value from the partition, so only the lanes themselves show it.
+reset (Pulsatilla-SCHED specification, Release 1.1, Resets and scan). In release 1.1 that reset is
+asserted at once, so at a quarter of the first sched_clk cycle, before any clock edge, a flop
+without its reset is still unknown. In release 1.2 it is asserted at the second edge, and a quarter
+of a cycle after the next falling edge such a flop still holds the unknown value that it loaded
+from the partition, which leaves its reset at the same edge. The vote hides such a flop at the
+ports, since the other two lanes outvote it, and one more clock edge in reset loads the reset value
+from the partition, so only the lanes themselves show it.
 """
 import re
 from pathlib import Path
@@ -58,8 +59,9 @@ def read_dump(path, check_time_ns):
     return values, changes
 
 
-def check(dump, check_time_ns):
-    """PASS and FAIL lines for every unit and lane."""
+def check(dump, check_time_ns, edges=0):
+    """PASS and FAIL lines for every unit and lane, after exactly edges rising clock edges."""
+    when = "before the first clock edge" if edges == 0 else f"after {edges} clock edges"
     if not dump.exists():
         return [f"FAIL lanes: no dump {dump}"]
     try:
@@ -86,14 +88,14 @@ def check(dump, check_time_ns):
             continue
         rises = [time for time, value in clk[0] if value == "1" and time <= check_time_ns]
         reset = [value for time, value in rst[0] if time <= check_time_ns]
-        if rises or not reset or reset[-1] != "0":
-            lines.append(f"FAIL lanes: {unit} at {check_time_ns:.3f} ns is not in reset before the first clock edge")
+        if len(rises) != edges or not reset or reset[-1] != "0":
+            lines.append(f"FAIL lanes: {unit} at {check_time_ns:.3f} ns is not in reset {when}")
             continue
         for lane in range(LANES):
             unknown = sorted(name for name, value in scopes[lane].items() if re.search(r"[xz]", value))
             if unknown:
-                lines.append(f"FAIL lanes: {unit}.g_lane[{lane}]: unknown at {check_time_ns:.3f} ns, in reset before "
-                             f"the first clock edge: {', '.join(unknown)}")
+                lines.append(f"FAIL lanes: {unit}.g_lane[{lane}]: unknown at {check_time_ns:.3f} ns, in reset {when}: "
+                             f"{', '.join(unknown)}")
         names = set().union(*[set(scopes[lane]) for lane in range(LANES)])
         differ = sorted(name for name in names
                         if len({scopes[lane].get(name) for lane in range(LANES)}) > 1
@@ -104,7 +106,7 @@ def check(dump, check_time_ns):
         size = len(scopes[0])
         if not any(line.startswith(f"FAIL lanes: {unit}") for line in lines):
             lines.append(f"PASS lanes: {unit}: {LANES} lanes of {size} signals each, known and equal at "
-                         f"{check_time_ns:.3f} ns, in reset before the first clock edge")
+                         f"{check_time_ns:.3f} ns, in reset {when}")
     if checked != len(UNITS):
         lines.append(f"FAIL lanes: {checked} of {len(UNITS)} units could be checked")
     return lines

@@ -27,8 +27,9 @@ ROUTER_SELECTS = 2
 # scan_out is defined only in shift mode, where the scan shift check covers it
 NOT_JUDGED = {"scan_out"}
 
-# the lanes' check time: a quarter of the bench's sched_clk period of 7.142 ns
-LANE_CHECK_NS = 7.142 / 4
+# the lanes' check time: a quarter of the bench's sched_clk period of 7.142 ns into the cycle
+# after the given number of rising edges, the first of which comes at half a period
+SCHED_PERIOD_NS = 7.142
 
 
 def fail(message):
@@ -102,7 +103,9 @@ def main():
     parser.add_argument("--expect-commands", type=Path, help="run log whose DFI commands this run must repeat (the RTL run's)")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the build and for the run")
     parser.add_argument("--lane-reset", action="store_true",
-                        help="also check the voted lanes of the ECO's retiming units in reset, before the first clock edge")
+                        help="also check the voted lanes of the retiming units in reset, before the first clock edge")
+    parser.add_argument("--lane-edges", type=int, default=0,
+                        help="check the lanes after this many sched_clk edges, where the reset is asserted at an edge")
     args = parser.parse_args()
 
     work = args.work.resolve()
@@ -189,9 +192,8 @@ def main():
                 detail = f"expected '{difference[0]}', got '{difference[1]}'"
             checks.append(f"FAIL commands: {detail}")
 
-    # a quarter of the first sched_clk cycle, whose first rising edge comes at half a period
     if args.lane_reset:
-        checks += lane_reset.check(dump, LANE_CHECK_NS)
+        checks += lane_reset.check(dump, SCHED_PERIOD_NS * (args.lane_edges + 0.25), args.lane_edges)
 
     failed = [line for line in checks if line.startswith("FAIL ")]
     print("\n".join(checks))

@@ -1,0 +1,86 @@
+RECOVERY_WALK_DIR ?= build/recovery_walk
+RECOVERY_WALK_RTL ?= build/release12/rtl
+RECOVERY_WALK_DEPTHS = 2 3
+RECOVERY_WALK_TIMEOUT = 120
+RECOVERY_WALK_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RECOVERY_WALK_BENCH = tests/recovery_walk/recovery_walk_tb.sv
+
+# cases that end in a frozen channel before the repair, and the row and line cases, which recover
+RECOVERY_WALK_FAULTS = id_bit25_banks1 id_bit25_banks4 write_bit30_banks2 write_bit30_banks3 bank_bit14_banks3 \
+  bank_bit15_banks4 bank_bit16_banks1 bank_bit16_banks2 sram_id_primary_queued sram_id_shadow_queued \
+  sram_write_primary_queued sram_write_shadow_queued sram_id_primary_head sram_write_shadow_head
+RECOVERY_WALK_CONTROLS = row_bit3_banks2 line_bit19_banks3
+RECOVERY_WALK_BAD_EXPECT = $(subst ; ,;,$(strip $(foreach depth,$(RECOVERY_WALK_DEPTHS),\
+  $(foreach case,$(RECOVERY_WALK_FAULTS),^BENCH FAIL depth$(depth) $(case): fault_frozen rose;)\
+  $(foreach case,$(RECOVERY_WALK_CONTROLS),^note: depth$(depth) $(case) passed;))^BENCH FAIL [0-9]+ errors in))
+
+# the bench's own bad inputs, on the row and line cases of the RTL before the repair
+RECOVERY_WALK_BREAKS = walk refresh column timing
+RECOVERY_WALK_BREAK_EXPECT_walk = ^BENCH FAIL depth3 row_bit3_banks2: flush notice 0 of the walk is;^BENCH FAIL depth3 line_bit19_banks3: flush notice 0 of the walk is
+RECOVERY_WALK_BREAK_EXPECT_refresh = ^BENCH FAIL depth3 row_bit3_banks2: the recovery issued 0 REF;^BENCH FAIL depth3 line_bit19_banks3: the recovery issued 0 REF
+RECOVERY_WALK_BREAK_EXPECT_column = ^BENCH FAIL depth3 row_bit3_banks2: first column command address;^BENCH FAIL depth3 row_bit3_banks2: second column command READ
+RECOVERY_WALK_BREAK_EXPECT_timing = ^BENCH FAIL depth3 row_bit3_banks2: recovery.s PRE all in cycle [0-9]+, the specification.s recovery gives;\
+^BENCH FAIL depth3 row_bit3_banks2: recovery.s REF 5 cycles after its PRE all;\
+^BENCH FAIL depth3 row_bit3_banks2: [A-Z]+ [0-9]+ cycles after REF, t_rfc is 56
+
+.PHONY: recovery-walk recovery-walk-before recovery-walk-bad
+
+# $(1) RTL folder, $(2) output folder; one build and run for each HEAD_DEPTH. A build that fails
+# or a run past its time leaves a log without its last BENCH line.
+define recovery_walk_runs
+rm -rf $(2); mkdir -p $(2); for depth in $(RECOVERY_WALK_DEPTHS); do \
+  iverilog -g2012 -s recovery_walk_tb -P recovery_walk_tb.HEAD_DEPTH=$$depth -o $(2)/depth$$depth.vvp \
+    $(RECOVERY_WALK_BENCH) $(1)/*.sv $(RECOVERY_WALK_MODELS) > $(2)/build$$depth.log 2>&1 || \
+    { grep -iE "error" $(2)/build$$depth.log | head -20; echo "recovery-walk: build of depth $$depth failed"; continue; }; \
+  timeout $(RECOVERY_WALK_TIMEOUT) vvp -n $(2)/depth$$depth.vvp $(3) > $(2)/depth$$depth.log 2>&1 || \
+    echo "recovery-walk: depth $$depth stopped with status $$? (a time-out is 124)" >> $(2)/depth$$depth.log; \
+done
+endef
+
+# $(1) output folder: the last BENCH line of every run
+define recovery_walk_verdicts
+for depth in $(RECOVERY_WALK_DEPTHS); do \
+  last=$$(grep -E "^BENCH (PASS|FAIL)" $(1)/depth$$depth.log 2>/dev/null | tail -n 1); \
+  echo "$@: depth $$depth: $${last:-no verdict}"; \
+done
+endef
+
+# the repaired RTL: every case of both depths passes
+recovery-walk: release12-rtl
+	@$(call recovery_walk_runs,$(RECOVERY_WALK_RTL),$(RECOVERY_WALK_DIR)/release12)
+	@failed=0; for depth in $(RECOVERY_WALK_DEPTHS); do \
+	  log=$(RECOVERY_WALK_DIR)/release12/depth$$depth.log; \
+	  grep -E "^BENCH FAIL" $$log 2>/dev/null | head -20; \
+	  last=$$(grep -E "^BENCH (PASS|FAIL)" $$log 2>/dev/null | tail -n 1); \
+	  [ "$$last" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log || failed=1; \
+	done; \
+	$(call recovery_walk_verdicts,$(RECOVERY_WALK_DIR)/release12); exit $$failed
+
+# the RTL before the repair: each ID, write, bank and SRAM case freezes the channel at both depths,
+# while the row and line cases recover
+recovery-walk-before: eco-rtl
+	@$(call recovery_walk_runs,$(ECO_COPY)/rtl,$(RECOVERY_WALK_DIR)/before)
+	@cat $(RECOVERY_WALK_DIR)/before/depth*.log > $(RECOVERY_WALK_DIR)/before/all.log; \
+	$(call recovery_walk_verdicts,$(RECOVERY_WALK_DIR)/before); \
+	missing=0; patterns='$(RECOVERY_WALK_BAD_EXPECT)'; IFS=';'; for pattern in $$patterns; do \
+	  grep -qE "$$pattern" $(RECOVERY_WALK_DIR)/before/all.log || { echo "$@: no line matches '$$pattern'"; missing=1; }; \
+	done; unset IFS; \
+	if grep -q "^BENCH PASS" $(RECOVERY_WALK_DIR)/before/all.log; then echo "$@: the bench passed"; missing=1; fi; \
+	if [ $$missing -eq 0 ]; then \
+	  echo "$@: the bench failed as expected, $$(grep -c '^BENCH FAIL' $(RECOVERY_WALK_DIR)/before/all.log) fail lines"; \
+	else exit 1; fi
+
+# each bad input makes the row and line cases fail with its lines
+recovery-walk-bad: eco-rtl
+	@$(foreach bad,$(RECOVERY_WALK_BREAKS),$(call recovery_walk_runs,$(ECO_COPY)/rtl,$(RECOVERY_WALK_DIR)/break_$(bad),+break=$(bad));)
+	@failed=0; \
+	$(foreach bad,$(RECOVERY_WALK_BREAKS),log=$(RECOVERY_WALK_DIR)/break_$(bad)/depth3.log; missing=0; \
+	  grep -qE "^BENCH FAIL [0-9]+ errors in" $$log || { echo "$@: $(bad): the run did not finish"; missing=1; }; \
+	  patterns='$(subst ; ,;,$(RECOVERY_WALK_BREAK_EXPECT_$(bad)))'; IFS=';'; for pattern in $$patterns; do \
+	    grep -qE "$$pattern" $$log || { echo "$@: $(bad): no line matches '$$pattern'"; missing=1; }; \
+	  done; unset IFS; \
+	  if [ $$missing -eq 0 ]; then echo "$@: $(bad): the row and line cases failed as expected"; else failed=1; fi;) \
+	exit $$failed
