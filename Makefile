@@ -10,10 +10,11 @@ export NUM_CORES
 FLOW_CORES ?= 4
 FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 
-# The released top's RTL and bench are held by the lock, so CI runs the bench and mutants of the
-# delivered top, the ECO (doc/signoff.rst).
-CI_PARTS = bench-eco bench-channel mutants-eco upset upset-eco proofs fourstate fourstate-eco fourstate-eco-bad-lanes fourstate-bad \
-  fourstate-bad-refresh place-channel early-channel early-top check-floorplan scan-check
+# The released RTL and bench are held by the lock, so CI runs the bench and mutants of the
+# delivered design, release 1.2, and its flow (doc/signoff.rst).
+CI_PARTS = bench-r12 bench-channel-r12 mutants-r12 inject-precharge inject-precharge-before copy-status copy-status-before \
+  reset-edge reset-edge-before recovery-walk recovery-walk-before upset upset-eco proofs fourstate fourstate-r12 \
+  fourstate-r12-bad-lanes fourstate-bad fourstate-bad-refresh place-channel early-channel early-top check-floorplan scan-check
 
 # each part runs even when an earlier one failed, and the last line counts them
 ci:
@@ -28,7 +29,11 @@ include tests/fourstate/fourstate.mk
 include tests/upset/upset.mk
 include tests/proofs/proofs.mk
 include eco/eco.mk
-include eco/layout.mk
+include eco/release12.mk
+include tests/inject_precharge/inject_precharge.mk
+include tests/copy_status/copy_status.mk
+include tests/reset_edge/reset_edge.mk
+include tests/recovery_walk/recovery_walk.mk
 include tests/upset_eco/upset_eco.mk
 
 # testbench on the RTL, at both levels
@@ -48,28 +53,29 @@ mutants-channel:
 vectors:
 	python3 model/sched_ref.py
 
-# flow through global placement
-place-channel:
-	$(FLOW) LEVEL=sched_channel place
+# flow through global placement, on the delivered RTL
+place-channel: release12-root
+	$(RELEASE12_FLOW) LEVEL=sched_channel place
 
 place-top: place-channel
-	$(FLOW) LEVEL=sched_channel views
-	$(FLOW) LEVEL=sched_top place
+	$(RELEASE12_FLOW) LEVEL=sched_channel views
+	$(RELEASE12_FLOW) LEVEL=sched_top place
 
 check-floorplan: place-channel
-	$(FLOW) LEVEL=sched_channel check-floorplan
+	$(RELEASE12_FLOW) LEVEL=sched_channel check-floorplan
 
 scan-check: place-channel
-	$(FLOW) LEVEL=sched_channel scan-check
+	$(RELEASE12_FLOW) LEVEL=sched_channel scan-check
 
 # constraints of each level before routing; the top is judged on its netlist
 early-channel: place-channel
-	$(SIGNOFF) run signoff/sched_channel.toml -j $(NUM_CORES) --early build/sched_channel/2_place.odb --out $(SIGNOFF_OUT)/early-sched_channel
+	$(SIGNOFF) run signoff/sched_channel_r12.toml -j $(NUM_CORES) --early $(RELEASE12)/sched_channel/2_place.odb \
+	  --out $(SIGNOFF_OUT)/early-sched_channel_r12
 
 early-top: place-channel
-	$(FLOW) LEVEL=sched_channel views
-	$(FLOW) LEVEL=sched_top synth
-	$(SIGNOFF) run signoff/sched_top.toml -j $(NUM_CORES) --early build/sched_top/synth.v --out $(SIGNOFF_OUT)/early-sched_top
+	$(RELEASE12_FLOW) LEVEL=sched_channel views
+	$(RELEASE12_FLOW) LEVEL=sched_top synth
+	$(SIGNOFF) run signoff/sched_top_r12.toml -j $(NUM_CORES) --early $(RELEASE12)/sched_top/synth.v --out $(SIGNOFF_OUT)/early-sched_top_r12
 
 # protocol and pipeline models (rumur), outside CI
 model:
@@ -84,22 +90,24 @@ OPENROAD ?= openroad
 STA ?= sta
 PYTHON ?= python3
 CHECKS_OUT ?= build/checks
-CHANNEL_DIR ?= build/sched_channel
-RELEASED_TOP_DIR ?= build/sched_top
-TOP_DIR ?= build/sched_top_eco
+CHANNEL_DIR ?= build/release12/sched_channel
+TOP_DIR ?= build/release12/sched_top
+BLOCK_ROOT ?= $(patsubst %/,%,$(dir $(CHANNEL_DIR)))
 CHANNEL_STAGE ?= 6_final
 TOP_STAGE ?= 6_final
 
-BUILD_ITEMS = build-channel build-top build-eco
+BUILD_ITEMS = build-channel build-top
 SIGNOFF_ITEMS = signoff-channel signoff-top
 CHECK_ITEMS = check-flat-timing check-skew-channel check-skew-channel-fast check-skew-top check-skew-top-shift check-hold-buffers-channel \
-  check-hold-buffers-released-top check-hold-buffers-top check-floorplan-channel check-floorplan-top check-scan-channel check-scan-top \
+  check-hold-buffers-top check-floorplan-channel check-floorplan-top check-scan-channel check-scan-top \
   check-clock-slew check-lanes
 HANDOFF_ITEMS = views check-timing-model
 BAD_ITEMS = bad-timing-model bad-flat-timing bad-skew-channel bad-skew-top bad-hold-buffers bad-floorplan-channel bad-floorplan-top \
   bad-scan-channel bad-scan-top bad-clock-slew bad-lanes
 
-.PHONY: signoff own-checks own-checks-bad signoff-released-top $(BUILD_ITEMS) $(SIGNOFF_ITEMS) $(CHECK_ITEMS) $(BAD_ITEMS)
+RELEASED_ITEMS = build-released-channel build-released-top signoff-released-channel signoff-released-top
+
+.PHONY: signoff signoff-released own-checks own-checks-bad $(BUILD_ITEMS) $(SIGNOFF_ITEMS) $(RELEASED_ITEMS) $(CHECK_ITEMS) $(BAD_ITEMS)
 
 # An item's log is $(CHECKS_OUT)/ITEM.log, and its last line stands beside the item's result.
 define run_items
@@ -121,41 +129,44 @@ endef
 signoff:
 	$(call run_items,signoff,$(BUILD_ITEMS) $(SIGNOFF_ITEMS) $(CHECK_ITEMS) $(HANDOFF_ITEMS))
 
+# release 1.0, from rtl/ into build/sched_channel and build/sched_top
+signoff-released:
+	$(call run_items,signoff-released,$(RELEASED_ITEMS))
+
 own-checks:
 	$(call run_items,own-checks,$(CHECK_ITEMS))
 
 own-checks-bad:
 	$(call run_items,own-checks-bad,$(BAD_ITEMS))
 
-# each level to GDS, the partition's views from its routed database
-build-channel:
+# each level of release 1.2 to GDS, the partition's views from its routed database
+build-channel build-top: build-%:
+	@mkdir -p $(CHECKS_OUT)
+	$(MAKE) --no-print-directory release12-$* > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; tail -n 20 $(CHECKS_OUT)/$@.log; exit $$status
+
+# each level of release 1.0
+build-released-channel:
 	@mkdir -p $(CHECKS_OUT)
 	$(FLOW) LEVEL=sched_channel synth floorplan place cts global-route route final gds views-final \
 	  > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; tail -n 20 $(CHECKS_OUT)/$@.log; exit $$status
 
-build-top:
+build-released-top:
 	@mkdir -p $(CHECKS_OUT)
 	$(FLOW) LEVEL=sched_top VIEW_STAGE=6_final synth floorplan place cts global-route route final gds \
 	  > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; tail -n 20 $(CHECKS_OUT)/$@.log; exit $$status
 
-# the ECO of the released top, from its final database
-build-eco:
-	@mkdir -p $(CHECKS_OUT)
-	$(MAKE) --no-print-directory eco > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; tail -n 20 $(CHECKS_OUT)/$@.log; exit $$status
-
 # only SIGNOFF PASS counts here; OPEN leaves the level unsigned. SIGNOFF_FLAGS=--release applies
 # the release bars, which leave out the extra benches and allow nothing open.
 SIGNOFF_FLAGS ?=
-$(SIGNOFF_ITEMS) signoff-released-top: signoff-%:
+$(SIGNOFF_ITEMS) signoff-released-channel signoff-released-top: signoff-%:
 	@mkdir -p $(CHECKS_OUT) $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/$(SIGNOFF_NAME_$*).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$*) \
 	  > $(CHECKS_OUT)/$@.log 2>&1; tail -n 1 $(CHECKS_OUT)/$@.log
 	@grep -q "^SIGNOFF PASS" $(CHECKS_OUT)/$@.log
 
-# the top that release 1.1 delivers is the ECO of the released 1.0 top, which keeps its own
-# sign-off target outside make signoff
-SIGNOFF_NAME_channel = sched_channel
-SIGNOFF_NAME_top = sched_top_eco
+SIGNOFF_NAME_channel = sched_channel_r12
+SIGNOFF_NAME_top = sched_top_r12
+SIGNOFF_NAME_released-channel = sched_channel
 SIGNOFF_NAME_released-top = sched_top
 
 # flat timing, one session for each mode
@@ -177,7 +188,7 @@ check-flat-timing:
 # tcl checks on one level's database: $(1) script, $(2) level, $(3) folder, $(4) stage
 define level_check
 @mkdir -p $(CHECKS_OUT)
-@LEVEL=$(2) BUILD_DIR=$(3) STAGE=$(4) LOG_DIR=$(3) NUM_CORES=$(NUM_CORES) $(OPENROAD) -no_init -exit scripts/$(1).tcl \
+@LEVEL=$(2) BUILD_DIR=$(3) STAGE=$(4) LOG_DIR=$(3) BLOCK_ROOT=$(BLOCK_ROOT) NUM_CORES=$(NUM_CORES) $(OPENROAD) -no_init -exit scripts/$(1).tcl \
   > $(CHECKS_OUT)/$@.full.log 2>&1; status=$$?; \
   grep -vE "^(\[(INFO|WARNING) |OpenROAD |Features |This program|Components of)" $(CHECKS_OUT)/$@.full.log > $(CHECKS_OUT)/$@.log; \
   grep -E "^(PASS|FAIL|NOTE|check_)" $(CHECKS_OUT)/$@.log; \
@@ -203,9 +214,6 @@ check-hold-buffers-channel:
 
 check-hold-buffers-top:
 	$(call level_check,check_hold_buffers,sched_top,$(TOP_DIR),$(TOP_STAGE))
-
-check-hold-buffers-released-top:
-	$(call level_check,check_hold_buffers,sched_top,$(RELEASED_TOP_DIR),$(TOP_STAGE))
 
 check-floorplan-channel:
 	$(call level_check,check_floorplan,sched_channel,$(CHANNEL_DIR),$(CHANNEL_STAGE))
@@ -338,10 +346,10 @@ bad-clock-slew:
 # runs after the signoff items. Each step logs to $(VIEWS_OUT)/logs, and the first that fails stops
 # the target.
 VIEWS_OUT ?= build/views
-CHANNEL_PARASITICS ?= $(SIGNOFF_OUT)/sched_channel/parasitics
-TOP_PARASITICS ?= $(SIGNOFF_OUT)/sched_top_eco/parasitics
-CHANNEL_REPORT ?= $(SIGNOFF_OUT)/sched_channel/report.json
-TOP_REPORT ?= $(SIGNOFF_OUT)/sched_top_eco/report.json
+CHANNEL_PARASITICS ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME_channel)/parasitics
+TOP_PARASITICS ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME_top)/parasitics
+CHANNEL_REPORT ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME_channel)/report.json
+TOP_REPORT ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME_top)/report.json
 VIEW_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEW_MODES = func shift
 
@@ -370,7 +378,7 @@ define view_step
 @$(2) > $(VIEWS_OUT)/logs/$(1).log 2>&1 || { tail -n 20 $(VIEWS_OUT)/logs/$(1).log; echo "views: $(1) failed"; exit 1; }
 endef
 
-view_env = LEVEL=$(VIEW_LEVEL_$(1)) BUILD_DIR=$(LEVEL_DIR_$(1)) STAGE=$(LEVEL_STAGE_$(1)) NUM_CORES=$(NUM_CORES)
+view_env = LEVEL=$(VIEW_LEVEL_$(1)) BUILD_DIR=$(LEVEL_DIR_$(1)) STAGE=$(LEVEL_STAGE_$(1)) BLOCK_ROOT=$(BLOCK_ROOT) NUM_CORES=$(NUM_CORES)
 
 # the partition goes first, since the top's antenna figures read its abstract
 views-top: views-channel

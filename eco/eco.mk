@@ -7,35 +7,41 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-rtl bench-eco mutants-eco
 
+# $(1) source folder, $(2) patches in order, $(3) copy folder, $(4) target name, $(5) the copy's
+# subfolder, which is also the one folder that the patches may write
+define patched_copy
+@mkdir -p $(3)
+@sources=$$(sha256sum $(1)/*.sv $(2) | sha256sum | cut -d ' ' -f 1); \
+	copy=$$(cd $(3) && sha256sum $(5)/*.sv 2>/dev/null | sha256sum | cut -d ' ' -f 1); \
+	if [ -f $(3)/$(5).sha256 ] && [ "$$(cat $(3)/$(5).sha256)" = "$$sources $$copy" ]; then \
+	  echo "$(4): $(3)/$(5) is up to date"; exit 0; fi; \
+	rm -rf $(3)/$(5).sha256 $(3)/work; \
+	mkdir -p $(3)/work/$(5); \
+	cp $(1)/*.sv $(3)/work/$(5)/; \
+	for patch in $(2); do \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(3)/work -i $(CURDIR)/$$patch \
+	    > $(3)/patch.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -qE '^Hunk #' $(3)/patch.log; then \
+	    cat $(3)/patch.log; echo "$(4): $$patch does not apply exactly"; rm -rf $(3)/$(5); exit 1; fi; \
+	  echo "$(4): $$patch applied"; \
+	done; \
+	outside=$$(find $(3)/work -type f ! -path '$(3)/work/$(5)/*.sv'); \
+	if [ -n "$$outside" ]; then echo "$(4): a patch writes outside $(5)/: $$outside"; rm -rf $(3)/$(5); exit 1; fi; \
+	mkdir -p $(3)/$(5); \
+	for file in $(3)/work/$(5)/*.sv; do \
+	  cmp -s $$file $(3)/$(5)/$${file##*/} || cp $$file $(3)/$(5)/; \
+	done; \
+	for file in $(3)/$(5)/*; do \
+	  [ -f $(3)/work/$(5)/$${file##*/} ] || rm -f $$file; \
+	done; \
+	rm -rf $(3)/work; \
+	copy=$$(cd $(3) && sha256sum $(5)/*.sv | sha256sum | cut -d ' ' -f 1); \
+	echo "$$sources $$copy" > $(3)/$(5).sha256; \
+	echo "$(4): $(3)/$(5) written, $$(ls $(3)/$(5)/*.sv | wc -l) files"
+endef
+
 eco-rtl:
-	@mkdir -p $(ECO_COPY)
-	@sources=$$(sha256sum rtl/*.sv $(ECO_PATCHES) | sha256sum | cut -d ' ' -f 1); \
-	copy=$$(cd $(ECO_COPY) && sha256sum rtl/*.sv 2>/dev/null | sha256sum | cut -d ' ' -f 1); \
-	if [ -f $(ECO_COPY)/rtl.sha256 ] && [ "$$(cat $(ECO_COPY)/rtl.sha256)" = "$$sources $$copy" ]; then \
-	  echo "eco-rtl: $(ECO_COPY)/rtl is up to date"; exit 0; fi; \
-	rm -rf $(ECO_COPY)/rtl.sha256 $(ECO_COPY)/work; \
-	mkdir -p $(ECO_COPY)/work/rtl; \
-	cp rtl/*.sv $(ECO_COPY)/work/rtl/; \
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO_COPY)/work -i $(CURDIR)/$$patch \
-	    > $(ECO_COPY)/patch.log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] || grep -qE '^Hunk #' $(ECO_COPY)/patch.log; then \
-	    cat $(ECO_COPY)/patch.log; echo "eco-rtl: $$patch does not apply exactly"; rm -rf $(ECO_COPY)/rtl; exit 1; fi; \
-	  echo "eco-rtl: $$patch applied"; \
-	done; \
-	outside=$$(find $(ECO_COPY)/work -type f ! -path '$(ECO_COPY)/work/rtl/*.sv'); \
-	if [ -n "$$outside" ]; then echo "eco-rtl: a patch writes outside rtl/: $$outside"; rm -rf $(ECO_COPY)/rtl; exit 1; fi; \
-	mkdir -p $(ECO_COPY)/rtl; \
-	for file in $(ECO_COPY)/work/rtl/*.sv; do \
-	  cmp -s $$file $(ECO_COPY)/rtl/$${file##*/} || cp $$file $(ECO_COPY)/rtl/; \
-	done; \
-	for file in $(ECO_COPY)/rtl/*; do \
-	  [ -f $(ECO_COPY)/work/rtl/$${file##*/} ] || rm -f $$file; \
-	done; \
-	rm -rf $(ECO_COPY)/work; \
-	copy=$$(cd $(ECO_COPY) && sha256sum rtl/*.sv | sha256sum | cut -d ' ' -f 1); \
-	echo "$$sources $$copy" > $(ECO_COPY)/rtl.sha256; \
-	echo "eco-rtl: $(ECO_COPY)/rtl written, $$(ls $(ECO_COPY)/rtl/*.sv | wc -l) files"
+	$(call patched_copy,rtl,$(ECO_PATCHES),$(ECO_COPY),eco-rtl,rtl)
 
 # testbench and mutants on the patched RTL
 bench-eco: eco-rtl

@@ -19,16 +19,25 @@ set tie_low {sg13g2_tielo L_LO}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 
+# a hardened block's views sit in its build folder, under BLOCK_ROOT when a release is built elsewhere
+proc block_views {master} {
+  set root build
+  if {[info exists ::env(BLOCK_ROOT)]} {
+    set root $::env(BLOCK_ROOT)
+  }
+  return $root/$master/views
+}
+
 proc macro_lef {master} {
   if {[string match RM_IHPSG13_* $master]} {
     return $::sram_dir/lef/$master.lef
   }
-  return build/$master/views/$master.lef
+  return [block_views $master]/$master.lef
 }
 
 proc macro_lib {master corner} {
   if {[string match RM_IHPSG13_* $master]} {
     return $::sram_dir/lib/${master}_$::sram_corner($corner).lib
   }
-  return build/$master/views/${master}_$corner.lib
+  return [block_views $master]/${master}_$corner.lib
 }

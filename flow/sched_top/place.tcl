@@ -14,14 +14,16 @@ proc is_buffer_cell {inst} {
   return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
 }
 
-# The south cells: everything reached from a DFI port through buffers and inverters, which ends
-# at the dfi_retime registers, and the buffers and inverters in front of those registers' data pins.
-# A register that resets to one is mapped with an inverter on each side, so the chains are followed.
+# The south cells: everything reached from a DFI port through combinational cells, which ends at
+# the dfi_retime registers, and the buffers and inverters in front of those registers' data pins.
+# The combinational cells are the lanes' votes and compares, and the inverters on each side of a
+# register that resets to one. Nets of more than south_fanout pins (resets, enables) are not followed.
+set south_fanout 20
 proc other_nets {inst net} {
   set nets {}
   foreach pin [$inst getITerms] {
     set other [$pin getNet]
-    if {$other ne "NULL" && $other ne $net && [$other getSigType] eq "SIGNAL"} {
+    if {$other ne "NULL" && $other ne $net && [$other getSigType] eq "SIGNAL" && [$other getITermCount] <= $::south_fanout} {
       lappend nets $other
     }
   }
@@ -40,10 +42,10 @@ while {[llength $queue]} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] || [dict exists $south_cells [$inst getName]]} continue
     dict set south_cells [$inst getName] 1
-    if {[is_buffer_cell $inst]} {
-      lappend queue {*}[other_nets $inst $net]
-    } else {
+    if {[[$inst getMaster] isSequential]} {
       lappend registers $inst
+    } else {
+      lappend queue {*}[other_nets $inst $net]
     }
   }
 }
