@@ -332,9 +332,9 @@ specification alone, by working cases through it. The findings and what became o
      - low
      - An upset of ``fault_recovery`` from 1 to 0 during a walk lets the router send a request
        into a halted channel.
-     - Open. On the RTL each such request was flushed by the walk or issued after it, with one
-       notice, in the offsets tried, but the outcome is not specified.
-     - none
+     - Release 1.2 freezes the channel at a port A write during the walk, which no request
+       makes without such an upset (W10). Before the walk the request is flushed by it.
+     - ``walk_write_in_halt``
    * - N9
      - low
      - The upset table left out ``fault_recovery`` and the acknowledge of a frozen channel.
@@ -462,11 +462,11 @@ Release 1.2 changes the walk so that a recovery completes after a request's ID, 
 bank differs between the copies. Each SRAM word carries even parity over its ID and write flag,
 the walk takes a differing ID and write flag from the primary unless the primary's word fails its
 parity, the port A writes of both copies are compared, and a checked walk end aligns every queue
-of both copies. The change was reviewed against the requirements and the changed specification
-alone, by working cases through it: a flip of each field at the shadow's input and an upset of
-each field in either copy's SRAM, with the word at the head, behind other words and in a full
-queue, at ``HEAD_DEPTH`` 2 and 3, a second upset during the recovery and a request that reaches
-the partition during it. The findings are numbered W1 to W9.
+of both copies. The findings W1 to W9 came from working cases through the change while it was
+designed: a flip of each field at the shadow's input and an upset of each field in either copy's
+SRAM, with the word at the head, behind other words and in a full queue, at ``HEAD_DEPTH`` 2 and
+3, a second upset during the recovery and a request that reaches the partition during it. The
+review that follows them, V1 to V9, had no part in the change, and W10 mends its finding V1.
 
 .. list-table::
    :header-rows: 1
@@ -564,3 +564,102 @@ the partition during it. The findings are numbered W1 to W9.
        inside the block, as the ``recovery_upset`` run of ``make upset`` does for the sequencer
        copies. The ``frozen`` run needs such a forced difference in place of its injections.
      - ``frozen`` fails until it is replaced
+   * - W10
+     - medium
+     - An upset of ``fault_recovery`` from 1 to 0, in the partition or in ``fault_collect`` (N8),
+       lets the router send a request into a halted channel. Written after its copy's walk has
+       ended and before the checked walk end, the request is loaded into a head slot while the
+       alignment sets its bank's retire pointer past its word. It is issued after the recovery,
+       and its credit leaves the retire pointer one word ahead of the write pointer, so the next
+       recovery's walk skips a live request of that bank, which gets no notice and no credit,
+       with no fault.
+     - A port A write in either copy while its recovery is in the walk freezes the channel. No
+       request is written then without an upset, since a request reaches the partition only
+       when ``fault_recovery`` was 0 two cycles before.
+     - case ``walk_write_in_halt`` (``fault_frozen`` 4 cycles after the request is sent, at
+       ``HEAD_DEPTH`` 2 and 3); without the freeze, the second recovery's walk misses a bank 0
+       request (``make recovery-walk-bad``)
+
+Review of the release 1.2 changes
+---------------------------------
+
+The recovery change and the ``sched_clk`` reset that acts at an edge were reviewed against the
+requirements and the changed specification alone, by working cases through them: each field
+flipped or upset in either copy at each position of a queue, a second upset during a recovery, a
+request that reaches a halted partition, refresh, PHY update and injected commands during a
+recovery, and for the reset its minimum length, both resets together, test mode, a stopped clock
+and the state that software must assume afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - medium
+     - An upset that lowers ``fault_recovery`` for a cycle during a walk (N8) lets the router send
+       a request into a halted partition. Both copies write it alike into a bank that the walk
+       has passed, and the alignment at the walk end discards it in both, with no notice, no
+       credit and no fault.
+     - A port A write during the walk freezes the channel (W10).
+     - ``walk_write_in_halt``
+   * - V2
+     - medium
+     - The ``sched_clk`` reset reaches the port registers through their asynchronous clear, whose
+       arc to the output is not timed, so the edge at which the ports go idle has no checked
+       margin. An upset of the synchronizer's second stage clears them between edges.
+     - The clear arcs from the synchronizer to the DFI, notice and fault ports are timed against
+       the output delays by the flat timing check. The synchronizer's upset is a limitation, as
+       for every reset synchronizer (Release 1.1, limitations).
+     - ``check-flat-timing``
+   * - V3
+     - medium
+     - At power-up, and while ``sched_clk`` is stopped, the synchronizer holds no reset, so the
+       DFI outputs, CKE among them, are undefined until the second edge with the pin low.
+     - Specification only: the interface specification (Resets) states it, and the PHY holds CKE
+       and ODT low and ignores commands until then.
+     - none
+   * - V4
+     - low
+     - An upset of the primary's walk notice after its parity check, in the notice register or the
+       delay line, during a walk with an ID or write difference lets the primary's wrong value
+       pass, since only the check's result travels with it.
+     - None. It takes a second upset during the recovery (W7, W8).
+     - none
+   * - V5
+     - low
+     - A ``sched_clk`` reset that takes effect between a request's two column commands leaves the
+       data path with a notice for two bursts and one command.
+     - Specification only: the interface specification (Resets) states it.
+     - none
+   * - V6
+     - low
+     - A reset drops ``phyupd_ack`` while the PHY's request is high, and the acknowledge rises
+       again later. This holds in release 1.0 and 1.1 as well.
+     - Specification only: the interface specification (Resets) states it.
+     - none
+   * - V7
+     - low
+     - The conventions said that ``sched_rst_n`` acts at once on the ``fab_clk`` side, while the
+       AHB slave takes transfers for two more edges.
+     - Specification only: the conventions name what acts at once.
+     - none
+   * - V8
+     - low
+     - The upset outcomes of the port A flag, a read pointer and the alignment signal were stated
+       wrongly or not at all.
+     - Specification only: Recovery and cancellation and Lockstep state them.
+     - none
+   * - V9
+     - low
+     - The message model takes a walk step as one cycle or more alike in both copies, which does
+       not represent copies that walk different banks after a bank flip. If an empty bank cost a
+       cycle in one copy, the walk order check would freeze the channel.
+     - None in the specification. The bank flip cases run on the RTL with the copies' queues
+       laid out differently and complete.
+     - ``walk_bank_order``, ``walk_full_queue``
+

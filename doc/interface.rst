@@ -20,7 +20,9 @@ majority of three registers (see Retiming and configuration faults). Inputs are 
 the rising edge of their domain's clock. Resets are active low and may change at any time at the
 pins. ``fab_rst_n`` acts at once inside the block and is released at a ``fab_clk`` edge.
 ``sched_rst_n`` is sampled, so the ``sched_clk`` domain enters and leaves its reset at
-``sched_clk`` edges, while on the ``fab_clk`` side it acts at once like ``fab_rst_n`` (see Resets).
+``sched_clk`` edges. On the ``fab_clk`` side it stops the ingress FIFOs and clears
+``CTRL.enable`` and ``CTRL.refresh_en`` at once, and the AHB slave takes transfers for two more
+edges (see AHB-Lite register port and Resets).
 
 Clocks, resets and test
 -----------------------
@@ -872,8 +874,11 @@ Resets
        setup time of an edge). Up to that edge the channels run on, and the commands and notices
        that leave are whole. From that edge the DFI outputs are idle (deselect, address and bank
        0, ODT 0, ``phyupd_ack`` 0), ``dfiN_cke_p0`` and ``dfiN_cke_p1`` are 0, no notice leaves,
-       the fault outputs are 0, and the requests still inside are lost with no notice. Both
-       ingress FIFOs are emptied. AHB
+       the fault outputs are 0, and the requests still inside are lost with no notice. A request
+       whose first column command and notice leave in the cycle before that edge loses its
+       second column command, and the data path must still send the write data of the first.
+       An acknowledge that is high at that edge falls, and rises again by the rule of PHY update
+       while ``dfiN_phyupd_req`` stays high. Both ingress FIFOs are emptied. AHB
        registers keep their values, except ``CTRL.enable`` and ``CTRL.refresh_en``, which are
        cleared through the reset synchronizer that also stops the FIFOs' ``fab_clk`` sides. The
        registers are copied again, and nothing is issued until that copy is taken.
@@ -886,7 +891,10 @@ Resets
      - Both of the above.
 
 No port accepts a transfer while the logic behind it is in reset. A reset shorter than its
-minimum length may leave the block in an undefined state.
+minimum length may leave the block in an undefined state. Because ``sched_rst_n`` acts only at
+``sched_clk`` edges, the DFI, notice and fault outputs are undefined at power-up, and while
+``sched_clk`` is stopped, until the second ``sched_clk`` rising edge with the pin low. The PHY
+must hold the DRAM's CKE and ODT low and ignore DFI commands until then.
 
 The ports accept transfers again at a fixed point after the release, counted in ``fab_clk``
 rising edges from edge 0, the first edge at which the released pin is seen high (for both pins,

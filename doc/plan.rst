@@ -294,7 +294,7 @@ that sets no fault, one in ``fault_mismatch`` sets ``fault_channel`` without a f
 ``fault_recovery`` holds the router off for a cycle. The flag that marks a port A difference is a
 single flop as well. An upset that sets it lasts one cycle outside a recovery and within one lets
 that recovery's walk pass the primary's order, and an upset that clears it during such a recovery
-freezes the channel. In release 1.0 the retiming registers at the
+freezes the channel unless the walks' differing steps have already passed. In release 1.0 the retiming registers at the
 top are single as well, so an upset there reaches a DFI or notice port for one cycle with no fault.
 Release 1.1 holds them in three voted lanes (see Release 1.1).
 
@@ -352,7 +352,13 @@ of that copy is set to its write pointer, in the shadow two cycles later. In a c
 difference the last walk credit has already returned and nothing changes. In a shadow that filed
 a word under another bank it removes the offsets that the primary's walk credits leave, one word
 in each of the two banks, and the lap of a queue that took a 33rd word, whose SRAM overwrote the
-queue's oldest word.
+queue's oldest word. No request is written into a copy while its recovery is in the walk. A
+request reaches the partition only when ``fault_recovery`` was 0 two cycles before, so the last
+one before a mismatch is written by the primary in F+3, no later than ``flush_start``, and the next
+one only after the recovery has ended. A port A write in either copy from the cycle after its
+``flush_start`` to the cycle of its alignment therefore comes from an upset, for example of
+``fault_recovery`` from 1 to 0 in the partition or in ``fault_collect``, and it freezes the
+channel, since the alignment could otherwise retire its word without a notice.
 
 The recovery runs in these cycles, where F is the compare cycle of the first difference:
 
@@ -393,8 +399,8 @@ pass only when they agree (second design review, case 6).
 A difference during the walk that these rules do not resolve, or a difference between the two
 recovery copies at any time, freezes the channel. The walk leaves unresolved a difference in its
 steps, a bank, override or credit bank that differs outside a recovery after a port A difference,
-an ID or write flag whose words both fail the parity, and a primary word that fails it after a
-port A difference. It then issues nothing until the next ``sched_clk`` reset, and
+an ID or write flag whose words both fail the parity, a primary word that fails it after a port A
+difference, and a port A write during the walk. It then issues nothing until the next ``sched_clk`` reset, and
 ``fault_recovery`` stays 1. The router drops every request for a frozen channel and returns it at
 once as a flush notice generated at the top, so the ingress FIFOs keep moving and the other
 channels are not blocked (second design review, case 3). The router's notice carries the bank of
@@ -408,8 +414,11 @@ A single upset in a head slot, a timer, the age matrix or an open-row flag of ei
 cleared by the walk, since the walk reads the SRAM words. A single upset in the ID or write field
 of a live SRAM word of either copy, or a flip of the ID, write or bank field at the shadow's
 input, ends in a completed recovery (second design review, case 4, and design review W1 to W3).
-A single upset of a queue pointer makes the two walks take different numbers of steps and
-freezes the channel.
+A single upset of a retire or write pointer makes the two walks take different numbers of steps
+and freezes the channel. An upset of a read pointer gives a pick difference, an equal walk and a
+completed recovery, and the alignment restores the pointer. An upset of a copy's alignment signal
+freezes the channel when it comes while that copy is halted before its walk, and has no effect
+otherwise.
 
 Resets
 ------

@@ -9,6 +9,7 @@ module recovery_walk_tb #(
 
   localparam real    Period   = 7.142;
   localparam int     Capacity = 256;
+  localparam int     Credits  = 32;
   localparam longint Never    = -1000000;
 
   // timing registers, in cycles
@@ -31,6 +32,11 @@ module recovery_walk_tb #(
   localparam int MismatchBound = 200;
   localparam int RecoveryBound = 1000;
   localparam int QuietBound    = 2000;
+  localparam int AckBound      = 20;
+
+  // A request sent in cycle c is registered on entry and written by the primary in c+1, by the
+  // shadow two cycles later, and fault_mismatch follows that compare cycle.
+  localparam int PortWriteMismatch = 4;
 
   // command kinds
   localparam int None    = 0;
@@ -62,6 +68,7 @@ module recovery_walk_tb #(
   logic        cfg_valid = 1'b0;
   logic        cfg_finj_valid = 1'b0;
   logic [4:0]  cfg_finj_bit = '0;
+  logic        phyupd_req = 1'b0;
 
   wire  [3:0]  scan_out;
   wire  [13:0] dfi_address_p0;
@@ -130,7 +137,7 @@ module recovery_walk_tb #(
     .cfg_finj_valid    (cfg_finj_valid),
     .cfg_finj_bit      (cfg_finj_bit),
     .dfi_init_complete (1'b1),
-    .dfi_phyupd_req    (1'b0),
+    .dfi_phyupd_req    (phyupd_req),
     .dfi_address_p0    (dfi_address_p0),
     .dfi_bank_p0       (dfi_bank_p0),
     .dfi_ras_n_p0      (dfi_ras_n_p0),
@@ -157,18 +164,21 @@ module recovery_walk_tb #(
 
   // Bad inputs of the bench, each as the bench sees the ports: +break=walk changes the ID of
   // every flush notice, +break=refresh hides the recovery's REF, +break=column moves every
-  // column command to another column, and +break=timing expects the recovery's PRE all and REF
-  // one cycle later and a longer t_rfc after the REF.
+  // column command to another column, +break=timing expects the recovery's PRE all and REF
+  // one cycle later and a longer t_rfc after the REF, and +break=update sees phyupd_ack as 1
+  // through every recovery.
   string break_name = "";
   bit    break_walk;
   bit    break_refresh;
   bit    break_column;
   bit    break_timing;
+  bit    break_update;
   int    rfc_expected;
   int    late;
   wire   refresh_seen;
   wire   column_seen;
   wire   cs_n_seen;
+  wire   ack_seen;
   wire   [5:0] issue_id_seen;
   wire   [13:0] address_seen;
 
@@ -178,15 +188,17 @@ module recovery_walk_tb #(
     break_refresh = break_name == "refresh";
     break_column = break_name == "column";
     break_timing = break_name == "timing";
+    break_update = break_name == "update";
     rfc_expected = break_timing ? TimeRfc + 40 : TimeRfc;
     late = break_timing ? 1 : 0;
-    if (break_name != "" && !break_walk && !break_refresh && !break_column && !break_timing)
+    if (break_name != "" && !break_walk && !break_refresh && !break_column && !break_timing && !break_update)
       $display("BENCH FAIL unknown break %s", break_name);
   end
 
   assign refresh_seen  = !dfi_cs_n_p0 && {dfi_ras_n_p0, dfi_cas_n_p0, dfi_we_n_p0} == 3'b001;
   assign column_seen   = !dfi_cs_n_p0 && {dfi_ras_n_p0, dfi_cas_n_p0} == 2'b10;
   assign cs_n_seen     = dfi_cs_n_p0 | (break_refresh & fault_recovery & refresh_seen);
+  assign ack_seen      = dfi_phyupd_ack | (break_update & fault_recovery);
   assign issue_id_seen = issue_id ^ {5'd0, break_walk & issue_valid & issue_flush};
   assign address_seen  = dfi_address_p0 ^ {10'd0, break_column & column_seen, 3'd0};
 
@@ -220,6 +232,7 @@ module recovery_walk_tb #(
   int  request_flushed [Capacity];
   bit  request_second [Capacity];
   bit  request_retired [Capacity];
+  longint request_sent [Capacity];
   int  request_count = 0;
   int  next_send = 0;
 
@@ -241,12 +254,15 @@ module recovery_walk_tb #(
   int     recovery_prea = 0;
   int     recovery_ref = 0;
   int     recoveries = 0;
+  int     recoveries_expected = 1;
   int     overrides = 0;
   int     mismatches = 0;
   longint first_mismatch = Never;
   longint frozen_at = Never;
   bit     recovery_one_back = 0;
   bit     recovery_two_back = 0;
+  bit     freeze_expected = 0;
+  bit     router_upset = 0;
 
   // DRAM state at the port
   bit     bank_open [8];
@@ -256,6 +272,7 @@ module recovery_walk_tb #(
   longint last_write = Never;
   longint last_prea = Never;
   longint last_ref = Never;
+  longint last_ack = Never;
   bit     second_due = 0;
   bit     cke_up = 0;
   int     second_serial = 0;
@@ -324,6 +341,7 @@ module recovery_walk_tb #(
     last_write = Never;
     last_prea = Never;
     last_ref = Never;
+    last_ack = Never;
     second_due = 0;
     cke_up = 0;
   endfunction
@@ -372,15 +390,19 @@ module recovery_walk_tb #(
     if (dfi_cke_p0 === 1'b1) cke_up = 1;
     else if (cke_up) fail($sformatf("CKE is %b", dfi_cke_p0));
     if (dfi_odt_p0 !== (kind == Write)) fail($sformatf("ODT %b with %s", dfi_odt_p0, kind_name(kind)));
+    if (ack_seen) begin
+      if (kind != None) fail($sformatf("%s while phyupd_ack is 1", kind_name(kind)));
+      last_ack = cycle;
+    end
 
     // fault flags
     if (fault_frozen && frozen_at == Never) begin
       frozen_at = cycle;
-      fail("fault_frozen rose, the channel froze instead of recovering");
+      if (!freeze_expected) fail("fault_frozen rose, the channel froze instead of recovering");
     end
     if (fault_mismatch) begin
       mismatches++;
-      if (first_mismatch == Never) first_mismatch = cycle;
+      if (first_mismatch == Never && !in_recovery) first_mismatch = cycle;
     end
     if (fault_recovery && !in_recovery) begin
       in_recovery = 1;
@@ -517,10 +539,12 @@ module recovery_walk_tb #(
 
   // The recovery's PRE all comes in the first cycle from F+6 on, F+1 being the cycle of
   // fault_mismatch, that meets t_ras, t_rtp, t_wr and t_rfc from the last ACT, READ, WRITE and REF
-  // at the port (specification, Recovery and cancellation).
+  // at the port and comes 4 cycles after phyupd_ack is low (specification, Recovery and
+  // cancellation).
   function automatic longint precharge_due();
     longint due;
     due = first_mismatch + 5;
+    if (last_ack + 5 > due) due = last_ack + 5;
     if (last_act + at_least_one(TimeRas) > due) due = last_act + at_least_one(TimeRas);
     if (last_read + at_least_one(TimeRtp) > due) due = last_read + at_least_one(TimeRtp);
     if (last_write + at_least_one(TimeWr) > due) due = last_write + at_least_one(TimeWr);
@@ -530,6 +554,7 @@ module recovery_walk_tb #(
 
   function automatic void check_flush();
     int serial;
+    int named;
     bit expected_override;
     if (!fault_recovery) begin
       fail($sformatf("flush notice %s outside a recovery",
@@ -562,14 +587,14 @@ module recovery_walk_tb #(
                      expected_override));
 
       // find the request that it names, so that one notice out of order gives one failure
-      for (int k = walk_next + 1; k < walk_size; k++) begin
-        int other;
-        other = walk_list[k];
-        if (request_bank[other] == issue_bank && request_write[other] == issue_write && request_id[other] == issue_id_seen &&
-            request_flushed[other] == 0) begin
-          request_flushed[other]++;
-          return;
-        end
+      named = -1;
+      for (int k = walk_next + 1; k < walk_size && named < 0; k++)
+        if (request_bank[walk_list[k]] == issue_bank && request_write[walk_list[k]] == issue_write &&
+            request_id[walk_list[k]] == issue_id_seen && request_flushed[walk_list[k]] == 0)
+          named = walk_list[k];
+      if (named >= 0) begin
+        request_flushed[named]++;
+        return;
       end
     end
     if (request_flushed[serial] != 0) fail($sformatf("second flush notice for %s", request_text(serial)));
@@ -594,15 +619,20 @@ module recovery_walk_tb #(
     if (missing > 6) fail($sformatf("%0d requests in all still live when the recovery ended", missing));
   endfunction
 
-  // the router: a request register in front of the partition, closed from the cycle after the
-  // top has registered fault_recovery, as in the top
+  // The router: a request register in front of the partition, closed from the cycle after the
+  // top has registered fault_recovery, as in the top. With router_upset set it sends one request
+  // in the cycle in which the primary's walk_done is 1, as after an upset of fault_recovery.
 
   function automatic void drive();
     int s;
     bit open;
-    open = rst_n && cfg_valid && !recovery_two_back && frozen_at == Never;
-    if (open && next_send < request_count) begin
+    bit upset_open;
+    upset_open = router_upset && dut.primary_walk_done === 1'b1;
+    open = rst_n && cfg_valid && (!recovery_two_back || upset_open) && frozen_at == Never;
+    if (open && next_send < request_count &&
+        live_tail[request_bank[next_send]] - live_head[request_bank[next_send]] < Credits) begin
       s = next_send;
+      request_sent[s] = cycle;
       next_send++;
       req_valid = 1'b1;
       req_write = request_write[s];
@@ -612,6 +642,10 @@ module recovery_walk_tb #(
       req_line = 7'(request_line[s]);
       live[request_bank[s]][live_tail[request_bank[s]]] = s;
       live_tail[request_bank[s]]++;
+      if (upset_open) begin
+        router_upset = 0;
+        $display("note: %s: %s sent into the halted channel in cycle %0d", case_name, request_text(s), cycle);
+      end
     end else begin
       req_valid = 1'b0;
     end
@@ -673,6 +707,7 @@ module recovery_walk_tb #(
     cfg_valid = 1'b0;
     req_valid = 1'b0;
     cfg_finj_valid = 1'b0;
+    phyupd_req = 1'b0;
     wait_cycles(6);
     clear_model();
     rst_n = 1'b1;
@@ -776,18 +811,42 @@ module recovery_walk_tb #(
              copy_name(shadow), request_text(serial));
   endtask
 
+  // PHY update held, so that no command leaves and requests wait in their queues
+  task automatic hold_updates();
+    @(negedge clk);
+    phyupd_req = 1'b1;
+    for (int k = 0; k < AckBound && !dfi_phyupd_ack; k++) @(negedge clk);
+    if (!dfi_phyupd_ack) fail($sformatf("phyupd_ack still 0 %0d cycles after phyupd_req", AckBound));
+  endtask
+
+  task automatic release_updates();
+    @(negedge clk);
+    phyupd_req = 1'b0;
+  endtask
+
+  task automatic expect_another_recovery();
+    first_mismatch = Never;
+    recovery_fall = Never;
+    mismatches = 0;
+    overrides = 0;
+  endtask
+
   task automatic begin_case(string name);
     case_number++;
     case_name = $sformatf("depth%0d %s", HEAD_DEPTH, name);
     case_errors = 0;
     cases_run++;
+    recoveries_expected = 1;
+    freeze_expected = 0;
+    router_upset = 0;
     reset_channel();
   endtask
 
   task automatic end_case();
-    if (frozen_at != Never) report_unnoticed();
-    if (fault_frozen) fail("fault_frozen is 1 at the end of the case");
-    if (recoveries != 1) fail($sformatf("%0d recoveries, expected 1", recoveries));
+    if (frozen_at != Never && !freeze_expected) report_unnoticed();
+    if (fault_frozen && !freeze_expected) fail("fault_frozen is 1 at the end of the case");
+    if (recoveries != recoveries_expected)
+      fail($sformatf("%0d recoveries, expected %0d", recoveries, recoveries_expected));
     if (case_errors == 0) begin
       $display("note: %s passed", case_name);
     end else begin
@@ -863,6 +922,169 @@ module recovery_walk_tb #(
     end_case();
   endtask
 
+  // The first write of bank 0 waits in SRAM behind full head slots, and its primary word is
+  // upset to a read before the refill loads it. The primary then picks a READ, and the walk must
+  // send the request's notice with the shadow's write flag.
+  task automatic walk_primary_parity();
+    int target;
+    begin_case("walk_primary_parity");
+    warm_up(2);
+    hold_updates();
+    for (int k = 0; k < HEAD_DEPTH; k++) void'(request(0, 0, k % 2));
+    target = request(0, 1, 1);
+    void'(request(0, 1, 0));
+    void'(request(1, 1, 1));
+    wait_sent();
+    wait_cycles(4);
+    upset_word(target, 0, WordWrite);
+    release_updates();
+    await_recovery(target);
+    if (request_issued[target] != 0) fail($sformatf("%s got an issue notice", request_text(target)));
+    if (request_flushed[target] != 1)
+      fail($sformatf("%s got %0d flush notices", request_text(target), request_flushed[target]));
+    after_recovery(2);
+    end_case();
+  endtask
+
+  // A bank flip files a write for bank 1 under bank 0 of the shadow. After its recovery a read
+  // and a write of bank 0 are served, and a row flip on a bank 3 request starts a second
+  // recovery, whose walk starts from the retire pointers that the first walk left.
+  task automatic walk_align();
+    int faulty;
+    begin_case("walk_align");
+    recoveries_expected = 2;
+    warm_up(2);
+    arm(14);
+    faulty = request(1, 1, 1);
+    await_recovery(faulty);
+    if (frozen_at != Never) begin
+      end_case();
+      return;
+    end
+    void'(request(0, 2, 0));
+    void'(request(0, 2, 1));
+    wait_quiet("read and write of bank 0 after the first recovery");
+    expect_another_recovery();
+    arm(3);
+    faulty = request(3, 1, 0);
+    void'(request(3, 1, 1));
+    void'(request(0, 3, 0));
+    void'(request(1, 3, 1));
+    await_recovery(faulty);
+    after_recovery(2);
+    end_case();
+  endtask
+
+  // A bank flip of a bank 0 request, then requests to banks 0 and 1. The shadow's port A write
+  // of the flipped request, two cycles after the primary's, must start the recovery, so the
+  // requests behind it never enter queues that differ between the copies outside a recovery.
+  task automatic walk_bank_order();
+    int faulty;
+    begin_case("walk_bank_order");
+    warm_up(2);
+    arm(14);
+    faulty = request(0, 1, 1);
+    for (int k = 0; k < 2 * HEAD_DEPTH + 2; k++) void'(request(k % 2, (k / 2) % 2, (k % 3) == 0));
+    await_recovery(faulty);
+    if (first_mismatch != Never)
+      $display("note: %s: fault_mismatch %0d cycles after the flipped request was sent", case_name,
+               first_mismatch - request_sent[faulty]);
+    if (first_mismatch != Never && first_mismatch - request_sent[faulty] > PortWriteMismatch)
+      fail($sformatf("fault_mismatch %0d cycles after %s was sent, the shadow's port A write gives %0d",
+                     first_mismatch - request_sent[faulty], request_text(faulty), PortWriteMismatch));
+    after_recovery(2);
+    end_case();
+  endtask
+
+  // Bank 0 holds 32 requests behind a PHY update, and a bank flip files a read for bank 1 as a
+  // 33rd word of the shadow's bank 0, whose SRAM overwrites the oldest one. The recovery starts
+  // at the shadow's write, while the update still holds every command.
+  task automatic walk_full_queue();
+    int faulty;
+    begin_case("walk_full_queue");
+    warm_up(2);
+    hold_updates();
+    for (int k = 0; k < Credits; k++) void'(request(0, k % 2, (k % 3) == 1));
+    wait_sent();
+    arm(14);
+    faulty = request(1, 1, 0);
+    void'(request(1, 1, 1));
+    wait_sent();
+    while (cycle <= request_sent[faulty] + PortWriteMismatch) @(negedge clk);
+    if (first_mismatch == Never || first_mismatch > request_sent[faulty] + PortWriteMismatch)
+      fail($sformatf("no fault_mismatch within %0d cycles of sending %s, while phyupd_ack is 1", PortWriteMismatch,
+                     request_text(faulty)));
+    release_updates();
+    await_recovery(faulty);
+    if (walk_next != Credits + 2)
+      fail($sformatf("%0d flush notices, expected %0d", walk_next, Credits + 2));
+    after_recovery(2);
+    end_case();
+  endtask
+
+  // A row flip starts a recovery, and once the primary's walk has passed bank 0 and ended, the
+  // router sends a read for bank 0 into the halted channel. The request arrives too late for the
+  // walk, so the channel must freeze at the shadow's port A write, and every other request must
+  // have had its flush notice. The request itself then has no notice, and the data path takes
+  // it as lost with the freeze. A channel that does not freeze must give the request a notice
+  // and keep its bank's queue intact, which a second recovery with a bank 0 request shows.
+  task automatic walk_write_in_halt();
+    int faulty;
+    int late_request;
+    int second_first;
+    begin_case("walk_write_in_halt");
+    freeze_expected = 1;
+    warm_up(2);
+    arm(3);
+    faulty = request(0, 1, 0);
+    for (int k = 0; k < 6; k++) void'(request(k % 2, 1 + (k / 2) % 2, (k % 3) == 1));
+    wait_sent();
+    while (!recovery_two_back && cycle < request_sent[faulty] + MismatchBound) @(negedge clk);
+    late_request = request(0, 3, 0);
+    router_upset = 1;
+    while (router_upset && cycle < request_sent[faulty] + RecoveryBound) @(negedge clk);
+    if (router_upset) begin
+      fail("the primary's walk did not end");
+      end_case();
+      return;
+    end
+    while (frozen_at == Never && cycle <= request_sent[late_request] + PortWriteMismatch) @(negedge clk);
+    if (frozen_at == Never) begin
+      fail($sformatf("fault_frozen did not rise within %0d cycles of sending %s into the halted channel",
+                     PortWriteMismatch, request_text(late_request)));
+    end else begin
+      $display("note: %s: fault_frozen %0d cycles after the request was sent", case_name,
+               frozen_at - request_sent[late_request]);
+    end
+    wait_cycles(20);
+    for (int s = 0; s < next_send; s++)
+      if (s != late_request && !request_retired[s] && request_flushed[s] == 0)
+        fail($sformatf("%s got no notice before the freeze", request_text(s)));
+    if (frozen_at == Never) begin
+      while (in_recovery && cycle < request_sent[faulty] + RecoveryBound) @(negedge clk);
+      wait_quiet("the request sent into the halted channel");
+      if (request_issued[late_request] == 0 && request_flushed[late_request] == 0)
+        fail($sformatf("%s got no notice, and the channel did not freeze", request_text(late_request)));
+      after_recovery(2);
+      recoveries_expected = 2;
+      expect_another_recovery();
+      arm(3);
+      second_first = request_count;
+      faulty = request(3, 1, 0);
+      void'(request(3, 1, 1));
+      void'(request(0, 3, 0));
+      void'(request(1, 3, 1));
+      await_recovery(faulty);
+      for (int s = second_first; s < next_send; s++)
+        if (!request_retired[s])
+          fail($sformatf("%s got no flush notice from the second recovery's walk", request_text(s)));
+      after_recovery(2);
+    end else if (request_issued[late_request] != 0 || request_flushed[late_request] != 0) begin
+      fail($sformatf("%s got a notice in the frozen channel", request_text(late_request)));
+    end
+    end_case();
+  endtask
+
   initial begin
     $display("note: sched_channel with HEAD_DEPTH %0d", HEAD_DEPTH);
     wait_cycles(2);
@@ -888,6 +1110,15 @@ module recovery_walk_tb #(
     queued_word_case("write", 1);
     head_word_case("id", 0);
     head_word_case("write", 1);
+
+    // cases of the message model
+    walk_primary_parity();
+    walk_align();
+    walk_bank_order();
+    walk_full_queue();
+
+    // a request that reaches the halted channel after the walk has ended
+    walk_write_in_halt();
 
     $display("note: %0d cases run", cases_run);
     if (total_errors == 0) $display("BENCH PASS");
