@@ -13,7 +13,7 @@ FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 # The released RTL and bench are held by the lock, so CI runs the bench and mutants of the
 # delivered design, release 1.2, and its flow (doc/signoff.rst).
 CI_PARTS = bench-r12 bench-channel-r12 mutants-r12 inject-precharge inject-precharge-before copy-status copy-status-before \
-  reset-edge reset-edge-before recovery-walk recovery-walk-before upset upset-eco proofs fourstate fourstate-r12 \
+  reset-edge reset-edge-before recovery-walk recovery-walk-before upset-r12 upset-eco proofs fourstate fourstate-r12 \
   fourstate-r12-bad-lanes fourstate-bad fourstate-bad-refresh place-channel early-channel early-top check-floorplan scan-check
 
 # each part runs even when an earlier one failed, and the last line counts them

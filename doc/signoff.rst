@@ -2,13 +2,14 @@ Sign-off
 ========
 
 Pulsatilla-SCHED is signed off when one rebuild of both levels from a clean checkout gives
-``SIGNOFF PASS`` from ``signoff run`` for ``sched_channel`` and for the delivered top, and every own
-check below passes on the same databases. From release 1.1 the delivered top is the ECO of the
-released 1.0 top, signed off as ``sched_top_eco``. The ``signoff`` command judges the testbench on
-RTL and netlists, equivalence, crossings, timing of each level by itself, slew, capacitance and
-fanout, placement, routing, the power grid, IR drop, DRC and LVS. The own checks cover what it
-leaves out: timing across the hierarchy, the skew schedule and the insertion delay, the hold-buffer
-area, the floorplan figures on the routed databases, the scan shift and the top's timing model.
+``SIGNOFF PASS`` from ``signoff run`` for the delivered partition and top, and every own check
+below passes on the same databases. Release 1.2 is laid out anew at both levels from its patched
+RTL and is signed off as ``sched_channel_r12`` and ``sched_top_r12``. The ``signoff`` command judges
+the testbench on RTL and netlists, equivalence, crossings, timing of each level by itself, slew,
+capacitance and fanout, placement, routing, the power grid, IR drop, DRC and LVS. The own checks
+cover what it leaves out: timing across the hierarchy, the skew schedule and the insertion delay,
+the hold-buffer area, the floorplan figures on the routed databases, the scan shift, the voted
+lanes and the top's timing model.
 
 Make targets
 ------------
@@ -26,28 +27,22 @@ the last line of its log, and a count. The exit status is nonzero unless every i
      - runs
      - passes when
    * - ``build-channel``
-     - the flow for ``sched_channel`` from synthesis to GDS, then its views from the routed database
+     - ``make release12-channel``: the patched RTL and bench copies in ``build/release12``, then
+       the flow for ``sched_channel`` from synthesis to GDS and its views from the routed database
      - every step ends without error
    * - ``build-top``
-     - the flow for ``sched_top`` from synthesis to GDS, which rebuilds the released 1.0 top exactly
-     - every step ends without error
-   * - ``build-eco``
-     - ``make eco``: synthesis of the patched RTL, graft into the released top's final database,
-       placement, first route, three repair rounds (the later two on an extraction made in a
-       session of its own, rerouting only what they change and the nets at an edge), final, GDS
-       and image, into ``build/sched_top_eco``
+     - ``make release12-top``: the flow for ``sched_top`` from synthesis to GDS on those views
      - every step ends without error
    * - ``signoff-channel``, ``signoff-top``
-     - ``signoff run`` of ``signoff/sched_channel.toml`` and of ``signoff/sched_top_eco.toml``
-       (the delivered top), with ``--out build/signoff/NAME``
+     - ``signoff run`` of ``signoff/sched_channel_r12.toml`` and of ``signoff/sched_top_r12.toml``,
+       with ``--out build/signoff/NAME``
      - the verdict is ``SIGNOFF PASS`` (``SIGNOFF OPEN`` fails here, since the level is not
        signed off)
    * - ``check-*``
-     - the own checks, as in the next table, at the top on the ECO database
+     - the own checks, as in the next table, on the release 1.2 databases
      - the check exits with 0
    * - ``views``
-     - the hand-off views and tables of the partition and the ECO top into ``build/views``
-       (Integration notes)
+     - the hand-off views and tables of both levels into ``build/views`` (Integration notes)
      - every view is written and every step ends without error
    * - ``check-timing-model``
      - the top's timing model against flat timing, at each corner (see Timing model)
@@ -55,29 +50,40 @@ the last line of its log, and a count. The exit status is nonzero unless every i
 
 ``make own-checks`` runs only the ``check-*`` items on the databases that exist, and
 ``make own-checks-bad`` runs the bad-input demonstrations. Both summarize like ``make signoff``.
-``make signoff-released-top`` runs ``signoff/sched_top.toml`` on the released 1.0 top, outside
-``make signoff``. The variables ``CHANNEL_DIR``, ``TOP_DIR``, ``RELEASED_TOP_DIR``,
-``CHANNEL_STAGE`` and ``TOP_STAGE`` (default ``build/sched_channel``, ``build/sched_top_eco``,
-``build/sched_top`` and ``6_final``) point the checks at other databases, ``CHECKS_OUT`` moves the
-logs, and ``NUM_CORES`` sets the threads of each tool. A level whose database is missing fails its
-checks. The own checks take about four minutes on four
-threads, and the bad-input demonstrations about five.
+``make signoff-released`` builds release 1.0 from ``rtl/`` into ``build/sched_channel`` and
+``build/sched_top`` and runs ``signoff/sched_channel.toml`` and ``signoff/sched_top.toml`` on it,
+outside ``make signoff``. The release 1.1 ECO (``eco/layout.mk``, ``flow/sched_top_eco``,
+``scripts/eco_*.py``, ``signoff/sched_top_eco*.toml``) runs at commit 4fbe3da and is not part of
+the build. The variables ``CHANNEL_DIR``, ``TOP_DIR``, ``CHANNEL_STAGE`` and ``TOP_STAGE``
+(default ``build/release12/sched_channel``, ``build/release12/sched_top`` and ``6_final``) point
+the checks at other databases, ``CHECKS_OUT`` moves the logs, and ``NUM_CORES`` sets the threads
+of each tool. A level whose database is missing fails its checks.
 
-CI (``make ci``) runs ``bench-eco``, ``bench-channel``, ``mutants-eco``, ``upset``, ``upset-eco``,
-``proofs``, ``fourstate``, ``fourstate-eco``, ``fourstate-eco-bad-lanes``, ``fourstate-bad``,
-``fourstate-bad-refresh``, ``place-channel``, ``early-channel``, ``early-top``, ``check-floorplan``
-and ``scan-check``. The released top's bench and mutants left CI with release 1.1, because the
-lock holds that top's RTL and bench unchanged and CI judges the delivered top.
+Release 1.2 runs the release 1.0 testbench with two patches in ``eco/release12/bench``, applied to
+a copy in ``build/release12/tb``. The monitor leaves unjudged the first two ``sched_clk`` edges at
+which ``sched_rst_n`` is low, since the reset now takes effect at the second edge and the ports
+carry whole commands until then (interface specification, Resets); the release 1.0 monitor fails
+a command or notice at any edge with the pin low. The ``frozen`` run freezes its two channels by
+causes that still freeze in release 1.2, since a ``FAULT_INJECT`` flip of an ID or bank bit now
+ends in a completed recovery. ``tb/`` itself is unchanged and still judges release 1.0.
 
-``make fourstate-eco`` also checks the voted lanes in reset (``--lane-reset``,
-``tests/fourstate/lane_reset.py``): at a quarter of the first ``sched_clk`` cycle, with both
-resets asserted and before any clock edge, every signal of each lane of the four DFI and four
-notice retiming units must be known and equal across the three lanes. The vote hides a lane flop
-without its reset at the ports, and one clock edge in reset loads it from the partition, so only
-the lanes show it: the sign-off's mutants 10 and 21 of the ECO's RTL survive its benches that way.
-``fourstate-eco-bad-lanes`` removes the reset of lane 1's ``phyupd_ack`` in every DFI unit and of
-its ``write`` in every notice unit, as those mutants do, and passes only when the run fails on
-exactly those eight lanes and on nothing else; every port check passes on that copy.
+CI (``make ci``) runs ``bench-r12``, ``bench-channel-r12``, ``mutants-r12``, the four repair
+tests and their runs on the release 1.1 RTL (``inject-precharge``, ``copy-status``,
+``reset-edge``, ``recovery-walk`` and each with ``-before``, which passes only when its bench
+fails there with the expected lines), ``upset-r12``, ``upset-eco``, ``proofs``, ``fourstate``,
+``fourstate-r12``, ``fourstate-r12-bad-lanes``, ``fourstate-bad``, ``fourstate-bad-refresh``,
+``place-channel``, ``early-channel``, ``early-top``, ``check-floorplan`` and ``scan-check``, the
+flow targets on release 1.2.
+
+``make fourstate-r12`` also checks the voted lanes in reset (``--lane-reset --lane-edges 2``,
+``tests/fourstate/lane_reset.py``): a quarter cycle after the falling edge that follows the second
+``sched_clk`` edge, with both resets asserted since time 0, every signal of each lane of the four
+DFI and four notice retiming units must be known and equal across the three lanes. The vote hides
+a lane flop without its reset at the ports, and one more clock edge in reset loads it from the
+partition, so only the lanes show it. ``fourstate-r12-bad-lanes`` removes the reset of lane 1's
+``phyupd_ack`` in every DFI unit and of its ``write`` in every notice unit and passes only when
+the run fails on exactly those eight lanes and on nothing else; every port check passes on that
+copy. ``make fourstate-eco`` checks the release 1.1 RTL in the same way before the first edge.
 
 ECO sign-off configuration
 --------------------------

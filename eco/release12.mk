@@ -4,7 +4,7 @@
 RELEASE12 = build/release12
 RELEASE12_PATCHES = $(sort $(wildcard eco/release12/*.patch))
 RELEASE12_BENCH_PATCHES = $(sort $(wildcard eco/release12/bench/*.patch))
-RELEASE12_FLOW = $(MAKE) --no-print-directory -C $(RELEASE12) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
+RELEASE12_FLOW = FLOW_RELEASE=1.2 $(MAKE) --no-print-directory -C $(RELEASE12) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 
 .PHONY: release12-rtl release12-tb release12-root
 

@@ -1,4 +1,7 @@
 source flow/lib/kit.tcl
+
+# the release that is built, 1.0 unless FLOW_RELEASE names a later one
+set flow_release [expr {[info exists ::env(FLOW_RELEASE)] ? $::env(FLOW_RELEASE) : 1.0}]
 source flow/$::env(LEVEL)/setup.tcl
 set out $::env(BUILD_DIR)
 file mkdir $out/reports

@@ -156,3 +156,31 @@ foreach port {test_mode scan_en} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffered
 }
+
+# Release 1.2's configuration parity joins registers spread over 1.5 mm of the north strip through
+# the kit's XOR cells, which come in drive 1 only, and the global route's estimate of their long
+# wires falls far short of the routed ones. Each XOR whose loads lie farther than xor_reach drives
+# a buffer beside it instead, which repair can size.
+if {$flow_release >= 1.2} {
+  set xor_reach [dbu 150]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_xor2_1 sg13g2_xnor2_1}} continue
+    set output [$inst getFirstOutput]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set far 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $xor_reach} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list [um $x] [um $y]]
+    incr buffered
+  }
+  puts "placement: $buffered XOR outputs buffered"
+}
+
