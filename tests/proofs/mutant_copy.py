@@ -39,7 +39,15 @@ MUTANTS = {
 }
 
 
+# release 1.2 gives reset_sync a parameter of its own, so its header changes like this there
+LATER_TEXT = {
+    "module reset_sync (": ("module reset_sync #(\n", "module reset_sync #(\n  parameter bit MUTATE = 1'b0,\n"),
+}
+
+
 def replace_once(text, old, new, where):
+    if text.count(old) == 0 and old in LATER_TEXT:
+        old, new = LATER_TEXT[old]
     if text.count(old) != 1:
         sys.exit(f"mutant_copy: {where} no longer has exactly one {old.splitlines()[0].strip()!r}")
     return text.replace(old, new)
@@ -48,10 +56,11 @@ def replace_once(text, old, new, where):
 parser = argparse.ArgumentParser(description="Copies the partition's RTL twice, the second copy with a mutant.")
 parser.add_argument("mutant", choices=sorted(MUTANTS))
 parser.add_argument("output", type=Path, help="folder that receives gold/ and gate/")
+parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="folder of the partition's RTL")
 args = parser.parse_args()
 
 design = json.loads((ROOT / "designs" / "sched_channel.json").read_text())
-files = [ROOT / name for name in design["files"] if Path(name).name != "clock_gate.sv"]
+files = [args.rtl / Path(name).name for name in design["files"] if Path(name).name != "clock_gate.sv"]
 for side in ("gold", "gate"):
     folder = args.output / side
     if folder.exists():

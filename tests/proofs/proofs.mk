@@ -37,3 +37,27 @@ $(addprefix proof-,$(PROOFS)): proof-%: $(PROOF_DIR)/refill_mirror/gate
 	@mkdir -p $(PROOF_DIR)/$*
 	sby -f -d $(PROOF_DIR)/$*/run tests/proofs/$*.sby > $(PROOF_DIR)/$*/sby.log 2>&1; \
 	  tail -n 4 $(PROOF_DIR)/$*/sby.log; grep -q "DONE (PASS" $(PROOF_DIR)/$*/sby.log
+
+# The same proofs on the release 1.2 RTL, each as the task release12 of its SBY file. Release 1.2
+# files each SRAM word with a parity bit, aligns the queues at a checked walk end and, after a
+# port A difference, passes the primary's walk credits whatever their bank, so the mirror, the
+# shadow core harnesses and the partition's interface property take those in.
+PROOF_DIR_R12 = $(PROOF_DIR)/release12
+RELEASE12_RTL = build/release12/rtl
+
+.PHONY: proofs-r12 $(addprefix proof-r12-,$(PROOFS))
+
+proofs-r12: $(addprefix proof-r12-,$(PROOFS))
+
+$(PROOF_DIR_R12)/refill_mirror/gate: tests/proofs/mutant_copy.py release12-rtl
+	python3 tests/proofs/mutant_copy.py refill_mirror $(PROOF_DIR_R12)/refill_mirror --rtl $(RELEASE12_RTL)
+
+$(PROOF_DIR_R12)/shadow_reset_copy/gate: tests/proofs/mutant_copy.py release12-rtl
+	python3 tests/proofs/mutant_copy.py shadow_reset $(PROOF_DIR_R12)/shadow_reset_copy --rtl $(RELEASE12_RTL)
+
+proof-r12-shadow_reset_interface: $(PROOF_DIR_R12)/shadow_reset_copy/gate
+
+$(addprefix proof-r12-,$(PROOFS)): proof-r12-%: $(PROOF_DIR_R12)/refill_mirror/gate
+	@mkdir -p $(PROOF_DIR_R12)/$*
+	sby -f -d $(PROOF_DIR_R12)/$*/run tests/proofs/$*.sby release12 > $(PROOF_DIR_R12)/$*/sby.log 2>&1; \
+	  tail -n 4 $(PROOF_DIR_R12)/$*/sby.log; grep -q "DONE (PASS" $(PROOF_DIR_R12)/$*/sby.log

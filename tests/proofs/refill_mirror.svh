@@ -5,7 +5,7 @@
   logic              mirror_read_enable;
   logic [7:0]        mirror_read_address;
   logic [7:0]        mirror_read_issue;
-  logic [27:0]       mirror_capture_word;
+  logic [$bits(capture_word)-1:0] mirror_capture_word;
   logic [7:0]        mirror_land;
   logic              mirror_walk_notice;
   logic [2:0]        mirror_walk_bank;
@@ -47,7 +47,7 @@
     .read_enable    (mirror_read_enable),
     .read_address   (mirror_read_address),
     .read_issue     (mirror_read_issue),
-    .read_data      (read_data[27:0]),
+    .read_data      (read_data[$bits(capture_word)-1:0]),
     .capture_word   (mirror_capture_word),
     .land           (mirror_land),
     .walk_notice    (mirror_walk_notice),
@@ -66,7 +66,7 @@
     .enqueue        (enqueue[1]),
     .enqueue_word   (request_word),
     .land           (mirror_land[1]),
-    .land_word      (mirror_capture_word ^ WordMask),
+    .land_word      (mirror_capture_word[27:0] ^ WordMask),
     .in_flight      (mirror_in_flight[1]),
     .read_issue     (mirror_read_issue[1]),
     .pop            (pop[1]),
@@ -74,6 +74,9 @@
     .precharge      (precharge[1] | precharge_all),
     .retire         (retire[1]),
     .rewind         (flush_start),
+`ifdef RELEASE12
+    .align          (align & halt),
+`endif
     .walk_active    (walk_active),
     .clear          (clear),
     .head_valid     (mirror_head_valid),

@@ -25,6 +25,11 @@ module router_closed (
   input  logic [3:0]       clear,
   input  logic [3:0]       credit_valid,
   input  logic [3:0][2:0]  credit_bank
+`ifdef RELEASE12
+  ,
+  input  logic [3:0]       copies_differ,
+  input  logic             config_fault
+`endif
 );
 
   logic [3:0]       fault_channel;
@@ -46,6 +51,10 @@ module router_closed (
     .clk           (clk),
     .rst_n         (rst_n),
     .mismatch      (mismatch),
+`ifdef RELEASE12
+    .copies_differ (copies_differ),
+    .config_fault  (config_fault),
+`endif
     .recovery      (recovery),
     .frozen        (frozen),
     .clear         (clear),

@@ -28,6 +28,9 @@ module shadow_reset_core (
   input  logic [2:0]  issued_bank,
   input  logic        halt,
   input  logic        flush_start,
+`ifdef RELEASE12
+  input  logic        align,
+`endif
   input  logic [31:0] shared_read_data,
   // sram ports of both copies, connected by the proof script
   input  logic        first_rd_en,
@@ -42,8 +45,8 @@ module shadow_reset_core (
   input  logic [31:0] second_wr_data
 );
 
-  logic [95:0]  first_outputs;
-  logic [95:0]  second_outputs;
+  logic [97:0]  first_outputs;
+  logic [97:0]  second_outputs;
   (* keep *) logic [31:0] first_read_data;
   (* keep *) logic [31:0] second_read_data;
   logic         started = 1'b0;
@@ -96,6 +99,9 @@ module shadow_reset_core (
     .notice_override(first_outputs[35]), .credit_valid(first_outputs[36]),
     .credit_bank(first_outputs[39:37]), .phyupd_ack(first_outputs[40]),
     .bank_open(first_outputs[48:41]), .walk_done(first_outputs[49])
+`ifdef RELEASE12
+    , .align(align), .notice_parity_ok(first_outputs[97])
+`endif
   );
 
   sched_core #(
@@ -124,11 +130,19 @@ module shadow_reset_core (
     .notice_override(second_outputs[35]), .credit_valid(second_outputs[36]),
     .credit_bank(second_outputs[39:37]), .phyupd_ack(second_outputs[40]),
     .bank_open(second_outputs[48:41]), .walk_done(second_outputs[49])
+`ifdef RELEASE12
+    , .align(align), .notice_parity_ok(second_outputs[97])
+`endif
   );
 
-  // sram ports beside the core outputs
-  assign first_outputs[95:50]  = {first_rd_en, first_rd_addr, first_wr_en, first_wr_addr, first_wr_data[27:0]};
-  assign second_outputs[95:50] = {second_rd_en, second_rd_addr, second_wr_en, second_wr_addr, second_wr_data[27:0]};
+  // sram ports beside the core outputs, bit 28 the parity of release 1.2 and a constant before
+  assign first_outputs[96:50]  = {first_rd_en, first_rd_addr, first_wr_en, first_wr_addr, first_wr_data[28:0]};
+  assign second_outputs[96:50] = {second_rd_en, second_rd_addr, second_wr_en, second_wr_addr, second_wr_data[28:0]};
+
+`ifndef RELEASE12
+  assign first_outputs[97]  = 1'b0;
+  assign second_outputs[97] = 1'b0;
+`endif
 
   always_comb begin
     assert (first_outputs == second_outputs);

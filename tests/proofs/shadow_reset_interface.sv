@@ -1,6 +1,8 @@
 // What the partition gives its shadow core: a retire is the shadow's own credit three cycles
 // earlier, with no flush and no shadow reset since, a flush comes after a cycle of halt, and the
-// walk and its clear run under halt with no new flush.
+// walk and its clear run under halt with no new flush. From release 1.2 a walk after a port A
+// difference passes the primary's credits, whose banks follow the primary's queues, so a retire's
+// bank is then free; and an alignment comes three cycles after the shadow's own walk end.
 module shadow_reset_interface_property (
   input logic       clk,
   input logic       rst_n,
@@ -12,7 +14,9 @@ module shadow_reset_interface_property (
   input logic       halt,
   input logic       flush_start,
   input logic       walk_active,
-  input logic       walk_done
+  input logic       walk_done,
+  input logic       align,
+  input logic       order_free
 );
 
   logic [2:0]      started = 3'd0;
@@ -22,6 +26,8 @@ module shadow_reset_interface_property (
   logic [2:0]      flush_past = 3'd0;
   logic [2:0]      reset_past = 3'd0;
   logic            halt_past = 1'b0;
+  logic [2:0]      walk_done_past = 3'd0;
+  logic [2:0]      order_free_past = 3'd0;
 
   // every reset lasts four cycles or more, the first one from the start
   always_ff @(posedge clk) begin
@@ -41,14 +47,17 @@ module shadow_reset_interface_property (
     flush_past        <= {flush_past[1:0], flush_start};
     reset_past        <= {reset_past[1:0], !shadow_rst_n};
     halt_past         <= halt;
+    walk_done_past    <= {walk_done_past[1:0], walk_done};
+    order_free_past   <= {order_free_past[1:0], order_free};
   end
 
   always_comb begin
     if (started >= 3'd4 && shadow_rst_n) begin
-      assert (!retire_valid || (credit_past_valid[2] && retire_bank == credit_past_bank[2]
+      assert (!retire_valid || (credit_past_valid[2] && (retire_bank == credit_past_bank[2] || order_free_past[2])
                                 && flush_past == 3'd0 && reset_past == 3'd0));
       assert (!flush_start || (halt && halt_past));
       assert (!(walk_active || walk_done) || (halt && !flush_start));
+      assert (!align || walk_done_past[2]);
     end
   end
 

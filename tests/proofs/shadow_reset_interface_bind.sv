@@ -9,5 +9,12 @@ bind sched_channel shadow_reset_interface_property u_shadow_interface (
   .halt        (shadow_halt),
   .flush_start (shadow_flush_start),
   .walk_active (u_shadow.walk_active),
-  .walk_done   (shadow_walk_done)
+  .walk_done   (shadow_walk_done),
+`ifdef RELEASE12
+  .align       (u_shadow.align),
+  .order_free  (u_compare.layout_differs & u_compare.recovery_a_walk)
+`else
+  .align       (1'b0),
+  .order_free  (1'b0)
+`endif
 );

@@ -1,3 +1,7 @@
+[tasks]
+release10: default
+release12
+
 [options]
 mode prove
 
@@ -5,12 +9,14 @@ mode prove
 abc pdr
 
 [script]
-read_slang --top sched_core -G INVERT=1 rtl/*.sv models/*.sv shadow_reset_reads.sv shadow_reset_reads_bind.sv
+release10: read_slang --top sched_core -G INVERT=1 rtl/*.sv models/*.sv shadow_reset_reads.sv shadow_reset_reads_bind.sv
+release12: read_slang -D RELEASE12 --top sched_core -G INVERT=1 rtl/*.sv models/*.sv shadow_reset_reads.sv shadow_reset_reads_bind.sv
 prep -top sched_core
 flatten
 script cut_mirror.ys
 
 [files]
+release10:
 rtl/sched_core.sv rtl/sched_core.sv
 rtl/age_matrix.sv rtl/age_matrix.sv
 rtl/bank_queue.sv rtl/bank_queue.sv
@@ -25,6 +31,23 @@ rtl/queue_sram.sv rtl/queue_sram.sv
 rtl/refill.sv rtl/refill.sv
 rtl/refresh_control.sv rtl/refresh_control.sv
 rtl/wait_timer.sv rtl/wait_timer.sv
+--
+release12:
+rtl/sched_core.sv build/release12/rtl/sched_core.sv
+rtl/age_matrix.sv build/release12/rtl/age_matrix.sv
+rtl/bank_queue.sv build/release12/rtl/bank_queue.sv
+rtl/bank_timer.sv build/release12/rtl/bank_timer.sv
+rtl/channel_timer.sv build/release12/rtl/channel_timer.sv
+rtl/command_issue.sv build/release12/rtl/command_issue.sv
+rtl/flush_walk.sv build/release12/rtl/flush_walk.sv
+rtl/head_slots.sv build/release12/rtl/head_slots.sv
+rtl/interval_timer.sv build/release12/rtl/interval_timer.sv
+rtl/pick.sv build/release12/rtl/pick.sv
+rtl/queue_sram.sv build/release12/rtl/queue_sram.sv
+rtl/refill.sv build/release12/rtl/refill.sv
+rtl/refresh_control.sv build/release12/rtl/refresh_control.sv
+rtl/wait_timer.sv build/release12/rtl/wait_timer.sv
+--
 models tests/proofs/models
 cut_mirror.ys tests/proofs/cut_mirror.ys
 shadow_reset_reads.sv tests/proofs/shadow_reset_reads.sv

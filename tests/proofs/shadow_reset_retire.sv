@@ -27,6 +27,9 @@ module shadow_reset_retire (
   input  logic [2:0]  issued_bank,
   input  logic        halt,
   input  logic        flush_start,
+`ifdef RELEASE12
+  input  logic        align,
+`endif
   input  logic [31:0] read_data
 );
 
@@ -39,6 +42,7 @@ module shadow_reset_retire (
   logic [2:0]  flush_past = 3'd0;
   logic [2:0]  reset_past = 3'd0;
   logic        halt_past = 1'b0;
+  logic [2:0]  walk_done_past = 3'd0;
   logic [2:0]  alive;
 
   // the copy starts in a reset of three cycles or more
@@ -59,6 +63,7 @@ module shadow_reset_retire (
     flush_past        <= {flush_past[1:0], flush_start};
     reset_past        <= {reset_past[1:0], !rst_n};
     halt_past         <= halt;
+    walk_done_past    <= {walk_done_past[1:0], walk_done};
   end
 
   // a credit stays retirable while no flush and no reset came after it
@@ -73,6 +78,9 @@ module shadow_reset_retire (
       assume (!retire_valid || (credit_past_valid[2] && alive[2] && retire_bank == credit_past_bank[2]));
       assume (!flush_start || (halt && halt_past));
       assume (!(u_core.walk_active || walk_done) || (halt && !flush_start));
+`ifdef RELEASE12
+      assume (!align || walk_done_past[2]);
+`endif
     end
   end
 
@@ -98,6 +106,9 @@ module shadow_reset_retire (
     .cmd_odt(), .cmd_cke(), .notice_valid(), .notice_write(), .notice_flush(), .notice_id(),
     .notice_bank(), .notice_override(), .credit_valid(credit_valid), .credit_bank(credit_bank),
     .phyupd_ack(), .bank_open(), .walk_done(walk_done)
+`ifdef RELEASE12
+    , .align(align), .notice_parity_ok()
+`endif
   );
 
   // walk reads never outlive the walk

@@ -1,3 +1,7 @@
+[tasks]
+release10: default
+release12
+
 [options]
 mode prove
 aigsmt z3
@@ -14,7 +18,8 @@ script cut_gold.ys
 setundef -zero -init
 
 [files]
-gold build/proofs/refill_mirror/gold
+release10: gold build/proofs/refill_mirror/gold
+release12: gold build/proofs/release12/refill_mirror/gold
 models tests/proofs/models
 cut_gold.ys tests/proofs/cut_gold.ys
 walk_halt.sv tests/proofs/walk_halt.sv
