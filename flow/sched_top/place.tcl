@@ -158,29 +158,49 @@ foreach port {test_mode scan_en} {
 }
 
 # Release 1.2's configuration parity joins registers spread over 1.5 mm of the north strip through
-# the kit's XOR cells, which come in drive 1 only, and the global route's estimate of their long
-# wires falls far short of the routed ones. Each XOR whose loads lie farther than xor_reach drives
-# a buffer beside it instead, which repair can size.
+# the kit's XOR cells, which come in drive 1 only, and the global route's estimate of such long
+# wires in the strip falls far short of the routed ones, so repair after routing met them too late
+# to rebuffer. Each logic gate of drive 1 whose loads lie farther than weak_reach drives a buffer
+# beside it instead, which repair can size.
 if {$flow_release >= 1.2} {
-  set xor_reach [dbu 150]
-  set buffered 0
+  set weak_reach [dbu 150]
+  set weak_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+  set weak {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni {sg13g2_xor2_1 sg13g2_xnor2_1}} continue
-    set output [$inst getFirstOutput]
-    set net [$output getNet]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [is_buffer_cell $inst]} continue
+    if {[string match sg13g2_*_1 [$master getName]] && [$inst getFirstOutput] ne "NULL"} {
+      lappend weak $inst
+    }
+  }
+  set buffered 0
+  foreach inst $weak {
+    set net [[$inst getFirstOutput] getNet]
     if {$net eq "NULL"} continue
     lassign [$inst getLocation] x y
+    set loads {}
     set far 0
     foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend loads $iterm
       lassign [[$iterm getInst] getLocation] load_x load_y
-      if {abs($load_x - $x) + abs($load_y - $y) > $xor_reach} {
+      if {abs($load_x - $x) + abs($load_y - $y) > $weak_reach} {
         set far 1
       }
     }
-    if {!$far} continue
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list [um $x] [um $y]]
+    if {!$far || [llength [$net getBTerms]]} continue
+    set buffer [odb::dbInst_create $block $weak_buffer weak_buffer_$buffered]
+    set driven [odb::dbNet_create $block weak_buffer_${buffered}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     incr buffered
   }
-  puts "placement: $buffered XOR outputs buffered"
+  puts "placement: $buffered outputs of drive 1 buffered"
 }
 
