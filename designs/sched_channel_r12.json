@@ -72,7 +72,6 @@
    "+test=flush_same_id",
    "+test=refresh_phyupd",
    "+test=faults",
-   "+test=frozen",
    "+test=resets",
    "+test=random +seed=7"
   ],

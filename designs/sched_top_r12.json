@@ -59,7 +59,6 @@
    "+test=flush_same_id",
    "+test=refresh_phyupd",
    "+test=faults",
-   "+test=frozen",
    "+test=resets",
    "+test=random +seed=7"
   ]

@@ -59,13 +59,19 @@ the build. The variables ``CHANNEL_DIR``, ``TOP_DIR``, ``CHANNEL_STAGE`` and ``T
 the checks at other databases, ``CHECKS_OUT`` moves the logs, and ``NUM_CORES`` sets the threads
 of each tool. A level whose database is missing fails its checks.
 
-Release 1.2 runs the release 1.0 testbench with two patches in ``eco/release12/bench``, applied to
-a copy in ``build/release12/tb``. The monitor leaves unjudged the first two ``sched_clk`` edges at
+Release 1.2 runs the release 1.0 testbench with one patch in ``eco/release12/bench``, applied to a
+copy in ``build/release12/tb``. The monitor leaves unjudged the first two ``sched_clk`` edges at
 which ``sched_rst_n`` is low, since the reset now takes effect at the second edge and the ports
 carry whole commands until then (interface specification, Resets); the release 1.0 monitor fails
-a command or notice at any edge with the pin low. The ``frozen`` run freezes its two channels by
-causes that still freeze in release 1.2, since a ``FAULT_INJECT`` flip of an ID or bank bit now
-ends in a completed recovery. ``tb/`` itself is unchanged and still judges release 1.0.
+a command or notice at any edge with the pin low. The ``frozen`` run is not among the release 1.2
+bench runs, because no port input freezes a channel there: a ``FAULT_INJECT`` flip of an ID,
+write or bank bit ends in a completed recovery, and the run failed with "ch 2 did not freeze".
+``tests/frozen/frozen_tb.sv`` runs its sequence around the testbench instead and forces the
+freeze inside the block for one cycle during each recovery (bit 2 of recovery copy B's state on
+channel 2, bit 0 of the primary's bank 7 write pointer on channel 1), with every check of the
+run kept. It is an extra bench of ``sched_top_r12`` and ``sched_channel_r12``, so the coverage and
+mutants checks run it and the bench check does not, and it does not count at a release. ``tb/``
+itself is unchanged and still judges release 1.0.
 
 CI (``make ci``) runs ``bench-r12``, ``bench-channel-r12``, ``mutants-r12``, the four repair
 tests and their runs on the release 1.1 RTL (``inject-precharge``, ``copy-status``,
