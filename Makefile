@@ -13,7 +13,7 @@ FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 # The released RTL and bench are held by the lock, so CI runs the bench and mutants of the
 # delivered design, release 1.2, and its flow (doc/signoff.rst).
 CI_PARTS = bench-r12 bench-channel-r12 mutants-r12 inject-precharge inject-precharge-before copy-status copy-status-before \
-  reset-edge reset-edge-before recovery-walk recovery-walk-before upset-r12 upset-eco proofs fourstate fourstate-r12 \
+  reset-edge reset-edge-before recovery-walk recovery-walk-before frozen-r12 upset-r12 upset-eco proofs fourstate fourstate-r12 \
   fourstate-r12-bad-lanes fourstate-bad fourstate-bad-refresh place-channel early-channel early-top check-floorplan scan-check
 
 # each part runs even when an earlier one failed, and the last line counts them
@@ -34,6 +34,7 @@ include tests/inject_precharge/inject_precharge.mk
 include tests/copy_status/copy_status.mk
 include tests/reset_edge/reset_edge.mk
 include tests/recovery_walk/recovery_walk.mk
+include tests/frozen/frozen.mk
 include tests/upset_eco/upset_eco.mk
 
 # testbench on the RTL, at both levels

@@ -66,17 +66,17 @@ carry whole commands until then (interface specification, Resets); the release 1
 a command or notice at any edge with the pin low. The ``frozen`` run is not among the release 1.2
 bench runs, because no port input freezes a channel there: a ``FAULT_INJECT`` flip of an ID,
 write or bank bit ends in a completed recovery, and the run failed with "ch 2 did not freeze".
-``tests/frozen/frozen_tb.sv`` runs its sequence around the testbench instead and forces the
-freeze inside the block for one cycle during each recovery (bit 2 of recovery copy B's state on
-channel 2, bit 0 of the primary's bank 7 write pointer on channel 1), with every check of the
-run kept. It is an extra bench of ``sched_top_r12`` and ``sched_channel_r12``, so the coverage and
-mutants checks run it and the bench check does not, and it does not count at a release. ``tb/``
-itself is unchanged and still judges release 1.0.
+``make frozen-r12`` (``tests/frozen/frozen_tb.sv``) runs its sequence around the testbench instead
+and forces the freeze inside the block for one cycle during each recovery (bit 2 of recovery copy
+B's state on channel 2, bit 0 of the primary's bank 7 write pointer on channel 1), with every check
+of the run kept. It runs in CI and not in the sign-off, whose mutants check builds its benches on a
+netlist without the names that the forces need. ``tb/`` itself is unchanged and still judges
+release 1.0.
 
 CI (``make ci``) runs ``bench-r12``, ``bench-channel-r12``, ``mutants-r12``, the four repair
 tests and their runs on the release 1.1 RTL (``inject-precharge``, ``copy-status``,
 ``reset-edge``, ``recovery-walk`` and each with ``-before``, which passes only when its bench
-fails there with the expected lines), ``upset-r12``, ``upset-eco``, ``proofs``, ``fourstate``,
+fails there with the expected lines), ``frozen-r12``, ``upset-r12``, ``upset-eco``, ``proofs``, ``fourstate``,
 ``fourstate-r12``, ``fourstate-r12-bad-lanes``, ``fourstate-bad``, ``fourstate-bad-refresh``,
 ``place-channel``, ``early-channel``, ``early-top``, ``check-floorplan`` and ``scan-check``, the
 flow targets on release 1.2.

@@ -96,10 +96,3 @@ output_ns = [0.0, 14.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-# no port input freezes a channel in release 1.2, where every FAULT_INJECT flip ends in a completed recovery, so this bench forces the freeze inside the block
-[[extra_bench]]
-top = "frozen_tb"
-files = ["build/release12/rtl/ahb_regs.sv", "build/release12/rtl/axi_ingress.sv", "build/release12/rtl/clock_mux.sv", "build/release12/rtl/config_sync.sv", "build/release12/rtl/dfi_retime.sv", "build/release12/rtl/fault_collect.sv", "build/release12/rtl/notice_retime.sv", "build/release12/rtl/request_router.sv", "build/release12/rtl/sched_top.sv", "build/release12/tb/sched_tb_pkg.sv", "build/release12/tb/axi_master.sv", "build/release12/tb/phy_model.sv", "build/release12/tb/channel_monitor.sv", "build/release12/tb/sched_tb.sv", "tests/frozen/frozen_tb.sv"]
-inc = ["build/release12/tb"]
-plusargs = ["+test=upset"]

@@ -82,10 +82,3 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-
-# no port input freezes a channel in release 1.2, where every FAULT_INJECT flip ends in a completed recovery, so this bench forces the freeze inside the block
-[[extra_bench]]
-top = "frozen_tb"
-files = ["build/release12/tb/sched_tb_pkg.sv", "build/release12/tb/axi_master.sv", "build/release12/tb/phy_model.sv", "build/release12/tb/channel_monitor.sv", "build/release12/tb/sched_tb.sv", "tests/frozen/frozen_tb.sv"]
-inc = ["build/release12/tb"]
-plusargs = ["+test=upset"]
