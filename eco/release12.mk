@@ -16,7 +16,7 @@ release12-rtl: eco-rtl
 release12-tb:
 	$(call patched_copy,tb,$(RELEASE12_BENCH_PATCHES),$(RELEASE12),release12-tb,tb)
 
-release12-root: release12-rtl
+release12-root: release12-rtl release12-tb
 	@for folder in flow constraints scripts; do ln -sfn $(CURDIR)/$$folder $(RELEASE12)/$$folder; done
 	@ln -sfn . $(RELEASE12)/build
 
