@@ -165,6 +165,9 @@ $(SIGNOFF_ITEMS) signoff-released-channel signoff-released-top: signoff-%:
 	  > $(CHECKS_OUT)/$@.log 2>&1; tail -n 1 $(CHECKS_OUT)/$@.log
 	@grep -q "^SIGNOFF PASS" $(CHECKS_OUT)/$@.log
 
+# release 1.2's levels are judged with its bench copy
+$(SIGNOFF_ITEMS): release12-tb
+
 SIGNOFF_NAME_channel = sched_channel_r12
 SIGNOFF_NAME_top = sched_top_r12
 SIGNOFF_NAME_released-channel = sched_channel
