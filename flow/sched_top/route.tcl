@@ -41,6 +41,15 @@ set eco_max_transition 1.0
 set eco_shift_hold_margin 0.08
 set eco_shift_cap_margin 30
 
+# The release 1.2 top lost 0.474 ns of setup (+0.302 to -0.172 ns, on the router's head registers)
+# and 0.049 ns of hold in the complete reroute of the shift round, so its repairs on the routed
+# layout keep twice the margins.
+if {$flow_release >= 1.2} {
+  set eco_setup_margin 0.6
+  set eco_hold_margin 0.06
+  set eco_shift_hold_margin 0.1
+}
+
 source flow/lib/lef_antennas.tcl
 
 # The partition's abstract states, for each signal pin, the gate and diffusion area behind it and
