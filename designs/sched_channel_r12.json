@@ -73,7 +73,8 @@
    "+test=refresh_phyupd",
    "+test=faults",
    "+test=resets",
-   "+test=random +seed=7"
+   "+test=random +seed=7",
+   "+test=flip_recovery"
   ],
   "instance": "dut.u_channel0"
  },

@@ -60,7 +60,8 @@
    "+test=refresh_phyupd",
    "+test=faults",
    "+test=resets",
-   "+test=random +seed=7"
+   "+test=random +seed=7",
+   "+test=flip_recovery"
   ]
  },
  "spec": "doc/plan.rst",
