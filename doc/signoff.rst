@@ -59,8 +59,10 @@ the build. The variables ``CHANNEL_DIR``, ``TOP_DIR``, ``CHANNEL_STAGE`` and ``T
 the checks at other databases, ``CHECKS_OUT`` moves the logs, and ``NUM_CORES`` sets the threads
 of each tool. A level whose database is missing fails its checks.
 
-Release 1.2 runs the release 1.0 testbench with one patch in ``eco/release12/bench``, applied to a
-copy in ``build/release12/tb``. The monitor leaves unjudged the first two ``sched_clk`` edges at
+Release 1.2 runs the release 1.0 testbench with two patches in ``eco/release12/bench``, applied to
+a copy in ``build/release12/tb``. The testbench gains a ``flip_recovery`` run, the twelfth, which
+recovers channel 2 from two ID flips and channel 1 from bank flips and a row flip in traffic, each
+without a freeze, and then serves requests on the banks concerned. The monitor leaves unjudged the first two ``sched_clk`` edges at
 which ``sched_rst_n`` is low, since the reset now takes effect at the second edge and the ports
 carry whole commands until then (interface specification, Resets); the release 1.0 monitor fails
 a command or notice at any edge with the pin low. The ``frozen`` run is not among the release 1.2
