@@ -11,16 +11,36 @@ FLOW_CORES ?= 4
 FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 
 # The released RTL and bench are held by the lock, so CI runs the bench and mutants of the
-# delivered design, release 1.2, and its flow (doc/signoff.rst).
+# delivered design, release 1.2, and its flow (doc/signoff.rst). The flow parts share one build,
+# so they run in order as one group, beside the others.
 CI_PARTS = bench-r12 bench-channel-r12 mutants-r12 inject-precharge inject-precharge-before copy-status copy-status-before \
   reset-edge reset-edge-before recovery-walk recovery-walk-before frozen-r12 upset-r12 upset-eco proofs fourstate fourstate-r12 \
-  fourstate-r12-bad-lanes fourstate-bad fourstate-bad-refresh place-channel early-channel early-top check-floorplan scan-check
+  fourstate-r12-bad-lanes fourstate-bad fourstate-bad-refresh
+CI_FLOW_PARTS = place-channel early-channel early-top check-floorplan scan-check
+CI_JOBS ?= 3
+CI_LOGS = build/ci
 
-# each part runs even when an earlier one failed, and the last line counts them
+.PHONY: ci-flow
+
+ci-flow:
+	@for part in $(CI_FLOW_PARTS); do \
+	  $(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1; echo $$? > $(CI_LOGS)/$$part.status; \
+	done
+
+# The copies that every part reads are made first. Each part then runs even when another one
+# failed, with its log in $(CI_LOGS), and the last line counts them.
 ci:
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/*.status
+	$(MAKE) --no-print-directory eco-rtl release12-rtl release12-tb release12-root
+	@printf "%s\n" ci-flow $(CI_PARTS) | xargs -P $(CI_JOBS) -I PART sh -c \
+	  'if [ PART = ci-flow ]; then $(MAKE) --no-print-directory ci-flow; else \
+	   $(MAKE) --no-print-directory PART > $(CI_LOGS)/PART.log 2>&1; echo $$? > $(CI_LOGS)/PART.status; fi'
 	@passed=0; failed=0; \
-	for part in $(CI_PARTS); do \
-	  if $(MAKE) $$part; then passed=$$((passed + 1)); else echo "ci: $$part failed"; failed=$$((failed + 1)); fi; \
+	for part in $(CI_PARTS) $(CI_FLOW_PARTS); do \
+	  status=$$(cat $(CI_LOGS)/$$part.status 2>/dev/null || echo missing); \
+	  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$part passed"; \
+	  else tail -n 30 $(CI_LOGS)/$$part.log 2>/dev/null; echo "ci: $$part failed ($$status)"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
