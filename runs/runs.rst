@@ -392,3 +392,37 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 394,763 and 257,786 standard cells (same ECO database as the third repair round)
      - release11.rst
+   * - release 1.2 trial top: release 1.1 RTL laid out anew
+     - 610bae9
+     - top
+     - placement failed (DPL-0036), then final routed database
+     - -2.346 (routed, functional round)
+     - -2.346
+     - +0.031
+     - 0
+     - 0
+     - n/a
+     - release12_layout.rst
+   * - release 1.2 candidate 1
+     - f904d81
+     - both
+     - GDS
+     - +0.323 and -0.172
+     - -1.246 (top)
+     - +0.018 and -0.018
+     - 0
+     - 0
+     - 401,407 and 260,691 standard cells
+     - release12_layout.rst
+   * - release 1.2: ``make signoff`` in a clean clone
+     - 13ebc16 to b4a940f
+     - both
+     - partition SIGNOFF PASS (28 checks); top: see the record
+     - +0.023 (partition, signoff) and -0.019 (top, flat)
+     - -0.036 (top)
+     - +0.023 and +0.026
+     - 0
+     - 0
+     - 401,407 and 261,519 standard cells
+     - release12.rst
+

@@ -7,159 +7,160 @@ into the scheduler clock, and are steered to one of four identical channel parti
 of the scheduler two cycles apart, the second storing every queue bit inverted, and releases a
 command to its DFI 2.1 port only when both agree. Each copy keeps eight bank queues of 32 entries
 in one two-port SRAM and picks one timing-legal command per cycle, row hits first, then oldest.
-Release 1.1 adds to the top three voted lanes for its DFI and notice retiming registers and a
-parity check of its copy of the configuration, as a functional ECO of the routed top of
-release 1.0.
+The top holds its DFI and notice retiming registers in three voted lanes and checks its copy of
+the configuration by parity. Release 1.2 repairs four faults of release 1.1 and is laid out anew
+at both levels.
 
-<img src="runs/sched_top_eco_final.png" alt="routed top level of release 1.1: the four partitions in a row, the top's logic along the north edge, the ECO's cells highlighted" width="700">
+<img src="runs/sched_top_r12_final.png" alt="routed top level of release 1.2: the four partitions in a row, the top's logic along the north edge and the DFI lanes in the south strip" width="700">
 
-The routed partition is in [runs/sched_channel_final.png](runs/sched_channel_final.png), and the
-release 1.0 top, before the ECO, in [runs/sched_top_final.png](runs/sched_top_final.png).
-
+The routed partition is in [runs/sched_channel_r12_final.png](runs/sched_channel_r12_final.png).
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), and the review findings with their tests in
+[doc/interface.rst](doc/interface.rst), the review findings with their tests in
 [doc/design_review.rst](doc/design_review.rst), and the sign-off targets and own checks in
 [doc/signoff.rst](doc/signoff.rst). Runs that decided something are recorded in
 [runs/](runs/).
 
 ## Status
 
-**Release 1.1 is commit 4fbe3da.** A `make signoff` in a fresh clone of commit 4fabecf, whose
-design, flow, constraints and benches 4fbe3da keeps unchanged, with an empty `build/` rebuilt the
-release 1.0 databases, made the ECO and gave `SIGNOFF PASS` for `sched_channel` (28 checks) and for
-the ECO top `sched_top_eco` (30 checks, `frozen` among them); every own check passed on the ECO
-database, and `make views` wrote every view (runs/release11.rst). That run wrote the ECO top's
-sign-off figures into `runs/signoff.csv`, and 4fbe3da adds only those rows. On the same databases
-in a clone of 4fbe3da, `signoff run --release` passed both levels with the record compared
-(`SIGNOFF PASS sched_channel: 29 passed`, `SIGNOFF PASS sched_top_eco: 31 passed`), and in the
-working build, beside the locked limits, with the lock as well (30 and 32 checks). A second
-`make signoff` from an empty `build/`, in a fresh clone of 4fbe3da itself, rebuilt the same
-databases byte for byte and passed the same way, with the record compared (29 and 31 checks).
+**Release 1.2 is not signed off.** A `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a fresh
+clone with an empty `build/` and `HOME` (runs/release12.rst) built both levels and gave
+`SIGNOFF PASS sched_channel_r12` (28 checks). The top misses setup at the slow corner by 0.019 ns
+on two endpoints, the skew schedule's S3 offset at the shadow SRAMs by 1 ps in flat timing, and
+its mutants check catches 25 of 30 against 85% (Open items).
 
-Release 1.1 is a functional ECO of the released top that closes the two places where one upset
-sent a command to a DRAM that no comparison had checked (doc/plan.rst, Release 1.1; review
-findings N6 and P13, both closed): the DFI and notice retiming registers are held in three lanes
-and voted at the ports, and the `sched_clk` copy of the configuration is checked by parity in
-every cycle and freezes all four channels when it differs. The ports, pins, outline, register map
-and partitions are those of release 1.0.
+Release 1.2 mends four faults of release 1.1 found at its ports and lays both levels out anew, so
+that the top's own sign-off stands in place of the release 1.1 ECO's and its `[frozen]` table.
+The ports, pins, outline, register map and floorplan are those of release 1.1.
 
-**Release 1.0 is commit 2925f22** ([runs/release.rst](runs/release.rst)): `SIGNOFF PASS` at both
-levels (`sched_channel` 29 checks, `sched_top` 30) from a clean clone. It is still built from this
-checkout: `make signoff` builds its databases byte for byte in `build/sched_channel` and
-`build/sched_top` from `rtl/` before the ECO, and `make signoff-released-top` signs off its top
-with `signoff/sched_top.toml`.
+**Release 1.1 is commit 4fbe3da** (runs/release11.rst), a functional ECO of the routed release
+1.0 top. Its scripts and patches (`eco/*.patch`, `eco/layout.mk`, `flow/sched_top_eco`,
+`scripts/eco_*.py`, `signoff/sched_top_eco*.toml`) stay in the tree outside the build and CI, and
+run at that commit. **Release 1.0 is commit 2925f22** (runs/release.rst); `make signoff-released`
+builds and signs off its levels from `rtl/` with this checkout's flow, whose release 1.2 settings
+apply only with `FLOW_RELEASE` 1.2. That target was not run for this release.
 
-What changed since release 1.0:
+What changed since release 1.1:
 
-- RTL: patches in `eco/` to `dfi_retime`, `notice_retime`, `config_sync`, `fault_collect` and
-  `sched_top`, applied by `make eco-rtl` to a copy in `build/eco/rtl`. `rtl/` and `tb/` are those of
-  release 1.0 and unchanged; the ports and the register map are unchanged.
-- Verification: on the ECO's RTL the 1.0 bench passes with coverage of 100% of lines and 99.3% of
-  branches, the mutants check catches 26 of 30 and 19 of 20, `make upset-eco` forces every lane,
-  freeze copy, compare flag, configuration and parity flop at idle and mid-traffic against the
-  released RTL as reference (six runs, all pass, and its bad inputs fail), and `make fourstate-eco`
-  passes, with each voted lane checked in reset before the first clock edge (added in commit
-  1c98395, after the release commit; it changes no design file). The change had a design review of
-  its own (E1 to E10 in doc/design_review.rst).
-- Layout: `make eco` synthesizes the patched top, grafts the new and changed cones into the
-  released top's final database, places them beside what they protect with every released cell
-  locked (each DFI unit's cells spread over the south strip under its partition), gives the new
-  flops reset and scan-enable trees of their own, links each new flop into the existing scan
-  chains and clock tree, routes, repairs in three rounds and writes the GDS: 3,371 cells added,
-  564 removed, none moved. `signoff/sched_top_eco.toml` signs it off with the top's locked limits
-  unchanged and a `[frozen]` table whose start is the released top. runs/eco_layout.rst records
-  each run.
-- Hand-off: `make views` writes the ECO top's views beside the partition's. The top's timing
-  model now agrees with flat timing within 15 ps (doc/integration.rst), and `make
-  check-timing-model` checks it.
-- Own checks: `make check-lanes` checks that each voted unit has three lanes of equal registers in
-  the ECO top's netlist.
-- CI runs the bench and mutants of the top that release 1.1 delivers, the ECO, in place of the
-  released top's (doc/signoff.rst).
+- An injected PRE all is followed by `t_rpa` or `t_mrd`, whichever is longer, and starts `t_rp` of
+  every bank, and an injected PRE starts `t_rp` of its bank, like the scheduler's own. Release 1.1
+  timed them with `t_mrd` alone, so an ACT could reach a bank that was still precharging
+  (`make inject-precharge`).
+- `FAULT_STATUS[12]` reads 0 from the transfer after a register write until the copy that carries
+  the write is taken. Release 1.1 could read 1 three or four edges after a write during a running
+  copy (`make copy-status`).
+- The `sched_clk` reset is sampled by its synchronizer and takes effect at the second edge after
+  the pin falls, so every DFI, notice and fault output changes only at a clock edge. Release 1.1
+  cleared them between edges, bit by bit, so a PHY could capture a mix of a command and idle
+  (`make reset-edge`). The clear arcs from the synchronizer to the ports are timed by the flat
+  timing check.
+- After an ID, write-flag or bank difference between the copies, and after an upset of the ID or
+  write field of a live SRAM word, the recovery completes and every live request gets its own
+  flush notice: each SRAM word carries parity over ID and write, the copies' SRAM writes are
+  compared, and the walk end aligns the halted copies. Release 1.1 froze the channel and lost its
+  requests (`make recovery-walk`). A request written into a copy during its walk, which only an
+  upset allows, now freezes the channel. The change had a design review and an independent one
+  (W1 to W10 and V1 to V9 in doc/design_review.rst), and the message model was run on it.
+- The top is laid out anew, so no `[frozen]` exception applies and its clock tree, dummy loads
+  included, is its own. Its placement puts the DFI lanes, votes and compares in the south strip
+  and buffers gates of drive 1 that drive far loads; its routed-layout repairs keep twice the
+  margins of release 1.0 (runs/release12_layout.rst).
+- The release 1.0 bench runs with two patches (`eco/release12/bench`): its monitor leaves unjudged
+  the two edges before the reset takes effect, and a `flip_recovery` run recovers channels from ID
+  and bank flips in traffic. The `frozen` run is not among the sign-off runs, since no port input
+  freezes a channel; `make frozen-r12` forces the freeze inside the block instead.
+
+Each new test fails on the release 1.1 RTL with its expected lines (`make inject-precharge-before`,
+`copy-status-before`, `reset-edge-before`, `recovery-walk-before`, all in CI).
 
 ## Targets and results
 
-Every figure is from the release run of release 1.1, `make signoff` in a clean clone of commit
-4fabecf (runs/release11.rst): sign-off figures from its `signoff run` of each level, own-check
-figures from its own checks. Release 1.0's figures are in runs/release.rst. The partition is that of
-release 1.0, and its figures are unchanged. The last column names the check of that run.
+Partition figures are from the sign-off of `sched_channel_r12`, top figures from the sign-off of
+`sched_top_r12` and from the own checks, all on the databases of the fresh-clone run of runs/release12.rst (flow figures of the top from the same databases in the working build). The last column names
+the check.
 
-| target | specification | measured | check of the release run |
+| target | specification | measured | check |
 |---|---|---|---|
-| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.434 ns | signoff |
-| hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.016 ns | signoff |
-| `sched_clk` setup, top, slow corner | 7.142 ns | +0.270 ns (signoff), +0.270 ns flat | signoff, check-flat-timing |
-| hold, top, fast corner | >= 0 | +0.045 ns (signoff), +0.037 ns flat | signoff, check-flat-timing |
-| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | -0.414 to -0.418 ns at slow, -0.175 to -0.180 ns at fast | check-skew-channel, check-skew-channel-fast, check-flat-timing |
-| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.554 ns (`sched_clk`), 0.133 ns (`fab_clk`) | check-flat-timing |
-| insertion inside a partition | at most 2.7 ns | 1.832 ns | check-skew-channel |
-| insertion from the top's clock pin | at most 4.6 ns | 4.078 ns (`sched_clk`), 4.012 ns (`fab_clk`), 4.279 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
-| hold buffers | under 8% of standard-cell area | 0.63% partition (152), 1.83% top (289; 2.57% and 329 before the ECO) | check-hold-buffers |
-| partition outline, utilization, aspect | 1,012,700 um2, 53%, 1.5:1 | 1,012,638 um2, 53.5% at the floorplan, 58.7% routed, 1.499 | signoff goals, check-floorplan |
-| top outline | 5,163,300 um2 | 5,163,231 um2 | signoff goals |
-| channels between partitions | at most 30 um | 29.76 um | check-floorplan-top |
-| ECO: cells added, removed, moved | goals 3,500, 600, 0 | 3,371, 564, 0 | signoff goals, frozen |
-| ECO: released ports, pins, outline and placement kept | `[frozen]` | kept | signoff frozen |
-| single upset in a retiming or configuration flop | no unchecked command at a DFI port | 8 voted units with three equal lanes; every upset masked by the vote or flagged with a freeze | check-lanes, `make upset-eco` (RTL) |
-| DRC, LVS, antennas | clean | clean at both levels | signoff |
-| static IR drop | 3% per rail, shared | 1.31% partition, 0.13% top | signoff |
+| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.023 ns | signoff |
+| hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.023 ns | signoff |
+| `sched_clk` setup, top, slow corner | 7.142 ns | -0.019 ns (flow and flat timing, 2 endpoints) | signoff, check-flat-timing |
+| hold, top, fast corner | >= 0 | +0.026 ns flat | signoff, check-flat-timing |
+| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | -0.391 ns at the primary's SRAM, -0.451 ns at the shadow's (flat, slow): 1 ps outside | check-skew-channel, check-flat-timing |
+| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.475 ns (`sched_clk`), 0.168 ns (`fab_clk`) | check-flat-timing |
+| insertion from the top's clock pin | at most 4.6 ns | 4.008 ns (`sched_clk`), 3.889 ns (`fab_clk`) | check-flat-timing |
+| insertion inside a partition | at most 2.7 ns | 1.694 ns | signoff |
+| hold buffers | under 8% of standard-cell area | 0.36% partition (89), 2.38% top (381) | check-hold-buffers |
+| partition outline, utilization, aspect | 1,012,700 um2, 53%, 1.5:1 | 1,012,638 um2, 59.4% routed | signoff goals, check-floorplan |
+| DRC, LVS, antennas | clean | clean at the partition; the top in runs/release12.rst | signoff |
+| static IR drop | 3% per rail, shared | 1.13% partition, see runs/release12.rst for the top | signoff |
 | row-hit column commands per 1000 cycles | 1000 | 1000 | bench, +test=workload |
 | idle latency, FIFO output to DFI port | at most 11 cycles | 9 | bench, +test=idle_latency |
-| mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, partition 29 of 30 / 20 of 20 | signoff mutants |
-| coverage, lines / branches | 90% | 100% / 99.3% top, 100% / 99.4% partition | signoff coverage |
-| scan chains shift every bit | all chains | 4 partition, 20 top | check-scan |
-| power, workload | none set | 34.5 mW partition, 155.8 mW top | signoff power |
+| mutants caught, all / control | 85% / 70% | partition 90% / 95%, top 25 of 30 (83.3%) / see runs/release12.rst | signoff mutants |
+| coverage, lines / branches | 90% | partition 99.8% / 97.6%, top 100% / 98.7% (bench with the forced frozen run, before it left the sign-off) | signoff coverage |
+| power, workload | none set | 34.7 mW partition, see runs/release12.rst for the top | signoff power |
 
 ## Open items
 
-- The skew of `sched_clk` across the hierarchy is 0.554 ns against the limit of 0.6 ns (0.478 ns
-  in release 1.0). The ECO's first repair round routes every signal net afresh, the clock tree's
-  too, since the router cannot read back the released wires at the edges; it laid the clock trunk
-  to the four partitions shorter, so their clock pins arrive up to 0.16 ns earlier at slow
-  (doc/integration.rst, Clocks). The released clock wires are therefore not kept.
-- `make upset-eco` runs on the RTL, and the mutants check cannot run forced benches (below), so
-  the lanes' masking is checked on the routed netlist only by sign-off's equivalence and gate-level
-  runs and by `make check-lanes`, not by forcing upsets there.
-- Design review of the change: E1 (one more upset of `config_fault` after a configuration fault
-  ends the freeze) and E2 (a one-cycle upset of a frozen flag makes the data path drop the
-  requests of a running channel) stay open (doc/design_review.rst).
-- Mutants of the ECO's RTL: 10 and 21 (a lane flop of `dfi_retime0` and of `notice_retime3` without
-  its reset) survive the sign-off's benches, since the vote masks one lane at the ports and a clock
-  edge in reset loads the lane from the partition. The lane check of `make fourstate-eco` catches
-  both (`make fourstate-eco-bad-lanes`, doc/signoff.rst), but the sign-off's mutants check cannot
-  run it, so it still counts them. 13 and 26 are release 1.0's survivors 13 and 25, and 96 is
-  release 1.0's top 96.
-- Mutant survivors of release 1.0: at the top 13 (the recovery sequencers' copy compare of one channel stuck
-  equal) and 25 (the checked notice-valid bit stuck at 0 in the issue-credit logic), which no
-  input at the ports reaches and only the forced runs of `make upset` catch; the mutants check
-  cannot run those, since it simulates a netlist without register names (runs/release.rst).
-  Top 96 and partition 17 (the shadow reset synchronizer's release stage without a reset) are
-  proved equivalent by `make proofs`, 17 in functional mode and with the composition of its
-  four proofs argued. The sign-off's mutants check counts all four as survivors.
-  runs/rebuild_notices.rst gives each.
-- Review findings that stay open: P5 (requests in a frozen channel get no notice) and the second
-  review's case 4 for bank, ID and write bits, since a frozen channel issues nothing and is
-  flagged, and N8 and N11 of the review of the notice and compare changes
-  (doc/design_review.rst).
-- 93 of release 1.0's 329 hold buffers sit on the configuration snapshot, whose clock gate hangs
-  on another branch of the `fab_clk` tree than the AHB registers that feed it (0.06 ns later at
-  the fast corner, plus the derates of the separate branches). The ECO keeps them (147 hold
-  buffers of the configuration class in both releases, doc/integration.rst). Moving the gate onto
-  the AHB registers' branch is not in this release (runs/rebuild_notices.rst).
+- The top misses setup at the slow corner by 0.019 ns on two of the router's request registers
+  (`req_line[17]`, from `cfg_valid` through a tree of `buf_1` cells), after the shift round's
+  complete reroute: the functional round left +0.443 ns against its 0.6 ns margin, and the reroute
+  took 0.462 ns of it. A final repair stage on the routed layout that reroutes only what it changes,
+  as the release 1.1 ECO's later rounds did, is the next step (runs/release12_layout.rst).
+- The skew schedule's S3 offset at each partition's shadow SRAM comes out at -0.449 ns in the
+  partition and -0.451 ns in flat timing against -0.300 ns planned, 1 ps outside the 0.15 ns
+  tolerance in flat timing.
+- The top's mutants check catches 25 of 30 (83.3%, bar 85%), so `sched_top_r12` is at best
+  `SIGNOFF OPEN`. Every survivor is caught only by a bench that forces state inside the block,
+  which the check cannot build, or is proved (signoff/pending): 10 and 21 by the lane check of
+  `make fourstate-r12`, 27 (the delayed parity flag of the primary's walk notice stuck at 1) by
+  `make recovery-walk`, 13 and 26 (release 1.0's 13 and 25) by the forced runs of `make upset`,
+  and 96 by the proofs. The partition's check catches 90% and 95% of control mutants; its
+  survivors 10 and 27 lie in the injected precharge timing, 106 in the walk's port A flag and 17
+  in the shadow reset synchronizer.
+- `make proofs-r12`: `shadow_reset_retire` is undecided on release 1.2 (its induction fails), so
+  partition mutant 17 is not shown equivalent for release 1.2, and `proofs-r12` is not in CI.
+  Top mutant 96's three proofs pass.
+- The `frozen` run is not a sign-off run (see above), so at a release only CI's `make frozen-r12`
+  checks the freeze at the top.
+- Review findings that stay open: E1 and E2 of the release 1.1 change, P5 and N11, and V4 and V9
+  of the release 1.2 review (doc/design_review.rst). The second review's case 4 and N8 are closed.
+- Weaknesses found while the specification was checked against the RTL and the repairs were made,
+  with no change made for them:
+  - the recovery's REF follows the last ACT by at least `t_ras` plus `t_rpa` with no `t_rc` check,
+    and nothing requires `t_rc` to be at most that sum;
+  - commands already in the pipeline reach `dfiN_` for up to 7 cycles after `dfiN_init_complete`
+    falls, the second column command of a request among them;
+  - in the two `fab_clk` cycles after `sched_rst_n` falls, a read right after a `CTRL` write returns
+    the written `enable` and `refresh_en`, although the register is held at 0;
+  - the PHY update acknowledge can rise inside a `t_rfc` wait, or between a refresh's PRE all and
+    its REF;
+  - the recovery's PRE all can follow an injected PRE or PRE all by less than `t_mrd`, or `t_rpa`,
+    when those are 8 cycles or more;
+  - `axi_arready` and `axi_awready` fall at once when `sched_rst_n` falls, between `fab_clk` edges;
+  - the release 1.0 monitor rejects an acknowledge that stays high through a recovery, which the
+    interface specification allows, so no bench run has a bank flip during a PHY update;
+  - in Verilator with random power-up values for bench and design alike, the `order` run fails at
+    cycle 14 (`fault_channel rose without fault_recovery`) on release 1.1 and 1.2 alike; not
+    investigated.
+- `make upset-eco` runs on the release 1.1 RTL. On release 1.2, four of its six runs differ from
+  the release 1.0 reference in the cycles after a `sched_clk` reset, where the reset now acts two
+  edges later.
+- doc/integration.rst's generated tables are those of release 1.1; `make views` writes release
+  1.2's into `build/views`.
+- `make signoff-released` was not run on this checkout.
 
 ## RTL freeze
 
 The RTL was frozen at commit 44fc2c2 and changed once since, in commit 21f6dde, for review
 findings P4, P6 and P9 and the findings of the review of those changes (doc/design_review.rst).
 `rtl/` and `tb/` are those of release 1.0. Release 1.1 changes the RTL only through the patches in
-`eco/`, for review findings N6 and P13.
+`eco/`, and release 1.2 through those and the patches in `eco/release12/`.
 
 ## Building
 
 The project needs the tools of this machine on the PATH: Yosys (with `read_slang`), OpenROAD and
-OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD
-flow's IHP platform in `$FLOW_HOME/platforms/ihp-sg13g2`, and the sign-off command `signoff`,
-which judges every level. `make model` also needs Debian's `rumur`.
+OpenSTA, Verilator, Icarus Verilog, KLayout, SymbiYosys, the IHP SG13G2 kit in `$PDK_ROOT`, the
+OpenROAD flow's IHP platform in `$FLOW_HOME/platforms/ihp-sg13g2`, and the sign-off command
+`signoff`, which judges every level. `make model` also needs Debian's `rumur`.
 
 `NUM_CORES` (8 by default) sets the threads of the sign-off and check runs. The layout flow runs
 at `FLOW_CORES` threads (4 by default): its results repeat exactly only at one thread count, and
@@ -167,21 +168,16 @@ every database that the records in `runs/` describe was built at 4.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench and coverage of the partition and of the ECO top, the ECO top's mutants, the forced upset runs of both releases, the proofs, the four-state reset runs and their bad inputs, the partition through global placement, early sign-off of both levels, the floorplan and scan checks |
-| `make signoff` | both levels of release 1.0 rebuilt to GDS, the ECO of the top (`make eco`), `signoff run` on the partition and on the ECO top, every own check on the ECO database, `make views` and the timing-model check |
-| `make eco` | the ECO: the patched RTL synthesized, grafted into the released top's final database, placed, routed, repaired, GDS, in `build/sched_top_eco` |
-| `make signoff-released-top` | `signoff run signoff/sched_top.toml` on the released top |
-| `make signoff-channel signoff-top SIGNOFF_FLAGS=--release` | `signoff run --release` of both levels on the built databases: the release bars |
-| `make own-checks` | the own checks on the final databases: flat timing, skew schedule, hold buffers, floorplan, scan shift, clock slew |
-| `make own-checks-bad` | each own check on a bad input, which it must fail |
-| `make fourstate` | the four-state reset run in Icarus |
-| `make upset` | the forced upset runs of the compare stage, the recovery sequencers and a write's second column command |
-| `make upset-eco`, `make upset-eco-bad` | the forced upset runs of the ECO's lanes, freeze copies, compare flags and configuration and parity flops, against the released RTL, and its bad inputs |
-| `make bench-eco`, `make mutants-eco`, `make fourstate-eco` | the bench with coverage, the mutants and the four-state reset run on the ECO's RTL, with the voted lanes checked in reset |
-| `make fourstate-eco-bad-lanes` | the four-state run on a copy of the ECO's RTL with lane flops of lane 1 without their reset, which the lane check must catch alone |
-| `make proofs` | the unbounded proofs that top mutant 96 and partition mutant 17 are equivalent (about 2 min) |
-| `make bench` | `signoff run signoff/sched_top.toml --only lock,design,bench,coverage`, the released top |
-| `make place-top` | the partition's views, then the top through global placement |
+| `make ci` | the test command: bench, coverage and mutants of release 1.2, the four repair tests and their runs on release 1.1, the forced freeze, upset and four-state runs and their bad inputs, the proofs on release 1.0, the partition through global placement, early sign-off of both levels, the floorplan and scan checks |
+| `make signoff` | both levels of release 1.2 built to GDS in `build/release12`, `signoff run` on each, every own check, `make views` and the timing-model check |
+| `make signoff-released` | release 1.0 built from `rtl/` in `build/sched_channel` and `build/sched_top` and signed off |
+| `make signoff-channel signoff-top SIGNOFF_FLAGS=--release` | the release bars on the built release 1.2 databases |
+| `make own-checks`, `make own-checks-bad` | the own checks on the final databases, and each on a bad input, which it must fail |
+| `make release12-rtl`, `make release12-tb` | the release 1.2 RTL and bench copies in `build/release12` |
+| `make inject-precharge`, `copy-status`, `reset-edge`, `recovery-walk` | the repair tests on release 1.2; with `-before`, on release 1.1, where each must fail; `reset-edge-bad` and `recovery-walk-bad` run their bad inputs |
+| `make frozen-r12`, `upset-r12`, `fourstate-r12`, `fourstate-r12-bad-lanes` | the forced freeze, the forced upsets and the four-state reset run on release 1.2 |
+| `make proofs`, `make proofs-r12` | the unbounded proofs on release 1.0 and on release 1.2 |
+| `make upset-eco`, `make fourstate-eco` | the release 1.1 ECO's upset and four-state runs |
 | `make model` | the Murphi models (outside CI) |
 | `make vectors` | the directed runs' expected streams from the reference model |
 
