@@ -612,10 +612,11 @@ and the state that software must assume afterwards.
      - The ``sched_clk`` reset reaches the port registers through their asynchronous clear, whose
        arc to the output is not timed, so the edge at which the ports go idle has no checked
        margin. An upset of the synchronizer's second stage clears them between edges.
-     - The clear arcs from the synchronizer to the DFI, notice and fault ports are timed against
-       the output delays by the flat timing check. The synchronizer's upset is a limitation, as
-       for every reset synchronizer (Release 1.1, limitations).
-     - ``check-flat-timing``
+     - Open. A flat timing session with the clear arcs enabled, from the synchronizer to the DFI,
+       notice and fault ports, had not ended after 25 minutes, so these paths are not timed. The
+       synchronizer's upset is a limitation, as for every reset synchronizer (Release 1.1,
+       limitations).
+     - none
    * - V3
      - medium
      - At power-up, and while ``sched_clk`` is stopped, the synchronizer holds no reset, so the

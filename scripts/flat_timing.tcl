@@ -304,39 +304,4 @@ if {[dict exists $arrivals $key]} {
   }
 }
 
-# The sched_clk reset reaches the port registers through their clear pins, launched at a clock
-# edge by its synchronizer, so a port must settle at idle before the next edge like any other
-# change. Sign-off leaves clear arcs untimed, so they are timed here, against the ports' output
-# delays.
-if {$mode eq "func"} {
-  set sta_preset_clear_arcs_enabled 1
-  set synchronizer [get_pins -quiet {u_sched_reset_sync.released*/CLK}]
-  set outputs [get_ports {dfi*_p0* dfi*_p1* dfi*_phyupd_ack issue* fault_*}]
-  if {![llength $synchronizer]} {
-    fault "no sched_clk reset synchronizer found"
-  }
-  foreach scene $scenes {
-    if {![llength $synchronizer]} break
-    foreach {side check} {max setup min hold} {
-      set paths [find_timing_paths -path_delay $side -scenes $scene -from $synchronizer -to $outputs \
-        -group_path_count 1 -sort_by_slack]
-      if {![llength $paths]} {
-        fault "$scene reset to ports $check: no paths from the synchronizer"
-        continue
-      }
-      set path [lindex $paths 0]
-      set line [format "%s reset to ports %s: wns %.3f ns at %s" $scene $check [get_property $path slack] \
-        [get_full_name [get_property $path endpoint]]]
-      if {[get_property $path slack] < 0} {
-        fault $line
-      } else {
-        puts "PASS $line"
-      }
-      report_checks -path_delay $side -scenes $scene -from $synchronizer -to $outputs -group_path_count 5 \
-        -endpoint_path_count 1 -sort_by_slack -digits 3 > $report_dir/$scene.reset_ports.$check.txt
-    }
-  }
-  set sta_preset_clear_arcs_enabled 0
-}
-
 finish

@@ -51,8 +51,8 @@ What changed since release 1.1:
 - The `sched_clk` reset is sampled by its synchronizer and takes effect at the second edge after
   the pin falls, so every DFI, notice and fault output changes only at a clock edge. Release 1.1
   cleared them between edges, bit by bit, so a PHY could capture a mix of a command and idle
-  (`make reset-edge`). The clear arcs from the synchronizer to the ports are timed by the flat
-  timing check.
+  (`make reset-edge`). The clear arcs from the synchronizer to the ports are not timed (review
+  finding V2, open).
 - After an ID, write-flag or bank difference between the copies, and after an upset of the ID or
   write field of a live SRAM word, the recovery completes and every live request gets its own
   flush notice: each SRAM word carries parity over ID and write, the copies' SRAM writes are
