@@ -76,7 +76,8 @@ set_output_delay {*}$sched -min 0.0 [get_ports fault_*]
 # The resets reach only the reset synchronizers in this mode, so their paths are bounded by a
 # maximum delay and carry no hold check. sched_rst_n is sampled as data by the first stage of its
 # synchronizer, which is timed only from an arrival, so the pin gets one against sched_clk.
-set_input_delay {*}$sched 0.0 [get_ports sched_rst_n]
+set_input_delay {*}$sched -max 0.0 [get_ports sched_rst_n]
+set_input_delay {*}$sched -min 0.0 [get_ports sched_rst_n]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {sched_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {sched_rst_n fab_rst_n}]
 

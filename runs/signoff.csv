@@ -13,6 +13,20 @@ sched_channel,setup_slack_ns,0.433843
 sched_channel,synth_cells,19538
 sched_channel,timed_endpoints,16966
 sched_channel,wire_length_um,1.17643e+06
+sched_channel_r12,bench_idle_latency_cycles,9
+sched_channel_r12,bench_rowhit_cas_per_1000,1000
+sched_channel_r12,cell_area_um2,401407
+sched_channel_r12,core_area_um2,1.00055e+06
+sched_channel_r12,die_area_um2,1.01264e+06
+sched_channel_r12,excepted_endpoints,0
+sched_channel_r12,exceptions,4
+sched_channel_r12,hold_slack_ns,0.023452
+sched_channel_r12,period_ns,7.142
+sched_channel_r12,power_mw,34.7132
+sched_channel_r12,setup_slack_ns,0.023155
+sched_channel_r12,synth_cells,20296
+sched_channel_r12,timed_endpoints,17028
+sched_channel_r12,wire_length_um,1.20351e+06
 sched_top,bench_idle_latency_cycles,9
 sched_top,bench_rowhit_cas_per_1000,1000
 sched_top,cell_area_um2,208827
@@ -43,3 +57,18 @@ sched_top_eco,setup_slack_ns,0.270165
 sched_top_eco,synth_cells,8560
 sched_top_eco,timed_endpoints,12648
 sched_top_eco,wire_length_um,1.55251e+06
+sched_top_r12,bench_idle_latency_cycles,9
+sched_top_r12,bench_rowhit_cas_per_1000,1000
+sched_top_r12,cell_area_um2,261519
+sched_top_r12,core_area_um2,5.13005e+06
+sched_top_r12,die_area_um2,5.16323e+06
+sched_top_r12,excepted_endpoints,528
+sched_top_r12,exceptions,10
+sched_top_r12,hold_slack_ns,0.046384
+sched_top_r12,max_delays_ns,7
+sched_top_r12,period_ns,7.142
+sched_top_r12,power_mw,157.114
+sched_top_r12,setup_slack_ns,-0.01881
+sched_top_r12,synth_cells,8670
+sched_top_r12,timed_endpoints,12658
+sched_top_r12,wire_length_um,1.30198e+06
