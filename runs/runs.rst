@@ -417,7 +417,7 @@ Each row is a run that decided something. The records beside this table give the
    * - release 1.2: ``make signoff`` in a clean clone
      - 13ebc16 to b4a940f
      - both
-     - partition SIGNOFF PASS (28 checks); top: see the record
+     - every item; partition SIGNOFF PASS (28 checks), top SIGNOFF FAIL (27 passed, slack failed, mutants open); own checks 11 PASS, 2 FAIL, 1 N/A
      - +0.023 (partition, signoff) and -0.019 (top, flat)
      - -0.036 (top)
      - +0.023 and +0.026

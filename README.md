@@ -24,9 +24,11 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 **Release 1.2 is not signed off.** A `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a fresh
 clone with an empty `build/` and `HOME` (runs/release12.rst) built both levels and gave
-`SIGNOFF PASS sched_channel_r12` (28 checks). The top misses setup at the slow corner by 0.019 ns
-on two endpoints, the skew schedule's S3 offset at the shadow SRAMs by 1 ps in flat timing, and
-its mutants check catches 25 of 30 against 85% (Open items).
+`SIGNOFF PASS sched_channel_r12` (28 checks) and `SIGNOFF FAIL sched_top_r12` (27 checks passed,
+`slack` failed, `mutants` open). The top misses setup at the slow corner by 0.019 ns on two
+endpoints, the skew schedule's S3 offset at the shadow SRAMs is 1 ps outside its tolerance in flat
+timing, and the top's mutants check catches 25 of 30 against 85% (Open items, signoff/pending).
+DRC, LVS, antennas, equivalence, gate-level simulation, crossings and IR drop pass at both levels.
 
 Release 1.2 mends four faults of release 1.1 found at its ports and lays both levels out anew, so
 that the top's own sign-off stands in place of the release 1.1 ECO's and its `[frozen]` table.
@@ -75,28 +77,28 @@ Each new test fails on the release 1.1 RTL with its expected lines (`make inject
 ## Targets and results
 
 Partition figures are from the sign-off of `sched_channel_r12`, top figures from the sign-off of
-`sched_top_r12` and from the own checks, all on the databases of the fresh-clone run of runs/release12.rst (flow figures of the top from the same databases in the working build). The last column names
+`sched_top_r12` and from the own checks, all on the databases of the fresh-clone run of runs/release12.rst. The last column names
 the check.
 
 | target | specification | measured | check |
 |---|---|---|---|
 | `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.023 ns | signoff |
 | hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.023 ns | signoff |
-| `sched_clk` setup, top, slow corner | 7.142 ns | -0.019 ns (flow and flat timing, 2 endpoints) | signoff, check-flat-timing |
-| hold, top, fast corner | >= 0 | +0.026 ns flat | signoff, check-flat-timing |
-| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | -0.391 ns at the primary's SRAM, -0.451 ns at the shadow's (flat, slow): 1 ps outside | check-skew-channel, check-flat-timing |
+| `sched_clk` setup, top, slow corner | 7.142 ns | -0.019 ns (signoff and flat, 2 endpoints) | signoff, check-flat-timing |
+| hold, top, fast corner | >= 0 | +0.046 ns (signoff), +0.026 ns flat | signoff, check-flat-timing |
+| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | -0.391 ns at the primary's SRAM, -0.449 ns at the shadow's (partition), -0.451 ns (flat): 1 ps outside in flat timing | check-skew-channel, check-flat-timing |
 | skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.475 ns (`sched_clk`), 0.168 ns (`fab_clk`) | check-flat-timing |
-| insertion from the top's clock pin | at most 4.6 ns | 4.008 ns (`sched_clk`), 3.889 ns (`fab_clk`) | check-flat-timing |
-| insertion inside a partition | at most 2.7 ns | 1.694 ns | signoff |
+| insertion from the top's clock pin | at most 4.6 ns | 4.008 ns (`sched_clk`), 3.889 ns (`fab_clk`), 5.159 ns (`scan_clk`, shift): missed | check-flat-timing, check-skew-top-shift |
+| insertion inside a partition | at most 2.7 ns | 1.806 ns | check-skew-channel |
 | hold buffers | under 8% of standard-cell area | 0.36% partition (89), 2.38% top (381) | check-hold-buffers |
 | partition outline, utilization, aspect | 1,012,700 um2, 53%, 1.5:1 | 1,012,638 um2, 59.4% routed | signoff goals, check-floorplan |
-| DRC, LVS, antennas | clean | clean at the partition; the top in runs/release12.rst | signoff |
-| static IR drop | 3% per rail, shared | 1.13% partition, see runs/release12.rst for the top | signoff |
+| DRC, LVS, antennas | clean | clean at both levels | signoff |
+| static IR drop | 3% per rail, shared | 1.13% partition, 0.13% top | signoff |
 | row-hit column commands per 1000 cycles | 1000 | 1000 | bench, +test=workload |
 | idle latency, FIFO output to DFI port | at most 11 cycles | 9 | bench, +test=idle_latency |
-| mutants caught, all / control | 85% / 70% | partition 90% / 95%, top 25 of 30 (83.3%) / see runs/release12.rst | signoff mutants |
-| coverage, lines / branches | 90% | partition 99.8% / 97.6%, top 100% / 98.7% (bench with the forced frozen run, before it left the sign-off) | signoff coverage |
-| power, workload | none set | 34.7 mW partition, see runs/release12.rst for the top | signoff power |
+| mutants caught, all / control | 85% / 70% | partition 90% / 95%, top 25 of 30 (83.3%) / 95% | signoff mutants |
+| coverage, lines / branches | 90% | partition 99.8% / 97.6%, top 99.1% / 98.3% | signoff coverage |
+| power, workload | none set | 34.7 mW partition, 157.1 mW top | signoff power |
 
 ## Open items
 
@@ -105,6 +107,8 @@ the check.
   complete reroute: the functional round left +0.443 ns against its 0.6 ns margin, and the reroute
   took 0.462 ns of it. A final repair stage on the routed layout that reroutes only what it changes,
   as the release 1.1 ECO's later rounds did, is the next step (runs/release12_layout.rst).
+- The top's `scan_clk` insertion in shift mode is 5.159 ns against the 4.6 ns cap (4.279 ns in
+  release 1.1); its cause in the new top's shift tree is not yet traced.
 - The skew schedule's S3 offset at each partition's shadow SRAM comes out at -0.449 ns in the
   partition and -0.451 ns in flat timing against -0.300 ns planned, 1 ps outside the 0.15 ns
   tolerance in flat timing.
