@@ -101,3 +101,7 @@ depths, in ``walk_primary_parity`` and the primary SRAM upset cases::
 
 The sign-off's check builds its benches on a netlist without register names, so it cannot run that
 bench; signoff/pending lists the check with its figure.
+
+``make views NUM_CORES=8``, run again in the clone at commit 5872043 on the same databases and
+sign-off parasitics, ended with ``views: 36 views and 9 tables in build/views``.
+

@@ -28,7 +28,8 @@ clone with an empty `build/` and `HOME` (runs/release12.rst) built both levels a
 `slack` failed, `mutants` open). The top misses setup at the slow corner by 0.019 ns on two
 endpoints, the skew schedule's S3 offset at the shadow SRAMs is 1 ps outside its tolerance in flat
 timing, and the top's mutants check catches 25 of 30 against 85% (Open items, signoff/pending).
-DRC, LVS, antennas, equivalence, gate-level simulation, crossings and IR drop pass at both levels.
+DRC, LVS, antennas, equivalence, gate-level simulation, crossings and IR drop pass at both levels. `make views` stopped on the form of one constraint line, which commit 5872043 mends with
+the same values; run again on the same databases it wrote every view and table.
 
 Release 1.2 mends four faults of release 1.1 found at its ports and lays both levels out anew, so
 that the top's own sign-off stands in place of the release 1.1 ECO's and its `[frozen]` table.
