@@ -3,8 +3,9 @@ source flow/lib/skew.tcl
 source flow/$design/clock.tcl
 source flow/$design/route.tcl
 
-# the ECO of the released top ends in a stage of its own
-set start 5_2_eco
+# the layout ends with the shift round, or with release 1.2's last repair; the ECO of the released
+# top ends in a stage of its own
+set start [expr {$flow_release >= 1.2 ? "5_3_eco" : "5_2_eco"}]
 if {[info exists ::env(START)]} {
   set start $::env(START)
 }
