@@ -613,7 +613,9 @@ and the state that software must assume afterwards.
        arc to the output is not timed, so the edge at which the ports go idle has no checked
        margin. An upset of the synchronizer's second stage clears them between edges.
      - Open. A flat timing session with the clear arcs enabled, from the synchronizer to the DFI,
-       notice and fault ports, had not ended after 25 minutes, so these paths are not timed. The
+       notice and fault ports, had not ended after 25 minutes, and a session of the top alone,
+       with the partitions' timing views, had not ended its first report of those paths after 16
+       minutes, so these paths are not timed. The
        synchronizer's upset is a limitation, as for every reset synchronizer (Release 1.1,
        limitations).
      - none

@@ -93,3 +93,61 @@ flow keeps 0.3 ns of setup margin in the functional round for this reason. For r
 routed-layout repairs keep 0.6 ns of setup, 0.06 ns of functional hold and 0.1 ns of shift hold.
 The partition met the skew schedule with 1 ps to spare (S3 at the shadow's SRAM, -0.449 ns
 against -0.300 ns planned, tolerance 0.15 ns).
+
+Last repair stage on the routed top
+-----------------------------------
+
+The clean run of release 1.2 (runs/release12.rst, first attempt) left the top 0.019 ns short of
+setup on two endpoints, ``req_line[17]`` and ``ar_head_bank[1]``, both behind ``cfg_valid``. Its
+Q net fed ``fanout5419``, a ``buf_1`` on 135 fF that ran at 0.86 ns of slew and took 0.80 ns.
+The shift round had routed the layout afresh and repaired only on global-route estimates, so no
+stage after it repaired on the routed wires. The same run's ``scan_clk`` insertion in shift mode,
+5.159 ns against 4.6 ns, came from the shift round too: it gives the port buffer a ``buf_8``, and
+its slew repair then put a 1x wire buffer, ``wire5453``, behind it on the 0.18 pF net to the two
+clock muxes (1.14 ns of slew, 0.89 ns).
+
+A stage ``5_3_eco`` (``flow/sched_top/repair.tcl``) now follows the shift round in release 1.2. It
+extracts the routed layout in a session of its own, repairs setup (0.1 ns margin) and hold
+(0.03 ns) on that extraction with every other cell locked, gives each buffer between
+``scan_clk``'s pin and the muxes a ``buf_8``, and writes the placed database with the nets that
+it touched. A third session routes those nets again, with every net at the die's or a partition's
+edge (the wires that the router cannot read back), after a whole global route that gives every
+net its guides.
+
+Two forms failed first, both in the working build at ``FLOW_CORES`` 4:
+
+- with no global routing started in the session, ``repair_timing``'s first resize stopped the
+  session with signal 11 in the global router's callback (``grt::GlobalRouter::addDirtyNet``
+  under ``dbInst::swapMaster``), with and without the layer adjustments set. With
+  ``global_route -start_incremental`` before the repairs it ran;
+- routed in that same session with ``global_route -end_incremental``, which gives new guides only
+  to the nets that it saw change, the detailed router reached 86 violations (58 shorts on Metal5)
+  and then stayed at 90% of its fourth iteration for 25 minutes, and was stopped.
+
+With routing in a session of its own, the stage in the working build at commit 9fba28d's scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - extraction of the shift round's layout, then repair
+     - setup at slow -0.019 ns (2 endpoints) before; one cell resized (``fanout5419`` to
+       ``buf_2``), +0.410 ns after on the same parasitics; no hold repair needed
+   * - scan clock
+     - ``wire5453`` from ``buf_1`` to ``buf_8``
+   * - route
+     - 4 nets touched, 1,202 routed again; global route without overflow; 0 violations after the
+       first detailed route, 16 antenna nets, 2 after one repair round, 0 after the second
+   * - final (6_final, extracted a corner at a time)
+     - ``sched_clk`` setup at slow +0.253 ns, hold at fast +0.034 ns (+0.055 before);
+       ``fab_clk`` setup +0.304 ns, hold +0.079 ns; shift mode's hold at fast +0.045 ns
+   * - check-skew-top-shift
+     - ``scan_clk`` insertion 4.188 ns, skew among the top's registers 0.246 ns
+
+The repair took 3 minutes and the route 11. The flow's hold figure at fast fell from +0.055 to
++0.034 ns with the new routes, which the stage's repair, timed on the wires from before them, does
+not see. On the same databases sign-off's top read hold at +0.044 ns (before: +0.046) on a scan
+link between two of the router's registers, and flat timing +0.026 ns (before: +0.026), and flat
+setup at slow was +0.140 ns. Every check of sign-off passed but the pending row of the old setup
+miss, which had nothing left under it, and flat timing failed only on S3.
