@@ -149,5 +149,7 @@ The repair took 3 minutes and the route 11. The flow's hold figure at fast fell 
 +0.034 ns with the new routes, which the stage's repair, timed on the wires from before them, does
 not see. On the same databases sign-off's top read hold at +0.044 ns (before: +0.046) on a scan
 link between two of the router's registers, and flat timing +0.026 ns (before: +0.026), and flat
-setup at slow was +0.140 ns. Every check of sign-off passed but the pending row of the old setup
-miss, which had nothing left under it, and flat timing failed only on S3.
+setup at slow was +0.140 ns. That sign-off of the top passed 27 checks; ``slack`` failed only on
+the pending row of the old setup miss, which had nothing left under it, ``levels`` on the working
+build's partition report from an earlier partial run, and ``record`` on the recorded setup figure
+of the first run, and ``mutants`` stayed open. Flat timing failed only on S3.
