@@ -7,26 +7,24 @@ SRAMs. The chip places it as a macro and joins its supply straps on TopMetal2. T
 registers are specified in the Pulsatilla-SCHED interface specification, and the floorplan and
 clocking in the Pulsatilla-SCHED specification.
 
-The top delivered in release 1.1 is the ECO of the release 1.0 top (Pulsatilla-SCHED
-specification, Release 1.1): the same outline, pins, partitions and grid, with the retiming
-registers held in three voted lanes and a parity check of the configuration copy. The partition is
-that of release 1.0, unchanged. The figures below are those of the release 1.1 run: one ``make
-signoff`` in a clean clone of commit 4fabecf, recorded in Release 1.1 (runs/release11.rst), whose
-ECO database is byte for byte that of the working build's third repair round (runs/eco_layout.rst).
-The tables marked as generated are written again by every ``make views`` into ``build/views``, and
-were copied here from that run's ``make views``. Against release 1.0 the partition's rows are the
-same; the top's rows give the ECO top. The release 1.0 figures are in this file as it stood at
-commit 2925f22.
+Release 1.2 lays both levels out anew from the release 1.2 RTL (Pulsatilla-SCHED specification,
+Release 1.2), with the outline, pins, partitions, grid and floorplan of release 1.1. The figures
+below are those of the release 1.2 run: one ``make signoff`` in a clean clone of commit 81bc522,
+recorded in runs/release12.rst (second run), whose databases are byte for byte those of the
+working build. The tables marked as generated are written again by every ``make views`` into
+``build/views``, and were copied here from that run's ``make views`` by
+``scripts/integration_tables.py``. The release 1.1 figures are in this file as it stood at commit
+4fbe3da, and the release 1.0 figures as it stood at commit 2925f22.
 
 Views
 -----
 
 ``make views`` writes the views of both levels from their final routed databases, the
-partition's ``build/sched_channel/6_final.odb`` and the ECO top's
-``build/sched_top_eco/6_final.odb``, into ``build/views/LEVEL``. ``make signoff`` runs it after
+partition's ``build/release12/sched_channel/6_final.odb`` and the top's
+``build/release12/sched_top/6_final.odb``, into ``build/views/LEVEL``. ``make signoff`` runs it after
 the sign-off runs and the own checks, since the parasitics are sign-off's. A missing input or a
-failed step stops the target, and each step logs to ``build/views/logs``. In the release 1.1 run
-it took 5 min 22 s at ``NUM_CORES=8``. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
+failed step stops the target, and each step logs to ``build/views/logs``. In the release 1.2 run
+it took 7 min 27 s at ``NUM_CORES=8``. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
 ``TOP_DIR``, ``CHANNEL_STAGE`` and ``TOP_STAGE`` choose the databases as for the own checks, and
 ``CHANNEL_PARASITICS``, ``TOP_PARASITICS``, ``CHANNEL_REPORT`` and ``TOP_REPORT`` point at the
 parasitics folder and ``report.json`` of other sign-off runs.
@@ -370,206 +368,206 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - slow
      - SRAM clock pins
      - 4
-     - 1.211
-     - 1.456
-     - 1.743
-   * - ``sched_channel``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - slow
-     - flops
-     - 3240
-     - 1.423
-     - 1.698
-     - 1.893
-   * - ``sched_channel``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - SRAM clock pins
-     - 4
-     - 0.756
-     - 0.913
-     - 1.097
-   * - ``sched_channel``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - flops
-     - 3240
-     - 0.897
-     - 1.061
      - 1.180
+     - 1.477
+     - 1.838
+   * - ``sched_channel``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - flops
+     - 3253
+     - 1.413
+     - 1.694
+     - 1.864
+   * - ``sched_channel``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - SRAM clock pins
+     - 4
+     - 0.736
+     - 0.924
+     - 1.153
+   * - ``sched_channel``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - flops
+     - 3253
+     - 0.891
+     - 1.059
+     - 1.163
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - SRAM clock pins
      - 4
-     - 0.508
-     - 0.620
-     - 0.748
+     - 0.492
+     - 0.623
+     - 0.781
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - flops
-     - 3240
-     - 0.602
-     - 0.713
-     - 0.790
+     - 3253
+     - 0.595
+     - 0.711
+     - 0.780
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - slow
      - SRAM clock pins
      - 4
-     - 1.211
-     - 1.456
-     - 1.743
-   * - ``sched_channel``
-     - ``sched_clk`` (scan_clk)
-     - shift
-     - slow
-     - flops
-     - 3240
-     - 1.423
-     - 1.698
-     - 1.893
-   * - ``sched_channel``
-     - ``sched_clk`` (scan_clk)
-     - shift
-     - typ
-     - SRAM clock pins
-     - 4
-     - 0.756
-     - 0.913
-     - 1.097
-   * - ``sched_channel``
-     - ``sched_clk`` (scan_clk)
-     - shift
-     - typ
-     - flops
-     - 3240
-     - 0.897
-     - 1.061
      - 1.180
+     - 1.477
+     - 1.838
+   * - ``sched_channel``
+     - ``sched_clk`` (scan_clk)
+     - shift
+     - slow
+     - flops
+     - 3253
+     - 1.413
+     - 1.694
+     - 1.864
+   * - ``sched_channel``
+     - ``sched_clk`` (scan_clk)
+     - shift
+     - typ
+     - SRAM clock pins
+     - 4
+     - 0.736
+     - 0.924
+     - 1.153
+   * - ``sched_channel``
+     - ``sched_clk`` (scan_clk)
+     - shift
+     - typ
+     - flops
+     - 3253
+     - 0.891
+     - 1.059
+     - 1.163
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - fast
      - SRAM clock pins
      - 4
-     - 0.508
-     - 0.620
-     - 0.748
+     - 0.492
+     - 0.623
+     - 0.781
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - fast
      - flops
-     - 3240
-     - 0.602
-     - 0.713
-     - 0.790
+     - 3253
+     - 0.595
+     - 0.711
+     - 0.780
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - slow
      - flops
-     - 976
-     - 3.497
-     - 3.759
-     - 4.012
+     - 978
+     - 3.329
+     - 3.619
+     - 3.875
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - typ
      - flops
-     - 976
-     - 2.189
-     - 2.348
+     - 978
+     - 2.082
+     - 2.262
+     - 2.426
+   * - ``sched_top``
+     - ``fab_clk`` (fab_clk)
+     - func
+     - fast
+     - flops
+     - 978
+     - 1.389
+     - 1.507
+     - 1.624
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - flops
+     - 1155
+     - 3.327
+     - 3.615
+     - 3.938
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - partition clock pins
+     - 4
+     - 2.090
+     - 2.298
+     - 2.501
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - partition registers by its view
+     - 4
+     - 3.021
+     - 3.494
+     - 3.962
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - flops
+     - 1155
+     - 2.068
+     - 2.257
+     - 2.460
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - partition clock pins
+     - 4
+     - 1.332
+     - 1.437
+     - 1.549
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - partition registers by its view
+     - 4
+     - 1.958
+     - 2.232
      - 2.512
    * - ``sched_top``
-     - ``fab_clk`` (fab_clk)
-     - func
-     - fast
-     - flops
-     - 976
-     - 1.460
-     - 1.566
-     - 1.681
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - slow
-     - flops
-     - 1155
-     - 3.417
-     - 3.772
-     - 4.078
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - slow
-     - partition clock pins
-     - 4
-     - 2.029
-     - 2.258
-     - 2.420
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - slow
-     - partition registers by its view
-     - 4
-     - 2.981
-     - 3.467
-     - 3.887
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - flops
-     - 1155
-     - 2.127
-     - 2.353
-     - 2.600
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - partition clock pins
-     - 4
-     - 1.290
-     - 1.406
-     - 1.519
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - partition registers by its view
-     - 4
-     - 1.933
-     - 2.213
-     - 2.491
-   * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - flops
      - 1155
-     - 1.422
-     - 1.565
-     - 1.765
+     - 1.373
+     - 1.502
+     - 1.643
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - partition clock pins
      - 4
-     - 0.862
-     - 0.925
+     - 0.884
+     - 0.945
      - 1.007
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
@@ -577,118 +575,114 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - fast
      - partition registers by its view
      - 4
-     - 1.331
-     - 1.506
-     - 1.699
+     - 1.339
+     - 1.514
+     - 1.691
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - flops
-     - 2131
-     - 3.599
-     - 3.962
-     - 4.279
+     - 2133
+     - 3.532
+     - 3.850
+     - 4.164
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - partition clock pins
      - 4
-     - 2.211
-     - 2.449
-     - 2.621
+     - 2.295
+     - 2.514
+     - 2.728
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - partition registers by its view
      - 4
-     - 3.163
-     - 3.659
-     - 4.088
+     - 3.226
+     - 3.710
+     - 4.188
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - flops
-     - 2131
-     - 2.236
-     - 2.466
-     - 2.721
+     - 2133
+     - 2.196
+     - 2.403
+     - 2.602
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition clock pins
      - 4
-     - 1.399
-     - 1.521
-     - 1.640
+     - 1.460
+     - 1.572
+     - 1.691
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition registers by its view
      - 4
-     - 2.043
-     - 2.328
-     - 2.612
+     - 2.087
+     - 2.367
+     - 2.654
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - flops
-     - 2131
-     - 1.504
-     - 1.649
-     - 1.857
+     - 2133
+     - 1.471
+     - 1.611
+     - 1.751
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition clock pins
      - 4
-     - 0.945
-     - 1.012
-     - 1.098
+     - 0.982
+     - 1.048
+     - 1.116
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition registers by its view
      - 4
-     - 1.414
-     - 1.593
-     - 1.790
+     - 1.437
+     - 1.617
+     - 1.800
 
 The specification limits the insertion to 4.6 ns from the block's clock pin to any register, so
-that the chip can match the PHYs' trees. The latest arrival was 4.078 ns for ``sched_clk``, at a
-top register, and 4.012 ns for ``fab_clk``, both at slow in ``func``, and 4.279 ns for
-``scan_clk`` in ``shift``. The ECO hung its new flops on leaves of the existing trees, or on new
-leaf buffers at the same depth. Against
-release 1.0, the top's ``sched_clk`` registers arrive from 3.417 to 4.078 ns at slow (3.538 to
-4.023 ns) and the partitions' clock pins from 2.029 to 2.420 ns (2.152 to 2.582 ns). The cells on
-the path to the partitions' pins are the same. The ECO's first repair round routes every signal
-net afresh, the clock tree's too, since the router cannot read back the released wires that start
-on a pin at the die's or a partition's edge (``flow/sched_top_eco/eco.tcl``). It laid the trunk
-that feeds the four partitions' taps (net ``sched_clock_partition``) with about 1,430 um of wire, against
-about 1,640 um in release 1.0, and the two nets above it with 485 um against 500 um, so the
-partitions' pins arrive earlier. The skew of ``sched_clk`` across the hierarchy,
-outside the schedule, is 0.554 ns at slow (0.478 ns in release 1.0), within the specification's
-0.6 ns (``make check-flat-timing``).
+that the chip can match the PHYs' trees. In this table the latest arrival is 3.962 ns for
+``sched_clk``, at a partition register by the partition's view, and 3.875 ns for ``fab_clk``, both
+at slow in ``func``, and 4.188 ns for ``scan_clk`` in ``shift``; flat timing of both netlists
+gives 4.055 ns for ``sched_clk`` and 3.875 ns for ``fab_clk`` (``make check-flat-timing``). The
+release 1.2 top has its own tree, built anew: its ``sched_clk`` registers arrive from 3.327 to
+3.938 ns at slow and the partitions' clock pins from 2.090 to 2.501 ns. ``scan_clk`` reaches the
+two clock muxes through its port buffer and one wire buffer, both ``buf_8``, over about 1.1 mm;
+with the wire buffer at ``buf_1``, as the shift round had left it, the shift mode's insertion was
+5.159 ns (runs/release12_layout.rst). The skew of ``sched_clk`` across the hierarchy, outside the
+schedule, is 0.460 ns at slow, within the specification's 0.6 ns (``make check-flat-timing``).
 
-The top's timing models give a rising ``sched_clk`` tree path of 2.969 to 3.735 ns at slow, 1.918
-to 2.393 ns at typical and 1.318 to 1.639 ns at fast, where flat timing of both netlists on
-sign-off's parasitics, without derating, gives 2.984 to 3.735, 1.922 to 2.393 and 1.323 to
-1.639 ns. These figures are those of the release 1.1 run, and ``make check-timing-model`` holds
+The top's timing models give a rising ``sched_clk`` tree path of 2.966 to 3.686 ns at slow, 1.919
+to 2.329 ns at typical and 1.313 to 1.567 ns at fast, where flat timing of both netlists on
+sign-off's parasitics, without derating, gives 2.985 to 3.705, 1.927 to 2.339 and 1.320 to
+1.575 ns. These figures are those of the release 1.2 run, and ``make check-timing-model`` holds
 the models to flat timing within 0.025 ns. ``write_timing_model`` (OpenROAD 26Q2, OpenSTA 3.1.0)
 picks a clock's earliest and latest sink by a latency that includes a hard block's own clock tree
 path from its Liberty, but writes only the arrival at that block's clock pin, so the top's model
-ended the tree at the partition's pin (2.042 to 2.236 ns at slow). After writing the model,
+ended the tree at the partition's pin (2.042 to 2.236 ns at slow in release 1.1). After writing the model,
 ``flow/lib/handoff.tcl`` therefore removes the derating and rewrites the minimum and maximum clock
 tree path of each clock port from ``report_clock_latency -include_internal_latency``. The models'
-minimum remains up to 15 ps low at slow, because the partition's model gives its tree path as one figure
+minimum and maximum remain up to 19 ps low at slow, because the partition's model gives its tree path as one figure
 taken with an ideal edge on its clock pin. They leave out the clock pin's driving cell and the
 derating, so the insertion should still be taken from this table.
 
@@ -765,33 +759,33 @@ table gives the drop of each level and what remains for the chip.
      - limit
      - sign-off run
    * - ``sched_channel``
-     - VDD
-     - 1.313
+     - VSS
+     - 1.133
      - 2
-     - ``build/signoff/sched_channel``
+     - ``build/signoff/sched_channel_r12``
    * - ``sched_channel``
-     - VSS
-     - 0.941
+     - VDD
+     - 0.971
      - 2
-     - ``build/signoff/sched_channel``
+     - ``build/signoff/sched_channel_r12``
    * - ``sched_top``
      - VDD
-     - 0.121
+     - 0.132
      - 1
-     - ``build/signoff/sched_top_eco``
+     - ``build/signoff/sched_top_r12``
    * - ``sched_top``
      - VSS
-     - 0.127
+     - 0.116
      - 1
-     - ``build/signoff/sched_top_eco``
+     - ``build/signoff/sched_top_r12``
    * - chip
      - VDD
-     - at most 1.566
+     - at most 1.897
      - 3 less the levels' drops
      - -
    * - chip
      - VSS
-     - at most 1.932
+     - at most 1.751
      - 3 less the levels' drops
      - -
 
@@ -894,107 +888,107 @@ were these in the run above.
      - func
      - sched_clk
      - slow
-     - ``u_shadow.g_bank[2].u_timer.u_rcd.remaining[0]$_DFF_PN0_/CLK``
-     - 1.6188
-     - 1.7892
+     - ``u_shadow.g_bank[3].u_queue.retire_pointer[3]$_DFF_PN0_/CLK``
+     - 1.6092
+     - 1.7786
    * - ``sched_channel``
      - func
      - sched_clk
      - typ
-     - ``u_shadow.g_bank[2].u_timer.u_rcd.remaining[0]$_DFF_PN0_/CLK``
-     - 1.0085
-     - 1.1146
+     - ``u_shadow.g_bank[2].u_queue.read_index[3]$_DFF_PN0_/CLK``
+     - 1.0061
+     - 1.1120
    * - ``sched_channel``
      - func
      - sched_clk
      - fast
-     - ``u_shadow.g_bank[1].u_timer.u_rcd.remaining[1]$_DFF_PN0_/CLK``
-     - 0.6775
-     - 0.7488
+     - ``primary_req_bank[1]$_DFF_PN0_/CLK``
+     - 0.6751
+     - 0.7462
    * - ``sched_channel``
      - shift
      - scan_clk
      - slow
-     - ``u_shadow.g_bank[2].u_timer.u_rcd.remaining[0]$_DFF_PN0_/CLK``
-     - 1.6188
-     - 1.7892
+     - ``u_shadow.g_bank[3].u_queue.retire_pointer[3]$_DFF_PN0_/CLK``
+     - 1.6092
+     - 1.7786
    * - ``sched_channel``
      - shift
      - scan_clk
      - typ
-     - ``u_shadow.g_bank[2].u_timer.u_rcd.remaining[0]$_DFF_PN0_/CLK``
-     - 1.0085
-     - 1.1146
+     - ``u_shadow.g_bank[2].u_queue.read_index[3]$_DFF_PN0_/CLK``
+     - 1.0061
+     - 1.1120
    * - ``sched_channel``
      - shift
      - scan_clk
      - fast
-     - ``u_shadow.g_bank[1].u_timer.u_rcd.remaining[1]$_DFF_PN0_/CLK``
-     - 0.6775
-     - 0.7488
+     - ``primary_req_bank[1]$_DFF_PN0_/CLK``
+     - 0.6751
+     - 0.7462
    * - ``sched_top``
      - func
      - fab_clk
      - slow
-     - ``u_ahb_regs.g_status_sync[0].u_recovery_sync.meta$_DFF_PN0_/CLK``
-     - 3.5676
-     - 3.9503
+     - ``u_aw_ingress.entry[117]$_DFF_P_/CLK``
+     - 3.4373
+     - 3.8004
    * - ``sched_top``
      - func
      - fab_clk
      - typ
-     - ``u_aw_ingress.entry[56]$_DFF_P_/CLK``
-     - 2.2286
-     - 2.4665
+     - ``u_ar_ingress.entry[193]$_DFF_P_/CLK``
+     - 2.1478
+     - 2.3765
    * - ``sched_top``
      - func
      - fab_clk
      - fast
-     - ``u_ar_ingress.entry[117]$_DFF_P_/CLK``
-     - 1.4874
-     - 1.6454
+     - ``u_aw_ingress.entry[141]$_DFF_P_/CLK``
+     - 1.4313
+     - 1.5833
    * - ``sched_top``
      - func
      - sched_clk
      - slow
-     - ``ar_head_id[5]$_DFFE_PP_/CLK``
-     - 3.5830
-     - 3.9619
+     - ``u_dfi_retime0.g_lane[0].cas_n_p0$_DFF_PN1_/CLK``
+     - 3.4328
+     - 3.7965
    * - ``sched_top``
      - func
      - sched_clk
      - typ
-     - ``req_id[6]$_DFF_P_/CLK``
-     - 2.2340
-     - 2.4721
+     - ``req_id[2]$_DFF_P_/CLK``
+     - 2.1521
+     - 2.3814
    * - ``sched_top``
      - func
      - sched_clk
      - fast
-     - ``req_line[6]$_DFF_P_/CLK``
-     - 1.4860
-     - 1.6440
+     - ``cfg_finj_valid[0]$_DFF_PN0_/CLK``
+     - 1.4272
+     - 1.5790
    * - ``sched_top``
      - shift
      - scan_clk
      - slow
-     - ``inject[14]$_DFFE_PN0P_/CLK``
-     - 3.7601
-     - 4.1631
+     - ``u_aw_ingress.entry[166]$_DFF_P_/CLK``
+     - 3.6573
+     - 4.0436
    * - ``sched_top``
      - shift
      - scan_clk
      - typ
-     - ``ar_head_row[3]$_DFFE_PP_/CLK``
-     - 2.3412
-     - 2.5906
+     - ``u_config_sync.snapshot[79]$_DFF_P_/CLK``
+     - 2.2819
+     - 2.5247
    * - ``sched_top``
      - shift
      - scan_clk
      - fast
-     - ``u_ar_ingress.entry[154]$_DFF_P_/CLK``
-     - 1.5663
-     - 1.7327
+     - ``u_ar_ingress.entry[155]$_DFF_P_/CLK``
+     - 1.5301
+     - 1.6925
 
 Constraints
 -----------
@@ -1064,8 +1058,8 @@ are the 18 inputs that nothing reads.
 The top's flow reads the partition's figures from its abstract. ``apply_block_antennas`` in
 ``flow/sched_top/route.tcl`` gives them to the partition's master in the database before global
 routing, where the database was made from an abstract without them, and stops the flow where the
-database holds other figures. The global route of the present top found 99 nets over the kit's
-ratios before antenna repair and none after it (49 jumpers on 46 nets, then 57 and 1 diodes).
+database holds other figures. The global route of the release 1.2 top found 104 nets over the
+kit's ratios before antenna repair and none after it (60 jumpers on 51 nets, then 61 diodes).
 A global route on a copy of an earlier top's trimmed clock-tree database (``3_1_trim`` of the
 flow of commit 8330a5e, with the abstract of the partition of commit bdb3cd1) found 88 nets over
 the ratios before repair, four of them at partition pins (``u_channel0/scan_in[2]``,
@@ -1103,9 +1097,9 @@ fast corner. The top has no entries of its own.
      - Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow.
      - slow
      - 2
-     - -0.423 / -0.421 / -0.419
-     - -0.123
-     - yes
+     - -0.452 / -0.425 / -0.399
+     - -0.152
+     - no
    * - ``sched_channel``
      - S3
      - ``A_CLK`` of each SRAM
@@ -1113,8 +1107,8 @@ fast corner. The top has no entries of its own.
      - Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow.
      - fast
      - 2
-     - -0.178 / -0.175 / -0.173
-     - +0.127
+     - -0.193 / -0.181 / -0.170
+     - +0.130
      - yes
    * - ``sched_top``
      - none
@@ -1127,9 +1121,13 @@ fast corner. The top has no entries of its own.
      - -
      - -
 
-S3 holds within the specification's 0.15 ns at both corners, with an achieved offset of -0.419 to
--0.423 ns at slow and -0.173 to -0.178 ns at fast. The own schedule checks, which read the flow's
-extraction, gave -0.415 and -0.418 ns at slow and -0.175 and -0.180 ns at fast. S1 and S2 of the
+S3 holds within the specification's 0.15 ns at fast, with an achieved offset of -0.170 to
+-0.193 ns, and misses it at slow by 2 ps at the shadow's SRAM on sign-off's parasitics: -0.399 to
+-0.452 ns. The own schedule check, which reads the flow's extraction, gave -0.391 and -0.449 ns at
+slow, inside by 1 ps, and -0.172 and -0.194 ns at fast, and flat timing of both netlists -0.450 to
+-0.451 ns at the shadow's SRAM in each copy, which fails. The partition's tree aims S3 at -0.40 ns
+at slow so that the fast corner stays inside, and one target for both SRAMs leaves little room
+between the two corners' edges; this is an open item of release 1.2. S1 and S2 of the
 specification's schedule are left out for the reason in the next table.
 
 .. list-table:: Entries of the specification left out of the schedule (generated table ``build/views/skew_schedule.rst``)
@@ -1168,17 +1166,17 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - budget
      - within
    * - ``sched_channel``
-     - 152
-     - 2482.1
-     - 394762.6
-     - 0.63%
+     - 89
+     - 1453.3
+     - 401407.0
+     - 0.36%
      - under 8%
      - yes
    * - ``sched_top``
-     - 289
-     - 4719.3
-     - 257786.3
-     - 1.83%
+     - 381
+     - 6221.6
+     - 261678.2
+     - 2.38%
      - under 8%
      - yes
 
@@ -1193,27 +1191,27 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - an endpoint of the class
    * - ``sched_channel``
      - SRAM inputs
-     - 25
-     - 408.2
-     - 0.10%
-     - ``u_primary.u_sram.u_macro/A_DIN[5]``
+     - 38
+     - 620.5
+     - 0.15%
+     - ``u_shadow.u_sram.u_macro/B_ADDR[1]``
    * - ``sched_channel``
      - delay line
-     - 0
-     - 0.0
+     - 1
+     - 16.3
      - 0.00%
-     - -
+     - ``shadow_cfg_t_refi[7]$_DFF_P_/SCD``
    * - ``sched_channel``
      - input registers
-     - 80
-     - 1306.4
-     - 0.33%
-     - ``primary_cfg_t_refi[4]$_DFF_PN0_/D``
+     - 48
+     - 783.8
+     - 0.20%
+     - ``primary_cfg_t_refi[2]$_DFF_PN0_/D``
    * - ``sched_channel``
      - scan
-     - 47
-     - 767.5
-     - 0.19%
+     - 2
+     - 32.7
+     - 0.01%
      - ``u_primary.u_refresh.u_interval.remaining[4]$_DFF_PN0_/SCD``
    * - ``sched_channel``
      - others
@@ -1223,15 +1221,15 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - scan
-     - 32
-     - 522.5
-     - 0.20%
-     - ``u_router.credit_count[106]$_DFFE_PN0P_/SCD``
+     - 41
+     - 669.5
+     - 0.26%
+     - ``u_dfi_retime0.g_lane[2].address_p0[4]$_DFF_PN0_/SCD``
    * - ``sched_top``
      - DFI retiming
-     - 25
-     - 408.2
-     - 0.16%
+     - 67
+     - 1094.1
+     - 0.42%
      - ``u_dfi_retime3.g_lane[0].phyupd_req$_DFF_PN0_/D``
    * - ``sched_top``
      - notices
@@ -1241,22 +1239,22 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - crossings
-     - 85
-     - 1388.0
-     - 0.54%
-     - ``u_ar_ingress.entry[104]$_DFF_P_/D``
+     - 91
+     - 1486.0
+     - 0.57%
+     - ``u_ar_ingress.entry[107]$_DFF_P_/D``
    * - ``sched_top``
      - router to partition
-     - 0
-     - 0.0
-     - 0.00%
-     - -
+     - 1
+     - 16.3
+     - 0.01%
+     - ``u_router.cfg_enable$_DFF_PN0_/D``
    * - ``sched_top``
      - configuration
-     - 147
-     - 2400.5
-     - 0.93%
-     - ``ahb_hrdata[3]$_DFF_PN0_/D``
+     - 181
+     - 2955.7
+     - 1.13%
+     - ``ahb_hrdata[0]$_DFF_PN0_/D``
    * - ``sched_top``
      - faults
      - 0
@@ -1271,12 +1269,12 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
 
 Both levels are inside the specification's 8%. In the partition most hold buffers sit in front
-of ``channel_input``'s ``primary_*`` input registers, and the rest on scan inputs and the SRAM
-inputs. At the top most sit in front of the AHB registers and the configuration copy, then the
-crossings into the ingress FIFOs, the scan links and the ``dfi_retime`` lanes. None sit in front of the
-notices, the fault outputs or the partitions' request pins. Few of the top's buffers sit on scan
-links, because its chains take the flops of each clock net together. Hold repair sees the scan
-paths because the flow frees the test controls while it repairs.
+of ``channel_input``'s ``primary_*`` input registers (48), then on the SRAM inputs (38), with two
+on scan inputs and one in the delay line. At the top most sit in front of the AHB registers and
+the configuration copy (181), then the crossings into the ingress FIFOs (91), the ``dfi_retime``
+lanes (67) and the scan links (41), and one in front of a router register that feeds the
+partitions. None sit in front of the notices or the fault outputs. Hold repair sees the scan paths
+because the flow frees the test controls while it repairs.
 
 Routing blockages and reserved layers
 -------------------------------------
@@ -1293,10 +1291,10 @@ abstract obstructs every layer up to its top layer over its core, apart from its
      - rectangles
    * - ``sched_channel``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
-     - 3993
+     - 3915
    * - ``sched_top``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - 21366
+     - 20393
    * - ``sched_top`` (placement blockages of the database)
      - -
      - 5

@@ -68,7 +68,7 @@ The misses, each in signoff/pending:
      - 90% / 95%
      - 83.3% / 95%
    * - coverage, lines / branches
-     - 99.8% / 97.6%
+     - 100% / 98.2%
      - 99.1% / 98.3%
    * - power on the workload
      - 34.7 mW
@@ -105,3 +105,124 @@ bench; signoff/pending lists the check with its figure.
 ``make views NUM_CORES=8``, run again in the clone at commit 5872043 on the same databases and
 sign-off parasitics, ended with ``views: 36 views and 9 tables in build/views``.
 
+
+Second run, with the last repair stage
+--------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran again in a fresh clone of commit 81bc522
+with an empty ``build/`` and an empty ``HOME``, the clone unchanged for the whole run. That commit
+adds the top's last repair stage (``5_3_eco``, runs/release12_layout.rst) and takes the pending
+rows of the setup miss and of the ``scan_clk`` insertion away. The partition's flow is that of the
+first run, and its databases and views came out byte for byte the same; the top's final database
+is byte for byte that of the working build. The run took 2 h 42 min (partition 30 min, top 65 min,
+sign-off of both levels 45 min, own checks and views 17 min) and ended with::
+
+   signoff: build-channel PASS (views sched_channel fast > build/sched_channel/views/fast.log)
+   signoff: build-top PASS (gds sched_top > build/sched_top/6_final.gds.log)
+   signoff: signoff-channel PASS (SIGNOFF PASS sched_channel_r12: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record)
+   signoff: signoff-top FAIL (SIGNOFF OPEN sched_top_r12 (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults, record)
+   signoff: check-flat-timing FAIL (flat_timing: func 4 failed, shift all passed)
+   signoff: check-skew-channel PASS (check_skew sched_channel 6_final func: all passed)
+   signoff: check-skew-channel-fast PASS (check_skew sched_channel 6_final func: all passed)
+   signoff: check-skew-top PASS (check_skew sched_top 6_final func: all passed)
+   signoff: check-skew-top-shift PASS (check_skew sched_top 6_final shift: all passed)
+   signoff: check-hold-buffers-channel PASS (check_hold_buffers sched_channel 6_final: all passed)
+   signoff: check-hold-buffers-top PASS (check_hold_buffers sched_top 6_final: all passed)
+   signoff: check-floorplan-channel PASS (check_floorplan sched_channel 6_final: all passed)
+   signoff: check-floorplan-top PASS (check_floorplan sched_top 6_final: all passed)
+   signoff: check-scan-channel PASS (scan_shift sched_channel: 4 passed, 0 failed)
+   signoff: check-scan-top PASS (scan_shift sched_top: 20 passed, 0 failed)
+   signoff: check-clock-slew N/A (check_clock_slew: not applicable)
+   signoff: check-lanes PASS (check_lanes: all passed (8 units))
+   signoff: views PASS (views: 36 views and 9 tables in build/views)
+   signoff: check-timing-model PASS (timing_model: slow 0 failed, typ 0 failed, fast 0 failed)
+   signoff: 16 passed, 2 failed, 1 not applicable
+
+The item ``signoff-top`` reads FAIL because its target asks for SIGNOFF PASS; the top's verdict is
+SIGNOFF OPEN, with ``mutants`` (25 of 30, the same survivors as in the first run) its only open
+check. ``check-flat-timing`` fails only on S3: ``S3 u_channelN/u_shadow.u_sram.u_macro/A_CLK:
+planned -0.300 ns, achieved -0.451 ns at slow, off by more than 0.15`` (-0.450 ns in
+``u_channel3``); its setup, hold, skew and insertion items pass. The hand-off's schedule table,
+on sign-off's parasitics of the partition alone, reads the shadow's S3 at -0.452 ns at slow, also
+outside, where the partition's own check on the flow's extraction reads -0.449 ns.
+
+.. list-table:: Figures of the second run that moved
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+     - cause
+   * - top setup, slow, sign-off
+     - -0.019 ns
+     - +0.170 ns
+     - the last repair stage resized the ``buf_1`` behind ``cfg_valid``
+   * - top setup, slow, flat timing
+     - -0.019 ns
+     - +0.140 ns
+     - the same
+   * - top hold, fast, sign-off
+     - +0.046 ns
+     - +0.044 ns
+     - moved with the stage's new routes; the worst path, a scan link between two of the
+       router's registers, was not traced further
+   * - ``scan_clk`` insertion, shift
+     - 5.159 ns
+     - 4.188 ns
+     - the 1x wire buffer behind the ``scan_clk`` port buffer became a ``buf_8``
+   * - ``sched_clk`` insertion, slow, flat
+     - 4.008 ns
+     - 4.055 ns
+     - the edge nets routed again, the clock nets at the port and at the partitions' pins among
+       them: the partitions' clock pins arrive at 2.090 to 2.501 ns at slow (2.020 to 2.455 ns)
+       and the top's ``sched_clk`` flops at 3.327 to 3.938 ns (3.294 to 3.896 ns)
+   * - ``sched_clk`` skew across the hierarchy, slow, flat
+     - 0.475 ns
+     - 0.460 ns
+     - the same
+   * - top standard-cell area
+     - 261,519 um2
+     - 261,678 um2
+     - two resized buffers and 26 antenna diodes on the 16 nets that the new routes broke
+   * - top wire length
+     - 1,301,980 um
+     - 1,299,615 um
+     - the edge nets routed again
+   * - top power on the workload
+     - 157.114 mW
+     - 157.117 mW
+     - the same cells and wires
+
+Every other figure of both levels is that of the first run: partition setup +0.023 ns and hold
++0.023 ns, IR drop 1.13% and 0.13%, mutants 90% / 95% and 83.3% / 95%, coverage 100% / 98.2% and
+99.1% / 98.3%, partition power 34.7 mW, 381 hold buffers at the top (2.38%) and 89 in the
+partition (0.36%). ``--record`` wrote the top's moved figures into ``runs/signoff.csv``; the
+record check is not applicable in a run that records. ``make views`` took 7 min 27 s, and
+doc/integration.rst's generated tables are this run's.
+
+Release 1.0 from this checkout
+------------------------------
+
+``make signoff-released NUM_CORES=4`` ran in a fresh clone of commit b01fd81 with an empty
+``build/`` and ``HOME``, alongside the second run above. Later commits change, of what release
+1.0's build and sign-off read, ``flow/Makefile.flow`` and ``flow/sched_top/final.tcl``, whose
+release 1.0 path (the top's flow ending at ``5_2_eco``) is unchanged, and the release 1.2 rows of
+``signoff/pending`` and ``runs/signoff.csv``. It built release 1.0
+from ``rtl/`` with this checkout's flow and ended after about 2 h::
+
+   signoff-released: build-released-channel PASS (views sched_channel fast > build/sched_channel/views/fast.log)
+   signoff-released: build-released-top PASS (gds sched_top > build/sched_top/6_final.gds.log)
+   signoff-released: signoff-released-channel PASS (SIGNOFF PASS sched_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults)
+   signoff-released: signoff-released-top FAIL (SIGNOFF FAIL sched_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults)
+   signoff-released: 3 passed, 1 failed, 0 not applicable
+
+The top's record check failed on one figure, ``excepted_endpoints: 510, recorded as 506``. Every
+other figure that ``runs/signoff.csv`` holds for release 1.0 came out the same at both levels
+(setup +0.398 ns and hold +0.044 ns at the top, +0.434 ns and +0.016 ns in the partition, the
+areas, wire length and power). The top's functional constraints are shared by both releases, and
+the one constraint of them that changed since release 1.0 is the input delay on ``sched_rst_n`` that
+release 1.2's synchronizer needs (its first stage samples the pin as data). It applies to release
+1.0 too, under the existing maximum-delay and hold exceptions of the resets, and the four more
+excepted endpoints are taken to come from it; they were not traced one by one. Release 1.0's
+rebuild from this checkout is therefore not signed off; the constraint would need to apply to release
+1.2 alone.

@@ -426,3 +426,36 @@ Each row is a run that decided something. The records beside this table give the
      - 401,407 and 261,519 standard cells
      - release12.rst
 
+   * - release 1.2 top: last repair stage in the working build
+     - 9fba28d
+     - top
+     - GDS; setup and ``scan_clk`` insertion met
+     - +0.253 (flow) and +0.170 (signoff)
+     - 0
+     - +0.034 (flow) and +0.044 (signoff)
+     - 0
+     - 0
+     - 261,678 standard cells
+     - release12_layout.rst
+   * - release 1.2: second ``make signoff`` in a clean clone
+     - 81bc522
+     - both
+     - every item; partition SIGNOFF PASS (28 checks), top SIGNOFF OPEN (28 passed, mutants open); own checks 13 PASS, 1 FAIL (flat timing, S3), 1 N/A
+     - +0.023 (partition, signoff) and +0.140 (top, flat)
+     - 0
+     - +0.023 and +0.026
+     - 0
+     - 0
+     - 401,407 and 261,678 standard cells
+     - release12.rst
+   * - release 1.0 rebuilt from this checkout (``make signoff-released``)
+     - b01fd81
+     - both
+     - every item; sched_channel SIGNOFF PASS (29 checks), sched_top SIGNOFF FAIL on ``record`` alone (``excepted_endpoints`` 510 against 506)
+     - +0.398 (top, signoff)
+     - 0
+     - +0.044 (top, signoff)
+     - 0
+     - 0
+     - 208,827 top standard cells
+     - release12.rst

@@ -59,16 +59,16 @@ sched_top_eco,timed_endpoints,12648
 sched_top_eco,wire_length_um,1.55251e+06
 sched_top_r12,bench_idle_latency_cycles,9
 sched_top_r12,bench_rowhit_cas_per_1000,1000
-sched_top_r12,cell_area_um2,261519
+sched_top_r12,cell_area_um2,261678
 sched_top_r12,core_area_um2,5.13005e+06
 sched_top_r12,die_area_um2,5.16323e+06
 sched_top_r12,excepted_endpoints,528
 sched_top_r12,exceptions,10
-sched_top_r12,hold_slack_ns,0.046384
+sched_top_r12,hold_slack_ns,0.043708
 sched_top_r12,max_delays_ns,7
 sched_top_r12,period_ns,7.142
-sched_top_r12,power_mw,157.114
-sched_top_r12,setup_slack_ns,-0.01881
+sched_top_r12,power_mw,157.117
+sched_top_r12,setup_slack_ns,0.169795
 sched_top_r12,synth_cells,8670
 sched_top_r12,timed_endpoints,12658
-sched_top_r12,wire_length_um,1.30198e+06
+sched_top_r12,wire_length_um,1.29962e+06

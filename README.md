@@ -23,13 +23,13 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 ## Status
 
 **Release 1.2 is not signed off.** A `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a fresh
-clone with an empty `build/` and `HOME` (runs/release12.rst) built both levels and gave
-`SIGNOFF PASS sched_channel_r12` (28 checks) and `SIGNOFF FAIL sched_top_r12` (27 checks passed,
-`slack` failed, `mutants` open). The top misses setup at the slow corner by 0.019 ns on two
-endpoints, the skew schedule's S3 offset at the shadow SRAMs is 1 ps outside its tolerance in flat
-timing, and the top's mutants check catches 25 of 30 against 85% (Open items, signoff/pending).
-DRC, LVS, antennas, equivalence, gate-level simulation, crossings and IR drop pass at both levels. `make views` stopped on the form of one constraint line, which commit 5872043 mends with
-the same values; run again on the same databases it wrote every view and table.
+clone of commit 81bc522 with an empty `build/` and `HOME` (runs/release12.rst, second run) built
+both levels and gave `SIGNOFF PASS sched_channel_r12` (28 checks) and `SIGNOFF OPEN sched_top_r12`
+(28 checks passed, `mutants` open on a 'tool:' row). The top's mutants check catches 25 of 30
+against 85%, and every survivor is caught by a forced bench that the check cannot build or is
+proved (Open items, signoff/pending). Of the own checks, flat timing fails on the skew schedule's
+S3 offset at the shadow SRAMs, 1 ps outside its tolerance; every other own check passes. The
+databases are those of the working build, byte for byte.
 
 Release 1.2 mends four faults of release 1.1 found at its ports and lays both levels out anew, so
 that the top's own sign-off stands in place of the release 1.1 ECO's and its `[frozen]` table.
@@ -40,7 +40,9 @@ The ports, pins, outline, register map and floorplan are those of release 1.1.
 `scripts/eco_*.py`, `signoff/sched_top_eco*.toml`) stay in the tree outside the build and CI, and
 run at that commit. **Release 1.0 is commit 2925f22** (runs/release.rst); `make signoff-released`
 builds and signs off its levels from `rtl/` with this checkout's flow, whose release 1.2 settings
-apply only with `FLOW_RELEASE` 1.2. That target was not run for this release.
+apply only with `FLOW_RELEASE` 1.2. Run on this checkout it passes at the partition and fails at
+the top on one recorded figure, since one constraint of the top is shared with release 1.2 (Open
+items).
 
 What changed since release 1.1:
 
@@ -66,7 +68,11 @@ What changed since release 1.1:
 - The top is laid out anew, so no `[frozen]` exception applies and its clock tree, dummy loads
   included, is its own. Its placement puts the DFI lanes, votes and compares in the south strip
   and buffers gates of drive 1 that drive far loads; its routed-layout repairs keep twice the
-  margins of release 1.0 (runs/release12_layout.rst).
+  margins of release 1.0, and a last repair stage after the shift round repairs on that round's
+  extraction and routes again only what it touched and the nets at an edge. That stage took the
+  top's setup at slow from -0.019 to +0.170 ns and shift mode's `scan_clk` insertion from 5.159 to
+  4.188 ns: it resized the `buf_1` behind `cfg_valid` to `buf_2`, and gave the 1x wire buffer
+  between `scan_clk`'s pin and the clock muxes a `buf_8` (runs/release12_layout.rst).
 - The release 1.0 bench runs with two patches (`eco/release12/bench`): its monitor leaves unjudged
   the two edges before the reset takes effect, and a `flip_recovery` run recovers channels from ID
   and bank flips in traffic. The `frozen` run is not among the sign-off runs, since no port input
@@ -78,18 +84,18 @@ Each new test fails on the release 1.1 RTL with its expected lines (`make inject
 ## Targets and results
 
 Partition figures are from the sign-off of `sched_channel_r12`, top figures from the sign-off of
-`sched_top_r12` and from the own checks, all on the databases of the fresh-clone run of runs/release12.rst. The last column names
-the check.
+`sched_top_r12` and from the own checks, all on the databases of the second fresh-clone run of
+runs/release12.rst. The last column names the check.
 
 | target | specification | measured | check |
 |---|---|---|---|
 | `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.023 ns | signoff |
 | hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.023 ns | signoff |
-| `sched_clk` setup, top, slow corner | 7.142 ns | -0.019 ns (signoff and flat, 2 endpoints) | signoff, check-flat-timing |
-| hold, top, fast corner | >= 0 | +0.046 ns (signoff), +0.026 ns flat | signoff, check-flat-timing |
-| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | -0.391 ns at the primary's SRAM, -0.449 ns at the shadow's (partition), -0.451 ns (flat): 1 ps outside in flat timing | check-skew-channel, check-flat-timing |
-| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.475 ns (`sched_clk`), 0.168 ns (`fab_clk`) | check-flat-timing |
-| insertion from the top's clock pin | at most 4.6 ns | 4.008 ns (`sched_clk`), 3.889 ns (`fab_clk`), 5.159 ns (`scan_clk`, shift): missed | check-flat-timing, check-skew-top-shift |
+| `sched_clk` setup, top, slow corner | 7.142 ns | +0.170 ns (signoff), +0.140 ns flat | signoff, check-flat-timing |
+| hold, top, fast corner | >= 0 | +0.044 ns (signoff), +0.026 ns flat | signoff, check-flat-timing |
+| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | slow: -0.391 ns at the primary's SRAM, -0.449 ns at the shadow's (partition, flow's extraction), -0.452 ns (partition, sign-off's parasitics), -0.451 ns (flat): outside by 1 to 2 ps; fast: -0.172 and -0.194 ns | check-skew-channel, check-flat-timing |
+| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.460 ns (`sched_clk`), 0.185 ns (`fab_clk`) | check-flat-timing |
+| insertion from the top's clock pin | at most 4.6 ns | 4.055 ns (`sched_clk`), 3.875 ns (`fab_clk`), 4.188 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
 | insertion inside a partition | at most 2.7 ns | 1.806 ns | check-skew-channel |
 | hold buffers | under 8% of standard-cell area | 0.36% partition (89), 2.38% top (381) | check-hold-buffers |
 | partition outline, utilization, aspect | 1,012,700 um2, 53%, 1.5:1 | 1,012,638 um2, 59.4% routed | signoff goals, check-floorplan |
@@ -98,29 +104,31 @@ the check.
 | row-hit column commands per 1000 cycles | 1000 | 1000 | bench, +test=workload |
 | idle latency, FIFO output to DFI port | at most 11 cycles | 9 | bench, +test=idle_latency |
 | mutants caught, all / control | 85% / 70% | partition 90% / 95%, top 25 of 30 (83.3%) / 95% | signoff mutants |
-| coverage, lines / branches | 90% | partition 99.8% / 97.6%, top 99.1% / 98.3% | signoff coverage |
+| coverage, lines / branches | 90% | partition 100% / 98.2%, top 99.1% / 98.3% | signoff coverage |
 | power, workload | none set | 34.7 mW partition, 157.1 mW top | signoff power |
 
 ## Open items
 
-- The top misses setup at the slow corner by 0.019 ns on two of the router's request registers
-  (`req_line[17]`, from `cfg_valid` through a tree of `buf_1` cells), after the shift round's
-  complete reroute: the functional round left +0.443 ns against its 0.6 ns margin, and the reroute
-  took 0.462 ns of it. A final repair stage on the routed layout that reroutes only what it changes,
-  as the release 1.1 ECO's later rounds did, is the next step (runs/release12_layout.rst).
-- The top's `scan_clk` insertion in shift mode is 5.159 ns against the 4.6 ns cap (4.279 ns in
-  release 1.1); its cause in the new top's shift tree is not yet traced.
-- The skew schedule's S3 offset at each partition's shadow SRAM comes out at -0.449 ns in the
-  partition and -0.451 ns in flat timing against -0.300 ns planned, 1 ps outside the 0.15 ns
-  tolerance in flat timing.
-- The top's mutants check catches 25 of 30 (83.3%, bar 85%), so `sched_top_r12` is at best
-  `SIGNOFF OPEN`. Every survivor is caught only by a bench that forces state inside the block,
-  which the check cannot build, or is proved (signoff/pending): 10 and 21 by the lane check of
-  `make fourstate-r12`, 27 (the delayed parity flag of the primary's walk notice stuck at 1) by
-  `make recovery-walk`, 13 and 26 (release 1.0's 13 and 25) by the forced runs of `make upset`,
-  and 96 by the proofs. The partition's check catches 90% and 95% of control mutants; its
-  survivors 10 and 27 lie in the injected precharge timing, 106 in the walk's port A flag and 17
-  in the shadow reset synchronizer.
+- The skew schedule's S3 offset at each partition's shadow SRAM comes out at slow at -0.449 ns in
+  the partition's own check, -0.452 ns in the hand-off's schedule table on sign-off's parasitics
+  and -0.451 ns in flat timing, against -0.300 ns planned: 1 and 2 ps outside the 0.15 ns
+  tolerance in the latter two. The partition's tree aims S3 at -0.40 ns at slow so that the fast
+  corner stays inside (-0.194 ns there), and one target for both SRAMs leaves about 45 ps between
+  the two corners' edges; the partition was not laid out again for it.
+- The top's mutants check catches 25 of 30 (83.3%, bar 85%), also with signoff 1.6d, so
+  `sched_top_r12` is at best `SIGNOFF OPEN`. Every survivor is caught only by a bench that forces
+  state inside the block, which the check cannot build, or is proved (signoff/pending): 10 and 21
+  by the lane check of `make fourstate-r12`, 27 (the delayed parity flag of the primary's walk
+  notice stuck at 1) by `make recovery-walk`, 13 and 26 (release 1.0's 13 and 25) by the forced
+  runs of `make upset`, and 96 by the proofs. A bench run with an ID flip through `FAULT_INJECT` on
+  channels 0 and 3 was tried and caught none of them, so it was not kept. The partition's check
+  catches 90% and 95% of control mutants; its survivors 10 and 27 lie in the injected precharge
+  timing, 106 in the walk's port A flag and 17 in the shadow reset synchronizer.
+- The partition's timing views are written with its functional constraints, whose
+  `set_driving_cell` on every input, the clock pin included, adds the driver's delay to the views'
+  arcs. The top's sign-off times the partitions through these views and reads hold at fast
+  +0.044 ns where flat timing of both netlists reads +0.026 ns; flat timing is the check that
+  stands for hold across the hierarchy.
 - `make proofs-r12`: `shadow_reset_retire` is undecided on release 1.2 (its induction fails), so
   partition mutant 17 is not shown equivalent for release 1.2, and `proofs-r12` is not in CI.
   Top mutant 96's three proofs pass.
@@ -149,9 +157,11 @@ the check.
 - `make upset-eco` runs on the release 1.1 RTL. On release 1.2, four of its six runs differ from
   the release 1.0 reference in the cycles after a `sched_clk` reset, where the reset now acts two
   edges later.
-- doc/integration.rst's generated tables are those of release 1.1; `make views` writes release
-  1.2's into `build/views`.
-- `make signoff-released` was not run on this checkout.
+- Release 1.0 rebuilt from this checkout (`make signoff-released`, runs/release12.rst) gives
+  `SIGNOFF PASS sched_channel` (29 checks) and `SIGNOFF FAIL sched_top` on `record` alone:
+  `excepted_endpoints` 510 against the 506 recorded at release 1.0, every other recorded figure
+  equal. The top's functional constraints are shared, and the input delay on `sched_rst_n` that
+  release 1.2's synchronizer needs applies to release 1.0 too.
 
 ## RTL freeze
 
