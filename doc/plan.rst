@@ -1421,5 +1421,7 @@ port list. The RTL is the 1.1 RTL with the patches of release 1.2 applied.
 
 The top is laid out from its RTL with the flow of release 1.0. Its placement puts the voted
 lanes of the DFI units, their votes and their compares in the south strip beside the DFI ports,
-found from the ports through the combinational cells up to the registers. The partition grows by
+found from the ports through the combinational cells up to the registers. After the shift round a
+last repair stage repairs on the routed layout's own extraction and routes again only the nets
+that it touches and those at the die's or a partition's edge. The partition grows by
 about 620 cells at synthesis, from the parity and the pointer alignment, within its outline.
