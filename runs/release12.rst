@@ -223,6 +223,18 @@ areas, wire length and power). The top's functional constraints are shared by bo
 the one constraint of them that changed since release 1.0 is the input delay on ``sched_rst_n`` that
 release 1.2's synchronizer needs (its first stage samples the pin as data). It applies to release
 1.0 too, under the existing maximum-delay and hold exceptions of the resets, and the four more
-excepted endpoints are taken to come from it; they were not traced one by one. Release 1.0's
-rebuild from this checkout is therefore not signed off; the constraint would need to apply to release
-1.2 alone.
+excepted endpoints are taken to come from it; they were not traced one by one.
+
+Commit 48d142d gives the pin that input delay only where the synchronizer's first stage is release
+1.2's flop without an asynchronous reset (``u_sched_reset_sync.u_release.meta$_DFF_P_``); release
+1.0's is ``meta$_DFF_PN0_``. The condition was read on both releases' floorplan and final
+databases (1 for release 1.2, 0 for release 1.0). ``make signoff-released-top NUM_CORES=6``, run
+again in the same clone with that constraint file on the same databases, ended with::
+
+   SIGNOFF PASS sched_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+with ``record`` among the passed checks (``excepted_endpoints`` 506 again). The release 1.0 top was
+not rebuilt with the new file: its databases are those built with the line applied, whose recorded
+figures other than that count equal release 1.0's. On release 1.2's databases, sign-off's timing
+checks (``--only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics``), flat
+timing and ``make views`` gave the same figures and tables as in the second run above.

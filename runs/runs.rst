@@ -459,3 +459,14 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 208,827 top standard cells
      - release12.rst
+   * - release 1.0's rebuilt top signed off again with the sched_rst_n input delay for release 1.2 alone
+     - 48d142d (constraints) on the databases of b01fd81
+     - top
+     - sign-off only; SIGNOFF PASS (30 checks)
+     - +0.398 (signoff)
+     - 0
+     - +0.044 (signoff)
+     - 0
+     - 0
+     - 208,827 standard cells
+     - release12.rst

@@ -40,9 +40,8 @@ The ports, pins, outline, register map and floorplan are those of release 1.1.
 `scripts/eco_*.py`, `signoff/sched_top_eco*.toml`) stay in the tree outside the build and CI, and
 run at that commit. **Release 1.0 is commit 2925f22** (runs/release.rst); `make signoff-released`
 builds and signs off its levels from `rtl/` with this checkout's flow, whose release 1.2 settings
-apply only with `FLOW_RELEASE` 1.2. Run on this checkout it passes at the partition and fails at
-the top on one recorded figure, since one constraint of the top is shared with release 1.2 (Open
-items).
+apply only with `FLOW_RELEASE` 1.2, and whose top constraints give `sched_rst_n` an input delay
+only in release 1.2's netlist (Open items).
 
 What changed since release 1.1:
 
@@ -157,11 +156,13 @@ runs/release12.rst. The last column names the check.
 - `make upset-eco` runs on the release 1.1 RTL. On release 1.2, four of its six runs differ from
   the release 1.0 reference in the cycles after a `sched_clk` reset, where the reset now acts two
   edges later.
-- Release 1.0 rebuilt from this checkout (`make signoff-released`, runs/release12.rst) gives
-  `SIGNOFF PASS sched_channel` (29 checks) and `SIGNOFF FAIL sched_top` on `record` alone:
-  `excepted_endpoints` 510 against the 506 recorded at release 1.0, every other recorded figure
-  equal. The top's functional constraints are shared, and the input delay on `sched_rst_n` that
-  release 1.2's synchronizer needs applies to release 1.0 too.
+- Release 1.0 rebuilt from this checkout (`make signoff-released` in a clone of b01fd81,
+  runs/release12.rst) gave `SIGNOFF PASS sched_channel` (29 checks) and `SIGNOFF FAIL
+  sched_top` on `record` alone (`excepted_endpoints` 510 against 506), since the input delay on
+  `sched_rst_n` that release 1.2 needs applied to release 1.0's top too. Commit 48d142d applies
+  it to release 1.2's synchronizer alone, and sign-off of the same release 1.0 databases then
+  gives `SIGNOFF PASS sched_top` (30 checks). Those databases were built with the line applied; a
+  whole `make signoff-released` with the new constraint file has not been run.
 
 ## RTL freeze
 
