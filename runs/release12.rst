@@ -233,8 +233,9 @@ again in the same clone with that constraint file on the same databases, ended w
 
    SIGNOFF PASS sched_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-with ``record`` among the passed checks (``excepted_endpoints`` 506 again). The release 1.0 top was
-not rebuilt with the new file: its databases are those built with the line applied, whose recorded
-figures other than that count equal release 1.0's. On release 1.2's databases, sign-off's timing
+with ``record`` among the passed checks (``excepted_endpoints`` 506 again). The release 1.0 top
+was then built again in that clone with the new file (``make build-released-top``, from its
+floorplan on, since only the constraints had changed), and its ``6_final.odb`` came out byte for
+byte the same as the one built with the line applied and signed off above. On release 1.2's databases, sign-off's timing
 checks (``--only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics``), flat
 timing and ``make views`` gave the same figures and tables as in the second run above.

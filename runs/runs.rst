@@ -462,7 +462,7 @@ Each row is a run that decided something. The records beside this table give the
    * - release 1.0's rebuilt top signed off again with the sched_rst_n input delay for release 1.2 alone
      - 48d142d (constraints) on the databases of b01fd81
      - top
-     - sign-off only; SIGNOFF PASS (30 checks)
+     - sign-off, SIGNOFF PASS (30 checks); rebuilt with the new constraints, the same 6_final.odb byte for byte
      - +0.398 (signoff)
      - 0
      - +0.044 (signoff)

@@ -161,8 +161,9 @@ runs/release12.rst. The last column names the check.
   sched_top` on `record` alone (`excepted_endpoints` 510 against 506), since the input delay on
   `sched_rst_n` that release 1.2 needs applied to release 1.0's top too. Commit 48d142d applies
   it to release 1.2's synchronizer alone, and sign-off of the same release 1.0 databases then
-  gives `SIGNOFF PASS sched_top` (30 checks). Those databases were built with the line applied; a
-  whole `make signoff-released` with the new constraint file has not been run.
+  gives `SIGNOFF PASS sched_top` (30 checks). The top built again with the new file came out byte
+  for byte the same; a whole `make signoff-released` in a fresh clone of a later commit has not
+  been run.
 
 ## RTL freeze
 
