@@ -236,6 +236,8 @@ again in the same clone with that constraint file on the same databases, ended w
 with ``record`` among the passed checks (``excepted_endpoints`` 506 again). The release 1.0 top
 was then built again in that clone with the new file (``make build-released-top``, from its
 floorplan on, since only the constraints had changed), and its ``6_final.odb`` came out byte for
-byte the same as the one built with the line applied and signed off above. On release 1.2's databases, sign-off's timing
+byte the same as the one built with the line applied and signed off above. Signed off again on
+the rebuilt database (``make signoff-released-top NUM_CORES=6``), it gave ``SIGNOFF PASS
+sched_top: 30 passed; not applicable: lock, frozen, rebuilt, faults``. On release 1.2's databases, sign-off's timing
 checks (``--only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics``), flat
 timing and ``make views`` gave the same figures and tables as in the second run above.
