@@ -14,7 +14,7 @@ FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 # delivered design, release 1.2, and its flow (doc/signoff.rst). The flow parts share one build,
 # so they run in order as one group, beside the others.
 CI_PARTS = bench-r12 bench-channel-r12 mutants-r12 inject-precharge inject-precharge-before copy-status copy-status-before \
-  reset-edge reset-edge-before recovery-walk recovery-walk-before frozen-r12 upset-r12 upset-eco proofs fourstate fourstate-r12 \
+  reset-edge reset-edge-before reset-ready reset-ready-before reset-ready-bad recovery-walk recovery-walk-before frozen-r12 upset-r12 upset-eco proofs fourstate fourstate-r12 \
   fourstate-r12-bad-lanes fourstate-bad fourstate-bad-refresh
 CI_FLOW_PARTS = place-channel early-channel early-top check-floorplan scan-check
 CI_JOBS ?= 3
@@ -53,6 +53,7 @@ include eco/release12.mk
 include tests/inject_precharge/inject_precharge.mk
 include tests/copy_status/copy_status.mk
 include tests/reset_edge/reset_edge.mk
+include tests/reset_ready/reset_ready.mk
 include tests/recovery_walk/recovery_walk.mk
 include tests/frozen/frozen.mk
 include tests/upset_eco/upset_eco.mk
@@ -121,10 +122,10 @@ BUILD_ITEMS = build-channel build-top
 SIGNOFF_ITEMS = signoff-channel signoff-top
 CHECK_ITEMS = check-flat-timing check-skew-channel check-skew-channel-fast check-skew-top check-skew-top-shift check-hold-buffers-channel \
   check-hold-buffers-top check-floorplan-channel check-floorplan-top check-scan-channel check-scan-top \
-  check-clock-slew check-lanes
+  check-clock-slew check-lanes check-port-resets
 HANDOFF_ITEMS = views check-timing-model
 BAD_ITEMS = bad-timing-model bad-flat-timing bad-skew-channel bad-skew-top bad-hold-buffers bad-floorplan-channel bad-floorplan-top \
-  bad-scan-channel bad-scan-top bad-clock-slew bad-lanes
+  bad-scan-channel bad-scan-top bad-clock-slew bad-lanes bad-port-resets
 
 RELEASED_ITEMS = build-released-channel build-released-top signoff-released-channel signoff-released-top
 
@@ -276,6 +277,12 @@ check-lanes:
 	@$(PYTHON) scripts/check_lanes.py $(TOP_DIR)/$(TOP_STAGE).v > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; \
 	  cat $(CHECKS_OUT)/$@.log; exit $$status
 
+# registers behind the top's sched_clk outputs, none with a live asynchronous clear or set
+check-port-resets:
+	@mkdir -p $(CHECKS_OUT)
+	@$(PYTHON) scripts/check_port_resets.py $(TOP_DIR)/$(TOP_STAGE).v > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; \
+	  cat $(CHECKS_OUT)/$@.log; exit $$status
+
 # Bad inputs: each item passes only when its check fails on the input made for it, with every
 # expected FAIL line (patterns separated by semicolons).
 BAD_OUT = $(CHECKS_OUT)/bad
@@ -356,6 +363,21 @@ bad-lanes:
 	  grep "^FAIL u_dfi_retime2: lane 1 has 26 flops" $(CHECKS_OUT)/$@.full.log || \
 	  { echo "$@: check_lanes failed without the expected line" | tee $(CHECKS_OUT)/$@.log; exit 1; }; \
 	  echo "$@: check_lanes failed on its bad input as expected" | tee $(CHECKS_OUT)/$@.log
+
+# one lane register's clear moved from its tie to the synchronized reset in a copy of the final netlist
+PORT_RESET_FAIL = ^FAIL dfi2_cs_n_p0: u_dfi_retime2\.g_lane\[1\]\.cs_n_p0[^ ]* RESET_B on sched_reset_n$$
+bad-port-resets:
+	@mkdir -p $(BAD_OUT)/$@
+	@sed '/u_dfi_retime2.g_lane.1..cs_n_p0\$$/,/);/s/\.RESET_B([^)]*)/.RESET_B(sched_reset_n)/' \
+	  $(TOP_DIR)/$(TOP_STAGE).v > $(BAD_OUT)/$@/netlist.v
+	@if cmp -s $(TOP_DIR)/$(TOP_STAGE).v $(BAD_OUT)/$@/netlist.v || ! grep -qE "^ *wire sched_reset_n;" $(BAD_OUT)/$@/netlist.v; then \
+	  echo "$@: the bad input was not made" | tee $(CHECKS_OUT)/$@.log; exit 1; fi
+	@if $(PYTHON) scripts/check_port_resets.py $(BAD_OUT)/$@/netlist.v > $(CHECKS_OUT)/$@.full.log 2>&1; then \
+	  echo "$@: check_port_resets passed on its bad input" | tee $(CHECKS_OUT)/$@.log; exit 1; fi; \
+	  grep -E '$(PORT_RESET_FAIL)' $(CHECKS_OUT)/$@.full.log && tail -n 1 $(CHECKS_OUT)/$@.full.log | \
+	    grep " 1 with a live clear or set: FAIL$$" || \
+	  { echo "$@: check_port_resets failed without the expected lines" | tee $(CHECKS_OUT)/$@.log; exit 1; }; \
+	  echo "$@: check_port_resets failed on its bad input as expected" | tee $(CHECKS_OUT)/$@.log
 
 bad-clock-slew:
 	@mkdir -p $(CHECKS_OUT)

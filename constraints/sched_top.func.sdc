@@ -74,12 +74,17 @@ set_output_delay {*}$sched -max 3.9 [get_ports fault_*]
 set_output_delay {*}$sched -min 0.0 [get_ports fault_*]
 
 # The resets reach only the reset synchronizers in this mode, so their paths are bounded by a
-# maximum delay and carry no hold check. From release 1.2 on, sched_rst_n is sampled as data by
-# the first stage of its synchronizer, which is timed only from an arrival, so there the pin gets
-# one against sched_clk. That stage has no asynchronous reset, which gives its flop the name
-# meta$_DFF_P_; release 1.0's takes the pin at its asynchronous reset (meta$_DFF_PN0_) with its
-# data input held at 1, and its constraints had no such line.
-if {[llength [get_cells -quiet {u_sched_reset_sync.u_release.meta$_DFF_P_}]]} {
+# maximum delay and carry no hold check. A synchronizer stage that samples the pin as data has no
+# asynchronous reset, which gives its flop the name meta$_DFF_P_, and is timed only from an
+# arrival, so there the pin gets one against the sampling clock: fab_clk where the fab_clk side
+# samples sched_rst_n first (u_sched_reset_seen_sync), otherwise sched_clk where the sched_clk
+# synchronizer samples the pin (u_sched_reset_sync). Release 1.0's synchronizer takes the pin at
+# its asynchronous reset (meta$_DFF_PN0_) with its data input held at 1, and its constraints had
+# no such line.
+if {[llength [get_cells -quiet {u_sched_reset_seen_sync.u_release.meta$_DFF_P_}]]} {
+  set_input_delay {*}$fab -max 0.0 [get_ports sched_rst_n]
+  set_input_delay {*}$fab -min 0.0 [get_ports sched_rst_n]
+} elseif {[llength [get_cells -quiet {u_sched_reset_sync.u_release.meta$_DFF_P_}]]} {
   set_input_delay {*}$sched -max 0.0 [get_ports sched_rst_n]
   set_input_delay {*}$sched -min 0.0 [get_ports sched_rst_n]
 }

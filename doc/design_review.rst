@@ -612,17 +612,19 @@ and the state that software must assume afterwards.
      - The ``sched_clk`` reset reaches the port registers through their asynchronous clear, whose
        arc to the output is not timed, so the edge at which the ports go idle has no checked
        margin. An upset of the synchronizer's second stage clears them between edges.
-     - Open. A flat timing session with the clear arcs enabled, from the synchronizer to the DFI,
-       notice and fault ports, had not ended after 25 minutes, and a session of the top alone,
-       with the partitions' timing views, had not ended its first report of those paths after 16
-       minutes, so these paths are not timed. The
-       synchronizer's upset is a limitation, as for every reset synchronizer (Release 1.1,
+     - The DFI and notice lanes and the fault output registers take the reset as data, one edge
+       after the rest of the domain (specification, Resets), so the reset's path to them is an
+       ordinary path that sign-off times at both corners, and the ports change only through
+       clock-to-output arcs. An upset of the synchronizer's second stage then resets them at an
+       edge. The upset itself is a limitation, as for every reset synchronizer (Release 1.1,
        limitations).
-     - none
+     - ``check-port-resets`` (no register behind these ports with a live clear or set),
+       ``signoff`` slack, ``make reset-edge``
    * - V3
      - medium
-     - At power-up, and while ``sched_clk`` is stopped, the synchronizer holds no reset, so the
-       DFI outputs, CKE among them, are undefined until the second edge with the pin low.
+     - At power-up, and while either clock is stopped, the synchronizers hold no reset, so the
+       DFI outputs, CKE among them, are undefined until the ``sched_clk`` edge after the one at
+       which the domain takes the reset.
      - Specification only: the interface specification (Resets) states it, and the PHY holds CKE
        and ODT low and ignores commands until then.
      - none

@@ -792,8 +792,9 @@ table gives the drop of each level and what remains for the chip.
 Resets
 ------
 
-``sched_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and released through
-the two-stage ``reset_sync`` of each domain. The minimum assertion is 4 cycles of the domain's
+``sched_rst_n`` and ``fab_rst_n`` are active low. ``fab_rst_n`` is asserted asynchronously, and
+``sched_rst_n`` is sampled on ``fab_clk`` and then on ``sched_clk`` (Pulsatilla-SCHED interface
+specification, Resets). Both are released through the two-stage ``reset_sync`` of each domain. The minimum assertion is 4 cycles of the domain's
 own clock with both clocks running (Pulsatilla-SCHED interface specification, Clocks, resets and
 test). What a reset of one domain alone does, and the handshake that empties the ingress FIFOs
 and the configuration copy, are given in the Pulsatilla-SCHED interface specification, Resets,

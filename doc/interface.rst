@@ -19,10 +19,11 @@ longer holds for the other DFI outputs and the issue notices: each of these port
 majority of three registers (see Retiming and configuration faults). Inputs are sampled on
 the rising edge of their domain's clock. Resets are active low and may change at any time at the
 pins. ``fab_rst_n`` acts at once inside the block and is released at a ``fab_clk`` edge.
-``sched_rst_n`` is sampled, so the ``sched_clk`` domain enters and leaves its reset at
-``sched_clk`` edges. On the ``fab_clk`` side it stops the ingress FIFOs and clears
-``CTRL.enable`` and ``CTRL.refresh_en`` at once, and the AHB slave takes transfers for two more
-edges (see AHB-Lite register port and Resets).
+``sched_rst_n`` is sampled on ``fab_clk`` and then on ``sched_clk``, so each domain enters and
+leaves that reset at its own clock edges, the ``fab_clk`` side first. At the second ``fab_clk``
+edge after the pin falls, AR and AW ready fall, the ingress FIFOs' write sides stop,
+``CTRL.enable`` and ``CTRL.refresh_en`` are cleared and the AHB slave stops taking transfers
+(see AHB-Lite register port and Resets).
 
 Clocks, resets and test
 -----------------------
@@ -44,8 +45,8 @@ Clocks, resets and test
      - 25 MHz shift clock. Used only when ``test_mode`` is 1.
    * - ``sched_rst_n``
      - in
-     - Reset of the ``sched_clk`` domain, sampled on ``sched_clk``. Minimum assertion 4
-       ``sched_clk`` cycles with the clock running.
+     - Reset of the ``sched_clk`` domain, sampled on ``fab_clk`` and then on ``sched_clk``.
+       Minimum assertion 4 ``sched_clk`` cycles with both clocks running.
    * - ``fab_rst_n``
      - in
      - Reset of the ``fab_clk`` domain. Minimum assertion 4 ``fab_clk`` cycles with the clock
@@ -130,8 +131,9 @@ are still taken, and from the third edge on they are ignored. (An assertion with
 an edge may count from the next edge.) A write taken in these two cycles lands in its data phase
 like any other and is carried by the copy after the reset, but a write to ``INJECT``,
 ``FAULT_INJECT`` or ``FAULT_STATUS`` has no effect, and neither has a write to ``CTRL.enable`` or
-``CTRL.refresh_en``. These two bits are held at 0 from the assertion of either reset pin until the
-slave takes transfers again, so neither can be set while a reset is held.
+``CTRL.refresh_en``. These two bits are held at 0 from the assertion of ``fab_rst_n``, or from the
+second ``fab_clk`` edge after ``sched_rst_n`` falls, until the slave takes transfers again, so
+neither can be set while a reset is held.
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +191,9 @@ at a 1:2 frequency ratio. Commands leave on phase 0 only. Phase 1 is always dese
      - Always 0.
    * - ``dfiN_init_complete``
      - in
-     - PHY initialized. Nothing is issued on the channel while it is 0. A PRE all or REF that a
-       recovery decided while it was 1 is still issued.
+     - PHY initialized. No command starts once it is 0, and one already started reaches the port
+       up to 7 cycles after the fall, a request's second column command included. A PRE all or
+       REF that a recovery decided while it was 1 is still issued.
    * - ``dfiN_phyupd_req``
      - in
      - PHY update request (see PHY update).
@@ -534,13 +537,13 @@ configuration handshake, a few cycles after the write (see Configuration).
      - WRITE, any bank
    * - ``t_rpa``
      - PRE all, the scheduler's own or injected
-     - any command
+     - any command, except a recovery's PRE all
    * - ``t_rfc``
      - REF
      - any command
    * - ``t_mrd``
      - injected command other than REF
-     - any command
+     - any command, except a recovery's PRE all, which waits ``t_mrd`` only after an MRS or EMRS
    * - ``t_refi``
      - REF
      - next REF falls due
@@ -548,7 +551,9 @@ configuration handshake, a few cycles after the write (see Configuration).
      - READ, WRITE
      - earliest ``phyupd_ack`` (read or write data idle at the DFI)
 
-Both column commands of a request count for every rule that names READ or WRITE. A REF and an
+The recovery's PRE all waits ``t_mrd`` only after an MRS or EMRS, and no ``t_rpa`` after a PRE
+all, which DDR2 takes as a new start of the precharge period. Both column commands of a request
+count for every rule that names READ or WRITE. A REF and an
 injected command also wait ``t_rp`` after a PRE of any bank and ``t_rc`` after an ACT of any
 bank, except the recovery's REF, which follows its PRE all by ``t_rpa`` alone (see Lockstep
 faults). ``t_rpa`` must not be set below ``t_rp``. ``t_refi`` must exceed ``t_rfc`` plus
@@ -869,19 +874,24 @@ Resets
        ``CTRL.cke`` are 0 in the scheduler, so requests still in the channels are issued with CKE
        low. A ``fab_clk`` reset alone is therefore safe only while the channels are idle.
    * - ``sched_rst_n`` alone
-     - The channels, router, fault flags and output registers take the reset at the second
-       ``sched_clk`` rising edge after the pin falls (the third when the fall comes within a
-       setup time of an edge). Up to that edge the channels run on, and the commands and notices
-       that leave are whole. From that edge the DFI outputs are idle (deselect, address and bank
-       0, ODT 0, ``phyupd_ack`` 0), ``dfiN_cke_p0`` and ``dfiN_cke_p1`` are 0, no notice leaves,
-       the fault outputs are 0, and the requests still inside are lost with no notice. A request
-       whose first column command and notice leave in the cycle before that edge loses its
-       second column command, and the data path must still send the write data of the first.
-       An acknowledge that is high at that edge falls, and rises again by the rule of PHY update
-       while ``dfiN_phyupd_req`` stays high. Both ingress FIFOs are emptied. AHB
-       registers keep their values, except ``CTRL.enable`` and ``CTRL.refresh_en``, which are
-       cleared through the reset synchronizer that also stops the FIFOs' ``fab_clk`` sides. The
-       registers are copied again, and nothing is issued until that copy is taken.
+     - The ``fab_clk`` side takes the reset at the second ``fab_clk`` rising edge after the pin
+       falls (the third when the fall comes within a setup time of an edge). The last AXI
+       transfer is taken at that edge, and AR and AW ready are 0 after it. The channels, router
+       and fault logic take the reset at the second ``sched_clk`` rising edge after that
+       ``fab_clk`` edge (the third when the two edges nearly coincide), which is 3 to 5
+       ``sched_clk`` edges after the pin falls at the nominal clocks. Up to that edge the channels
+       run on. The DFI, notice and fault output registers take the reset one edge later, so the
+       commands and notices that leave are whole, the last of them launched at the edge of the
+       reset. From the next edge the DFI outputs are idle (deselect, address and bank 0, ODT 0,
+       ``phyupd_ack`` 0), ``dfiN_cke_p0`` and ``dfiN_cke_p1`` are 0, no notice leaves and the
+       fault outputs are 0. The requests inside the block, in the ingress FIFOs included, are
+       lost with no notice. A request whose first column command and notice are launched at the
+       edge of the reset loses its second column command, and the data path must still send the
+       write data of the first. An acknowledge that is high then falls, and rises again by the
+       rule of PHY update while ``dfiN_phyupd_req`` stays high. AHB registers keep their values,
+       except ``CTRL.enable`` and ``CTRL.refresh_en``, which the ``fab_clk`` side clears with the
+       FIFOs' write sides. The registers are copied again, and nothing is issued until that copy
+       is taken.
        ``dfiN_cke_p0`` and ``dfiN_cke_p1`` return to ``CTRL.cke`` at the sixth ``sched_clk`` edge after the edge that takes the copy. Software
        then closes the open rows and sets ``CTRL.enable`` and ``CTRL.refresh_en`` again (see
        Enable and initialization). In release 1.1 this reset also ends a configuration fault,
@@ -892,9 +902,9 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. A reset shorter than its
 minimum length may leave the block in an undefined state. Because ``sched_rst_n`` acts only at
-``sched_clk`` edges, the DFI, notice and fault outputs are undefined at power-up, and while
-``sched_clk`` is stopped, until the second ``sched_clk`` rising edge with the pin low. The PHY
-must hold the DRAM's CKE and ODT low and ignore DFI commands until then.
+clock edges, the DFI, notice and fault outputs are undefined at power-up, and while either clock
+is stopped, until the ``sched_clk`` rising edge after the one at which the ``sched_clk`` domain
+takes the reset. The PHY must hold the DRAM's CKE and ODT low and ignore DFI commands until then.
 
 The ports accept transfers again at a fixed point after the release, counted in ``fab_clk``
 rising edges from edge 0, the first edge at which the released pin is seen high (for both pins,

@@ -372,9 +372,10 @@ The recovery runs in these cycles, where F is the compare cycle of the first dif
    * - F+2
      - halt at the primary (F+4 at the shadow)
    * - P
-     - PRE all, in the first cycle from F+6 on that meets ``t_ras``, ``t_rtp``, ``t_wr``, ``t_rfc``
-       and ``t_mrd`` from the last checked ACT, READ, WRITE, REF and injected command, and 4 cycles
-       after the checked ``phyupd_ack`` is low
+     - PRE all, in the first cycle from F+6 on that meets ``t_ras``, ``t_rtp``, ``t_wr`` and
+       ``t_rfc`` from the last checked ACT, READ, WRITE and REF, ``t_mrd`` from an injected MRS or
+       EMRS, and 4 cycles after the checked ``phyupd_ack`` is low. It waits no ``t_rpa`` after a
+       PRE all, which DDR2 takes as a new start of the precharge period.
    * - P + ``t_rpa``
      - REF, only if ``CTRL.refresh_en`` is 1 (otherwise S = P + ``t_rpa`` - 3)
    * - S = REF + ``t_rfc`` - 3
@@ -424,12 +425,19 @@ Resets
 ------
 
 ``reset_sync`` releases each reset two clock edges after the pin rises. ``test_mode`` bypasses
-it. The ``sched_clk`` synchronizer of the top also samples ``sched_rst_n`` like data, so that
-domain, the partitions included, enters the reset at the second edge after the pin falls. The PHYs,
-the data path and the safety controller sample the domain's ports and are not reset with it, and
-a register that cleared between edges would show them a command or notice that is part old and
-part idle. Every register of the domain therefore changes only at a ``sched_clk`` edge, also when
-the reset comes. The ``fab_clk`` synchronizers assert at once. A reset of one domain also empties both sides of each ingress FIFO and of ``config_sync``,
+it. ``fab_rst_n`` is the fabric's own reset and acts at once on the ``fab_clk`` side, through the
+clears of its registers. ``sched_rst_n`` is sampled like data by a ``fab_clk`` synchronizer
+(``u_sched_reset_seen_sync``), whose output stops the ingress write sides, clears ``CTRL.enable``
+and ``CTRL.refresh_en`` and gates AR and AW ready, all at the second ``fab_clk`` edge after the
+pin falls. The ready gate is an AND at each ready port, so the fall is a timed path from a
+register and not a clear. The ``sched_clk`` synchronizer samples that output, so the
+``sched_clk`` domain, the partitions included, enters the reset at the second ``sched_clk`` edge
+after the ``fab_clk`` side has, when no AXI transfer can be taken any more. The PHYs, the data
+path and the safety controller sample the domain's ports and are not reset with it, and a port
+register that cleared between edges would show them a command or notice that is part old and
+part idle. The DFI and notice lanes and the fault output registers therefore take the reset as
+data, one edge after the rest of the domain, and static timing times it like any other path.
+A reset of one domain also empties both sides of each ingress FIFO and of ``config_sync``,
 through a handshake that never changes a pointer asynchronously. The pointer registers have no
 asynchronous reset. Each side stops first (``axi_axready`` low on the write side, no read on the
 read side), tells the other side through a synchronizer, clears its pointer synchronously only
@@ -438,7 +446,7 @@ A reset of one domain therefore never changes a value that the other domain is s
 design review, case 5).
 
 ``CTRL.enable`` and ``CTRL.refresh_en`` in ``ahb_regs`` have their own asynchronous reset from the
-``fab_clk`` synchronizer of both pins, the one that also resets the FIFOs' write sides and the
+``fab_clk`` reset of both pins, the one that also resets the FIFOs' write sides and the
 ``fab_clk`` half of ``config_sync``. A ``sched_clk`` reset therefore clears them while leaving the
 other registers, and the copy that follows the reset carries them as 0. The router then takes no
 request and no REF leaves a channel until software sets them again, which it does once it has
@@ -449,7 +457,10 @@ interface specification (Resets) gives that window.
 
 The minimum reset assertion is 4 cycles of the domain's own clock, with both clocks running. It
 covers the two-stage synchronizer at both edges of the pin and the slowest pipeline in the domain, and the FIFO
-handshake extends itself for as long as it needs after the release.
+handshake extends itself for as long as it needs after the release. The 28.6 ns of ``sched_rst_n``
+span at least two ``fab_clk`` edges away from the pin's own edges, so the ``fab_clk`` side holds
+its sample low for at least two of its cycles, and the ``sched_clk`` synchronizer sees that at two
+of its own edges at least.
 
 Protocol models
 ---------------
@@ -1391,7 +1402,7 @@ These remain as limitations of release 1.1:
 Release 1.2
 -----------
 
-Release 1.2 is the release 1.1 RTL with four repairs, laid out anew at both levels. The ports,
+Release 1.2 is the release 1.1 RTL with five repairs, laid out anew at both levels. The ports,
 pins, outline, register map and floorplan are those of release 1.1, and so is the partition's
 port list. The RTL is the 1.1 RTL with the patches of release 1.2 applied.
 
@@ -1414,6 +1425,15 @@ port list. The RTL is the 1.1 RTL with the patches of release 1.2 applied.
    * - ``reset_sync`` of the ``sched_clk`` domain
      - the pin clears the synchronizer at once
      - the pin is sampled, and the domain enters the reset at the second edge (Resets)
+   * - ``sched_top`` resets, ``ahb_regs``
+     - either pin clears the ``fab_clk`` side's synchronizer at once, which clears AR and AW
+       ready between ``fab_clk`` edges, and the ``sched_clk`` domain samples the pin itself
+     - ``sched_rst_n`` is sampled on ``fab_clk``, which gates AR and AW ready and the AHB
+       address phase from the second edge, and the ``sched_clk`` synchronizer samples that
+       (Resets)
+   * - ``dfi_retime``, ``notice_retime``, ``fault_collect``
+     - asynchronous reset from the ``sched_clk`` synchronizer
+     - synchronous reset, one edge after the rest of the domain (Resets)
    * - ``lockstep_compare``, ``sched_core``, ``bank_queue``, ``refill``, ``sched_channel``
      - a difference of ID, write flag or bank during the walk freezes the channel
      - parity over ID and write in each SRAM word, the port A write compared, and the walk

@@ -258,6 +258,13 @@ line.
        lanes with the same register names, 27 and 14 flops a lane (specification, Release 1.1),
        none merged by synthesis.
      - ``bad-lanes`` (one flop of lane 1 of ``u_dfi_retime2`` renamed out of its lane in a copy)
+   * - port registers' resets
+     - ``check-port-resets``, ``scripts/check_port_resets.py``
+     - In the top's final netlist no register that reaches a DFI, notice or fault output through
+       combinational cells has its ``RESET_B`` or ``SET_B`` on anything but a constant 1, so each
+       change of those ports is a clock-to-output arc that ``signoff`` times.
+     - ``bad-port-resets`` (the ``RESET_B`` of lane 1's ``cs_n_p0`` in ``u_dfi_retime2`` put on
+       the synchronized reset in a copy)
    * - timing model
      - ``check-timing-model``, ``scripts/check_timing_model.tcl``
      - The top's minimum and maximum clock tree paths and every clock-to-output arc within

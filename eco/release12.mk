@@ -11,6 +11,14 @@ RELEASE12_FLOW = FLOW_RELEASE=1.2 $(MAKE) --no-print-directory -C $(RELEASE12) -
 release12-rtl: eco-rtl
 	$(call patched_copy,$(ECO_COPY)/rtl,$(RELEASE12_PATCHES),$(RELEASE12),release12-rtl,rtl)
 
+# release 1.2 before its last patch, on which the test of that patch must fail
+RELEASE12_BEFORE = build/release12_before
+RELEASE12_BEFORE_PATCHES = $(filter-out eco/release12/6_%,$(RELEASE12_PATCHES))
+
+.PHONY: release12-before-rtl
+release12-before-rtl: eco-rtl
+	$(call patched_copy,$(ECO_COPY)/rtl,$(RELEASE12_BEFORE_PATCHES),$(RELEASE12_BEFORE),release12-before-rtl,rtl)
+
 # The bench's monitor judges a sched_clk reset from the edge at which it takes effect, so release
 # 1.2 runs a patched copy of tb/ in $(RELEASE12)/tb.
 release12-tb:

@@ -23,11 +23,38 @@ proc other_nets {inst net} {
   set nets {}
   foreach pin [$inst getITerms] {
     set other [$pin getNet]
-    if {$other ne "NULL" && $other ne $net && [$other getSigType] eq "SIGNAL" && [$other getITermCount] <= $::south_fanout} {
+    if {$other ne "NULL" && $other ne $net && [$other getSigType] eq "SIGNAL" && [$other getITermCount] <= $::south_fanout
+        && ![dict exists $::reset_nets $other]} {
       lappend nets $other
     }
   }
   return $nets
+}
+
+# From release 1.2 the lanes take the sched_clk reset as data, and global placement has already
+# split its net into branches of few pins, through which the search would reach every register of
+# the domain. The branches, found through the buffers and inverters after the synchronizer's test
+# multiplexer, are not followed.
+set reset_nets [dict create]
+if {$flow_release >= 1.2} {
+  set branches {}
+  foreach iterm [[$block findNet u_sched_reset_sync.released] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend branches [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+  while {[llength $branches]} {
+    set branches [lassign $branches net]
+    if {$net eq "NULL" || [dict exists $reset_nets $net]} continue
+    dict set reset_nets $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer_cell $inst]} {
+        lappend branches [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  puts "placement: [dict size $reset_nets] nets of the sched_clk reset left out of the search"
 }
 
 set south_cells [dict create]

@@ -5,7 +5,9 @@ INJECT_PRECHARGE_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-INJECT_PRECHARGE_BENCH = tb/sched_tb_pkg.sv tb/axi_master.sv tb/phy_model.sv tb/channel_monitor.sv tb/sched_tb.sv \
+# release 1.2's bench copy, whose monitors follow that release's sched_clk reset
+INJECT_PRECHARGE_TB = build/release12/tb
+INJECT_PRECHARGE_BENCH = $(addprefix $(INJECT_PRECHARGE_TB)/,sched_tb_pkg.sv axi_master.sv phy_model.sv channel_monitor.sv sched_tb.sv) \
   tests/inject_precharge/precharge_check.sv tests/inject_precharge/inject_precharge_tb.sv
 INJECT_PRECHARGE_RUNS = channel top
 
@@ -43,7 +45,7 @@ define inject_precharge_runs
 endef
 
 # passes only on BENCH PASS in every run, with no BENCH FAIL line
-inject-precharge: release12-rtl
+inject-precharge: release12-rtl release12-tb
 	$(call inject_precharge_build,$(INJECT_PRECHARGE_RTL),$(INJECT_PRECHARGE_OUT))
 	$(call inject_precharge_runs,$(INJECT_PRECHARGE_OUT))
 	@failed=0; for run in $(INJECT_PRECHARGE_RUNS); do \
@@ -57,7 +59,7 @@ inject-precharge: release12-rtl
 	done; exit $$failed
 
 # passes only when every run on the release 1.1 RTL reaches its end and fails with each expected line
-inject-precharge-before: eco-rtl
+inject-precharge-before: eco-rtl release12-tb
 	$(call inject_precharge_build,$(ECO_COPY)/rtl,$(INJECT_PRECHARGE_DIR)/eco)
 	$(call inject_precharge_runs,$(INJECT_PRECHARGE_DIR)/eco)
 	@failed=0; \

@@ -14,7 +14,8 @@ module reset_edge_tb;
   localparam int PhyUpdate  = 2;
   localparam int ThreeBusy  = 3;
 
-  // the sched_clk edge after the assertion from which the ports must be idle, counted from 1
+  // the sched_clk edge after the fab_clk edge that takes the reset, counted from 1, from which the
+  // ports must be idle
   int idle_edge;
 
   // clocks, resets and test pins
@@ -560,12 +561,14 @@ module reset_edge_tb;
   int  idle_failures = 0;
 
   // Waits up to 400 cycles for a cycle with the kind's ports, then asserts the reset pin at the
-  // offset after that cycle's edge, and holds it for 4 to 6 cycles.
+  // offset after that cycle's edge, and holds it for 1 to 3 cycles past the first idle edge.
   task automatic reset_trial(int kind, real offset);
     string   seen;
     bit      found;
     int      hold;
     int      edges;
+    int      after_fab;
+    realtime fab_taken;
     found = 0;
     if (kind == PhyUpdate && !break_noupdate) begin
       phy_hold[(trial / Kinds) % 4] = 60;
@@ -601,22 +604,33 @@ module reset_edge_tb;
       send_queue[1].delete();
     end
 
+    // the fab_clk side takes the reset at the second fab_clk edge after the fall
+    fab_taken = 0.0;
+    fork
+      begin
+        repeat (2) @(posedge fab_clk);
+        fab_taken = $realtime;
+      end
+    join_none
+
     // idle from the stated edge while the pin is low
-    hold = 4 + trial % 3;
+    hold = idle_edge + 1 + trial % 3;
     edges = 0;
-    while (edges < hold) begin
+    after_fab = 0;
+    while (edges < 4 || after_fab < hold) begin
       @(posedge sched_clk);
       edges++;
+      if (fab_taken > 0.0 && $realtime > fab_taken) after_fab++;
       #0.5;
-      if (edges >= idle_edge) begin
+      if (after_fab >= idle_edge) begin
         judged_edges++;
         for (int c = 0; c < 4; c++) begin
           logic [46:0] dfi;
           logic [12:0] issue;
           if (!idle(c, dfi, issue)) begin
             idle_failures++;
-            fail($sformatf("trial %0d: dfi%0d and issue%0d not idle with CKE 0 at sched_clk edge %0d after the assertion: dfi %h issue %h",
-                           trial, c, c, edges, dfi, issue));
+            fail($sformatf("trial %0d: dfi%0d and issue%0d not idle with CKE 0 at sched_clk edge %0d after the fab_clk side took the reset: dfi %h issue %h",
+                           trial, c, c, after_fab, dfi, issue));
           end
         end
       end
@@ -646,11 +660,11 @@ module reset_edge_tb;
   initial begin
     int kind;
     real offset;
-    if (!$value$plusargs("idle_edge=%d", idle_edge)) idle_edge = 2;
+    if (!$value$plusargs("idle_edge=%d", idle_edge)) idle_edge = 3;
     clear_bench();
     for (int k = 0; k < Kinds; k++) satisfied[k] = 0;
     for (int t = 0; t < 64; t++) trial_between[t] = 0;
-    note($sformatf("sched_clk period %0.3f ns, ports idle with CKE 0 from sched_clk edge %0d after the assertion",
+    note($sformatf("sched_clk period %0.3f ns, ports idle with CKE 0 from sched_clk edge %0d after the fab_clk side takes the reset",
                    SchedPeriod, idle_edge));
     bring_up();
     watching = 1;

@@ -132,7 +132,34 @@
    // resets
  
    task automatic after_sched_release();
-@@ -2121,7 +2246,7 @@
+@@ -1463,6 +1588,7 @@
+     bit release_low;
+     longint ahb_cycle;
+     real length;
++    realtime begun;
+     realtime edge5;
+     bit early;
+     int ar;
+@@ -1485,14 +1611,16 @@
+     #(real'($urandom_range(8, 1)));
+     if (kind != 1) fab_reset_begin();
+     if (kind != 0) sched_reset_begin();
++    begun = $realtime;
++    length = (kind == 1 ? 4.0 * sched_period : 40.0) + real'($urandom_range(8, 1)) + 0.5;
++    if (kind == 1) repeat (2) @(posedge fab_clk);
+     first = requests.size();
+     send_raw(0, address_of(1, 2, 9, pointer), 60, 0);
+     send_raw(1, address_of(2, 3, 9, pointer), 61, 0);
+-    length = (kind == 1 ? 4.0 * sched_period : 40.0) + real'($urandom_range(8, 1)) + 0.5;
+     ahb_cycle = -1;
+     fork
+       begin
+-        #(length);
++        #(length - ($realtime - begun));
+         if (kind != 0) sched_rst_n = 1;
+         if (kind != 1) fab_rst_n = 1;
+         release_cycle = fab_cycle;
+@@ -2121,7 +2249,7 @@
      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
      case (test)
        "workload", "idle_latency", "random", "order", "pick", "cases", "flush_same_id", "refresh_phyupd", "faults",
@@ -141,7 +168,7 @@
  
        // run by the upset bench around this one, which flips flops inside the block
        "upset", "override", "recovery_upset": ;
-@@ -2151,6 +2276,7 @@
+@@ -2151,6 +2279,7 @@
    initial begin wait (started); if (test == "frozen") begin test_frozen(); finish_run(test); end end
    initial begin wait (started); if (test == "resets") begin test_ahb(); test_resets(); finish_run(test); end end
    initial begin wait (started); if (test == "flush_same_id") begin test_flush_same_id(); finish_run(test); end end

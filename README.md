@@ -8,7 +8,7 @@ of the scheduler two cycles apart, the second storing every queue bit inverted, 
 command to its DFI 2.1 port only when both agree. Each copy keeps eight bank queues of 32 entries
 in one two-port SRAM and picks one timing-legal command per cycle, row hits first, then oldest.
 The top holds its DFI and notice retiming registers in three voted lanes and checks its copy of
-the configuration by parity. Release 1.2 repairs four faults of release 1.1 and is laid out anew
+the configuration by parity. Release 1.2 repairs five faults of release 1.1 and is laid out anew
 at both levels.
 
 <img src="runs/sched_top_r12_final.png" alt="routed top level of release 1.2: the four partitions in a row, the top's logic along the north edge and the DFI lanes in the south strip" width="700">
@@ -31,7 +31,7 @@ proved (Open items, signoff/pending). Of the own checks, flat timing fails on th
 S3 offset at the shadow SRAMs, 1 ps outside its tolerance; every other own check passes. The
 databases are those of the working build, byte for byte.
 
-Release 1.2 mends four faults of release 1.1 found at its ports and lays both levels out anew, so
+Release 1.2 mends five faults of release 1.1 found at its ports and lays both levels out anew, so
 that the top's own sign-off stands in place of the release 1.1 ECO's and its `[frozen]` table.
 The ports, pins, outline, register map and floorplan are those of release 1.1.
 
@@ -52,11 +52,18 @@ What changed since release 1.1:
 - `FAULT_STATUS[12]` reads 0 from the transfer after a register write until the copy that carries
   the write is taken. Release 1.1 could read 1 three or four edges after a write during a running
   copy (`make copy-status`).
-- The `sched_clk` reset is sampled by its synchronizer and takes effect at the second edge after
-  the pin falls, so every DFI, notice and fault output changes only at a clock edge. Release 1.1
-  cleared them between edges, bit by bit, so a PHY could capture a mix of a command and idle
-  (`make reset-edge`). The clear arcs from the synchronizer to the ports are not timed (review
-  finding V2, open).
+- `sched_rst_n` is sampled, first on `fab_clk` and then on `sched_clk`. AR and AW ready fall at
+  the second `fab_clk` edge after the pin, through an AND at each ready port, and the `sched_clk`
+  domain takes the reset at the second of its own edges after that, when no AXI transfer can be
+  taken any more. Release 1.1 cleared AR and AW ready between `fab_clk` edges, so an AXI master
+  could count a transfer that the FIFO did not take (`make reset-ready`). The AHB slave stops at
+  the same `fab_clk` edge as before.
+- The DFI and notice lanes and the fault output registers take the `sched_clk` reset as data, one
+  edge after the rest of the domain, so every DFI, notice and fault output changes only at a
+  clock edge, and sign-off times the reset's path to them like any other (`make reset-edge`,
+  `check-port-resets`). Release 1.1 cleared them between edges, bit by bit, so a PHY could
+  capture a mix of a command and idle. The ports go idle 4 to 6 `sched_clk` edges after the pin
+  falls at the nominal clocks, where release 1.1 cleared them at once.
 - After an ID, write-flag or bank difference between the copies, and after an upset of the ID or
   write field of a live SRAM word, the recovery completes and every live request gets its own
   flush notice: each SRAM word carries parity over ID and write, the copies' SRAM writes are
@@ -78,7 +85,11 @@ What changed since release 1.1:
   freezes a channel; `make frozen-r12` forces the freeze inside the block instead.
 
 Each new test fails on the release 1.1 RTL with its expected lines (`make inject-precharge-before`,
-`copy-status-before`, `reset-edge-before`, `recovery-walk-before`, all in CI).
+`copy-status-before`, `reset-edge-before`, `recovery-walk-before`), and `make reset-ready-before`
+fails on release 1.2 without its last patch, whose `sched_clk` reset acts at the second
+`sched_clk` edge after the pin and clears AR and AW ready at once. All are in CI. The release 1.2
+bench copy lets AR and AW ready stay high through the second `fab_clk` edge of a `sched_clk`
+reset and leaves unjudged the six `sched_clk` edges after the pin falls.
 
 ## Targets and results
 
@@ -139,15 +150,11 @@ runs/release12.rst. The last column names the check.
   with no change made for them:
   - the recovery's REF follows the last ACT by at least `t_ras` plus `t_rpa` with no `t_rc` check,
     and nothing requires `t_rc` to be at most that sum;
-  - commands already in the pipeline reach `dfiN_` for up to 7 cycles after `dfiN_init_complete`
-    falls, the second column command of a request among them;
-  - in the two `fab_clk` cycles after `sched_rst_n` falls, a read right after a `CTRL` write returns
-    the written `enable` and `refresh_en`, although the register is held at 0;
+  - a read right behind a `CTRL` write whose data phase lands at the second `fab_clk` edge after
+    `sched_rst_n` falls returns the written `enable` and `refresh_en`, although the register is
+    cleared at that edge;
   - the PHY update acknowledge can rise inside a `t_rfc` wait, or between a refresh's PRE all and
     its REF;
-  - the recovery's PRE all can follow an injected PRE or PRE all by less than `t_mrd`, or `t_rpa`,
-    when those are 8 cycles or more;
-  - `axi_arready` and `axi_awready` fall at once when `sched_rst_n` falls, between `fab_clk` edges;
   - the release 1.0 monitor rejects an acknowledge that stays high through a recovery, which the
     interface specification allows, so no bench run has a bank flip during a PHY update;
   - in Verilator with random power-up values for bench and design alike, the `order` run fails at
@@ -192,6 +199,7 @@ every database that the records in `runs/` describe was built at 4.
 | `make own-checks`, `make own-checks-bad` | the own checks on the final databases, and each on a bad input, which it must fail |
 | `make release12-rtl`, `make release12-tb` | the release 1.2 RTL and bench copies in `build/release12` |
 | `make inject-precharge`, `copy-status`, `reset-edge`, `recovery-walk` | the repair tests on release 1.2; with `-before`, on release 1.1, where each must fail; `reset-edge-bad` and `recovery-walk-bad` run their bad inputs |
+| `make reset-ready`, `reset-ready-before`, `reset-ready-bad` | the AXI ready test on release 1.2, on release 1.2 without its last patch (`make release12-before-rtl`), where it must fail, and on its bad input |
 | `make frozen-r12`, `upset-r12`, `fourstate-r12`, `fourstate-r12-bad-lanes` | the forced freeze, the forced upsets and the four-state reset run on release 1.2 |
 | `make proofs`, `make proofs-r12` | the unbounded proofs on release 1.0 and on release 1.2 |
 | `make upset-eco`, `make fourstate-eco` | the release 1.1 ECO's upset and four-state runs |
