@@ -14,9 +14,12 @@ fourstate:
 fourstate-eco: eco-rtl
 	$(FOURSTATE_RUN) --rtl build/eco/rtl --work $(FOURSTATE_DIR)/eco --lane-reset
 
-# release 1.2 asserts the sched_clk reset at the second edge, so its lanes are checked after it
+# Release 1.2 samples sched_rst_n on fab_clk and then on sched_clk, and its lanes and fault
+# registers take the reset one edge later still, so the outputs are judged from three more
+# sched_clk edges on and the lanes after five edges.
 fourstate-r12: release12-rtl
-	$(FOURSTATE_RUN) --rtl build/release12/rtl --work $(FOURSTATE_DIR)/release12 --lane-reset --lane-edges 2
+	$(FOURSTATE_RUN) --rtl build/release12/rtl --work $(FOURSTATE_DIR)/release12 --lane-reset --lane-edges 5 \
+	  --sched-reset-edges 3
 
 # passes only when the bench fails on the lane check alone, on exactly lane 1's phyupd_ack of
 # each DFI unit and write of each notice unit, in a copy of the RTL where those flops have lost
@@ -40,8 +43,12 @@ endef
 fourstate-eco-bad-lanes: eco-rtl
 	$(call fourstate_bad_lanes,build/eco/rtl,$(FOURSTATE_DIR)/bad_lanes,--lane-reset,$@)
 
-fourstate-r12-bad-lanes: release12-rtl
-	$(call fourstate_bad_lanes,build/release12/rtl,$(FOURSTATE_DIR)/bad_lanes_r12,--lane-reset --lane-edges 2,$@)
+# On release 1.2 the lanes reset synchronously, one edge after the partitions, so a lane flop
+# without its reset loads the partition's reset values like the others and the run cannot see
+# it. The lane check's bad input is therefore release 1.2 before its last patch, whose lanes still
+# clear through the synchronizer.
+fourstate-r12-bad-lanes: release12-before-rtl
+	$(call fourstate_bad_lanes,build/release12_before/rtl,$(FOURSTATE_DIR)/bad_lanes_r12,--lane-reset --lane-edges 2,$@)
 
 # passes only when the bench fails on the fault group alone, in a copy of the RTL whose
 # fault_channel register has lost its reset

@@ -393,6 +393,9 @@ module fourstate_tb;
 
     repeat (ActedCycles) @(posedge sched_clk);
     repeat (ActedCycles) @(posedge fab_clk);
+`ifdef SCHED_RESET_EDGES
+    repeat (`SCHED_RESET_EDGES) @(posedge sched_clk);
+`endif
     judging     = 1'b1;
     judge_start = $realtime;
 

@@ -3,11 +3,13 @@
 Each lane flop of the DFI and notice retiming units takes its reset value from the sched_clk
 reset (Pulsatilla-SCHED specification, Release 1.1, Resets and scan). In release 1.1 that reset is
 asserted at once, so at a quarter of the first sched_clk cycle, before any clock edge, a flop
-without its reset is still unknown. In release 1.2 it is asserted at the second edge, and a quarter
-of a cycle after the next falling edge such a flop still holds the unknown value that it loaded
-from the partition, which leaves its reset at the same edge. The vote hides such a flop at the
-ports, since the other two lanes outvote it, and one more clock edge in reset loads the reset value
-from the partition, so only the lanes themselves show it.
+without its reset is still unknown. Before release 1.2's last patch it is asserted at the second
+edge, and a quarter of a cycle after the next falling edge such a flop still holds the unknown
+value that it loaded from the partition, which leaves its reset at the same edge. The vote hides
+such a flop at the ports, since the other two lanes outvote it, and one more clock edge in reset
+loads the reset value from the partition, so only the lanes themselves show it. In release 1.2 the
+lanes take the reset as data one edge after the partitions, so every lane is unknown until that
+edge and must be known and equal after it.
 """
 import re
 from pathlib import Path

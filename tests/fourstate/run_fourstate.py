@@ -106,6 +106,9 @@ def main():
                         help="also check the voted lanes of the retiming units in reset, before the first clock edge")
     parser.add_argument("--lane-edges", type=int, default=0,
                         help="check the lanes after this many sched_clk edges, where the reset is asserted at an edge")
+    parser.add_argument("--sched-reset-edges", type=int, default=0,
+                        help="sched_clk edges more before the outputs are judged, where the sched_clk side "
+                             "takes the reset after the fab_clk side")
     args = parser.parse_args()
 
     work = args.work.resolve()
@@ -147,6 +150,8 @@ def main():
 
     dump = work / "lanes.vcd"
     defines = [f'-DRESET_STATE="{dump}"'] if args.lane_reset else []
+    if args.sched_reset_edges:
+        defines.append(f"-DSCHED_RESET_EDGES={args.sched_reset_edges}")
     if dump.exists():
         dump.unlink()
     build_seconds = run(["iverilog", "-g2012", "-s", "fourstate_tb", "-o", str(work / "fourstate.vvp")] + defines
