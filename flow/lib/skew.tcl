@@ -177,7 +177,11 @@ proc attach_early_sinks {detached corner} {
   set index 0
   foreach {group iterm} $detached {
     set name [iterm_name $iterm]
-    set target [expr {$reference + [dict get $::skew_targets $group]}]
+    set offset [dict get $::skew_targets $group]
+    if {[info exists ::skew_sink_targets] && [dict exists $::skew_sink_targets $name]} {
+      set offset [dict get $::skew_sink_targets $name]
+    }
+    set target [expr {$reference + $offset}]
     set net_name skew_${group}_net_$index
     set buffer_name skew_${group}_buf_$index
     set leaf [odb::dbNet_create $block $net_name]

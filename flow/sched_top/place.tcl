@@ -106,6 +106,27 @@ dict for {name -} $south_cells {
 }
 puts "placement: [dict size $south_cells] cells for the south strip, $returned of them returned there"
 
+# From release 1.2 the lane registers reset synchronously, so their clear pins hang on tie cells,
+# which the floorplan placed beside them before global placement. A tie cell whose one load went
+# to the south strip follows it, or its net crosses a partition.
+if {$flow_release >= 1.2} {
+  set ties 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || [$net getITermCount] != 2} continue
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst && [dict exists $south_cells [$load getName]]} {
+        $inst setLocation {*}[$load getLocation]
+        dict set south_cells [$inst getName] 1
+        incr ties
+      }
+    }
+  }
+  puts "placement: $ties tie cells moved beside their south loads"
+}
+
 # Neighbours count on nets of at most stray_fanout pins, so that resets and enables do not
 # join everything. Buffers that the placer added for the south cells stay beside them.
 set stray_fanout 20
