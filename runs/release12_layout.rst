@@ -153,3 +153,81 @@ setup at slow was +0.140 ns. That sign-off of the top passed 27 checks; ``slack`
 the pending row of the old setup miss, which had nothing left under it, ``levels`` on the working
 build's partition report from an earlier partial run, and ``record`` on the recorded setup figure
 of the first run, and ``mutants`` stayed open. Flat timing failed only on S3.
+
+The sched_clk reset's order and the port registers
+----------------------------------------------------
+
+Release 1.2's last patch (``eco/release12/6_reset_order.patch``) samples ``sched_rst_n`` on
+``fab_clk`` first and gives the DFI and notice lanes and the fault registers a synchronous reset.
+The top was laid out again from synthesis in the working build, and three runs stopped before the
+flow changes below were in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stopped at
+     - cause
+     - change
+   * - first
+     - detailed placement (``DPL-0036``, 1,925 cells not placed)
+     - The south-strip search took 8,950 cells (1,673 before). The lanes' data gates now sit on
+       the ``sched_clk`` reset, which global placement had split into branches of at most 20
+       pins, and the search followed those branches to every register of the domain.
+     - The search leaves out the reset's branches, found through the buffers and inverters after
+       the synchronizer's test multiplexer (112 nets). 1,664 south cells.
+   * - second
+     - global route (``GRT-0116``, 5 overflows)
+     - The lanes' ``RESET_B`` pins now hang on tie cells, which stayed in the north strip when the
+       lanes went south. Two of those nets ran 1.3 mm across ``u_channel2`` and ``u_channel3``
+       through gcells of no capacity.
+     - A tie cell whose one load is a south cell moves beside it (328 cells). No overflow.
+   * - third
+     - stopped by hand after the clock trim
+     - The south tree under ``u_channel2`` read 3.861 ns against a target of 3.321 ns on
+       global-route parasitics, with its chain down to three ``buf_2`` behind the first cell, a
+       ``dlygate4sd3_1`` that the trim leaves alone. The top's ``sched_clk`` registers spread
+       over 0.743 ns at slow.
+     - The first cell of such a chain steps too, with a new estimate after each step: 3.897 to
+       3.404 ns in three steps, spread 0.250 ns.
+
+On the routed layout the stage's own trim lengthened that chain again by six steps (3.063 to
+3.673 ns), so the global-route estimate of that feed was pessimistic, as it was for
+``u_channel3``'s feed in the run of 81bc522 (3.721 ns at the trim, within the target once routed).
+Whether the third run would have come within 0.6 ns after routing without the new step was not
+run.
+
+The partition was laid out again from its placement with the shadow SRAM's port A clock aimed at
+-0.37 ns instead of the group's -0.40 ns, since with one target its routed leaf read -0.449 ns at
+slow (flat timing -0.451 ns) against -0.391 ns at the primary. The shadow now taps an upper tree
+net through a ``buf_8`` instead of a leaf net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's own timing)
+     - release 1.2 at 81bc522
+     - now
+   * - partition setup at slow
+     - +0.023 ns
+     - +0.314 ns
+   * - partition hold at fast
+     - +0.023 ns
+     - +0.021 ns
+   * - S3 at slow, primary / shadow
+     - -0.391 / -0.449 ns
+     - -0.387 / -0.370 ns
+   * - S3 at fast, primary / shadow
+     - -0.172 / -0.194 ns
+     - -0.171 / -0.162 ns
+   * - top setup at slow (6_final)
+     - +0.253 ns
+     - +0.498 ns
+   * - top hold at fast (6_final)
+     - +0.034 ns
+     - +0.021 ns
+   * - top's ``sched_clk`` registers at slow (6_final)
+     - 0.239 ns at 5_1_eco
+     - 0.361 ns (3.303 to 3.663 ns)
+
+The last repair stage touched 6 nets and routed 1,192 again.

@@ -19,9 +19,10 @@ set skew_offsets [dict map {group entry} $skew_schedule {dict get $entry offset}
 # From release 1.2 the shadow's port A clock aims 30 ps later than the group. With one target
 # both SRAMs were within 10 ps of it at the tree, but the routed shadow leaf came out at -0.449 ns
 # at slow against -0.391 ns at the primary (release 1.2 at 81bc522), 1 ps inside the tolerance
-# and outside it on sign-off's parasitics, while the fast corner had 44 ps to spare.
+# and outside it on sign-off's parasitics, while the fast corner had 44 ps to spare. The checks
+# that read the schedule outside the flow use the offsets alone.
 set skew_sink_targets {}
-if {$flow_release >= 1.2} {
+if {[info exists flow_release] && $flow_release >= 1.2} {
   dict set skew_sink_targets u_shadow.u_sram.u_macro/A_CLK -0.37
 }
 
