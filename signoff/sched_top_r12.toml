@@ -44,7 +44,12 @@ reason = "address bits 5 to 0 select a byte within the line and are ignored (int
 [[crossing]]
 scheme = "reset"
 from = ["sched_rst_n"]
-reason = "sampled by the two stages of reset_sync in the sched_clk domain, which asserts and releases that domain's reset at sched_clk edges, and asserted asynchronously and released through the two stages of reset_sync in the fab_clk domain (specification, Resets)"
+reason = "sampled by the two stages of u_sched_reset_seen_sync in the fab_clk domain, which asserts and releases the fab_clk side's part of that reset at fab_clk edges (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sched_reset_seen_sync.released"]
+reason = "the fab_clk side's sample of sched_rst_n, sampled again by the two stages of u_sched_reset_sync in the sched_clk domain, which asserts and releases that domain's reset at sched_clk edges after the fab_clk side (specification, Resets)"
 
 [[crossing]]
 scheme = "reset"
