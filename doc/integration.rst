@@ -9,9 +9,10 @@ clocking in the Pulsatilla-SCHED specification.
 
 Release 1.2 lays both levels out anew from the release 1.2 RTL (Pulsatilla-SCHED specification,
 Release 1.2), with the outline, pins, partitions, grid and floorplan of release 1.1. The figures
-below are those of the release 1.2 run: one ``make signoff`` in a clean clone of commit 81bc522,
-recorded in runs/release12.rst (second run), whose databases are byte for byte those of the
-working build. The tables marked as generated are written again by every ``make views`` into
+below are those of the release 1.2 run: one ``make signoff`` in a clean clone of commit ffa710f,
+recorded in runs/release12.rst (third run), whose databases are byte for byte those of the
+working build. In that run the partition misses setup at slow in sign-off by 0.014 ns on one
+endpoint, and release 1.2 is not signed off. The tables marked as generated are written again by every ``make views`` into
 ``build/views``, and were copied here from that run's ``make views`` by
 ``scripts/integration_tables.py``. The release 1.1 figures are in this file as it stood at commit
 4fbe3da, and the release 1.0 figures as it stood at commit 2925f22.
@@ -24,7 +25,7 @@ partition's ``build/release12/sched_channel/6_final.odb`` and the top's
 ``build/release12/sched_top/6_final.odb``, into ``build/views/LEVEL``. ``make signoff`` runs it after
 the sign-off runs and the own checks, since the parasitics are sign-off's. A missing input or a
 failed step stops the target, and each step logs to ``build/views/logs``. In the release 1.2 run
-it took 7 min 27 s at ``NUM_CORES=8``. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
+it took about 7 min at ``NUM_CORES=8``. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
 ``TOP_DIR``, ``CHANNEL_STAGE`` and ``TOP_STAGE`` choose the databases as for the own checks, and
 ``CHANNEL_PARASITICS``, ``TOP_PARASITICS``, ``CHANNEL_REPORT`` and ``TOP_REPORT`` point at the
 parasitics folder and ``report.json`` of other sign-off runs.
@@ -368,8 +369,8 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - slow
      - SRAM clock pins
      - 4
-     - 1.180
-     - 1.477
+     - 1.228
+     - 1.494
      - 1.838
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
@@ -377,17 +378,17 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - slow
      - flops
      - 3253
-     - 1.413
-     - 1.694
-     - 1.864
+     - 1.414
+     - 1.686
+     - 1.857
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - SRAM clock pins
      - 4
-     - 0.736
-     - 0.924
+     - 0.765
+     - 0.935
      - 1.153
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
@@ -395,18 +396,18 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - typ
      - flops
      - 3253
-     - 0.891
-     - 1.059
-     - 1.163
+     - 0.892
+     - 1.055
+     - 1.160
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - SRAM clock pins
      - 4
-     - 0.492
-     - 0.623
-     - 0.781
+     - 0.513
+     - 0.630
+     - 0.780
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
@@ -414,16 +415,16 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - flops
      - 3253
      - 0.595
-     - 0.711
-     - 0.780
+     - 0.708
+     - 0.778
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - slow
      - SRAM clock pins
      - 4
-     - 1.180
-     - 1.477
+     - 1.228
+     - 1.494
      - 1.838
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
@@ -431,17 +432,17 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - slow
      - flops
      - 3253
-     - 1.413
-     - 1.694
-     - 1.864
+     - 1.414
+     - 1.686
+     - 1.857
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - typ
      - SRAM clock pins
      - 4
-     - 0.736
-     - 0.924
+     - 0.765
+     - 0.935
      - 1.153
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
@@ -449,18 +450,18 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - typ
      - flops
      - 3253
-     - 0.891
-     - 1.059
-     - 1.163
+     - 0.892
+     - 1.055
+     - 1.160
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - fast
      - SRAM clock pins
      - 4
-     - 0.492
-     - 0.623
-     - 0.781
+     - 0.513
+     - 0.630
+     - 0.780
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
@@ -468,179 +469,179 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - flops
      - 3253
      - 0.595
-     - 0.711
-     - 0.780
+     - 0.708
+     - 0.778
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - slow
      - flops
      - 978
-     - 3.329
-     - 3.619
-     - 3.875
+     - 3.458
+     - 3.705
+     - 4.028
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - typ
      - flops
      - 978
+     - 2.162
+     - 2.317
+     - 2.525
+   * - ``sched_top``
+     - ``fab_clk`` (fab_clk)
+     - func
+     - fast
+     - flops
+     - 978
+     - 1.441
+     - 1.549
+     - 1.695
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - flops
+     - 1155
+     - 3.137
+     - 3.523
+     - 3.847
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - partition clock pins
+     - 4
      - 2.082
-     - 2.262
-     - 2.426
+     - 2.251
+     - 2.398
    * - ``sched_top``
-     - ``fab_clk`` (fab_clk)
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - partition registers by its view
+     - 4
+     - 3.079
+     - 3.480
+     - 3.859
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - flops
+     - 1155
+     - 1.957
+     - 2.201
+     - 2.413
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - partition clock pins
+     - 4
+     - 1.325
+     - 1.420
+     - 1.522
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - partition registers by its view
+     - 4
+     - 1.989
+     - 2.233
+     - 2.485
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
      - func
      - fast
      - flops
-     - 978
-     - 1.389
-     - 1.507
+     - 1155
+     - 1.303
+     - 1.462
      - 1.624
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
-     - slow
-     - flops
-     - 1155
-     - 3.327
-     - 3.615
-     - 3.938
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - slow
-     - partition clock pins
-     - 4
-     - 2.090
-     - 2.298
-     - 2.501
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - slow
-     - partition registers by its view
-     - 4
-     - 3.021
-     - 3.494
-     - 3.962
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - flops
-     - 1155
-     - 2.068
-     - 2.257
-     - 2.460
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - partition clock pins
-     - 4
-     - 1.332
-     - 1.437
-     - 1.549
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - partition registers by its view
-     - 4
-     - 1.958
-     - 2.232
-     - 2.512
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - flops
-     - 1155
-     - 1.373
-     - 1.502
-     - 1.643
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
      - fast
      - partition clock pins
      - 4
-     - 0.884
+     - 0.866
      - 0.945
-     - 1.007
+     - 1.024
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - partition registers by its view
      - 4
-     - 1.339
-     - 1.514
-     - 1.691
+     - 1.344
+     - 1.526
+     - 1.708
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - flops
      - 2133
-     - 3.532
-     - 3.850
-     - 4.164
+     - 3.408
+     - 3.886
+     - 4.314
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - partition clock pins
      - 4
-     - 2.295
-     - 2.514
-     - 2.728
+     - 2.353
+     - 2.536
+     - 2.698
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - partition registers by its view
      - 4
-     - 3.226
-     - 3.710
-     - 4.188
+     - 3.350
+     - 3.765
+     - 4.159
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - flops
      - 2133
-     - 2.196
-     - 2.403
-     - 2.602
+     - 2.121
+     - 2.421
+     - 2.694
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition clock pins
      - 4
-     - 1.460
-     - 1.572
-     - 1.691
+     - 1.489
+     - 1.592
+     - 1.703
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition registers by its view
      - 4
-     - 2.087
-     - 2.367
-     - 2.654
+     - 2.153
+     - 2.406
+     - 2.667
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - flops
      - 2133
-     - 1.471
-     - 1.611
-     - 1.751
+     - 1.419
+     - 1.619
+     - 1.811
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
@@ -648,25 +649,26 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - partition clock pins
      - 4
      - 0.982
-     - 1.048
-     - 1.116
+     - 1.067
+     - 1.152
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition registers by its view
      - 4
-     - 1.437
-     - 1.617
-     - 1.800
+     - 1.460
+     - 1.647
+     - 1.835
 
 The specification limits the insertion to 4.6 ns from the block's clock pin to any register, so
-that the chip can match the PHYs' trees. In this table the latest arrival is 3.962 ns for
-``sched_clk``, at a partition register by the partition's view, and 3.875 ns for ``fab_clk``, both
-at slow in ``func``, and 4.188 ns for ``scan_clk`` in ``shift``; flat timing of both netlists
-gives 4.055 ns for ``sched_clk`` and 3.875 ns for ``fab_clk`` (``make check-flat-timing``). The
-release 1.2 top has its own tree, built anew: its ``sched_clk`` registers arrive from 3.327 to
-3.938 ns at slow and the partitions' clock pins from 2.090 to 2.501 ns. ``scan_clk`` reaches the
+that the chip can match the PHYs' trees. In this table the latest arrival is 3.859 ns for
+``sched_clk``, at a partition register by the partition's view, and 4.028 ns for ``fab_clk``, both
+at slow in ``func``. ``scan_clk`` reaches 4.314 ns in ``shift`` (``make check-skew-top-shift``),
+and flat timing of both netlists gives 3.952 ns for ``sched_clk`` and 4.028 ns for ``fab_clk``
+(``make check-flat-timing``). The release 1.2 top has its own tree, built anew: its ``sched_clk``
+registers arrive from 3.137 to 3.847 ns at slow and the partitions' clock pins from 2.082 to
+2.398 ns. ``scan_clk`` reaches the
 two clock muxes through its port buffer and one wire buffer, both ``buf_8``, over about 1.1 mm;
 with the wire buffer at ``buf_1``, as the shift round had left it, the shift mode's insertion was
 5.159 ns (runs/release12_layout.rst). The skew of ``sched_clk`` across the hierarchy, outside the
@@ -760,7 +762,7 @@ table gives the drop of each level and what remains for the chip.
      - sign-off run
    * - ``sched_channel``
      - VSS
-     - 1.133
+     - 1.129
      - 2
      - ``build/signoff/sched_channel_r12``
    * - ``sched_channel``
@@ -770,22 +772,22 @@ table gives the drop of each level and what remains for the chip.
      - ``build/signoff/sched_channel_r12``
    * - ``sched_top``
      - VDD
-     - 0.132
+     - 0.097
      - 1
      - ``build/signoff/sched_top_r12``
    * - ``sched_top``
      - VSS
-     - 0.116
+     - 0.106
      - 1
      - ``build/signoff/sched_top_r12``
    * - chip
      - VDD
-     - at most 1.897
+     - at most 1.932
      - 3 less the levels' drops
      - -
    * - chip
      - VSS
-     - at most 1.751
+     - at most 1.765
      - 3 less the levels' drops
      - -
 
@@ -889,107 +891,107 @@ were these in the run above.
      - func
      - sched_clk
      - slow
-     - ``u_shadow.g_bank[3].u_queue.retire_pointer[3]$_DFF_PN0_/CLK``
-     - 1.6092
-     - 1.7786
+     - ``u_shadow.g_bank[3].u_timer.u_rcd.remaining[1]$_DFF_PN0_/CLK``
+     - 1.6019
+     - 1.7705
    * - ``sched_channel``
      - func
      - sched_clk
      - typ
-     - ``u_shadow.g_bank[2].u_queue.read_index[3]$_DFF_PN0_/CLK``
-     - 1.0061
-     - 1.1120
+     - ``shadow_cfg_t_ras[1]$_DFF_P_/CLK``
+     - 1.0027
+     - 1.1082
    * - ``sched_channel``
      - func
      - sched_clk
      - fast
-     - ``primary_req_bank[1]$_DFF_PN0_/CLK``
-     - 0.6751
-     - 0.7462
+     - ``u_compare.checked_copy_n[40]$_DFF_PN0_/CLK``
+     - 0.6726
+     - 0.7434
    * - ``sched_channel``
      - shift
      - scan_clk
      - slow
-     - ``u_shadow.g_bank[3].u_queue.retire_pointer[3]$_DFF_PN0_/CLK``
-     - 1.6092
-     - 1.7786
+     - ``u_shadow.g_bank[3].u_timer.u_rcd.remaining[1]$_DFF_PN0_/CLK``
+     - 1.6019
+     - 1.7705
    * - ``sched_channel``
      - shift
      - scan_clk
      - typ
-     - ``u_shadow.g_bank[2].u_queue.read_index[3]$_DFF_PN0_/CLK``
-     - 1.0061
-     - 1.1120
+     - ``shadow_cfg_t_ras[1]$_DFF_P_/CLK``
+     - 1.0027
+     - 1.1082
    * - ``sched_channel``
      - shift
      - scan_clk
      - fast
-     - ``primary_req_bank[1]$_DFF_PN0_/CLK``
-     - 0.6751
-     - 0.7462
+     - ``u_compare.checked_copy_n[40]$_DFF_PN0_/CLK``
+     - 0.6726
+     - 0.7434
    * - ``sched_top``
      - func
      - fab_clk
      - slow
-     - ``u_aw_ingress.entry[117]$_DFF_P_/CLK``
-     - 3.4373
-     - 3.8004
+     - ``u_aw_ingress.entry[36]$_DFF_P_/CLK``
+     - 3.5142
+     - 3.8968
    * - ``sched_top``
      - func
      - fab_clk
      - typ
-     - ``u_ar_ingress.entry[193]$_DFF_P_/CLK``
-     - 2.1478
-     - 2.3765
+     - ``u_config_sync.snapshot[19]$_DFF_P_/CLK``
+     - 2.1979
+     - 2.4361
    * - ``sched_top``
      - func
      - fab_clk
      - fast
-     - ``u_aw_ingress.entry[141]$_DFF_P_/CLK``
-     - 1.4313
-     - 1.5833
+     - ``refresh[1]$_DFFE_PN0P_/CLK``
+     - 1.4699
+     - 1.6277
    * - ``sched_top``
      - func
      - sched_clk
      - slow
-     - ``u_dfi_retime0.g_lane[0].cas_n_p0$_DFF_PN1_/CLK``
-     - 3.4328
-     - 3.7965
+     - ``u_notice_retime3.g_lane[1].id[4]$_SDFF_PN0_/CLK``
+     - 3.3457
+     - 3.6995
    * - ``sched_top``
      - func
      - sched_clk
      - typ
-     - ``req_id[2]$_DFF_P_/CLK``
-     - 2.1521
-     - 2.3814
+     - ``u_aw_ingress.g_pointer_sync[3].u_write_gray_sync.q$_DFF_PN0_/CLK``
+     - 2.0916
+     - 2.3147
    * - ``sched_top``
      - func
      - sched_clk
      - fast
-     - ``cfg_finj_valid[0]$_DFF_PN0_/CLK``
-     - 1.4272
-     - 1.5790
+     - ``req_row[7]$_DFF_P_/CLK``
+     - 1.3886
+     - 1.5363
    * - ``sched_top``
      - shift
      - scan_clk
      - slow
-     - ``u_aw_ingress.entry[166]$_DFF_P_/CLK``
-     - 3.6573
-     - 4.0436
+     - ``u_dfi_retime0.g_lane[0].odt_p0$_SDFF_PP0_/CLK``
+     - 3.6909
+     - 4.0810
    * - ``sched_top``
      - shift
      - scan_clk
      - typ
-     - ``u_config_sync.snapshot[79]$_DFF_P_/CLK``
-     - 2.2819
-     - 2.5247
+     - ``cfg_timing0[5]$_DFF_PN0_/CLK``
+     - 2.2976
+     - 2.5424
    * - ``sched_top``
      - shift
      - scan_clk
      - fast
-     - ``u_ar_ingress.entry[155]$_DFF_P_/CLK``
-     - 1.5301
-     - 1.6925
+     - ``cfg_phyupd[1]$_DFF_PN0_/CLK``
+     - 1.5368
+     - 1.7001
 
 Constraints
 -----------
@@ -1072,8 +1074,9 @@ Skew schedule and hold buffers
 ------------------------------
 
 The partition's skew schedule has one entry, S3, which clocks port A of each SRAM early. Its
-planned offset is -0.300 ns, and the flow builds it to -0.40 ns at the slow corner because the
-early branch is a share of the tree's delay and shrinks with it at fast (Pulsatilla-SCHED
+planned offset is -0.300 ns, and the flow builds it to -0.40 ns at the primary's SRAM and -0.37 ns
+at the shadow's at the slow corner, because the early branch is a share of the tree's delay and
+shrinks with it at fast (Pulsatilla-SCHED
 specification, Clocks and skew schedule). ``scripts/skew_schedule.tcl`` measures each sink from
 the mean arrival of the flops outside the schedule, on sign-off's parasitics, at the slow and the
 fast corner. The top has no entries of its own.
@@ -1098,9 +1101,9 @@ fast corner. The top has no entries of its own.
      - Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow.
      - slow
      - 2
-     - -0.452 / -0.425 / -0.399
-     - -0.152
-     - no
+     - -0.393 / -0.383 / -0.373
+     - -0.093
+     - yes
    * - ``sched_channel``
      - S3
      - ``A_CLK`` of each SRAM
@@ -1108,8 +1111,8 @@ fast corner. The top has no entries of its own.
      - Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow.
      - fast
      - 2
-     - -0.193 / -0.181 / -0.170
-     - +0.130
+     - -0.168 / -0.164 / -0.160
+     - +0.140
      - yes
    * - ``sched_top``
      - none
@@ -1122,13 +1125,12 @@ fast corner. The top has no entries of its own.
      - -
      - -
 
-S3 holds within the specification's 0.15 ns at fast, with an achieved offset of -0.170 to
--0.193 ns, and misses it at slow by 2 ps at the shadow's SRAM on sign-off's parasitics: -0.399 to
--0.452 ns. The own schedule check, which reads the flow's extraction, gave -0.391 and -0.449 ns at
-slow, inside by 1 ps, and -0.172 and -0.194 ns at fast, and flat timing of both netlists -0.450 to
--0.451 ns at the shadow's SRAM in each copy, which fails. The partition's tree aims S3 at -0.40 ns
-at slow so that the fast corner stays inside, and one target for both SRAMs leaves little room
-between the two corners' edges; this is an open item of release 1.2. S1 and S2 of the
+S3 holds within the specification's 0.15 ns at both corners on sign-off's parasitics: -0.373 to
+-0.393 ns at slow and -0.160 to -0.168 ns at fast. The own schedule check, which reads the flow's
+extraction, gave -0.387 ns at the primary's SRAM and -0.370 ns at the shadow's at slow, and -0.171
+and -0.162 ns at fast, and flat timing of both netlists -0.386 and -0.369 ns at slow in each copy.
+With one target of -0.40 ns for both SRAMs, the shadow's came out 1 to 2 ps outside at slow,
+which the shadow's own target mends. S1 and S2 of the
 specification's schedule are left out for the reason in the next table.
 
 .. list-table:: Entries of the specification left out of the schedule (generated table ``build/views/skew_schedule.rst``)
@@ -1167,17 +1169,17 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - budget
      - within
    * - ``sched_channel``
-     - 89
-     - 1453.3
-     - 401407.0
-     - 0.36%
+     - 86
+     - 1404.3
+     - 401339.8
+     - 0.35%
      - under 8%
      - yes
    * - ``sched_top``
-     - 381
-     - 6221.6
-     - 261678.2
-     - 2.38%
+     - 419
+     - 6842.1
+     - 262552.8
+     - 2.61%
      - under 8%
      - yes
 
@@ -1204,9 +1206,9 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - ``shadow_cfg_t_refi[7]$_DFF_P_/SCD``
    * - ``sched_channel``
      - input registers
-     - 48
-     - 783.8
-     - 0.20%
+     - 45
+     - 734.8
+     - 0.18%
      - ``primary_cfg_t_refi[2]$_DFF_PN0_/D``
    * - ``sched_channel``
      - scan
@@ -1222,16 +1224,16 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - scan
-     - 41
-     - 669.5
-     - 0.26%
-     - ``u_dfi_retime0.g_lane[2].address_p0[4]$_DFF_PN0_/SCD``
+     - 53
+     - 865.5
+     - 0.33%
+     - ``u_dfi_retime0.g_lane[0].ras_n_p0$_SDFF_PP1_/SCD``
    * - ``sched_top``
      - DFI retiming
-     - 67
-     - 1094.1
-     - 0.42%
-     - ``u_dfi_retime3.g_lane[0].phyupd_req$_DFF_PN0_/D``
+     - 93
+     - 1518.7
+     - 0.58%
+     - ``u_dfi_retime1.g_lane[0].init_complete$_DFF_P_/D``
    * - ``sched_top``
      - notices
      - 0
@@ -1240,22 +1242,22 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - crossings
-     - 91
-     - 1486.0
-     - 0.57%
-     - ``u_ar_ingress.entry[107]$_DFF_P_/D``
+     - 87
+     - 1420.7
+     - 0.54%
+     - ``u_ar_ingress.entry[104]$_DFF_P_/D``
    * - ``sched_top``
      - router to partition
-     - 1
-     - 16.3
-     - 0.01%
+     - 3
+     - 49.0
+     - 0.02%
      - ``u_router.cfg_enable$_DFF_PN0_/D``
    * - ``sched_top``
      - configuration
-     - 181
-     - 2955.7
-     - 1.13%
-     - ``ahb_hrdata[0]$_DFF_PN0_/D``
+     - 183
+     - 2988.3
+     - 1.14%
+     - ``ahb_hrdata[3]$_DFF_PN0_/D``
    * - ``sched_top``
      - faults
      - 0
@@ -1292,10 +1294,10 @@ abstract obstructs every layer up to its top layer over its core, apart from its
      - rectangles
    * - ``sched_channel``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
-     - 3915
+     - 3906
    * - ``sched_top``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - 20393
+     - 20696
    * - ``sched_top`` (placement blockages of the database)
      - -
      - 5

@@ -59,13 +59,17 @@ the build. The variables ``CHANNEL_DIR``, ``TOP_DIR``, ``CHANNEL_STAGE`` and ``T
 the checks at other databases, ``CHECKS_OUT`` moves the logs, and ``NUM_CORES`` sets the threads
 of each tool. A level whose database is missing fails its checks.
 
-Release 1.2 runs the release 1.0 testbench with two patches in ``eco/release12/bench``, applied to
+Release 1.2 runs the release 1.0 testbench with four patches in ``eco/release12/bench``, applied to
 a copy in ``build/release12/tb``. The testbench gains a ``flip_recovery`` run, the twelfth, which
 recovers channel 2 from two ID flips and channel 1 from bank flips and a row flip in traffic, each
-without a freeze, and then serves requests on the banks concerned. The monitor leaves unjudged the first two ``sched_clk`` edges at
-which ``sched_rst_n`` is low, since the reset now takes effect at the second edge and the ports
-carry whole commands until then (interface specification, Resets); the release 1.0 monitor fails
-a command or notice at any edge with the pin low. The ``frozen`` run is not among the release 1.2
+without a freeze, and then serves requests on the banks concerned. The channel monitor leaves
+unjudged the six ``sched_clk`` edges after ``sched_rst_n`` falls, since the reset takes effect 3
+to 5 edges after the pin, the output registers one edge later, and the ports carry whole commands
+until then (interface specification, Resets); the release 1.0 monitor fails a command or notice at
+any edge with the pin low. The AXI monitor lets AR and AW ready stay high through the second
+``fab_clk`` edge after the pin falls, and requests taken in those edges are lost, so the bench no
+longer counts them in its FIFO pointers and ``first_transfer`` presents its held requests after
+that edge. The ``frozen`` run is not among the release 1.2
 bench runs, because no port input freezes a channel there: a ``FAULT_INJECT`` flip of an ID,
 write or bank bit ends in a completed recovery, and the run failed with "ch 2 did not freeze".
 ``make frozen-r12`` (``tests/frozen/frozen_tb.sv``) runs its sequence around the testbench instead
@@ -75,20 +79,25 @@ of the run kept. It runs in CI and not in the sign-off, whose mutants check buil
 netlist without the names that the forces need. ``tb/`` itself is unchanged and still judges
 release 1.0.
 
-CI (``make ci``) runs ``bench-r12``, ``bench-channel-r12``, ``mutants-r12``, the four repair
-tests and their runs on the release 1.1 RTL (``inject-precharge``, ``copy-status``,
+CI (``make ci``) runs ``bench-r12``, ``bench-channel-r12``, ``mutants-r12``, ``reset-ready``
+with ``reset-ready-before`` (release 1.2 before its last patch) and ``reset-ready-bad``, the four
+repair tests and their runs on the release 1.1 RTL (``inject-precharge``, ``copy-status``,
 ``reset-edge``, ``recovery-walk`` and each with ``-before``, which passes only when its bench
 fails there with the expected lines), ``frozen-r12``, ``upset-r12``, ``upset-eco``, ``proofs``, ``fourstate``,
 ``fourstate-r12``, ``fourstate-r12-bad-lanes``, ``fourstate-bad``, ``fourstate-bad-refresh``,
 ``place-channel``, ``early-channel``, ``early-top``, ``check-floorplan`` and ``scan-check``, the
 flow targets on release 1.2.
 
-``make fourstate-r12`` also checks the voted lanes in reset (``--lane-reset --lane-edges 2``,
-``tests/fourstate/lane_reset.py``): a quarter cycle after the falling edge that follows the second
-``sched_clk`` edge, with both resets asserted since time 0, every signal of each lane of the four
-DFI and four notice retiming units must be known and equal across the three lanes. The vote hides
-a lane flop without its reset at the ports, and one more clock edge in reset loads it from the
-partition, so only the lanes show it. ``fourstate-r12-bad-lanes`` removes the reset of lane 1's
+``make fourstate-r12`` judges the outputs three ``sched_clk`` edges later than the other
+four-state runs (``--sched-reset-edges 3``), since the ``sched_clk`` side takes the reset after the
+``fab_clk`` side and the output registers one edge after that. It also checks the voted lanes in
+reset (``--lane-reset --lane-edges 5``, ``tests/fourstate/lane_reset.py``): a quarter cycle after
+the falling edge that follows the fifth ``sched_clk`` edge, with both resets asserted since time 0,
+every signal of each lane of the four DFI and four notice retiming units must be known and equal
+across the three lanes. On release 1.2 a lane flop without its reset loads the partitions' reset
+values at the same edge as the other lanes, so the run cannot show it.
+``fourstate-r12-bad-lanes`` therefore runs on release 1.2 before its last patch, whose lanes clear
+through the synchronizer, with ``--lane-edges 2``: it removes the reset of lane 1's
 ``phyupd_ack`` in every DFI unit and of its ``write`` in every notice unit and passes only when
 the run fails on exactly those eight lanes and on nothing else; every port check passes on that
 copy. ``make fourstate-eco`` checks the release 1.1 RTL in the same way before the first edge.

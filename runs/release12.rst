@@ -200,6 +200,135 @@ partition (0.36%). ``--record`` wrote the top's moved figures into ``runs/signof
 record check is not applicable in a run that records. ``make views`` took 7 min 27 s, and
 doc/integration.rst's generated tables are this run's.
 
+Third run, with the reset order and the partition's own S3 targets
+-------------------------------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit ffa710f with an
+empty ``build/`` and ``HOME``, the clone unchanged for the whole run. That commit holds the last
+release 1.2 patch (``6_reset_order.patch``), the partition's own S3 target for the shadow SRAM and
+the top's flow changes of runs/release12_layout.rst. The partition's and the top's final
+databases, netlists, DEF and views are byte for byte those of the working build. The run started
+at 05:56 and ended with::
+
+   signoff: build-channel PASS (views sched_channel fast > build/sched_channel/views/fast.log)
+   signoff: build-top PASS (gds sched_top > build/sched_top/6_final.gds.log)
+   signoff: signoff-channel FAIL (SIGNOFF FAIL sched_channel_r12 (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults, record)
+   signoff: signoff-top FAIL (SIGNOFF FAIL sched_top_r12 (not signed off): 27 passed; failed: crossings, levels; not applicable: lock, frozen, rebuilt, faults, record)
+   signoff: check-flat-timing FAIL (flat_timing: func did not finish, shift did not finish)
+   signoff: check-skew-channel PASS (check_skew sched_channel 6_final func: all passed)
+   signoff: check-skew-channel-fast PASS (check_skew sched_channel 6_final func: all passed)
+   signoff: check-skew-top PASS (check_skew sched_top 6_final func: all passed)
+   signoff: check-skew-top-shift PASS (check_skew sched_top 6_final shift: all passed)
+   signoff: check-hold-buffers-channel PASS (check_hold_buffers sched_channel 6_final: all passed)
+   signoff: check-hold-buffers-top PASS (check_hold_buffers sched_top 6_final: all passed)
+   signoff: check-floorplan-channel PASS (check_floorplan sched_channel 6_final: all passed)
+   signoff: check-floorplan-top PASS (check_floorplan sched_top 6_final: all passed)
+   signoff: check-scan-channel PASS (scan_shift sched_channel: 4 passed, 0 failed)
+   signoff: check-scan-top PASS (scan_shift sched_top: 20 passed, 0 failed)
+   signoff: check-clock-slew N/A (check_clock_slew: not applicable)
+   signoff: check-lanes PASS (check_lanes: all passed (8 units))
+   signoff: check-port-resets PASS (check_port_resets: 252 ports, 456 registers, 0 with a live clear or set: PASS)
+   signoff: views PASS (views: 36 views and 9 tables in build/views)
+   signoff: check-timing-model FAIL (timing_model: slow 1 failed, typ 0 failed, fast 0 failed)
+   signoff: 15 passed, 4 failed, 1 not applicable
+
+The run took 3 h 7 min (``real 186m34.933s``); the working build ran layouts, sign-off and CI
+beside it for most of that time. The partition misses setup at slow in sign-off::
+
+   fail setup/func/slow_1p08V_125C: -0.014202 ns (at least 0), u_primary.g_bank[5].u_queue.head_valid$_DFF_PN0_/Q to u_primary.g_bank[7].u_queue.head_hit$_DFFE_PN0P_/D; 1 of 6615 endpoints miss, by 0.0142 ns in all
+
+The flow's own timing of the same database reads +0.314 ns, where the partition of the second run
+read +0.323 ns on the flow's timing and +0.023 ns in sign-off, whose maximum RC scales the kit's
+capacitance by 1.12. The earlier record compared the new flow figure with the old sign-off
+figure, which was wrong; the partition's closure on sign-off's parasitics got 37 ps worse with the
+new tree, and nothing in the partition's flow repairs on them. The top's ``levels`` check fails on
+the partition's verdict.
+
+The top failed ``crossings`` on the new crossing of the ``sched_clk`` reset, which had no entry::
+
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_sched_reset_seen_sync.released (fab_clk) to u_sched_reset_sync.u_release.meta (sched_clk)
+
+The hand-off's timing model of the top misses the flat clock-to-output time of one arc at slow
+by 0.3 ps over its 25 ps tolerance::
+
+   FAIL clock to output, 444 arcs, worst scan_out[16] fall: model 5.258 ns, flat 5.283 ns, off by more than 0.025
+
+which was not traced further; the fast and typical models pass.
+
+Flat timing stopped in both modes after its slack items, at ``can't read "flow_release"``: the
+skew schedule that it sources read the flow's release variable for the shadow's own target.
+Commit d8ff80e reads it only where the flow has set it, which leaves the layout as it is, and
+commit 1f0dbf0 lists the crossing. On the working build's databases, the same as the run's, with
+the configuration of 1f0dbf0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - ``signoff-channel``
+     - ``SIGNOFF FAIL sched_channel_r12``: 29 passed, ``slack`` failed as above
+   * - ``signoff-top``
+     - ``SIGNOFF FAIL sched_top_r12``: 29 passed, ``crossings`` 8 of 8; failed ``levels`` (the
+       partition) and ``record`` (a run without ``--record`` compared with the second run's
+       figures: setup 0.489 against 0.170 ns, 514 excepted endpoints against 528, 8,380 cells
+       against 8,670, 11,628 timed endpoints against 12,658)
+   * - ``check-flat-timing``, ``func``
+     - all passed: setup +0.151 ns at slow, hold +0.095 ns at slow and +0.000 ns at fast, S3
+       -0.386 and -0.369 ns at slow in every copy, skew 0.460 ns (``sched_clk``) and 0.184 ns
+       (``fab_clk``), insertion 3.952 and 4.028 ns at slow
+   * - ``check-flat-timing``, ``shift``
+     - ``FAIL shift_fast hold: wns -0.000 ns, tns -0.000 ns, 1 failing endpoints``, from
+       ``req_row[36]`` into ``u_channel2/primary_req_row[8]``
+
+.. list-table:: Figures of the third run that moved
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+     - cause
+   * - partition setup, slow, sign-off
+     - +0.023 ns
+     - -0.014 ns
+     - the partition's tree and routes anew with the shadow's own S3 target
+   * - partition hold, fast, sign-off
+     - +0.023 ns
+     - +0.027 ns
+     - the same
+   * - S3 at slow, primary / shadow, flat
+     - -0.391 / -0.451 ns
+     - -0.386 / -0.369 ns
+     - the shadow's own target of -0.37 ns
+   * - top setup, slow, sign-off
+     - +0.170 ns
+     - +0.489 ns
+     - the top laid out again on the new RTL; the worst path of the second run went
+   * - top hold, fast, sign-off
+     - +0.044 ns
+     - +0.010 ns
+     - the same; not traced
+   * - ``scan_clk`` insertion, shift
+     - 4.188 ns
+     - 4.314 ns
+     - the same
+   * - hold buffers, partition / top
+     - 89 / 381
+     - 86 / 419
+     - the same
+   * - top cells at synthesis
+     - 8,670
+     - 8,380
+     - the lanes' synchronous reset and the reset order
+   * - top power on the workload
+     - 157.1 mW
+     - 156.9 mW
+     - the same
+   * - top mutants, all
+     - 83.3% (25 of 30)
+     - 90% (27 of 30, 2 proved equivalent)
+     - a new draw on the new RTL; the lane flops now take the reset as data
+
 Release 1.0 from this checkout
 ------------------------------
 

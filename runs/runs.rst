@@ -470,3 +470,36 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 208,827 standard cells
      - release12.rst
+   * - release 1.2 layout of the reset order, working build
+     - 26e23b6 to ffa710f
+     - top
+     - three runs stopped (placement, global route, clock trim), then every stage
+     - +0.498 (top, flow)
+     - 0
+     - +0.021 (top, flow)
+     - 0
+     - 0
+     - 262,553 standard cells
+     - release12_layout.rst
+   * - release 1.2, third clean make signoff
+     - ffa710f
+     - both
+     - every item; sched_channel SIGNOFF FAIL (setup -0.014 ns), sched_top SIGNOFF FAIL (crossings, levels), flat timing stopped
+     - -0.014 (partition), +0.489 (top, signoff)
+     - -0.014 (partition)
+     - +0.027 (partition), +0.010 (top, signoff)
+     - 0
+     - 0
+     - 401,340 and 262,553 standard cells
+     - release12.rst
+   * - release 1.2's third-run databases, sign-off configuration of 1f0dbf0
+     - 1f0dbf0 on the databases of ffa710f
+     - both
+     - sign-off and flat timing: sched_top fails levels (and record, not recording); flat timing fails shift hold -0.000 ns on 1 endpoint
+     - +0.489 (top), +0.151 (flat)
+     - 0
+     - +0.010 (top), -0.000 (flat, shift)
+     - 0
+     - 0
+     - 262,553 top standard cells
+     - release12.rst

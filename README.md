@@ -22,14 +22,19 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-**Release 1.2 is not signed off.** A `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a fresh
-clone of commit 81bc522 with an empty `build/` and `HOME` (runs/release12.rst, second run) built
-both levels and gave `SIGNOFF PASS sched_channel_r12` (28 checks) and `SIGNOFF OPEN sched_top_r12`
-(28 checks passed, `mutants` open on a 'tool:' row). The top's mutants check catches 25 of 30
-against 85%, and every survivor is caught by a forced bench that the check cannot build or is
-proved (Open items, signoff/pending). Of the own checks, flat timing fails on the skew schedule's
-S3 offset at the shadow SRAMs, 1 ps outside its tolerance; every other own check passes. The
-databases are those of the working build, byte for byte.
+**Release 1.2 is not signed off.** One `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a
+fresh clone of commit ffa710f with an empty `build/` and `HOME` (runs/release12.rst, third run)
+built both levels, byte for byte the databases of the working build. The partition misses setup at
+slow in sign-off by 0.014 ns on one endpoint, so `sched_channel_r12` is `SIGNOFF FAIL` (27 checks
+passed, `slack` failed), and the top's `levels` check fails with it. In that run the top also
+failed `crossings` (the new crossing of the `sched_clk` reset had no entry yet) and flat timing
+stopped at the skew schedule on a variable of the flow. With the sign-off configuration of commit
+1f0dbf0 and the flat timing of commit d8ff80e, sign-off of the same databases gives
+`SIGNOFF FAIL sched_top_r12` on `levels` alone among the checks that judge the design (29
+passed), and flat timing fails only on one hold endpoint of shift mode at fast, by less than
+0.5 ps. The top's timing model misses one clock-to-output arc at slow by 0.3 ps over its 25 ps
+tolerance; every other own check passes, and `make views` wrote 36 views and 9 tables. The
+misses are listed in signoff/pending and below.
 
 Release 1.2 mends five faults of release 1.1 found at its ports and lays both levels out anew, so
 that the top's own sign-off stands in place of the release 1.1 ECO's and its `[frozen]` table.
@@ -72,16 +77,21 @@ What changed since release 1.1:
   upset allows, now freezes the channel. The change had a design review and an independent one
   (W1 to W10 and V1 to V9 in doc/design_review.rst), and the message model was run on it.
 - The top is laid out anew, so no `[frozen]` exception applies and its clock tree, dummy loads
-  included, is its own. Its placement puts the DFI lanes, votes and compares in the south strip
-  and buffers gates of drive 1 that drive far loads; its routed-layout repairs keep twice the
-  margins of release 1.0, and a last repair stage after the shift round repairs on that round's
-  extraction and routes again only what it touched and the nets at an edge. That stage took the
-  top's setup at slow from -0.019 to +0.170 ns and shift mode's `scan_clk` insertion from 5.159 to
-  4.188 ns: it resized the `buf_1` behind `cfg_valid` to `buf_2`, and gave the 1x wire buffer
-  between `scan_clk`'s pin and the clock muxes a `buf_8` (runs/release12_layout.rst).
-- The release 1.0 bench runs with two patches (`eco/release12/bench`): its monitor leaves unjudged
-  the two edges before the reset takes effect, and a `flip_recovery` run recovers channels from ID
-  and bank flips in traffic. The `frozen` run is not among the sign-off runs, since no port input
+  included, is its own. Its placement puts the DFI lanes, votes and compares in the south strip,
+  with the tie cells of their clear pins, and buffers gates of drive 1 that drive far loads. Its
+  clock trim may step the first cell of a delay chain as well, its routed-layout repairs keep
+  twice the margins of release 1.0, and a last repair stage after the shift round repairs on that
+  round's extraction and routes again only what it touched and the nets at an edge
+  (runs/release12_layout.rst).
+- The partition aims the shadow SRAM's port A clock 30 ps later than the primary's, which brings
+  the skew schedule's S3 offset within its tolerance at both SRAMs and both corners. With one
+  target the shadow's came out 1 to 2 ps outside it.
+- The top's mutants check catches 90% (27 of 30, 2 more proved equivalent) and 95% of control
+  mutants, where it caught 83.3% while the lanes still cleared through the synchronizer and a
+  lane flop without its reset survived.
+- The release 1.0 bench runs with four patches (`eco/release12/bench`): its monitors follow the
+  `sched_clk` reset's new timing, and a `flip_recovery` run recovers channels from ID and bank
+  flips in traffic. The `frozen` run is not among the sign-off runs, since no port input
   freezes a channel; `make frozen-r12` forces the freeze inside the block instead.
 
 Each new test fails on the release 1.1 RTL with its expected lines (`make inject-precharge-before`,
@@ -93,59 +103,59 @@ reset and leaves unjudged the six `sched_clk` edges after the pin falls.
 
 ## Targets and results
 
-Partition figures are from the sign-off of `sched_channel_r12`, top figures from the sign-off of
-`sched_top_r12` and from the own checks, all on the databases of the second fresh-clone run of
-runs/release12.rst. The last column names the check.
+Partition figures are from the sign-off of `sched_channel_r12` in the third fresh-clone run of
+runs/release12.rst, top figures from the sign-off of `sched_top_r12` and from the own checks on the
+same databases, with the configuration of commit 1f0dbf0 (runs/release12.rst, third run). The last
+column names the check.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.023 ns | signoff |
-| hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.023 ns | signoff |
-| `sched_clk` setup, top, slow corner | 7.142 ns | +0.170 ns (signoff), +0.140 ns flat | signoff, check-flat-timing |
-| hold, top, fast corner | >= 0 | +0.044 ns (signoff), +0.026 ns flat | signoff, check-flat-timing |
-| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | slow: -0.391 ns at the primary's SRAM, -0.449 ns at the shadow's (partition, flow's extraction), -0.452 ns (partition, sign-off's parasitics), -0.451 ns (flat): outside by 1 to 2 ps; fast: -0.172 and -0.194 ns | check-skew-channel, check-flat-timing |
-| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.460 ns (`sched_clk`), 0.185 ns (`fab_clk`) | check-flat-timing |
-| insertion from the top's clock pin | at most 4.6 ns | 4.055 ns (`sched_clk`), 3.875 ns (`fab_clk`), 4.188 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
-| insertion inside a partition | at most 2.7 ns | 1.806 ns | check-skew-channel |
-| hold buffers | under 8% of standard-cell area | 0.36% partition (89), 2.38% top (381) | check-hold-buffers |
+| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | -0.014 ns, 1 endpoint (missed) | signoff |
+| hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.027 ns | signoff |
+| `sched_clk` setup, top, slow corner | 7.142 ns | +0.489 ns (signoff), +0.151 ns flat | signoff, check-flat-timing |
+| hold, top, fast corner | >= 0 | +0.010 ns (signoff); flat +0.000 ns in `func`, -0.000 ns on 1 endpoint in `shift` (missed) | signoff, check-flat-timing |
+| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | slow: -0.387 ns at the primary's SRAM and -0.370 ns at the shadow's (partition), -0.386 and -0.369 ns (flat); fast: -0.171 and -0.162 ns | check-skew-channel, check-flat-timing |
+| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.460 ns (`sched_clk`), 0.184 ns (`fab_clk`) | check-flat-timing |
+| insertion from the top's clock pin | at most 4.6 ns | 3.952 ns (`sched_clk`), 4.028 ns (`fab_clk`), 4.314 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
+| insertion inside a partition | at most 2.7 ns | 1.800 ns | check-skew-channel |
+| hold buffers | under 8% of standard-cell area | 0.35% partition (86), 2.61% top (419) | check-hold-buffers |
 | partition outline, utilization, aspect | 1,012,700 um2, 53%, 1.5:1 | 1,012,638 um2, 59.4% routed | signoff goals, check-floorplan |
 | DRC, LVS, antennas | clean | clean at both levels | signoff |
-| static IR drop | 3% per rail, shared | 1.13% partition, 0.13% top | signoff |
+| static IR drop | 3% per rail, shared | 1.13% partition, 0.11% top | signoff |
 | row-hit column commands per 1000 cycles | 1000 | 1000 | bench, +test=workload |
 | idle latency, FIFO output to DFI port | at most 11 cycles | 9 | bench, +test=idle_latency |
-| mutants caught, all / control | 85% / 70% | partition 90% / 95%, top 25 of 30 (83.3%) / 95% | signoff mutants |
+| mutants caught, all / control | 85% / 70% | partition 90% / 95%, top 90% / 95% | signoff mutants |
 | coverage, lines / branches | 90% | partition 100% / 98.2%, top 99.1% / 98.3% | signoff coverage |
-| power, workload | none set | 34.7 mW partition, 157.1 mW top | signoff power |
+| no register with a live clear or set behind a DFI, notice or fault output | none | none of 456 | check-port-resets |
+| power, workload | none set | 34.7 mW partition, 156.9 mW top | signoff power |
 
 ## Open items
 
-- The skew schedule's S3 offset at each partition's shadow SRAM comes out at slow at -0.449 ns in
-  the partition's own check, -0.452 ns in the hand-off's schedule table on sign-off's parasitics
-  and -0.451 ns in flat timing, against -0.300 ns planned: 1 and 2 ps outside the 0.15 ns
-  tolerance in the latter two. The partition's tree aims S3 at -0.40 ns at slow so that the fast
-  corner stays inside (-0.194 ns there), and one target for both SRAMs leaves about 45 ps between
-  the two corners' edges; the partition was not laid out again for it.
-- The top's mutants check catches 25 of 30 (83.3%, bar 85%), also with signoff 1.6d, so
-  `sched_top_r12` is at best `SIGNOFF OPEN`. Every survivor is caught only by a bench that forces
-  state inside the block, which the check cannot build, or is proved (signoff/pending): 10 and 21
-  by the lane check of `make fourstate-r12`, 27 (the delayed parity flag of the primary's walk
-  notice stuck at 1) by `make recovery-walk`, 13 and 26 (release 1.0's 13 and 25) by the forced
-  runs of `make upset`, and 96 by the proofs. A bench run with an ID flip through `FAULT_INJECT` on
-  channels 0 and 3 was tried and caught none of them, so it was not kept. The partition's check
-  catches 90% and 95% of control mutants; its survivors 10 and 27 lie in the injected precharge
-  timing, 106 in the walk's port A flag and 17 in the shadow reset synchronizer.
+- The partition misses setup at slow in sign-off by 0.014 ns on one endpoint
+  (`u_primary.g_bank[5].u_queue.head_valid` to `u_primary.g_bank[7].u_queue.head_hit`). It was
+  laid out again for the shadow SRAM's own S3 target and reads +0.314 ns on the flow's extraction,
+  where the partition before read +0.323 ns there and +0.023 ns in sign-off, whose maximum RC
+  scales the kit's capacitance by 1.12. The partition has no repair stage on its routed layout.
+- Flat timing of shift mode at the fast corner misses hold by less than 0.5 ps on one path from the
+  top's `req_row[36]` into `u_channel2`'s `primary_req_row[8]`, a scan flop's data pin while
+  `scan_en` is 1. The top's repair timed it through the partition's view, whose clock pin carries
+  the driving cell's delay (next item), and sign-off, which uses the views, reads the top's hold
+  at +0.010 ns.
+- The top's timing model (`make check-timing-model`) gives `scan_out[16]`'s clock-to-output time
+  at slow as 5.258 ns where flat timing gives 5.283 ns, 0.3 ps beyond the check's 25 ps; not
+  traced.
 - The partition's timing views are written with its functional constraints, whose
   `set_driving_cell` on every input, the clock pin included, adds the driver's delay to the views'
-  arcs. The top's sign-off times the partitions through these views and reads hold at fast
-  +0.044 ns where flat timing of both netlists reads +0.026 ns; flat timing is the check that
-  stands for hold across the hierarchy.
+  arcs, so timing through the views reads hold better than flat timing of both netlists; flat
+  timing is the check that stands for hold across the hierarchy.
 - `make proofs-r12`: `shadow_reset_retire` is undecided on release 1.2 (its induction fails), so
   partition mutant 17 is not shown equivalent for release 1.2, and `proofs-r12` is not in CI.
   Top mutant 96's three proofs pass.
 - The `frozen` run is not a sign-off run (see above), so at a release only CI's `make frozen-r12`
   checks the freeze at the top.
 - Review findings that stay open: E1 and E2 of the release 1.1 change, P5 and N11, and V4 and V9
-  of the release 1.2 review (doc/design_review.rst). The second review's case 4 and N8 are closed.
+  of the release 1.2 review (doc/design_review.rst). The second review's case 4, N8 and V2 are
+  closed.
 - Weaknesses found while the specification was checked against the RTL and the repairs were made,
   with no change made for them:
   - the recovery's REF follows the last ACT by at least `t_ras` plus `t_rpa` with no `t_rc` check,
@@ -161,8 +171,8 @@ runs/release12.rst. The last column names the check.
     cycle 14 (`fault_channel rose without fault_recovery`) on release 1.1 and 1.2 alike; not
     investigated.
 - `make upset-eco` runs on the release 1.1 RTL. On release 1.2, four of its six runs differ from
-  the release 1.0 reference in the cycles after a `sched_clk` reset, where the reset now acts two
-  edges later.
+  the release 1.0 reference in the cycles after a `sched_clk` reset, where the reset now acts
+  later.
 - Release 1.0 rebuilt from this checkout (`make signoff-released` in a clone of b01fd81,
   runs/release12.rst) gave `SIGNOFF PASS sched_channel` (29 checks) and `SIGNOFF FAIL
   sched_top` on `record` alone (`excepted_endpoints` 510 against 506), since the input delay on
@@ -192,7 +202,7 @@ every database that the records in `runs/` describe was built at 4.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of release 1.2, the four repair tests and their runs on release 1.1, the forced freeze, upset and four-state runs and their bad inputs, the proofs on release 1.0, the partition through global placement, early sign-off of both levels, the floorplan and scan checks |
+| `make ci` | the test command: bench, coverage and mutants of release 1.2, the AXI ready test and its runs before the repair and on its bad input, the four repair tests and their runs on release 1.1, the forced freeze, upset and four-state runs and their bad inputs, the proofs on release 1.0, the partition through global placement, early sign-off of both levels, the floorplan and scan checks |
 | `make signoff` | both levels of release 1.2 built to GDS in `build/release12`, `signoff run` on each, every own check, `make views` and the timing-model check |
 | `make signoff-released` | release 1.0 built from `rtl/` in `build/sched_channel` and `build/sched_top` and signed off |
 | `make signoff-channel signoff-top SIGNOFF_FLAGS=--release` | the release bars on the built release 1.2 databases |
