@@ -31,7 +31,8 @@ failed `crossings` (the new crossing of the `sched_clk` reset had no entry yet) 
 stopped at the skew schedule on a variable of the flow. With the sign-off configuration of commit
 1f0dbf0 and the flat timing of commit d8ff80e, sign-off of the same databases gives
 `SIGNOFF FAIL sched_top_r12` on `levels` alone among the checks that judge the design (29
-passed), and flat timing fails only on one hold endpoint of shift mode at fast, by less than
+passed; `record` also failed, since that run did not record and compared the new figures with
+the second run's), and flat timing fails only on one hold endpoint of shift mode at fast, by less than
 0.5 ps. The top's timing model misses one clock-to-output arc at slow by 0.3 ps over its 25 ps
 tolerance; every other own check passes, and `make views` wrote 36 views and 9 tables. The
 misses are listed in signoff/pending and below.
