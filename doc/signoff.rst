@@ -309,8 +309,7 @@ arrival of that copy's own flops, at the slow corner.
 
 Not covered: the parasitics are the flow's own extraction, not the maximum and minimum RC that
 ``signoff`` extracts. A level's SPEF of a corner (``6_final_slow.spef``) is used where the flow
-wrote one, and its nominal ``6_final.spef`` otherwise, so the partition's nominal parasitics can
-stand beside the top's scaled ones in one scene. The mean clock arrival that sets the port
+wrote one, as release 1.2 does at both levels, and its nominal ``6_final.spef`` otherwise. The mean clock arrival that sets the port
 budgets counts the registers of both levels here, while ``signoff`` at the top counts only the
 top's, so a port path can differ from ``signoff``'s by the difference of the two means. Signal
 integrity and the match between the partition's view and its netlist are not judged.

@@ -3,8 +3,10 @@ source flow/lib/skew.tcl
 source flow/$design/clock.tcl
 source flow/$design/route.tcl
 
+# from release 1.2 the partition's routed layout takes a last repair (flow/lib/repair.tcl)
+set start [expr {$flow_release >= 1.2 ? "5_1_repair" : "5_route"}]
 set ::clock_tree_built 1
-load_stage $out/5_route.odb func
+load_stage $out/$start.odb func
 set_propagated_clock [all_clocks]
 global_connect
 
@@ -13,10 +15,16 @@ write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells $fill_cells $out/6_final.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_final.spef
-read_spef $out/6_final.spef
+# from release 1.2 each corner is timed on its own scaled copy of the extraction, as sign-off
+# scales its own
+if {$flow_release >= 1.2} {
+  extract_corners $out/6_final
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/6_final.spef
+  read_spef $out/6_final.spef
+}
 
 check_constrained
 report_clock_slack 6_final func

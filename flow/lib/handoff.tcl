@@ -35,9 +35,7 @@ if {$view eq "abstract"} {
 }
 
 # One corner in the session, so the model keeps that corner's clock-to-output. The constraints
-# are the committed ones without set_driving_cell and set_load, which write_timing_model would count
-# into every arc: the driver on the clock port into every clock-to-output and check, and the load
-# into every clock-to-output, where the chip adds its own. The parasitics are sign-off's extraction
+# are the committed ones without set_driving_cell and set_load (write_model_constraints). The parasitics are sign-off's extraction
 # of the corner, and a partition is read from its hand-off model of the same corner, which rests on
 # sign-off's extraction too, and not from the flow's view.
 set corner $::env(CORNER)
@@ -67,19 +65,7 @@ foreach file $block_libs {
 read_db $out/$stage.odb
 read_spef $::env(SPEF)
 
-set handle [open $sdc(func)]
-set text [read $handle]
-close $handle
-foreach command {set_driving_cell set_load} {
-  if {[regexp "$command\[^\\n\]*\\\\\\n" $text]} {
-    error "$sdc(func) continues a $command line, which the model's copy cannot leave out"
-  }
-}
-set model_sdc $views/work/$design.func.$corner.model.sdc
-file mkdir [file dirname $model_sdc]
-set handle [open $model_sdc w]
-puts $handle [regsub -all -line {^\s*(set_driving_cell|set_load)\s.*$} $text {}]
-close $handle
+set model_sdc [write_model_constraints func $views/work/$design.func.$corner.model.sdc]
 set sdc(model) $model_sdc
 read_constraints model
 set_propagated_clock [all_clocks]

@@ -5,6 +5,9 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 
 set corners {slow fast}
+# extraction: the kit's rules are nominal, and the slow and fast corners take 12% more and less
+# capacitance
+set corner_cap_scale {slow 1.12 fast 0.88}
 array set cell_lib [list \
   slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   typ  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

@@ -11,7 +11,14 @@ if {$routed} {
 load_stage $out/$stage.odb $mode
 if {$routed} {
   set_propagated_clock [all_clocks]
-  read_spef $out/$stage.spef
+  # each corner's own scaled copy where the flow wrote one
+  foreach corner $corners {
+    set spef $out/${stage}_$corner.spef
+    if {![file exists $spef]} {
+      set spef $out/$stage.spef
+    }
+    read_spef -corner $corner $spef
+  }
 } else {
   estimate_parasitics -placement
 }

@@ -43,6 +43,43 @@ proc load_stage {odb {mode func}} {
   set_wire_models
 }
 
+# The kit's rules give nominal parasitics, written as NAME.spef. Each corner gets its own copy with
+# the coupling and ground capacitance scaled to that corner's extreme, and is timed with it.
+proc extract_corners {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $name.spef
+  set scale 1.0
+  foreach corner $::corners {
+    set factor [expr {[dict get $::corner_cap_scale $corner] / $scale}]
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    set scale [dict get $::corner_cap_scale $corner]
+    write_spef ${name}_$corner.spef
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner ${name}_$corner.spef
+  }
+}
+
+# A copy of the mode's constraints without set_driving_cell and set_load, for a timing model:
+# write_timing_model counts the driver on the clock port into every clock-to-output and check,
+# and the load into every clock-to-output, where the chip adds its own. Returns the copy's path.
+proc write_model_constraints {mode file} {
+  set handle [open $::sdc($mode)]
+  set text [read $handle]
+  close $handle
+  foreach command {set_driving_cell set_load} {
+    if {[regexp "$command\[^\\n\]*\\\\\\n" $text]} {
+      error "$::sdc($mode) continues a $command line, which the model's copy cannot leave out"
+    }
+  }
+  file mkdir [file dirname $file]
+  set handle [open $file w]
+  puts $handle [regsub -all -line {^\s*(set_driving_cell|set_load)\s.*$} $text {}]
+  close $handle
+  return $file
+}
+
 proc make_routing_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42

@@ -12,10 +12,25 @@ set routed [file exists $out/$stage.spef]
 if {$routed} {
   set ::clock_tree_built 1
 }
-load_stage $out/$stage.odb func
+# From release 1.2 the views are written from the constraints without set_driving_cell and
+# set_load (write_model_constraints), and a routed stage from the corner's own scaled extraction
+# where the flow wrote one. With the driving cell, the release 1.2 top's repair read hold at the
+# partitions' inputs from a view whose clock pin carried the cell's delay, and flat timing found
+# hold missed there in shift mode.
+set mode func
+if {$flow_release >= 1.2} {
+  set sdc(model) [write_model_constraints func $out/views/work/$design.func.$corner.model.sdc]
+  set mode model
+}
+load_stage $out/$stage.odb $mode
 if {$routed} {
   set_propagated_clock [all_clocks]
-  read_spef $out/$stage.spef
+  set spef $out/$stage.spef
+  if {$flow_release >= 1.2 && [file exists $out/${stage}_$corner.spef]} {
+    set spef $out/${stage}_$corner.spef
+  }
+  puts "views: $corner from $spef"
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -361,24 +361,6 @@ proc write_partition_clock_report {file} {
   puts [exec cat $file]
 }
 
-# The kit's rules give nominal parasitics, written as NAME.spef. Each corner gets its own copy with
-# the coupling and ground capacitance scaled to that corner's extreme, and is timed with it.
-proc extract_corners {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $name.spef
-  set scale 1.0
-  foreach corner $::corners {
-    set factor [expr {[dict get $::corner_cap_scale $corner] / $scale}]
-    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-    set scale [dict get $::corner_cap_scale $corner]
-    write_spef ${name}_$corner.spef
-  }
-  foreach corner $::corners {
-    read_spef -corner $corner ${name}_$corner.spef
-  }
-}
-
 # Repair buffers a long net where its wire runs, and a net between the strips runs over the
 # partitions or through a channel, where no row is left. Such buffers go to the nearer strip at
 # their own x before legalization, which would otherwise search too short a distance. Cells named

@@ -21,10 +21,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # hold buffers, as a share of the standard-cell area
 set hold_buffer_limit 0.08
 
-# extraction: the kit's rules are nominal, and the slow and fast corners take 12% more and less
-# capacitance
-set corner_cap_scale {slow 1.12 fast 0.88}
-
 # Repair on the routed layout. The layout is routed again after it, which moved the worst setup
 # path by up to 0.3 ns through its long nets, so those get stronger drivers and setup keeps that
 # margin.

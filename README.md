@@ -87,6 +87,16 @@ What changed since release 1.1:
 - The partition aims the shadow SRAM's port A clock 30 ps later than the primary's, which brings
   the skew schedule's S3 offset within its tolerance at both SRAMs and both corners. With one
   target the shadow's came out 1 to 2 ps outside it.
+- The partition's routed layout takes a last repair stage, timed on its own extraction scaled to
+  each corner as sign-off scales its own (capacitance times 1.12 at slow and 0.88 at fast), which
+  moves only the cells that it adds or resizes and routes again only the nets that it touched and
+  those at an edge (runs/release12_layout.rst). The stages before it time the slow corner on the
+  kit's nominal parasitics, on which the partition read +0.314 ns of setup where sign-off read
+  -0.014 ns; the scaled extraction read -0.014 ns as well. The partition's final stage and timing
+  views use the scaled extraction too, and the views are written without the constraints'
+  `set_driving_cell` and `set_load`, which `write_timing_model` counts into every arc, so the
+  top's repair and sign-off no longer read hold at the partitions' inputs through the driver's
+  delay.
 - The top's mutants check catches 90% (27 of 30, 2 more proved equivalent) and 95% of control
   mutants, where it caught 83.3% while the lanes still cleared through the synchronizer and a
   lane flop without its reset survived.
@@ -132,23 +142,14 @@ column names the check.
 
 ## Open items
 
-- The partition misses setup at slow in sign-off by 0.014 ns on one endpoint
-  (`u_primary.g_bank[5].u_queue.head_valid` to `u_primary.g_bank[7].u_queue.head_hit`). It was
-  laid out again for the shadow SRAM's own S3 target and reads +0.314 ns on the flow's extraction,
-  where the partition before read +0.323 ns there and +0.023 ns in sign-off, whose maximum RC
-  scales the kit's capacitance by 1.12. The partition has no repair stage on its routed layout.
 - Flat timing of shift mode at the fast corner misses hold by less than 0.5 ps on one path from the
   top's `req_row[36]` into `u_channel2`'s `primary_req_row[8]`, a scan flop's data pin while
-  `scan_en` is 1. The top's repair timed it through the partition's view, whose clock pin carries
-  the driving cell's delay (next item), and sign-off, which uses the views, reads the top's hold
-  at +0.010 ns.
+  `scan_en` is 1. The top's repair timed it through a partition view that was then written with
+  the driving cell on the partition's inputs and clock pin, and sign-off, which uses the views,
+  read the top's hold at +0.010 ns.
 - The top's timing model (`make check-timing-model`) gives `scan_out[16]`'s clock-to-output time
   at slow as 5.258 ns where flat timing gives 5.283 ns, 0.3 ps beyond the check's 25 ps; not
   traced.
-- The partition's timing views are written with its functional constraints, whose
-  `set_driving_cell` on every input, the clock pin included, adds the driver's delay to the views'
-  arcs, so timing through the views reads hold better than flat timing of both netlists; flat
-  timing is the check that stands for hold across the hierarchy.
 - `make proofs-r12`: `shadow_reset_retire` is undecided on release 1.2 (its induction fails), so
   partition mutant 17 is not shown equivalent for release 1.2, and `proofs-r12` is not in CI.
   Top mutant 96's three proofs pass.
