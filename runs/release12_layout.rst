@@ -231,3 +231,76 @@ net through a ``buf_8`` instead of a leaf net.
      - 0.361 ns (3.303 to 3.663 ns)
 
 The last repair stage touched 6 nets and routed 1,192 again.
+
+Last repair stage on the routed partition
+-----------------------------------------
+
+The third clean run's partition missed setup at slow in sign-off by 0.014 ns on one endpoint while
+the flow's own timing read +0.314 ns. The partition's stages time the slow corner on the kit's
+nominal extraction, and sign-off scales its capacitance by 1.12, as the top's flow already did
+(``extract_corners``). Timed on the routed partition's extraction with that scaling, the new stage
+read the same miss::
+
+   group         check  corner       wns       tns  failing endpoints
+   sched_clk     setup  slow      -0.014    -0.014        1      6663
+   sched_clk     hold   fast       0.021     0.000        0      6663
+
+The stage (``flow/lib/repair.tcl``, release 1.2 only) follows the top's last repair: setup with a
+0.1 ns margin and hold with 0.03 ns, test controls free, unchanged cells locked during
+legalization, and a new route of the nets that it touched and of every net at a port or SRAM pin.
+It changed 5 cells and touched 11 nets, and 903 nets were routed again.
+
+The first route stopped after its first antenna round::
+
+   [INFO GRT-0015] Inserted 11 diodes.
+   [INFO GRT-0009] rerouting 9 nets.
+   [ERROR DRT-0352] Input route guides are congested.
+
+The stage's global route runs with ``-allow_congestion``, since it counts no existing wire, and
+overflowed by one track in 8 gcells along the north edge, where the ports crowd. The antenna
+repair routes its nets again without that flag, which marks their guides congested, and the
+detailed router then refuses them. The partition's stage now destroys the route of every net on
+a new diode and routes those nets globally again with congestion allowed; the detailed router
+ended with no violation and no antenna. The top's stage keeps its own loop, which did not stop.
+
+The final stage times each corner on its own scaled copy of the extraction, and the partition's
+flow views are written from those copies and without ``set_driving_cell`` and ``set_load``, as
+the hand-off's views already were.
+
+.. list-table:: Partition, working build
+   :header-rows: 1
+
+   * - figure
+     - third clean run
+     - with the repair stage
+   * - setup at slow, sign-off
+     - -0.014 ns
+     - +0.375 ns
+   * - setup at slow, flow (6_final)
+     - +0.314 ns (nominal)
+     - +0.375 ns (scaled)
+   * - hold at fast, sign-off
+     - +0.027 ns
+     - +0.025 ns
+   * - S3 at slow, primary / shadow (6_final)
+     - -0.387 / -0.370 ns (nominal)
+     - -0.391 / -0.377 ns (scaled)
+   * - hold buffers
+     - 86
+     - 89
+
+The sign-off figures with the repair stage come from ``signoff run signoff/sched_channel_r12.toml
+--only timing`` on the working build.
+
+Shift-mode hold in the top's last repair
+----------------------------------------
+
+Flat timing of the third clean run missed hold in shift mode at fast by -0.000 ns on
+``req_row[36]`` into ``u_channel2``'s ``primary_req_row[8]``, which sign-off read at +0.010 ns
+through the partition's view. The top's last repair timed only the functional mode, and the shift
+round before it repaired shift hold on global-route estimates. Timed on the last repair's
+extraction in shift mode, the top read +0.037 ns at fast, so a step with the stage's own margin
+of 0.03 ns would have changed nothing. The new ``shift`` step of the top's last repair keeps the
+0.06 ns margin of the routed-layout rounds. On the third run's top it added 12 hold buffers and
+took the flow's shift hold at fast from +0.037 to +0.066 ns; its route was run on that top as a
+trial only.

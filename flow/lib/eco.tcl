@@ -2,10 +2,10 @@
 # routes again only the nets that it touched, shared by the levels' last repair stages.
 
 # a routed stage with its built tree, for repair and routing
-proc load_routed {odb} {
+proc load_routed {odb {mode func}} {
   global dont_use_cells min_routing_layer max_routing_layer layer_adjustments
   set ::clock_tree_built 1
-  load_stage $odb func
+  load_stage $odb $mode
   set_propagated_clock [all_clocks]
   set_dont_use $dont_use_cells
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -175,22 +175,24 @@ proc reroute_diode_nets {held} {
   global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 }
 
-# Routes again the nets named in TOUCHED_FILE and every net with a pin at the die's or a macro's
+# Routes again the nets named in the TOUCHED_FILES and every net with a pin at the die's or a macro's
 # edge: the router cannot read back its own wires where they start on such a pin (DRT-1010, a
 # diagonal segment from the pin), and would short its new wires against them. Global routing runs
 # whole, so that every net has guides; it counts no existing wire, so its overflow is left to the
 # detailed router, whose violations are the measure. The antenna repair's diodes are the only cells
 # that move. With REROUTE_DIODES, the nets on new diodes are routed again globally after each
 # antenna repair (reroute_diode_nets). Writes STAGE.odb.
-proc route_touched {stage touched_file {reroute_diodes 0}} {
+proc route_touched {stage touched_files {reroute_diodes 0}} {
   global out congestion_iterations fill_cells droute_end_iteration antenna_rounds antenna_diode antenna_margin
   set block [ord::get_db_block]
-  set handle [open $touched_file r]
   set touched [dict create]
-  foreach name [split [string trim [read $handle]] "\n"] {
-    dict set touched $name 1
+  foreach file $touched_files {
+    set handle [open $file r]
+    foreach name [split [string trim [read $handle]] "\n"] {
+      dict set touched $name 1
+    }
+    close $handle
   }
-  close $handle
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

@@ -14,10 +14,12 @@ source flow/lib/eco.tcl
 # Each step runs in a session of its own. extract writes the parasitics of the shift round's
 # layout; extraction drops the router's patches from the wires that it reads, and a route kept after
 # it in the same session starts from shorts and minimum-area errors. repair reads them, repairs and
-# legalizes, and writes the placed database with the names of the nets that it touched. route
-# routes those nets again.
+# legalizes, and writes the placed database with the names of the nets that it touched. shift
+# repairs hold in the shift mode on the same extraction, since the shift round's hold repair ran
+# on global-route estimates and flat timing of the routed top then read hold at -0.000 ns on a
+# shift path into a partition. route routes the nets that both touched again.
 set step $::env(STEP)
-set start [dict get {extract 5_2_eco repair 5_2_eco route 5_3_eco.placed} $step]
+set start [dict get {extract 5_2_eco repair 5_2_eco shift 5_3_eco.placed route 5_3_eco.placed} $step]
 set stage 5_3_eco
 
 # Repairs are timed on the extraction, and the nets that this stage routes again keep their length
@@ -25,7 +27,7 @@ set stage 5_3_eco
 set final_setup_margin 0.1
 set final_hold_margin 0.03
 
-load_routed $out/$start.odb
+load_routed $out/$start.odb [expr {$step eq "shift" ? "shift" : "func"}]
 set block [ord::get_db_block]
 
 if {$step eq "extract"} {
@@ -34,7 +36,27 @@ if {$step eq "extract"} {
 }
 
 if {$step eq "route"} {
-  route_touched $stage $out/$stage.touched
+  route_touched $stage [list $out/$stage.touched $out/$stage.touched_shift]
+  exit
+}
+
+# The new cells of the functional repair have no parasitics in the extraction, and their nets
+# are short. The flow's extraction read the shift path that flat timing missed at +0.037 ns,
+# where sign-off read +0.010 ns, so hold keeps the margin of the routed-layout rounds.
+if {$step eq "shift"} {
+  foreach corner $corners {
+    read_spef -corner $corner $out/$stage.input_$corner.spef
+  }
+  report_clock_slack $stage.placed shift
+  record_layout
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set held [unchanged_cells]
+  return_to_strips $held
+  legalize_changed $held
+  report_clock_slack $stage.shift shift
+  write_touched_nets $out/$stage.touched_shift
+  write_db $out/$stage.placed.odb
   exit
 }
 
