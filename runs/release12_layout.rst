@@ -299,8 +299,33 @@ Flat timing of the third clean run missed hold in shift mode at fast by -0.000 n
 ``req_row[36]`` into ``u_channel2``'s ``primary_req_row[8]``, which sign-off read at +0.010 ns
 through the partition's view. The top's last repair timed only the functional mode, and the shift
 round before it repaired shift hold on global-route estimates. Timed on the last repair's
-extraction in shift mode, the top read +0.037 ns at fast, so a step with the stage's own margin
-of 0.03 ns would have changed nothing. The new ``shift`` step of the top's last repair keeps the
-0.06 ns margin of the routed-layout rounds. On the third run's top it added 12 hold buffers and
-took the flow's shift hold at fast from +0.037 to +0.066 ns; its route was run on that top as a
-trial only.
+extraction in shift mode, the third run's top read +0.037 ns at fast, so a step with the stage's
+own margin of 0.03 ns would have changed nothing. The new ``shift`` step of the top's last repair
+keeps the 0.06 ns margin of the routed-layout rounds. On the third run's top it added 12 hold
+buffers (shift hold at fast +0.037 to +0.066 ns).
+
+On the top laid out with the new partition views, the shift round's extraction read much worse
+shift hold than its global-route estimate (+0.320 ns at slow)::
+
+   scan_clk      hold   slow      -0.179    -6.990      131      5145
+   scan_clk      hold   fast      -0.009    -0.016        3      5145
+
+The shift step added 228 hold buffers (+0.063 and +0.062 ns). With the step after the functional
+repair, as first written, the final stage then missed setup at slow::
+
+   sched_clk     setup  slow      -0.124    -0.265        5      2998
+
+through a shift hold buffer on a functional path (``cfg_valid`` to ``aw_head_row[13]``,
+``hold6174``, a ``dlygate4sd3_1`` of 0.707 ns), since the shift session times no functional
+setup. The shift step now runs first, and the functional repair after it keeps its cells
+(``set_dont_touch``) and repairs setup and hold around them. It read -0.051 ns on three endpoints
+at its start and +0.139 ns after one change. The nets that the shift buffers split keep their
+extracted parasitics in that session, so the figure is an estimate until the final extraction.
+The first route after that order stopped on 456 unconnected supply pins of the shift buffers::
+
+   [WARNING ODB-0383] hold6393 is marked do not touch and will be skipped in global connections.
+
+since the database keeps ``dont_touch``; the functional step now clears it before it writes.
+The walk along ``scan_clk`` ended on ``load_slew5828`` and the fab_clk mux, so the sched_clk mux
+hangs one buffer further from the pin than the fab_clk mux; the shift hold misses were not traced
+to that.

@@ -17,12 +17,12 @@ proc load_routed {odb {mode func}} {
 # The repair session times the extraction that the extract step wrote and records the layout.
 # The global router follows each change from then on; without it, the first resize stops the
 # session in the router's callback (a segmentation fault in addDirtyNet).
-proc start_repair {stage} {
+proc start_repair {stage {mode func}} {
   global out corners
   foreach corner $corners {
     read_spef -corner $corner $out/$stage.input_$corner.spef
   }
-  report_clock_slack $stage.routed func
+  report_clock_slack $stage.routed $mode
   record_layout
   remove_fillers
   global_route -start_incremental

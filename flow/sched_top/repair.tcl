@@ -13,13 +13,13 @@ source flow/lib/eco.tcl
 #
 # Each step runs in a session of its own. extract writes the parasitics of the shift round's
 # layout; extraction drops the router's patches from the wires that it reads, and a route kept after
-# it in the same session starts from shorts and minimum-area errors. repair reads them, repairs and
-# legalizes, and writes the placed database with the names of the nets that it touched. shift
-# repairs hold in the shift mode on the same extraction, since the shift round's hold repair ran
-# on global-route estimates and flat timing of the routed top then read hold at -0.000 ns on a
-# shift path into a partition. route routes the nets that both touched again.
+# it in the same session starts from shorts and minimum-area errors. shift repairs hold in the shift
+# mode on them, since the shift round's hold repair ran on global-route estimates and flat timing
+# then read hold at -0.000 ns on a shift path into a partition. repair repairs the functional mode
+# after it, so that setup counts the shift hold buffers, which stay as they are. Each writes the
+# names of the nets that it touched, and route routes those nets again.
 set step $::env(STEP)
-set start [dict get {extract 5_2_eco repair 5_2_eco shift 5_3_eco.placed route 5_3_eco.placed} $step]
+set start [dict get {extract 5_2_eco shift 5_2_eco repair 5_3_eco.shift route 5_3_eco.placed} $step]
 set stage 5_3_eco
 
 # Repairs are timed on the extraction, and the nets that this stage routes again keep their length
@@ -36,58 +36,74 @@ if {$step eq "extract"} {
 }
 
 if {$step eq "route"} {
-  route_touched $stage [list $out/$stage.touched $out/$stage.touched_shift]
+  route_touched $stage [list $out/$stage.touched_shift $out/$stage.touched]
   exit
 }
 
-# The new cells of the functional repair have no parasitics in the extraction, and their nets
-# are short. The flow's extraction read the shift path that flat timing missed at +0.037 ns,
-# where sign-off read +0.010 ns, so hold keeps the margin of the routed-layout rounds.
 if {$step eq "shift"} {
-  foreach corner $corners {
-    read_spef -corner $corner $out/$stage.input_$corner.spef
+  start_repair $stage shift
+
+  # scan_clk runs about 1.1 mm from its pin to the two clock muxes. The shift round gives the port
+  # buffer a strong cell, and its slew repair then puts a 1x wire buffer behind it on 0.18 pF, which
+  # ran at 1.14 ns of slew and took shift mode's insertion to 5.159 ns against the 4.6 ns cap. Every
+  # buffer between the pin and the muxes takes the strong cell.
+  set scan_clock_buffer_cell sg13g2_buf_8
+  set net [[$block findBTerm scan_clk] getNet]
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} break
+    if {$master ne $scan_clock_buffer_cell} {
+      puts "scan clock: [$inst getName] $master becomes $scan_clock_buffer_cell"
+      $inst swapMaster [[ord::get_db] findMaster $scan_clock_buffer_cell]
+    }
+    set net [[$inst getFirstOutput] getNet]
   }
-  report_clock_slack $stage.placed shift
-  record_layout
-  global_route -start_incremental
+  set mux_loads [lmap iterm [net_loads $net] {[$iterm getInst] getName}]
+  puts "scan clock: the buffers end on [join $mux_loads {, }]"
+  if {[llength $mux_loads] != 2} {
+    error "scan_clk's buffers end on [llength $mux_loads] loads, not on the two clock muxes"
+  }
+
+  # The flow's extraction read the shift path that flat timing missed at +0.037 ns, where
+  # sign-off read +0.010 ns, so hold keeps the margin of the routed-layout rounds.
   repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   set held [unchanged_cells]
   return_to_strips $held
   legalize_changed $held
   report_clock_slack $stage.shift shift
   write_touched_nets $out/$stage.touched_shift
-  write_db $out/$stage.placed.odb
+  set handle [open $out/$stage.shift_cells w]
+  foreach inst [$block getInsts] {
+    if {![dict exists $::places_at_start [$inst getName]]} {
+      puts $handle [$inst getName]
+    }
+  }
+  close $handle
+  write_db $out/$stage.shift.odb
   exit
 }
 
-start_repair $stage
-
-# scan_clk runs about 1.1 mm from its pin to the two clock muxes. The shift round gives the port
-# buffer a strong cell, and its slew repair then puts a 1x wire buffer behind it on 0.18 pF, which
-# ran at 1.14 ns of slew and took shift mode's insertion to 5.159 ns against the 4.6 ns cap. Every
-# buffer between the pin and the muxes takes the strong cell.
-set scan_clock_buffer_cell sg13g2_buf_8
-set net [[$block findBTerm scan_clk] getNet]
-while {1} {
-  set loads [net_loads $net]
-  if {[llength $loads] != 1} break
-  set inst [[lindex $loads 0] getInst]
-  set master [[$inst getMaster] getName]
-  if {![string match sg13g2_buf_* $master]} break
-  if {$master ne $scan_clock_buffer_cell} {
-    puts "scan clock: [$inst getName] $master becomes $scan_clock_buffer_cell"
-    $inst swapMaster [[ord::get_db] findMaster $scan_clock_buffer_cell]
-  }
-  set net [[$inst getFirstOutput] getNet]
+# The functional repair leaves the shift step's cells alone. Their nets have no parasitics in the
+# extraction, and are short.
+start_repair $stage func
+set handle [open $out/$stage.shift_cells r]
+set shift_cells [split [string trim [read $handle]] "\n"]
+close $handle
+if {[llength $shift_cells]} {
+  set_dont_touch [get_cells $shift_cells]
 }
-set mux_loads [lmap iterm [net_loads $net] {[$iterm getInst] getName}]
-puts "scan clock: the buffers end on [join $mux_loads {, }]"
-if {[llength $mux_loads] != 2} {
-  error "scan_clk's buffers end on [llength $mux_loads] loads, not on the two clock muxes"
-}
+puts "repair: [llength $shift_cells] cells of the shift step kept"
 
 repair_timing -setup -setup_margin $final_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $final_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# the database keeps dont_touch, and global_connect then skips the cells' supplies
+if {[llength $shift_cells]} {
+  unset_dont_touch [get_cells $shift_cells]
+}
+
 # the cells that stood at the start keep their places
 set held [unchanged_cells]
 return_to_strips $held
