@@ -326,6 +326,16 @@ The first route after that order stopped on 456 unconnected supply pins of the s
    [WARNING ODB-0383] hold6393 is marked do not touch and will be skipped in global connections.
 
 since the database keeps ``dont_touch``; the functional step now clears it before it writes.
-The walk along ``scan_clk`` ended on ``load_slew5828`` and the fab_clk mux, so the sched_clk mux
-hangs one buffer further from the pin than the fab_clk mux; the shift hold misses were not traced
-to that.
+The final stage of that layout met setup (+0.159 ns) and hold, and flat timing passed in both
+modes, but ``check-skew-top-shift`` failed::
+
+   FAIL scan_clk: skew among the top's registers 0.772 ns, over 0.600
+   FAIL scan_clk: insertion 4.883 ns, over 4.600
+
+The step's walk along ``scan_clk`` followed one buffer a net and ended on ``load_slew5828`` and
+the fab_clk mux. That cell is a ``buf_1`` between the port buffer and the sched_clk mux alone, so
+in shift mode the sched_clk registers ran late of the fab_clk ones, which is also what the 131
+shift hold misses were (``u_ar_ingress.entry[169]`` to ``ar_head_row[13]``: launch 1.534 ns,
+capture 1.900 ns at fast). The walk now follows every buffer between the pin and the two muxes
+and gives each the ``buf_8``. On the same shift-round layout the step then changed 10 cells in
+place of 228, and read shift hold at +0.305 ns at slow and +0.070 ns at fast.

@@ -44,27 +44,35 @@ if {$step eq "shift"} {
   start_repair $stage shift
 
   # scan_clk runs about 1.1 mm from its pin to the two clock muxes. The shift round gives the port
-  # buffer a strong cell, and its slew repair then puts a 1x wire buffer behind it on 0.18 pF, which
-  # ran at 1.14 ns of slew and took shift mode's insertion to 5.159 ns against the 4.6 ns cap. Every
-  # buffer between the pin and the muxes takes the strong cell.
+  # buffer a strong cell, and its slew repair then puts a 1x buffer behind it on a long branch:
+  # 0.18 pF at 1.14 ns of slew, which took shift mode's insertion to 5.159 ns against the 4.6 ns
+  # cap, and on a later top a 1x buffer between the port buffer and the sched_clk mux alone, which
+  # took the top's scan_clk skew to 0.772 ns. Every buffer between the pin and the muxes takes the
+  # strong cell.
   set scan_clock_buffer_cell sg13g2_buf_8
-  set net [[$block findBTerm scan_clk] getNet]
-  while {1} {
-    set loads [net_loads $net]
-    if {[llength $loads] != 1} break
-    set inst [[lindex $loads 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master]} break
-    if {$master ne $scan_clock_buffer_cell} {
-      puts "scan clock: [$inst getName] $master becomes $scan_clock_buffer_cell"
-      $inst swapMaster [[ord::get_db] findMaster $scan_clock_buffer_cell]
+  set nets [list [[$block findBTerm scan_clk] getNet]]
+  set mux_loads {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq $antenna_diode} continue
+      if {![string match sg13g2_buf_* $master]} {
+        lappend mux_loads [$inst getName]
+        continue
+      }
+      if {$master ne $scan_clock_buffer_cell} {
+        puts "scan clock: [$inst getName] $master becomes $scan_clock_buffer_cell"
+        $inst swapMaster [[ord::get_db] findMaster $scan_clock_buffer_cell]
+      }
+      lappend nets [[$inst getFirstOutput] getNet]
     }
-    set net [[$inst getFirstOutput] getNet]
   }
-  set mux_loads [lmap iterm [net_loads $net] {[$iterm getInst] getName}]
   puts "scan clock: the buffers end on [join $mux_loads {, }]"
-  if {[llength $mux_loads] != 2} {
-    error "scan_clk's buffers end on [llength $mux_loads] loads, not on the two clock muxes"
+  if {[lsort $mux_loads] ne [lsort {u_sched_clock_mux.u_cell u_fab_clock_mux.u_cell}]} {
+    error "scan_clk's buffers end on [join $mux_loads {, }], not on the two clock muxes"
   }
 
   # The flow's extraction read the shift path that flat timing missed at +0.037 ns, where
