@@ -329,6 +329,76 @@ the configuration of 1f0dbf0:
      - 90% (27 of 30, 2 proved equivalent)
      - a new draw on the new RTL; the lane flops now take the reset as data
 
+Working build of 4ceb4ac
+------------------------
+
+The third run's misses led to the partition's last repair stage and the top's shift step
+(runs/release12_layout.rst). The working build's partition was repaired from its routed layout of
+the third run, and the top was laid out again from synthesis on the new partition views, with
+``FLOW_CORES`` 4 as in ``make signoff``. Sign-off (without ``--record``), the own checks, ``make
+views`` and ``make check-timing-model`` then ran on those databases, with the commit's
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - ``signoff-channel``
+     - ``SIGNOFF FAIL sched_channel_r12 (not signed off): 29 passed; failed: record``, the record
+       of the third run (``setup_slack_ns: 0.37539, recorded as -0.014202``)
+   * - ``signoff-top``
+     - ``SIGNOFF FAIL sched_top_r12 (not signed off): 30 passed; failed: levels``, on the
+       partition's verdict; ``record`` passed
+   * - own checks
+     - 13 passed, 0 failed, 1 not applicable (``check-clock-slew``)
+   * - ``check-flat-timing``
+     - ``func all passed, shift all passed``: setup +0.131 ns at slow, hold +0.033 ns at fast in
+       both modes, S3 -0.390 and -0.376 ns at slow, skew 0.476 ns (``sched_clk``) and 0.219 ns
+       (``fab_clk``), insertion 4.118 and 4.199 ns at slow
+   * - ``check-skew-top-shift``
+     - skew 0.243 ns, insertion 4.290 ns
+   * - ``check-timing-model``
+     - ``timing_model: slow 0 failed, typ 0 failed, fast 0 failed`` (worst clock-to-output at slow
+       ``scan_out[12]``, model 5.456 ns, flat 5.472 ns)
+
+The first ``make views`` stopped at ``build/release12/sched_channel/6_final.gds is older than its
+database``, since the partition's databases had been marked up to date with ``make -t`` after the
+shared procedures moved to ``flow/lib/eco.tcl``; the GDS was marked too, and the views then ran.
+The check-timing-model run before that compared the new netlists with the third run's views and
+failed, and is not counted.
+
+.. list-table:: Figures that moved from the third run
+   :header-rows: 1
+
+   * - figure
+     - third run
+     - working build of 4ceb4ac
+   * - partition setup, slow, sign-off
+     - -0.014 ns
+     - +0.375 ns
+   * - partition hold, fast, sign-off
+     - +0.027 ns
+     - +0.025 ns
+   * - top setup, slow, sign-off
+     - +0.489 ns
+     - +0.434 ns
+   * - top hold, fast, sign-off
+     - +0.010 ns
+     - +0.067 ns (shift), +0.072 ns (func)
+   * - flat hold, fast, shift
+     - -0.000 ns
+     - +0.033 ns
+   * - flat setup, slow
+     - +0.151 ns
+     - +0.131 ns
+   * - top hold buffers
+     - 419
+     - 414
+   * - ``scan_clk`` insertion, shift
+     - 4.314 ns
+     - 4.290 ns
+
 Release 1.0 from this checkout
 ------------------------------
 

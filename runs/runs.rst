@@ -503,3 +503,36 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 262,553 top standard cells
      - release12.rst
+   * - release 1.2 partition, last repair stage on the third run's routed layout
+     - ca118b9
+     - sched_channel
+     - final, views; sign-off timing only
+     - +0.375 (signoff)
+     - 0
+     - +0.025 (signoff)
+     - 0
+     - 0
+     - 401,452 standard cells
+     - release12_layout.rst
+   * - release 1.2 top on the new partition views, shift step after the functional repair
+     - b647012
+     - sched_top
+     - final; own checks fail check-skew-top-shift (0.772 ns, 4.883 ns)
+     - -0.124 (flow, 5 endpoints)
+     - -0.265 (flow)
+     - +0.057 (flow), +0.031 (flow, shift)
+     - 0
+     - 0
+     - 264,868 standard cells
+     - release12_layout.rst
+   * - release 1.2 working build, shift step first with every scan_clk buffer at buf_8
+     - 4ceb4ac
+     - both
+     - every item; sched_channel fails record (third run's figures), sched_top fails levels; own checks, views and timing model pass
+     - +0.375 (partition), +0.434 (top), +0.131 (flat)
+     - 0
+     - +0.025 (partition), +0.067 (top), +0.033 (flat)
+     - 0
+     - 0
+     - 401,452 and 261,252 standard cells
+     - release12.rst

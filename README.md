@@ -22,20 +22,16 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-**Release 1.2 is not signed off.** One `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a
-fresh clone of commit ffa710f with an empty `build/` and `HOME` (runs/release12.rst, third run)
-built both levels, byte for byte the databases of the working build. The partition misses setup at
-slow in sign-off by 0.014 ns on one endpoint, so `sched_channel_r12` is `SIGNOFF FAIL` (27 checks
-passed, `slack` failed), and the top's `levels` check fails with it. In that run the top also
-failed `crossings` (the new crossing of the `sched_clk` reset had no entry yet) and flat timing
-stopped at the skew schedule on a variable of the flow. With the sign-off configuration of commit
-1f0dbf0 and the flat timing of commit d8ff80e, sign-off of the same databases gives
-`SIGNOFF FAIL sched_top_r12` on `levels` alone among the checks that judge the design (29
-passed; `record` also failed, since that run did not record and compared the new figures with
-the second run's), and flat timing fails only on one hold endpoint of shift mode at fast, by less than
-0.5 ps. The top's timing model misses one clock-to-output arc at slow by 0.3 ps over its 25 ps
-tolerance; every other own check passes, and `make views` wrote 36 views and 9 tables. The
-misses are listed in signoff/pending and below.
+**Release 1.2 is not signed off.** The third `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
+in a fresh clone (commit ffa710f, runs/release12.rst) missed setup in the partition by 0.014 ns at
+slow, and flat timing missed one shift hold path by less than 0.5 ps. The partition now takes a
+last repair on its routed layout, timed on the extraction scaled to each corner as sign-off's is,
+and the top's last repair takes shift-mode hold first. On the working build of commit 4ceb4ac
+(runs/release12.rst), laid out with those changes, sign-off fails only `record` in the partition
+(29 passed), which compares with the third run's figures, and only `levels` at the top (30
+passed), which follows the partition's verdict; every own check passes, and `make views` and the
+timing model check pass. No fresh-clone `make signoff` of that commit has ended, so the design is
+not signed off by it.
 
 Release 1.2 mends five faults of release 1.1 found at its ports and lays both levels out anew, so
 that the top's own sign-off stands in place of the release 1.1 ECO's and its `[frozen]` table.
@@ -83,7 +79,9 @@ What changed since release 1.1:
   clock trim may step the first cell of a delay chain as well, its routed-layout repairs keep
   twice the margins of release 1.0, and a last repair stage after the shift round repairs on that
   round's extraction and routes again only what it touched and the nets at an edge
-  (runs/release12_layout.rst).
+  (runs/release12_layout.rst). That stage repairs shift-mode hold first, with every buffer between
+  `scan_clk` and the two clock muxes at `buf_8`, and then the functional mode around the shift
+  step's buffers.
 - The partition aims the shadow SRAM's port A clock 30 ps later than the primary's, which brings
   the skew schedule's S3 offset within its tolerance at both SRAMs and both corners. With one
   target the shadow's came out 1 to 2 ps outside it.
@@ -114,22 +112,21 @@ reset and leaves unjudged the six `sched_clk` edges after the pin falls.
 
 ## Targets and results
 
-Partition figures are from the sign-off of `sched_channel_r12` in the third fresh-clone run of
-runs/release12.rst, top figures from the sign-off of `sched_top_r12` and from the own checks on the
-same databases, with the configuration of commit 1f0dbf0 (runs/release12.rst, third run). The last
-column names the check.
+Figures are from the working build of commit 4ceb4ac (runs/release12.rst): sign-off of
+`sched_channel_r12` and `sched_top_r12` and the own checks on the same databases. The last column
+names the check.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | -0.014 ns, 1 endpoint (missed) | signoff |
-| hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.027 ns | signoff |
-| `sched_clk` setup, top, slow corner | 7.142 ns | +0.489 ns (signoff), +0.151 ns flat | signoff, check-flat-timing |
-| hold, top, fast corner | >= 0 | +0.010 ns (signoff); flat +0.000 ns in `func`, -0.000 ns on 1 endpoint in `shift` (missed) | signoff, check-flat-timing |
-| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | slow: -0.387 ns at the primary's SRAM and -0.370 ns at the shadow's (partition), -0.386 and -0.369 ns (flat); fast: -0.171 and -0.162 ns | check-skew-channel, check-flat-timing |
-| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.460 ns (`sched_clk`), 0.184 ns (`fab_clk`) | check-flat-timing |
-| insertion from the top's clock pin | at most 4.6 ns | 3.952 ns (`sched_clk`), 4.028 ns (`fab_clk`), 4.314 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
-| insertion inside a partition | at most 2.7 ns | 1.800 ns | check-skew-channel |
-| hold buffers | under 8% of standard-cell area | 0.35% partition (86), 2.61% top (419) | check-hold-buffers |
+| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.375 ns | signoff |
+| hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.025 ns | signoff |
+| `sched_clk` setup, top, slow corner | 7.142 ns | +0.434 ns (signoff), +0.131 ns flat | signoff, check-flat-timing |
+| hold, top, fast corner | >= 0 | +0.067 ns (signoff, `shift`), +0.072 ns (`func`); flat +0.033 ns in both modes | signoff, check-flat-timing |
+| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | slow: -0.391 ns at the primary's SRAM and -0.377 ns at the shadow's (partition), -0.390 and -0.376 ns (flat); fast: -0.166 and -0.161 ns | check-skew-channel, check-flat-timing |
+| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.476 ns (`sched_clk`), 0.219 ns (`fab_clk`) | check-flat-timing |
+| insertion from the top's clock pin | at most 4.6 ns | 4.118 ns (`sched_clk`), 4.199 ns (`fab_clk`), 4.290 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
+| insertion inside a partition | at most 2.7 ns | 1.934 ns | check-skew-channel |
+| hold buffers | under 8% of standard-cell area | 0.36% partition (89), 2.59% top (414) | check-hold-buffers |
 | partition outline, utilization, aspect | 1,012,700 um2, 53%, 1.5:1 | 1,012,638 um2, 59.4% routed | signoff goals, check-floorplan |
 | DRC, LVS, antennas | clean | clean at both levels | signoff |
 | static IR drop | 3% per rail, shared | 1.13% partition, 0.11% top | signoff |
@@ -142,14 +139,8 @@ column names the check.
 
 ## Open items
 
-- Flat timing of shift mode at the fast corner misses hold by less than 0.5 ps on one path from the
-  top's `req_row[36]` into `u_channel2`'s `primary_req_row[8]`, a scan flop's data pin while
-  `scan_en` is 1. The top's repair timed it through a partition view that was then written with
-  the driving cell on the partition's inputs and clock pin, and sign-off, which uses the views,
-  read the top's hold at +0.010 ns.
-- The top's timing model (`make check-timing-model`) gives `scan_out[16]`'s clock-to-output time
-  at slow as 5.258 ns where flat timing gives 5.283 ns, 0.3 ps beyond the check's 25 ps; not
-  traced.
+- No fresh-clone `make signoff` of commit 4ceb4ac has ended, so release 1.2 is not signed off;
+  the figures above are the working build's.
 - `make proofs-r12`: `shadow_reset_retire` is undecided on release 1.2 (its induction fails), so
   partition mutant 17 is not shown equivalent for release 1.2, and `proofs-r12` is not in CI.
   Top mutant 96's three proofs pass.
