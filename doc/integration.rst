@@ -9,11 +9,10 @@ clocking in the Pulsatilla-SCHED specification.
 
 Release 1.2 lays both levels out anew from the release 1.2 RTL (Pulsatilla-SCHED specification,
 Release 1.2), with the outline, pins, partitions, grid and floorplan of release 1.1. The figures
-below are those of the release 1.2 run: one ``make signoff`` in a clean clone of commit ffa710f,
-recorded in runs/release12.rst (third run), whose databases are byte for byte those of the
-working build. In that run the partition misses setup at slow in sign-off by 0.014 ns on one
-endpoint, and release 1.2 is not signed off. The tables marked as generated are written again by every ``make views`` into
-``build/views``, and were copied here from that run's ``make views`` by
+below are those of the working build of commit 4ceb4ac, recorded in runs/release12.rst, whose
+sign-off fails only the partition's ``record`` and the top's ``levels``; no fresh-clone
+``make signoff`` of that commit has ended, and release 1.2 is not signed off. The tables marked as generated are written again by every ``make views`` into
+``build/views``, and were copied here from that build's ``make views`` by
 ``scripts/integration_tables.py``. The release 1.1 figures are in this file as it stood at commit
 4fbe3da, and the release 1.0 figures as it stood at commit 2925f22.
 
@@ -24,7 +23,7 @@ Views
 partition's ``build/release12/sched_channel/6_final.odb`` and the top's
 ``build/release12/sched_top/6_final.odb``, into ``build/views/LEVEL``. ``make signoff`` runs it after
 the sign-off runs and the own checks, since the parasitics are sign-off's. A missing input or a
-failed step stops the target, and each step logs to ``build/views/logs``. In the release 1.2 run
+failed step stops the target, and each step logs to ``build/views/logs``. In the third release 1.2 run
 it took about 7 min at ``NUM_CORES=8``. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
 ``TOP_DIR``, ``CHANNEL_STAGE`` and ``TOP_STAGE`` choose the databases as for the own checks, and
 ``CHANNEL_PARASITICS``, ``TOP_PARASITICS``, ``CHANNEL_REPORT`` and ``TOP_REPORT`` point at the
@@ -369,322 +368,322 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - slow
      - SRAM clock pins
      - 4
-     - 1.228
-     - 1.494
-     - 1.838
+     - 1.296
+     - 1.562
+     - 1.910
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - flops
      - 3253
-     - 1.414
-     - 1.686
-     - 1.857
+     - 1.480
+     - 1.755
+     - 1.934
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - SRAM clock pins
      - 4
-     - 0.765
-     - 0.935
-     - 1.153
+     - 0.811
+     - 0.981
+     - 1.201
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - flops
      - 3253
-     - 0.892
-     - 1.055
-     - 1.160
+     - 0.936
+     - 1.103
+     - 1.213
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - SRAM clock pins
      - 4
-     - 0.513
-     - 0.630
-     - 0.780
+     - 0.549
+     - 0.667
+     - 0.820
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - flops
      - 3253
-     - 0.595
-     - 0.708
-     - 0.778
+     - 0.631
+     - 0.746
+     - 0.819
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - slow
      - SRAM clock pins
      - 4
-     - 1.228
-     - 1.494
-     - 1.838
+     - 1.296
+     - 1.562
+     - 1.910
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - slow
      - flops
      - 3253
-     - 1.414
-     - 1.686
-     - 1.857
+     - 1.480
+     - 1.755
+     - 1.934
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - typ
      - SRAM clock pins
      - 4
-     - 0.765
-     - 0.935
-     - 1.153
+     - 0.811
+     - 0.981
+     - 1.201
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - typ
      - flops
      - 3253
-     - 0.892
-     - 1.055
-     - 1.160
+     - 0.936
+     - 1.103
+     - 1.213
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - fast
      - SRAM clock pins
      - 4
-     - 0.513
-     - 0.630
-     - 0.780
+     - 0.549
+     - 0.667
+     - 0.820
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - fast
      - flops
      - 3253
-     - 0.595
-     - 0.708
-     - 0.778
+     - 0.631
+     - 0.746
+     - 0.819
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - slow
      - flops
      - 978
-     - 3.458
-     - 3.705
-     - 4.028
+     - 3.582
+     - 3.887
+     - 4.199
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - typ
      - flops
      - 978
-     - 2.162
-     - 2.317
-     - 2.525
+     - 2.245
+     - 2.433
+     - 2.625
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - fast
      - flops
      - 978
-     - 1.441
-     - 1.549
-     - 1.695
+     - 1.500
+     - 1.630
+     - 1.766
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - flops
      - 1155
-     - 3.137
-     - 3.523
-     - 3.847
+     - 3.481
+     - 3.797
+     - 4.077
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - partition clock pins
      - 4
-     - 2.082
-     - 2.251
-     - 2.398
+     - 2.060
+     - 2.277
+     - 2.472
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - partition registers by its view
      - 4
-     - 3.079
-     - 3.480
-     - 3.859
+     - 3.135
+     - 3.591
+     - 4.025
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - flops
      - 1155
-     - 1.957
-     - 2.201
-     - 2.413
+     - 2.194
+     - 2.370
+     - 2.584
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - partition clock pins
      - 4
-     - 1.325
-     - 1.420
-     - 1.522
+     - 1.315
+     - 1.419
+     - 1.556
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - partition registers by its view
      - 4
-     - 1.989
-     - 2.233
-     - 2.485
+     - 2.024
+     - 2.278
+     - 2.565
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - flops
      - 1155
-     - 1.303
-     - 1.462
-     - 1.624
+     - 1.455
+     - 1.578
+     - 1.750
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - partition clock pins
      - 4
-     - 0.866
-     - 0.945
-     - 1.024
+     - 0.851
+     - 0.926
+     - 1.027
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - partition registers by its view
      - 4
-     - 1.344
-     - 1.526
-     - 1.708
+     - 1.341
+     - 1.517
+     - 1.718
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - flops
      - 2133
-     - 3.408
-     - 3.886
-     - 4.314
+     - 3.644
+     - 3.978
+     - 4.290
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - partition clock pins
      - 4
-     - 2.353
-     - 2.536
-     - 2.698
+     - 2.252
+     - 2.479
+     - 2.684
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - slow
      - partition registers by its view
      - 4
-     - 3.350
-     - 3.765
-     - 4.159
+     - 3.327
+     - 3.794
+     - 4.238
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - flops
      - 2133
-     - 2.121
-     - 2.421
+     - 2.284
+     - 2.484
+     - 2.712
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - typ
+     - partition clock pins
+     - 4
+     - 1.431
+     - 1.541
+     - 1.684
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - typ
+     - partition registers by its view
+     - 4
+     - 2.140
+     - 2.400
      - 2.694
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
-     - typ
-     - partition clock pins
-     - 4
-     - 1.489
-     - 1.592
-     - 1.703
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - typ
-     - partition registers by its view
-     - 4
-     - 2.153
-     - 2.406
-     - 2.667
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
      - fast
      - flops
      - 2133
-     - 1.419
-     - 1.619
-     - 1.811
+     - 1.534
+     - 1.666
+     - 1.842
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition clock pins
      - 4
-     - 0.982
-     - 1.067
-     - 1.152
+     - 0.934
+     - 1.013
+     - 1.118
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition registers by its view
      - 4
-     - 1.460
-     - 1.647
-     - 1.835
+     - 1.424
+     - 1.604
+     - 1.809
 
 The specification limits the insertion to 4.6 ns from the block's clock pin to any register, so
-that the chip can match the PHYs' trees. In this table the latest arrival is 3.859 ns for
-``sched_clk``, at a partition register by the partition's view, and 4.028 ns for ``fab_clk``, both
-at slow in ``func``. ``scan_clk`` reaches 4.314 ns in ``shift`` (``make check-skew-top-shift``),
-and flat timing of both netlists gives 3.952 ns for ``sched_clk`` and 4.028 ns for ``fab_clk``
-(``make check-flat-timing``). The release 1.2 top has its own tree, built anew: its ``sched_clk``
-registers arrive from 3.137 to 3.847 ns at slow and the partitions' clock pins from 2.082 to
-2.398 ns. ``scan_clk`` reaches the
-two clock muxes through its port buffer and one wire buffer, both ``buf_8``, over about 1.1 mm;
-with the wire buffer at ``buf_1``, as the shift round had left it, the shift mode's insertion was
-5.159 ns (runs/release12_layout.rst). The skew of ``sched_clk`` across the hierarchy, outside the
-schedule, is 0.460 ns at slow, within the specification's 0.6 ns (``make check-flat-timing``).
+that the chip can match the PHYs' trees. In this table the latest arrival is 4.077 ns for
+``sched_clk``, at a top register, and 4.199 ns for ``fab_clk``, both at slow in ``func``.
+``scan_clk`` reaches 4.290 ns in ``shift`` (``make check-skew-top-shift``), and flat timing of both
+netlists gives 4.118 ns for ``sched_clk`` and 4.199 ns for ``fab_clk`` (``make
+check-flat-timing``). The release 1.2 top has its own tree, built anew: its ``sched_clk``
+registers arrive from 3.481 to 4.077 ns at slow and the partitions' clock pins from 2.060 to
+2.472 ns. ``scan_clk`` reaches the ``fab_clk`` mux through its port buffer and the ``sched_clk``
+mux through one more buffer, both ``buf_8``. With that buffer at ``buf_1``, as the shift round had
+left it, the shift mode's skew among the top's registers was 0.772 ns and its insertion 4.883 ns
+(runs/release12_layout.rst). The skew of ``sched_clk`` across the hierarchy, outside the
+schedule, is 0.476 ns at slow, within the specification's 0.6 ns (``make check-flat-timing``).
 
-The top's timing models give a rising ``sched_clk`` tree path of 2.966 to 3.686 ns at slow, 1.919
-to 2.329 ns at typical and 1.313 to 1.567 ns at fast, where flat timing of both netlists on
-sign-off's parasitics, without derating, gives 2.985 to 3.705, 1.927 to 2.339 and 1.320 to
-1.575 ns. These figures are those of the release 1.2 run, and ``make check-timing-model`` holds
+The top's timing models give a rising ``sched_clk`` tree path of 3.041 to 3.705 ns at slow, 1.982
+to 2.380 ns at typical and 1.342 to 1.626 ns at fast, where flat timing of both netlists on
+sign-off's parasitics, without derating, gives 3.051 to 3.719, 1.984 to 2.387 and 1.346 to
+1.631 ns. These figures are those of the working build of commit 4ceb4ac, and ``make check-timing-model`` holds
 the models to flat timing within 0.025 ns. ``write_timing_model`` (OpenROAD 26Q2, OpenSTA 3.1.0)
 picks a clock's earliest and latest sink by a latency that includes a hard block's own clock tree
 path from its Liberty, but writes only the arrival at that block's clock pin, so the top's model
 ended the tree at the partition's pin (2.042 to 2.236 ns at slow in release 1.1). After writing the model,
 ``flow/lib/handoff.tcl`` therefore removes the derating and rewrites the minimum and maximum clock
 tree path of each clock port from ``report_clock_latency -include_internal_latency``. The models'
-minimum and maximum remain up to 19 ps low at slow, because the partition's model gives its tree path as one figure
+minimum and maximum remain up to 14 ps low at slow, because the partition's model gives its tree path as one figure
 taken with an ideal edge on its clock pin. They leave out the clock pin's driving cell and the
 derating, so the insertion should still be taken from this table.
 
@@ -772,22 +771,22 @@ table gives the drop of each level and what remains for the chip.
      - ``build/signoff/sched_channel_r12``
    * - ``sched_top``
      - VDD
-     - 0.097
+     - 0.103
      - 1
      - ``build/signoff/sched_top_r12``
    * - ``sched_top``
      - VSS
-     - 0.106
+     - 0.112
      - 1
      - ``build/signoff/sched_top_r12``
    * - chip
      - VDD
-     - at most 1.932
+     - at most 1.925
      - 3 less the levels' drops
      - -
    * - chip
      - VSS
-     - at most 1.765
+     - at most 1.759
      - 3 less the levels' drops
      - -
 
@@ -891,107 +890,107 @@ were these in the run above.
      - func
      - sched_clk
      - slow
-     - ``u_shadow.g_bank[3].u_timer.u_rcd.remaining[1]$_DFF_PN0_/CLK``
-     - 1.6019
-     - 1.7705
+     - ``u_late_delay.stage[7]$_DFF_P_/CLK``
+     - 1.6673
+     - 1.8428
    * - ``sched_channel``
      - func
      - sched_clk
      - typ
-     - ``shadow_cfg_t_ras[1]$_DFF_P_/CLK``
-     - 1.0027
-     - 1.1082
+     - ``u_input.u_settings_delay.stage[68]$_DFF_P_/CLK``
+     - 1.0477
+     - 1.1579
    * - ``sched_channel``
      - func
      - sched_clk
      - fast
-     - ``u_compare.checked_copy_n[40]$_DFF_PN0_/CLK``
-     - 0.6726
-     - 0.7434
+     - ``u_recovery_b.u_rfc.stored[0]$_DFF_PN1_/CLK``
+     - 0.7086
+     - 0.7832
    * - ``sched_channel``
      - shift
      - scan_clk
      - slow
-     - ``u_shadow.g_bank[3].u_timer.u_rcd.remaining[1]$_DFF_PN0_/CLK``
-     - 1.6019
-     - 1.7705
+     - ``u_late_delay.stage[7]$_DFF_P_/CLK``
+     - 1.6673
+     - 1.8428
    * - ``sched_channel``
      - shift
      - scan_clk
      - typ
-     - ``shadow_cfg_t_ras[1]$_DFF_P_/CLK``
-     - 1.0027
-     - 1.1082
+     - ``u_input.u_settings_delay.stage[68]$_DFF_P_/CLK``
+     - 1.0477
+     - 1.1579
    * - ``sched_channel``
      - shift
      - scan_clk
      - fast
-     - ``u_compare.checked_copy_n[40]$_DFF_PN0_/CLK``
-     - 0.6726
-     - 0.7434
+     - ``u_recovery_b.u_rfc.stored[0]$_DFF_PN1_/CLK``
+     - 0.7086
+     - 0.7832
    * - ``sched_top``
      - func
      - fab_clk
      - slow
-     - ``u_aw_ingress.entry[36]$_DFF_P_/CLK``
-     - 3.5142
-     - 3.8968
+     - ``u_aw_ingress.entry[45]$_DFF_P_/CLK``
+     - 3.6876
+     - 4.0858
    * - ``sched_top``
      - func
      - fab_clk
      - typ
-     - ``u_config_sync.snapshot[19]$_DFF_P_/CLK``
-     - 2.1979
-     - 2.4361
+     - ``u_ar_ingress.entry[232]$_DFF_P_/CLK``
+     - 2.3092
+     - 2.5574
    * - ``sched_top``
      - func
      - fab_clk
      - fast
-     - ``refresh[1]$_DFFE_PN0P_/CLK``
-     - 1.4699
-     - 1.6277
+     - ``u_aw_ingress.entry[145]$_DFF_P_/CLK``
+     - 1.5470
+     - 1.7121
    * - ``sched_top``
      - func
      - sched_clk
      - slow
-     - ``u_notice_retime3.g_lane[1].id[4]$_SDFF_PN0_/CLK``
-     - 3.3457
-     - 3.6995
+     - ``u_notice_retime3.g_lane[2].flush$_SDFF_PN0_/CLK``
+     - 3.6057
+     - 3.9869
    * - ``sched_top``
      - func
      - sched_clk
      - typ
-     - ``u_aw_ingress.g_pointer_sync[3].u_write_gray_sync.q$_DFF_PN0_/CLK``
-     - 2.0916
-     - 2.3147
+     - ``u_dfi_retime2.g_lane[2].address_p0[11]$_SDFF_PP0_/CLK``
+     - 2.2509
+     - 2.4898
    * - ``sched_top``
      - func
      - sched_clk
      - fast
-     - ``req_row[7]$_DFF_P_/CLK``
-     - 1.3886
-     - 1.5363
+     - ``u_dfi_retime1.g_lane[0].bank_p0[0]$_SDFF_PP0_/CLK``
+     - 1.4981
+     - 1.6570
    * - ``sched_top``
      - shift
      - scan_clk
      - slow
-     - ``u_dfi_retime0.g_lane[0].odt_p0$_SDFF_PP0_/CLK``
-     - 3.6909
-     - 4.0810
+     - ``cfg_timing0[22]$_DFF_PN0_/CLK``
+     - 3.7780
+     - 4.1773
    * - ``sched_top``
      - shift
      - scan_clk
      - typ
-     - ``cfg_timing0[5]$_DFF_PN0_/CLK``
-     - 2.2976
-     - 2.5424
+     - ``inject[12]$_DFFE_PN0P_/CLK``
+     - 2.3574
+     - 2.6107
    * - ``sched_top``
      - shift
      - scan_clk
      - fast
-     - ``cfg_phyupd[1]$_DFF_PN0_/CLK``
-     - 1.5368
-     - 1.7001
+     - ``u_config_sync.sched_stopped$_DFF_PN0_/CLK``
+     - 1.5811
+     - 1.7499
 
 Constraints
 -----------
@@ -1101,8 +1100,8 @@ fast corner. The top has no entries of its own.
      - Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow.
      - slow
      - 2
-     - -0.393 / -0.383 / -0.373
-     - -0.093
+     - -0.391 / -0.384 / -0.377
+     - -0.091
      - yes
    * - ``sched_channel``
      - S3
@@ -1111,8 +1110,8 @@ fast corner. The top has no entries of its own.
      - Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow.
      - fast
      - 2
-     - -0.168 / -0.164 / -0.160
-     - +0.140
+     - -0.168 / -0.165 / -0.162
+     - +0.138
      - yes
    * - ``sched_top``
      - none
@@ -1169,17 +1168,17 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - budget
      - within
    * - ``sched_channel``
-     - 86
-     - 1404.3
-     - 401339.8
-     - 0.35%
+     - 89
+     - 1453.3
+     - 401452.3
+     - 0.36%
      - under 8%
      - yes
    * - ``sched_top``
-     - 419
-     - 6842.1
-     - 262552.8
-     - 2.61%
+     - 414
+     - 6760.5
+     - 261251.8
+     - 2.59%
      - under 8%
      - yes
 
@@ -1194,9 +1193,9 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - an endpoint of the class
    * - ``sched_channel``
      - SRAM inputs
-     - 38
-     - 620.5
-     - 0.15%
+     - 40
+     - 653.2
+     - 0.16%
      - ``u_shadow.u_sram.u_macro/B_ADDR[1]``
    * - ``sched_channel``
      - delay line
@@ -1212,8 +1211,8 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - ``primary_cfg_t_refi[2]$_DFF_PN0_/D``
    * - ``sched_channel``
      - scan
-     - 2
-     - 32.7
+     - 3
+     - 49.0
      - 0.01%
      - ``u_primary.u_refresh.u_interval.remaining[4]$_DFF_PN0_/SCD``
    * - ``sched_channel``
@@ -1224,16 +1223,16 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - scan
-     - 53
-     - 865.5
-     - 0.33%
-     - ``u_dfi_retime0.g_lane[0].ras_n_p0$_SDFF_PP1_/SCD``
+     - 59
+     - 963.4
+     - 0.37%
+     - ``u_dfi_retime0.g_lane[0].phyupd_ack$_SDFF_PN0_/SCD``
    * - ``sched_top``
      - DFI retiming
-     - 93
-     - 1518.7
-     - 0.58%
-     - ``u_dfi_retime1.g_lane[0].init_complete$_DFF_P_/D``
+     - 37
+     - 604.2
+     - 0.23%
+     - ``u_dfi_retime1.g_lane[0].phyupd_req$_DFF_P_/D``
    * - ``sched_top``
      - notices
      - 0
@@ -1242,22 +1241,22 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - crossings
-     - 87
-     - 1420.7
-     - 0.54%
-     - ``u_ar_ingress.entry[104]$_DFF_P_/D``
+     - 123
+     - 2008.5
+     - 0.77%
+     - ``u_aw_ingress.entry[103]$_DFF_P_/D``
    * - ``sched_top``
      - router to partition
-     - 3
-     - 49.0
-     - 0.02%
+     - 1
+     - 16.3
+     - 0.01%
      - ``u_router.cfg_enable$_DFF_PN0_/D``
    * - ``sched_top``
      - configuration
-     - 183
-     - 2988.3
+     - 182
+     - 2972.0
      - 1.14%
-     - ``ahb_hrdata[3]$_DFF_PN0_/D``
+     - ``u_config_sync.snapshot[27]$_DFF_P_/D``
    * - ``sched_top``
      - faults
      - 0
@@ -1266,10 +1265,10 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - others
-     - 0
-     - 0.0
-     - 0.00%
-     - -
+     - 12
+     - 196.0
+     - 0.08%
+     - ``port ahb_hrdata[22]``
 
 Both levels are inside the specification's 8%. In the partition most hold buffers sit in front
 of ``channel_input``'s ``primary_*`` input registers (48), then on the SRAM inputs (38), with two
@@ -1294,10 +1293,10 @@ abstract obstructs every layer up to its top layer over its core, apart from its
      - rectangles
    * - ``sched_channel``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
-     - 3906
+     - 3901
    * - ``sched_top``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - 20696
+     - 20923
    * - ``sched_top`` (placement blockages of the database)
      - -
      - 5
