@@ -9,10 +9,10 @@ clocking in the Pulsatilla-SCHED specification.
 
 Release 1.2 lays both levels out anew from the release 1.2 RTL (Pulsatilla-SCHED specification,
 Release 1.2), with the outline, pins, partitions, grid and floorplan of release 1.1. The figures
-below are those of the working build of commit 4ceb4ac, recorded in runs/release12.rst, whose
-sign-off fails only the partition's ``record`` and the top's ``levels``; no fresh-clone
-``make signoff`` of that commit has ended, and release 1.2 is not signed off. The tables marked as generated are written again by every ``make views`` into
-``build/views``, and were copied here from that build's ``make views`` by
+below are those of the release 1.2 run: one ``make signoff`` in a clean clone of commit 4ceb4ac,
+recorded in runs/release12.rst (fourth run), which signed off both levels and whose databases
+are byte for byte those of the working build. The tables marked as generated are written again by every ``make views`` into
+``build/views``, and were copied here from that run's ``make views`` by
 ``scripts/integration_tables.py``. The release 1.1 figures are in this file as it stood at commit
 4fbe3da, and the release 1.0 figures as it stood at commit 2925f22.
 
@@ -676,7 +676,7 @@ schedule, is 0.476 ns at slow, within the specification's 0.6 ns (``make check-f
 The top's timing models give a rising ``sched_clk`` tree path of 3.041 to 3.705 ns at slow, 1.982
 to 2.380 ns at typical and 1.342 to 1.626 ns at fast, where flat timing of both netlists on
 sign-off's parasitics, without derating, gives 3.051 to 3.719, 1.984 to 2.387 and 1.346 to
-1.631 ns. These figures are those of the working build of commit 4ceb4ac, and ``make check-timing-model`` holds
+1.631 ns. These figures are those of the release 1.2 run, and ``make check-timing-model`` holds
 the models to flat timing within 0.025 ns. ``write_timing_model`` (OpenROAD 26Q2, OpenSTA 3.1.0)
 picks a clock's earliest and latest sink by a latency that includes a hard block's own clock tree
 path from its Liberty, but writes only the arrival at that block's clock pin, so the top's model

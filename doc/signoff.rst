@@ -209,6 +209,13 @@ second ``make signoff NUM_CORES=8`` in a fresh clone of 4fbe3da, with an empty `
 the same databases byte for byte and passed every item, with the record compared (29 and 31
 checks).
 
+For release 1.2, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit 4ceb4ac with an empty ``build/`` and an empty ``HOME``, from start to end without a stop
+(runs/release12.rst, fourth run). It gave ``SIGNOFF PASS`` for ``sched_channel_r12`` (28 checks)
+and ``sched_top_r12`` (29 checks); every own check passed, the clock-slew check had nothing to
+judge, and ``make views`` and the timing-model check passed. Its databases are byte for byte
+those of the working build.
+
 Own checks
 ----------
 

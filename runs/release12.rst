@@ -399,6 +399,70 @@ failed, and is not counted.
      - 4.314 ns
      - 4.290 ns
 
+Fourth run, with the partition's last repair and the top's shift step
+---------------------------------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 4ceb4ac with an
+empty ``build/`` and ``HOME``, the clone unchanged for the whole run. The partition's and the top's
+final databases are byte for byte those of the working build above, and ``make views`` wrote the
+same tables (``integration_tables: 10 tables, 0 differ``). The run started at 12:15 and ended
+with::
+
+   signoff: build-channel PASS (views sched_channel fast > build/sched_channel/views/fast.log)
+   signoff: build-top PASS (gds sched_top > build/sched_top/6_final.gds.log)
+   signoff: signoff-channel PASS (SIGNOFF PASS sched_channel_r12: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record)
+   signoff: signoff-top PASS (SIGNOFF PASS sched_top_r12: 29 passed; not applicable: lock, frozen, rebuilt, faults, record)
+   signoff: check-flat-timing PASS (flat_timing: func all passed, shift all passed)
+   signoff: check-skew-channel PASS (check_skew sched_channel 6_final func: all passed)
+   signoff: check-skew-channel-fast PASS (check_skew sched_channel 6_final func: all passed)
+   signoff: check-skew-top PASS (check_skew sched_top 6_final func: all passed)
+   signoff: check-skew-top-shift PASS (check_skew sched_top 6_final shift: all passed)
+   signoff: check-hold-buffers-channel PASS (check_hold_buffers sched_channel 6_final: all passed)
+   signoff: check-hold-buffers-top PASS (check_hold_buffers sched_top 6_final: all passed)
+   signoff: check-floorplan-channel PASS (check_floorplan sched_channel 6_final: all passed)
+   signoff: check-floorplan-top PASS (check_floorplan sched_top 6_final: all passed)
+   signoff: check-scan-channel PASS (scan_shift sched_channel: 4 passed, 0 failed)
+   signoff: check-scan-top PASS (scan_shift sched_top: 20 passed, 0 failed)
+   signoff: check-clock-slew N/A (check_clock_slew: not applicable)
+   signoff: check-lanes PASS (check_lanes: all passed (8 units))
+   signoff: check-port-resets PASS (check_port_resets: 252 ports, 456 registers, 0 with a live clear or set: PASS)
+   signoff: views PASS (views: 36 views and 9 tables in build/views)
+   signoff: check-timing-model PASS (timing_model: slow 0 failed, typ 0 failed, fast 0 failed)
+   signoff: 19 passed, 0 failed, 1 not applicable
+
+The run took 2 h 57 min (``real 176m53.720s``), with the working build's sign-off and CI beside
+it for part of that time. Both levels give ``SIGNOFF PASS``, and every own check passes, so
+release 1.2 is signed off by this run. ``lock`` is not applicable in a clone without the lock
+folder, and ``record`` in a run that records; ``runs/signoff.csv`` holds this run's figures.
+
+.. list-table:: Figures of the fourth run that moved from the third
+   :header-rows: 1
+
+   * - figure
+     - third run
+     - fourth run
+   * - partition setup, slow, sign-off
+     - -0.014 ns
+     - +0.375 ns
+   * - partition hold, fast, sign-off
+     - +0.027 ns
+     - +0.025 ns
+   * - top setup, slow, sign-off
+     - +0.489 ns
+     - +0.434 ns
+   * - top hold, fast, sign-off
+     - +0.010 ns
+     - +0.067 ns
+   * - flat hold, fast, shift
+     - -0.000 ns
+     - +0.033 ns
+   * - timing model, worst clock-to-output at slow
+     - 25.3 ps off (failed)
+     - 16 ps off
+   * - partition / top standard-cell area
+     - 401,340 / 262,553 um2
+     - 401,452 / 261,252 um2
+
 Release 1.0 from this checkout
 ------------------------------
 

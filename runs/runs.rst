@@ -536,3 +536,14 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 401,452 and 261,252 standard cells
      - release12.rst
+   * - release 1.2, fourth clean make signoff
+     - 4ceb4ac
+     - both
+     - every item; SIGNOFF PASS at both levels, every own check passes
+     - +0.375 (partition), +0.434 (top), +0.131 (flat)
+     - 0
+     - +0.025 (partition), +0.067 (top), +0.033 (flat)
+     - 0
+     - 0
+     - 401,452 and 261,252 standard cells
+     - release12.rst

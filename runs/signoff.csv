@@ -15,18 +15,18 @@ sched_channel,timed_endpoints,16966
 sched_channel,wire_length_um,1.17643e+06
 sched_channel_r12,bench_idle_latency_cycles,9
 sched_channel_r12,bench_rowhit_cas_per_1000,1000
-sched_channel_r12,cell_area_um2,401340
+sched_channel_r12,cell_area_um2,401452
 sched_channel_r12,core_area_um2,1.00055e+06
 sched_channel_r12,die_area_um2,1.01264e+06
 sched_channel_r12,excepted_endpoints,0
 sched_channel_r12,exceptions,4
-sched_channel_r12,hold_slack_ns,0.02669
+sched_channel_r12,hold_slack_ns,0.024685
 sched_channel_r12,period_ns,7.142
-sched_channel_r12,power_mw,34.7116
-sched_channel_r12,setup_slack_ns,-0.014202
+sched_channel_r12,power_mw,34.7176
+sched_channel_r12,setup_slack_ns,0.375386
 sched_channel_r12,synth_cells,20296
 sched_channel_r12,timed_endpoints,17028
-sched_channel_r12,wire_length_um,1.20338e+06
+sched_channel_r12,wire_length_um,1.2041e+06
 sched_top,bench_idle_latency_cycles,9
 sched_top,bench_rowhit_cas_per_1000,1000
 sched_top,cell_area_um2,208827
@@ -59,16 +59,16 @@ sched_top_eco,timed_endpoints,12648
 sched_top_eco,wire_length_um,1.55251e+06
 sched_top_r12,bench_idle_latency_cycles,9
 sched_top_r12,bench_rowhit_cas_per_1000,1000
-sched_top_r12,cell_area_um2,262553
+sched_top_r12,cell_area_um2,261252
 sched_top_r12,core_area_um2,5.13005e+06
 sched_top_r12,die_area_um2,5.16323e+06
 sched_top_r12,excepted_endpoints,514
 sched_top_r12,exceptions,10
-sched_top_r12,hold_slack_ns,0.00986
+sched_top_r12,hold_slack_ns,0.067426
 sched_top_r12,max_delays_ns,7
 sched_top_r12,period_ns,7.142
-sched_top_r12,power_mw,156.881
-sched_top_r12,setup_slack_ns,0.489341
+sched_top_r12,power_mw,156.849
+sched_top_r12,setup_slack_ns,0.433862
 sched_top_r12,synth_cells,8380
 sched_top_r12,timed_endpoints,11628
-sched_top_r12,wire_length_um,1.29901e+06
+sched_top_r12,wire_length_um,1.29628e+06

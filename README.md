@@ -22,16 +22,17 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-**Release 1.2 is not signed off.** The third `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
-in a fresh clone (commit ffa710f, runs/release12.rst) missed setup in the partition by 0.014 ns at
-slow, and flat timing missed one shift hold path by less than 0.5 ps. The partition now takes a
-last repair on its routed layout, timed on the extraction scaled to each corner as sign-off's is,
-and the top's last repair takes shift-mode hold first. On the working build of commit 4ceb4ac
-(runs/release12.rst), laid out with those changes, sign-off fails only `record` in the partition
-(29 passed), which compares with the third run's figures, and only `levels` at the top (30
-passed), which follows the partition's verdict; every own check passes, and `make views` and the
-timing model check pass. No fresh-clone `make signoff` of that commit has ended, so the design is
-not signed off by it.
+**Release 1.2 is signed off.** One `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a fresh
+clone of commit 4ceb4ac with an empty `build/` and `HOME` (runs/release12.rst, fourth run) built
+both levels and gave `SIGNOFF PASS sched_channel_r12` (28 checks passed) and `SIGNOFF PASS
+sched_top_r12` (29 passed), and every own check passed, the flat timing, skew, timing model and
+port reset checks included; `make views` wrote 36 views and 9 tables. The checks not applicable
+are `lock` (the clone has no lock folder), `record` (the run recorded), `frozen`, `rebuilt`,
+`faults` and, in the partition, `levels`. Its databases are byte for byte those of the working
+build. The third run, at commit ffa710f, had missed setup in the partition by 0.014 ns and one
+flat shift hold path by less than 0.5 ps; the partition now takes a last repair on its routed
+layout, timed on the extraction scaled to each corner as sign-off's is, and the top's last repair
+takes shift-mode hold first.
 
 Release 1.2 mends five faults of release 1.1 found at its ports and lays both levels out anew, so
 that the top's own sign-off stands in place of the release 1.1 ECO's and its `[frozen]` table.
@@ -112,9 +113,9 @@ reset and leaves unjudged the six `sched_clk` edges after the pin falls.
 
 ## Targets and results
 
-Figures are from the working build of commit 4ceb4ac (runs/release12.rst): sign-off of
-`sched_channel_r12` and `sched_top_r12` and the own checks on the same databases. The last column
-names the check.
+Figures are from the fourth fresh-clone run of runs/release12.rst (commit 4ceb4ac): sign-off of
+`sched_channel_r12` and `sched_top_r12` and the own checks in that run. The last column names the
+check.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -139,8 +140,6 @@ names the check.
 
 ## Open items
 
-- No fresh-clone `make signoff` of commit 4ceb4ac has ended, so release 1.2 is not signed off;
-  the figures above are the working build's.
 - `make proofs-r12`: `shadow_reset_retire` is undecided on release 1.2 (its induction fails), so
   partition mutant 17 is not shown equivalent for release 1.2, and `proofs-r12` is not in CI.
   Top mutant 96's three proofs pass.
