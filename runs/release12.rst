@@ -441,27 +441,35 @@ folder, and ``record`` in a run that records; ``runs/signoff.csv`` holds this ru
    * - figure
      - third run
      - fourth run
+     - cause
    * - partition setup, slow, sign-off
      - -0.014 ns
      - +0.375 ns
+     - the partition's last repair, timed on the extraction scaled to each corner (5 cells)
    * - partition hold, fast, sign-off
      - +0.027 ns
      - +0.025 ns
+     - the same, and the nets that it routed again
    * - top setup, slow, sign-off
      - +0.489 ns
      - +0.434 ns
+     - the top laid out again on the new partition views; not traced
    * - top hold, fast, sign-off
      - +0.010 ns
      - +0.067 ns
+     - the shift step with the routed-layout margin, and views without the driving cell
    * - flat hold, fast, shift
      - -0.000 ns
      - +0.033 ns
+     - the same
    * - timing model, worst clock-to-output at slow
      - 25.3 ps off (failed)
      - 16 ps off
+     - the top laid out again; not traced further
    * - partition / top standard-cell area
      - 401,340 / 262,553 um2
      - 401,452 / 261,252 um2
+     - the partition's repair and its diodes; the top's new layout
 
 Release 1.0 from this checkout
 ------------------------------

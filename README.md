@@ -32,7 +32,8 @@ are `lock` (the clone has no lock folder), `record` (the run recorded), `frozen`
 build. The third run, at commit ffa710f, had missed setup in the partition by 0.014 ns and one
 flat shift hold path by less than 0.5 ps; the partition now takes a last repair on its routed
 layout, timed on the extraction scaled to each corner as sign-off's is, and the top's last repair
-takes shift-mode hold first.
+takes shift-mode hold first. The figures that moved from the third run, with their causes, are
+in runs/release12.rst (fourth run).
 
 Release 1.2 mends five faults of release 1.1 found at its ports and lays both levels out anew, so
 that the top's own sign-off stands in place of the release 1.1 ECO's and its `[frozen]` table.
