@@ -214,7 +214,8 @@ commit 4ceb4ac with an empty ``build/`` and an empty ``HOME``, from start to end
 (runs/release12.rst, fourth run). It gave ``SIGNOFF PASS`` for ``sched_channel_r12`` (28 checks)
 and ``sched_top_r12`` (29 checks); every own check passed, the clock-slew check had nothing to
 judge, and ``make views`` and the timing-model check passed. Its databases are byte for byte
-those of the working build.
+those of the working build. ``make signoff-channel signoff-top SIGNOFF_FLAGS=--release`` then
+passed both levels in the same clone, with the record compared (29 and 30 checks).
 
 Own checks
 ----------

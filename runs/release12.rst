@@ -434,6 +434,11 @@ The run took 2 h 57 min (``real 176m53.720s``), with the working build's sign-of
 it for part of that time. Both levels give ``SIGNOFF PASS``, and every own check passes, so
 release 1.2 is signed off by this run. ``lock`` is not applicable in a clone without the lock
 folder, and ``record`` in a run that records; ``runs/signoff.csv`` holds this run's figures.
+``make signoff-channel signoff-top NUM_CORES=8 SIGNOFF_FLAGS=--release`` then applied the release
+bars in the same clone, on the same databases, with the record compared (19 min 38 s)::
+
+   SIGNOFF PASS sched_channel_r12: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS sched_top_r12: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 .. list-table:: Figures of the fourth run that moved from the third
    :header-rows: 1
