@@ -10,10 +10,21 @@ export NUM_CORES
 FLOW_CORES ?= 4
 FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 
+# The release that make signoff builds and judges: 1.3, the delivered design, or 1.2, which stays
+# buildable from this checkout (make signoff RELEASE=1.2).
+RELEASE ?= 1.3
+ifeq ($(filter 1.2 1.3,$(RELEASE)),)
+$(error RELEASE is 1.2 or 1.3, not $(RELEASE))
+endif
+R := $(subst .,,$(RELEASE))
+RELEASE_DIR = $(RELEASE$(R))
+RELEASE_FLOW = $(RELEASE$(R)_FLOW)
+
 # The released RTL and bench are held by the lock, so CI runs the bench and mutants of the
-# delivered design, release 1.2, and its flow (doc/signoff.rst). The flow parts share one build,
-# so they run in order as one group, beside the others.
-CI_PARTS = bench-r12 bench-channel-r12 mutants-r12 inject-precharge inject-precharge-before copy-status copy-status-before \
+# delivered design, release 1.3, and its flow (doc/signoff.rst). The tests of release 1.2's
+# repairs run on release 1.2, which release 1.3 changes only in the AHB slave's read data. The
+# flow parts share one build, so they run in order as one group, beside the others.
+CI_PARTS = bench-r13 bench-channel-r13 mutants-r13 ctrl-reset ctrl-reset-before inject-precharge inject-precharge-before copy-status copy-status-before \
   reset-edge reset-edge-before reset-ready reset-ready-before reset-ready-bad recovery-walk recovery-walk-before frozen-r12 upset-r12 upset-eco proofs fourstate fourstate-r12 \
   fourstate-r12-bad-lanes fourstate-bad fourstate-bad-refresh
 CI_FLOW_PARTS = place-channel early-channel early-top check-floorplan scan-check
@@ -32,7 +43,7 @@ ci-flow:
 ci:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/*.status
-	$(MAKE) --no-print-directory eco-rtl release12-rtl release12-tb release12-root
+	$(MAKE) --no-print-directory eco-rtl release12-rtl release12-tb release12-root release13-rtl release13-tb release13-root
 	@printf "%s\n" ci-flow $(CI_PARTS) | xargs -P $(CI_JOBS) -I PART sh -c \
 	  'if [ PART = ci-flow ]; then $(MAKE) --no-print-directory ci-flow; else \
 	   $(MAKE) --no-print-directory PART > $(CI_LOGS)/PART.log 2>&1; echo $$? > $(CI_LOGS)/PART.status; fi'
@@ -50,10 +61,12 @@ include tests/upset/upset.mk
 include tests/proofs/proofs.mk
 include eco/eco.mk
 include eco/release12.mk
+include eco/release13.mk
 include tests/inject_precharge/inject_precharge.mk
 include tests/copy_status/copy_status.mk
 include tests/reset_edge/reset_edge.mk
 include tests/reset_ready/reset_ready.mk
+include tests/ctrl_reset/ctrl_reset.mk
 include tests/recovery_walk/recovery_walk.mk
 include tests/frozen/frozen.mk
 include tests/upset_eco/upset_eco.mk
@@ -75,29 +88,29 @@ mutants-channel:
 vectors:
 	python3 model/sched_ref.py
 
-# flow through global placement, on the delivered RTL
-place-channel: release12-root
-	$(RELEASE12_FLOW) LEVEL=sched_channel place
+# flow through global placement, on the RTL of RELEASE
+place-channel: release$(R)-root
+	$(RELEASE_FLOW) LEVEL=sched_channel place
 
 place-top: place-channel
-	$(RELEASE12_FLOW) LEVEL=sched_channel views
-	$(RELEASE12_FLOW) LEVEL=sched_top place
+	$(RELEASE_FLOW) LEVEL=sched_channel views
+	$(RELEASE_FLOW) LEVEL=sched_top place
 
 check-floorplan: place-channel
-	$(RELEASE12_FLOW) LEVEL=sched_channel check-floorplan
+	$(RELEASE_FLOW) LEVEL=sched_channel check-floorplan
 
 scan-check: place-channel
-	$(RELEASE12_FLOW) LEVEL=sched_channel scan-check
+	$(RELEASE_FLOW) LEVEL=sched_channel scan-check
 
 # constraints of each level before routing; the top is judged on its netlist
 early-channel: place-channel
-	$(SIGNOFF) run signoff/sched_channel_r12.toml -j $(NUM_CORES) --early $(RELEASE12)/sched_channel/2_place.odb \
-	  --out $(SIGNOFF_OUT)/early-sched_channel_r12
+	$(SIGNOFF) run signoff/sched_channel_r$(R).toml -j $(NUM_CORES) --early $(RELEASE_DIR)/sched_channel/2_place.odb \
+	  --out $(SIGNOFF_OUT)/early-sched_channel_r$(R)
 
 early-top: place-channel
-	$(RELEASE12_FLOW) LEVEL=sched_channel views
-	$(RELEASE12_FLOW) LEVEL=sched_top synth
-	$(SIGNOFF) run signoff/sched_top_r12.toml -j $(NUM_CORES) --early $(RELEASE12)/sched_top/synth.v --out $(SIGNOFF_OUT)/early-sched_top_r12
+	$(RELEASE_FLOW) LEVEL=sched_channel views
+	$(RELEASE_FLOW) LEVEL=sched_top synth
+	$(SIGNOFF) run signoff/sched_top_r$(R).toml -j $(NUM_CORES) --early $(RELEASE_DIR)/sched_top/synth.v --out $(SIGNOFF_OUT)/early-sched_top_r$(R)
 
 # protocol and pipeline models (rumur), outside CI
 model:
@@ -112,8 +125,8 @@ OPENROAD ?= openroad
 STA ?= sta
 PYTHON ?= python3
 CHECKS_OUT ?= build/checks
-CHANNEL_DIR ?= build/release12/sched_channel
-TOP_DIR ?= build/release12/sched_top
+CHANNEL_DIR ?= $(RELEASE_DIR)/sched_channel
+TOP_DIR ?= $(RELEASE_DIR)/sched_top
 BLOCK_ROOT ?= $(patsubst %/,%,$(dir $(CHANNEL_DIR)))
 CHANNEL_STAGE ?= 6_final
 TOP_STAGE ?= 6_final
@@ -161,10 +174,10 @@ own-checks:
 own-checks-bad:
 	$(call run_items,own-checks-bad,$(BAD_ITEMS))
 
-# each level of release 1.2 to GDS, the partition's views from its routed database
+# each level of RELEASE to GDS, the partition's views from its routed database
 build-channel build-top: build-%:
 	@mkdir -p $(CHECKS_OUT)
-	$(MAKE) --no-print-directory release12-$* > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; tail -n 20 $(CHECKS_OUT)/$@.log; exit $$status
+	$(MAKE) --no-print-directory release$(R)-$* > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; tail -n 20 $(CHECKS_OUT)/$@.log; exit $$status
 
 # each level of release 1.0
 build-released-channel:
@@ -186,11 +199,11 @@ $(SIGNOFF_ITEMS) signoff-released-channel signoff-released-top: signoff-%:
 	  > $(CHECKS_OUT)/$@.log 2>&1; tail -n 1 $(CHECKS_OUT)/$@.log
 	@grep -q "^SIGNOFF PASS" $(CHECKS_OUT)/$@.log
 
-# release 1.2's levels are judged with its bench copy
-$(SIGNOFF_ITEMS): release12-tb
+# release 1.2's and 1.3's levels are judged with their bench copies
+$(SIGNOFF_ITEMS): release$(R)-tb
 
-SIGNOFF_NAME_channel = sched_channel_r12
-SIGNOFF_NAME_top = sched_top_r12
+SIGNOFF_NAME_channel = sched_channel_r$(R)
+SIGNOFF_NAME_top = sched_top_r$(R)
 SIGNOFF_NAME_released-channel = sched_channel
 SIGNOFF_NAME_released-top = sched_top
 
