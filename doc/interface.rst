@@ -543,7 +543,8 @@ configuration handshake, a few cycles after the write (see Configuration).
      - any command
    * - ``t_mrd``
      - injected command other than REF
-     - any command, except a recovery's PRE all, which waits ``t_mrd`` only after an MRS or EMRS
+     - any command, except a recovery's PRE all and REF, which wait ``t_mrd`` only after an MRS or
+       EMRS
    * - ``t_refi``
      - REF
      - next REF falls due
@@ -551,8 +552,9 @@ configuration handshake, a few cycles after the write (see Configuration).
      - READ, WRITE
      - earliest ``phyupd_ack`` (read or write data idle at the DFI)
 
-The recovery's PRE all waits ``t_mrd`` only after an MRS or EMRS, and no ``t_rpa`` after a PRE
-all, which DDR2 takes as a new start of the precharge period. Both column commands of a request
+The recovery's PRE all and REF wait ``t_mrd`` only after an MRS or EMRS, since DDR2 sets tMRD only
+after a mode register set, and the PRE all waits no ``t_rpa`` after a PRE all, which DDR2 takes as
+a new start of the precharge period. Both column commands of a request
 count for every rule that names READ or WRITE. A REF and an
 injected command also wait ``t_rp`` after a PRE of any bank and ``t_rc`` after an ACT of any
 bank, except the recovery's REF, which follows its PRE all by ``t_rpa`` alone (see Lockstep
@@ -598,9 +600,10 @@ The scheduler does not look at ``CTRL.cke`` when it picks, so ``CTRL.enable`` an
 channel has no column command pending, all open banks are closed by a PRE all, and ``t_rpa`` has
 passed. It is then issued as written and followed by no command for ``t_rfc`` after a REF, for
 ``t_rpa`` or ``t_mrd``, whichever is longer, after a PRE all, and for ``t_mrd`` after any other
-command. An injected PRE or PRE all starts ``t_rp`` of each bank that it precharges, as the
-scheduler's own does. All banks are taken as closed afterwards, so ACT, READ and WRITE must
-not be injected. An injected REF does not restart the refresh interval.
+command, except a recovery's PRE all and REF (see Timing fields). An injected PRE or PRE all
+starts ``t_rp`` of each bank that it precharges, as the scheduler's own does. All banks are taken
+as closed afterwards, so ACT, READ and WRITE must not be injected. An injected REF does not
+restart the refresh interval.
 
 Refresh
 ~~~~~~~

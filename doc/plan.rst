@@ -237,7 +237,8 @@ the rule above, the DRAM's tREFI can be exceeded in the intervals around each re
 
 An injected command is taken from ``INJECT`` and follows the same path as a refresh: PRE all if a
 bank is open, ``t_rpa``, the command as written, then ``t_rfc`` after a REF, ``t_rpa`` or ``t_mrd``,
-whichever is longer, after a PRE all, and ``t_mrd`` after any other command. An injected PRE or
+whichever is longer, after a PRE all, and ``t_mrd`` after any other command, except a recovery's
+PRE all and REF (Pulsatilla-SCHED interface specification, Timing fields). An injected PRE or
 PRE all starts the ``t_rp`` timers of the banks that it precharges, like the scheduler's own. The banks are closed afterwards. A new injection that arrives before the pending
 one has been issued replaces it, and a due refresh goes ahead of a pending injection.
 
