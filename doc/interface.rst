@@ -133,7 +133,8 @@ like any other and is carried by the copy after the reset, but a write to ``INJE
 ``FAULT_INJECT`` or ``FAULT_STATUS`` has no effect, and neither has a write to ``CTRL.enable`` or
 ``CTRL.refresh_en``. These two bits are held at 0 from the assertion of ``fab_rst_n``, or from the
 second ``fab_clk`` edge after ``sched_rst_n`` falls, until the slave takes transfers again, so
-neither can be set while a reset is held.
+neither can be set while a reset is held, and a read of ``CTRL`` taken at that second edge returns
+them as 0.
 
 .. list-table::
    :header-rows: 1

@@ -449,7 +449,10 @@ design review, case 5).
 ``CTRL.enable`` and ``CTRL.refresh_en`` in ``ahb_regs`` have their own asynchronous reset from the
 ``fab_clk`` reset of both pins, the one that also resets the FIFOs' write sides and the
 ``fab_clk`` half of ``config_sync``. A ``sched_clk`` reset therefore clears them while leaving the
-other registers, and the copy that follows the reset carries them as 0. The router then takes no
+other registers, and the copy that follows the reset carries them as 0. The last read that the
+reset lets through has its address phase at the edge that clears them, and returns them as 0:
+bits 1:0 of a ``CTRL`` read leave the read data register through an AND with the same reset, a
+path that static timing times like the AR and AW ready gates. The router then takes no
 request and no REF leaves a channel until software sets them again, which it does once it has
 closed through ``INJECT`` the rows that the DRAM still holds open, since the scheduler takes every
 bank as closed after the reset. A ``fab_clk`` reset alone clears them with the other registers, but
@@ -1446,3 +1449,25 @@ found from the ports through the combinational cells up to the registers. After 
 last repair stage repairs on the routed layout's own extraction and routes again only the nets
 that it touches and those at the die's or a partition's edge. The partition grows by
 about 620 cells at synthesis, from the parity and the pointer alignment, within its outline.
+
+Release 1.3
+-----------
+
+Release 1.3 is the release 1.2 RTL with one repair in ``ahb_regs``, laid out anew at both levels.
+The ports, pins, outline, register map, floorplan and flow are those of release 1.2, and the
+partition's RTL is release 1.2's. The RTL is the 1.2 RTL with the patch of release 1.3 applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - unit
+     - release 1.2
+     - release 1.3
+   * - ``ahb_regs``
+     - the read whose address phase is sampled at the second ``fab_clk`` edge after
+       ``sched_rst_n`` falls returns ``CTRL.enable`` and ``CTRL.refresh_en`` as they were before
+       that edge, or as written when a ``CTRL`` write's data phase ends there, although the edge
+       clears them
+     - a flop marks a ``CTRL`` read, and bits 1:0 of its read data pass an AND with the
+       ``fab_clk`` side's reset of both pins, so that read returns them as 0 (Resets)

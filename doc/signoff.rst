@@ -3,8 +3,10 @@ Sign-off
 
 Pulsatilla-SCHED is signed off when one rebuild of both levels from a clean checkout gives
 ``SIGNOFF PASS`` from ``signoff run`` for the delivered partition and top, and every own check
-below passes on the same databases. Release 1.2 is laid out anew at both levels from its patched
-RTL and is signed off as ``sched_channel_r12`` and ``sched_top_r12``. The ``signoff`` command judges
+below passes on the same databases. Release 1.3, the delivered design, is laid out anew at both
+levels from its patched RTL and is signed off as ``sched_channel_r13`` and ``sched_top_r13``;
+``make signoff RELEASE=1.2`` builds and judges release 1.2 as ``sched_channel_r12`` and
+``sched_top_r12`` in ``build/release12``. The ``signoff`` command judges
 the testbench on RTL and netlists, equivalence, crossings, timing of each level by itself, slew,
 capacitance and fanout, placement, routing, the power grid, IR drop, DRC and LVS. The own checks
 cover what it leaves out: timing across the hierarchy, the skew schedule and the insertion delay,
@@ -27,19 +29,19 @@ the last line of its log, and a count. The exit status is nonzero unless every i
      - runs
      - passes when
    * - ``build-channel``
-     - ``make release12-channel``: the patched RTL and bench copies in ``build/release12``, then
+     - ``make release13-channel``: the patched RTL and bench copies in ``build/release13``, then
        the flow for ``sched_channel`` from synthesis to GDS and its views from the routed database
      - every step ends without error
    * - ``build-top``
-     - ``make release12-top``: the flow for ``sched_top`` from synthesis to GDS on those views
+     - ``make release13-top``: the flow for ``sched_top`` from synthesis to GDS on those views
      - every step ends without error
    * - ``signoff-channel``, ``signoff-top``
-     - ``signoff run`` of ``signoff/sched_channel_r12.toml`` and of ``signoff/sched_top_r12.toml``,
+     - ``signoff run`` of ``signoff/sched_channel_r13.toml`` and of ``signoff/sched_top_r13.toml``,
        with ``--out build/signoff/NAME``
      - the verdict is ``SIGNOFF PASS`` (``SIGNOFF OPEN`` fails here, since the level is not
        signed off)
    * - ``check-*``
-     - the own checks, as in the next table, on the release 1.2 databases
+     - the own checks, as in the next table, on the release 1.3 databases
      - the check exits with 0
    * - ``views``
      - the hand-off views and tables of both levels into ``build/views`` (Integration notes)
@@ -55,14 +57,15 @@ the last line of its log, and a count. The exit status is nonzero unless every i
 outside ``make signoff``. The release 1.1 ECO (``eco/layout.mk``, ``flow/sched_top_eco``,
 ``scripts/eco_*.py``, ``signoff/sched_top_eco*.toml``) runs at commit 4fbe3da and is not part of
 the build. The variables ``CHANNEL_DIR``, ``TOP_DIR``, ``CHANNEL_STAGE`` and ``TOP_STAGE``
-(default ``build/release12/sched_channel``, ``build/release12/sched_top`` and ``6_final``) point
+(default ``build/release13/sched_channel``, ``build/release13/sched_top`` and ``6_final``) point
 the checks at other databases, ``CHECKS_OUT`` moves the logs, and ``NUM_CORES`` sets the threads
 of each tool. A level whose database is missing fails its checks.
 
-Release 1.2 runs the release 1.0 testbench with four patches in ``eco/release12/bench``, applied to
-a copy in ``build/release12/tb``. The testbench gains a ``flip_recovery`` run, the twelfth, which
-recovers channel 2 from two ID flips and channel 1 from bank flips and a row flip in traffic, each
-without a freeze, and then serves requests on the banks concerned. The channel monitor leaves
+Releases 1.2 and 1.3 run the release 1.0 testbench with four patches in ``eco/release12/bench``,
+applied to a copy in ``build/release12/tb`` and ``build/release13/tb``. The testbench gains a
+``flip_recovery`` run, the twelfth, which recovers channel 2 from two ID flips and channel 1 from
+bank flips and a row flip in traffic, each without a freeze, and then serves requests on the
+banks concerned. The channel monitor leaves
 unjudged the six ``sched_clk`` edges after ``sched_rst_n`` falls, since the reset takes effect 3
 to 5 edges after the pin, the output registers one edge later, and the ports carry whole commands
 until then (interface specification, Resets); the release 1.0 monitor fails a command or notice at
@@ -79,14 +82,17 @@ of the run kept. It runs in CI and not in the sign-off, whose mutants check buil
 netlist without the names that the forces need. ``tb/`` itself is unchanged and still judges
 release 1.0.
 
-CI (``make ci``) runs ``bench-r12``, ``bench-channel-r12``, ``mutants-r12``, ``reset-ready``
-with ``reset-ready-before`` (release 1.2 before its last patch) and ``reset-ready-bad``, the four
-repair tests and their runs on the release 1.1 RTL (``inject-precharge``, ``copy-status``,
-``reset-edge``, ``recovery-walk`` and each with ``-before``, which passes only when its bench
-fails there with the expected lines), ``frozen-r12``, ``upset-r12``, ``upset-eco``, ``proofs``, ``fourstate``,
-``fourstate-r12``, ``fourstate-r12-bad-lanes``, ``fourstate-bad``, ``fourstate-bad-refresh``,
+CI (``make ci``) runs ``bench-r13``, ``bench-channel-r13``, ``mutants-r13``, ``ctrl-reset`` on
+release 1.3 with ``ctrl-reset-before``, which passes only when the same bench fails on release 1.2
+with its 12 expected lines, and, on release 1.2, whose RTL differs from release 1.3's only in the
+AHB slave's read data, ``reset-ready`` with ``reset-ready-before`` (release 1.2 before its last
+patch) and ``reset-ready-bad``, the four repair tests and their runs on the release 1.1 RTL
+(``inject-precharge``, ``copy-status``, ``reset-edge``, ``recovery-walk`` and each with
+``-before``, which passes only when its bench fails there with the expected lines),
+``frozen-r12`` and ``upset-r12``. It also runs ``upset-eco``, ``proofs``, ``fourstate``,
+``fourstate-r12``, ``fourstate-r12-bad-lanes``, ``fourstate-bad``, ``fourstate-bad-refresh``, and
 ``place-channel``, ``early-channel``, ``early-top``, ``check-floorplan`` and ``scan-check``, the
-flow targets on release 1.2.
+flow targets on release 1.3.
 
 ``make fourstate-r12`` judges the outputs three ``sched_clk`` edges later than the other
 four-state runs (``--sched-reset-edges 3``), since the ``sched_clk`` side takes the reset after the

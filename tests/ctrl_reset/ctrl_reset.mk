@@ -9,11 +9,13 @@ CTRL_RESET_BENCH = tests/ctrl_reset/ctrl_reset_tb.sv
 
 # Lines that the run on release 1.2 must show, separated by semicolons: each read of CTRL at E2
 # returns enable and refresh_en as they were before E2, from the write data in case 0 and case
-# 2 and from the register in case 1, at each of the four offsets.
+# 2 and from the register in case 1, and the read of FAULT_STATUS at E2 returns the copy flag at
+# 1, at each of the four offsets.
 CTRL_RESET_BEFORE_LINES = ^BENCH FAIL case 0, .*: the read of CTRL at E2 returned 0x0000000f, expected 0x0000000c$$;\
 ^BENCH FAIL case 1, .*: the read of CTRL at E2 returned 0x00000007, expected 0x00000004$$;\
 ^BENCH FAIL case 2, .*: the read of CTRL at E2 returned 0x0000000b, expected 0x00000008$$;\
-^BENCH FAIL 12 errors$$
+^BENCH FAIL case 6, .*: the read of FAULT_STATUS at E2 returned 0x00001000, expected 0x00000000$$;\
+^BENCH FAIL 16 errors$$
 CTRL_RESET_BEFORE_EXPECT = $(subst ; ,;,$(CTRL_RESET_BEFORE_LINES))
 
 .PHONY: ctrl-reset ctrl-reset-before
@@ -45,7 +47,7 @@ ctrl-reset-before: release12-rtl
 	@log=$(CTRL_RESET_DIR)/release12/run.log; grep -E "^note: [0-9]+ trials" $$log; \
 	  last=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); echo "$@: $${last:-no verdict}"; \
 	  missing=0; patterns='$(CTRL_RESET_BEFORE_EXPECT)'; IFS=';'; for pattern in $$patterns; do \
-	    count=$$(grep -cE "$$pattern" $$log); [ "$$pattern" = '^BENCH FAIL 12 errors$$' ] || [ $$count -eq 4 ] || \
+	    count=$$(grep -cE "$$pattern" $$log); [ "$$pattern" = '^BENCH FAIL 16 errors$$' ] || [ $$count -eq 4 ] || \
 	      { echo "$@: $$count lines match '$$pattern', not 4"; missing=1; }; \
 	    [ $$count -gt 0 ] || { echo "$@: no line matches '$$pattern'"; missing=1; }; \
 	  done; unset IFS; \

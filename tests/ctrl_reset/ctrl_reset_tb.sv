@@ -1,13 +1,5 @@
 `timescale 1ns / 1ps
 
-// Register reads in the window of a sched_clk reset (interface specification, AHB-Lite register
-// port and Registers). sched_rst_n alone falls between fab_clk edges E0 and E1. The address
-// phases at E1 and E2 are still taken, those from E3 on are ignored, and CTRL.enable and
-// CTRL.refresh_en are held at 0 from E2. A read returns the value of every write before it,
-// also of a write in the transfer just before, so the read at E2 returns CTRL as it is from E2:
-// enable and refresh_en 0, and cke and odt_en as written. Other registers keep their values
-// through the reset and are read as written. After the release and the documented wait, CTRL
-// holds cke and odt_en of the last write and 0 in enable and refresh_en.
 module ctrl_reset_tb;
 
   localparam real SchedPeriod = 7.142;
@@ -28,7 +20,8 @@ module ctrl_reset_tb;
   localparam logic [11:0] RegRefresh     = 12'h00C;
   localparam logic [11:0] RegFaultStatus = 12'h01C;
 
-  // TIMING1's reset value, whose bit 1 is set
+  // TIMING1's reset value, whose bit 1 is set; the values written to TIMING0 and REFRESH set
+  // bits 1:0 and 12 too, so a read in the window shows a bit cleared in the wrong register
   localparam logic [31:0] Timing1Reset = {6'd2, 8'd20, 4'd4, 4'd3, 5'd5, 5'd6};
 
   // transfer kinds
@@ -191,15 +184,18 @@ module ctrl_reset_tb;
   // register values before the reset of a trial
   logic [31:0] timing0_value = 32'h0;
 
-  // One trial: the registers set up, a transfer pattern around the pin's fall after E0, the
-  // release, the wait, and reads of what the reset kept.
+  // sched_rst_n alone falls between edges E0 and E1. The address phases at E1 and E2 are still
+  // taken, and at E2 the fab_clk side takes the reset, which clears CTRL.enable and
+  // CTRL.refresh_en and starts a new copy, so the read at E2 returns them and FAULT_STATUS[12]
+  // as 0. Other registers keep their values through the reset.
   //   case 0: CTRL 0x4; E1 write CTRL 0xf; E2 read CTRL (0xc); E3 read CTRL (ignored, 0)
   //   case 1: CTRL 0x7; E1 read CTRL (0x7, not yet cleared); E2 read CTRL (0x4)
   //   case 2: CTRL 0x4; E0 write CTRL 0xb; E1 read CTRL (0xb); E2 read CTRL (0x8)
   //   case 3: CTRL 0x7; E1 write TIMING0; E2 read TIMING0 (as written)
-  //   case 4: CTRL 0x7; E1 write REFRESH 0x0403; E2 read REFRESH (0x0403)
+  //   case 4: CTRL 0x7; E1 write REFRESH 0x1403; E2 read REFRESH (0x1403)
   //   case 5: CTRL 0x7; E2 read TIMING1 (its reset value, bit 1 set)
-  localparam int Cases = 6;
+  //   case 6: CTRL 0x7; E1 read FAULT_STATUS (0x1000, copied); E2 read FAULT_STATUS (0)
+  localparam int Cases = 7;
 
   task automatic trial(int which, int offset);
     string       situation;
@@ -213,7 +209,7 @@ module ctrl_reset_tb;
     ctrl_before = (which == 0 || which == 2) ? 32'h4 : 32'h7;
     write_register(RegCtrl, ctrl_before);
     write_register(RegTiming1, Timing1Reset);
-    timing0_value = 32'h1234_5673 + 32'h0101_0100 * trials;
+    timing0_value = (32'h1234_4670 + 32'h0101_0100 * trials) | 32'h0000_1003;
     wait_copied(situation);
 
     // E0 to E3 are the edges of slots 0 to 3
@@ -238,11 +234,15 @@ module ctrl_reset_tb;
         kind[2] = Read;  address[2] = RegTiming0;
       end
       4: begin
-        kind[1] = Write; address[1] = RegRefresh; data[1] = 32'h0403;
+        kind[1] = Write; address[1] = RegRefresh; data[1] = 32'h1403;
         kind[2] = Read;  address[2] = RegRefresh;
       end
-      default: begin
+      5: begin
         kind[2] = Read;  address[2] = RegTiming1;
+      end
+      default: begin
+        kind[1] = Read;  address[1] = RegFaultStatus;
+        kind[2] = Read;  address[2] = RegFaultStatus;
       end
     endcase
     fall_edge = 0;
@@ -270,11 +270,16 @@ module ctrl_reset_tb;
         ctrl_after = 32'h4;
       end
       4: begin
-        expect_read(situation, "the read of REFRESH at E2", read_data[2], 32'h0403);
+        expect_read(situation, "the read of REFRESH at E2", read_data[2], 32'h1403);
+        ctrl_after = 32'h4;
+      end
+      5: begin
+        expect_read(situation, "the read of TIMING1 at E2", read_data[2], Timing1Reset);
         ctrl_after = 32'h4;
       end
       default: begin
-        expect_read(situation, "the read of TIMING1 at E2", read_data[2], Timing1Reset);
+        expect_read(situation, "the read of FAULT_STATUS at E1", read_data[1], 32'h1000);
+        expect_read(situation, "the read of FAULT_STATUS at E2", read_data[2], 32'h0);
         ctrl_after = 32'h4;
       end
     endcase
@@ -292,7 +297,7 @@ module ctrl_reset_tb;
     end
     if (which == 4) begin
       read_register(RegRefresh, value);
-      expect_read(situation, "the read of REFRESH after the release", value, 32'h0403);
+      expect_read(situation, "the read of REFRESH after the release", value, 32'h1403);
       write_register(RegRefresh, 32'd1092);
     end
   endtask
