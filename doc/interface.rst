@@ -16,7 +16,10 @@ registers count cycles. Every output port is driven by a register, except the co
 (``ahb_hreadyout``, ``ahb_hresp`` and the phase 1 command signals of the DFI ports) and
 ``scan_out``, which scan insertion connects to the last flop of each chain. In release 1.1 this no
 longer holds for the other DFI outputs and the issue notices: each of these ports is the bitwise
-majority of three registers (see Retiming and configuration faults). Inputs are sampled on
+majority of three registers (see Retiming and configuration faults). From release 1.2
+``axi_arready`` and ``axi_awready``, and from release 1.3 bits 1:0 and 12 of ``ahb_hrdata``, leave
+their registers through an AND with the ``fab_clk`` side's reset, which falls at a ``fab_clk``
+edge (see AHB-Lite register port). Inputs are sampled on
 the rising edge of their domain's clock. Resets are active low and may change at any time at the
 pins. ``fab_rst_n`` acts at once inside the block and is released at a ``fab_clk`` edge.
 ``sched_rst_n`` is sampled on ``fab_clk`` and then on ``sched_clk``, so each domain enters and
@@ -134,7 +137,7 @@ like any other and is carried by the copy after the reset, but a write to ``INJE
 ``CTRL.refresh_en``. These two bits are held at 0 from the assertion of ``fab_rst_n``, or from the
 second ``fab_clk`` edge after ``sched_rst_n`` falls, until the slave takes transfers again, so
 neither can be set while a reset is held, and a read of ``CTRL`` taken at that second edge returns
-them as 0.
+them as 0. A read of ``FAULT_STATUS`` taken there returns bit 12 as 0 (see Configuration).
 
 .. list-table::
    :header-rows: 1
@@ -855,7 +858,8 @@ Every register write, and each reset of either domain, starts a copy of all regi
 the ``sched_clk`` domain by a request and acknowledge handshake. ``FAULT_STATUS[12]`` reads 0 in
 every transfer after a register write until the copy that carries the write has been taken. It
 reads 1 from the address phase sampled at the fifth ``fab_clk`` edge after the ``sched_clk`` edge
-that takes that copy (the sixth when those edges nearly coincide) until the next write or reset.
+that takes that copy (the sixth when those edges nearly coincide) until the next write, or up to
+the edge at which the ``fab_clk`` side takes a reset (see Resets).
 Register writes that come while a copy runs are
 carried by the next copy. The scheduler issues nothing after a ``sched_clk`` reset until the first
 copy has been taken.

@@ -450,9 +450,10 @@ design review, case 5).
 ``fab_clk`` reset of both pins, the one that also resets the FIFOs' write sides and the
 ``fab_clk`` half of ``config_sync``. A ``sched_clk`` reset therefore clears them while leaving the
 other registers, and the copy that follows the reset carries them as 0. The last read that the
-reset lets through has its address phase at the edge that clears them, and returns them as 0:
-bits 1:0 of a ``CTRL`` read leave the read data register through an AND with the same reset, a
-path that static timing times like the AR and AW ready gates. The router then takes no
+reset lets through has its address phase at the edge that clears them and starts the copy, and
+returns them and ``FAULT_STATUS[12]`` as 0. Those bits of a ``CTRL`` or ``FAULT_STATUS`` read
+leave the read data register through an AND with the same reset, a path that static timing times
+like the AR and AW ready gates. The router then takes no
 request and no REF leaves a channel until software sets them again, which it does once it has
 closed through ``INJECT`` the rows that the DRAM still holds open, since the scheduler takes every
 bank as closed after the reset. A ``fab_clk`` reset alone clears them with the other registers, but
@@ -1468,6 +1469,7 @@ partition's RTL is release 1.2's. The RTL is the 1.2 RTL with the patch of relea
      - the read whose address phase is sampled at the second ``fab_clk`` edge after
        ``sched_rst_n`` falls returns ``CTRL.enable`` and ``CTRL.refresh_en`` as they were before
        that edge, or as written when a ``CTRL`` write's data phase ends there, although the edge
-       clears them
-     - a flop marks a ``CTRL`` read, and bits 1:0 of its read data pass an AND with the
-       ``fab_clk`` side's reset of both pins, so that read returns them as 0 (Resets)
+       clears them, and ``FAULT_STATUS[12]`` at 1, although the edge starts a new copy
+     - a flop marks a ``CTRL`` read and another a ``FAULT_STATUS`` read, and bits 1:0 and bit
+       12 of their read data pass an AND with the ``fab_clk`` side's reset of both pins, so that
+       read returns them as 0 (Resets)
