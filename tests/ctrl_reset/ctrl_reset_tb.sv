@@ -102,14 +102,15 @@ module ctrl_reset_tb;
   // One run of transfers, by fab_clk edge of the address phase. Address phase k is driven 1 ns
   // after edge k-1 and sampled at edge k, a write's data is driven 1 ns after its address phase's
   // edge, and read data is sampled 0.5 ns before the edge that ends its data phase, as a master
-  // takes it there. With fall_edge at 0 or more, sched_rst_n falls fall_offset ns after edge
-  // fall_edge.
+  // takes it there. With fall_edge at 0 or more, sched_rst_n, or fab_rst_n with fall_fab, falls
+  // fall_offset ns after edge fall_edge.
   localparam int Slots = 8;
   int          kind [Slots];
   logic [11:0] address [Slots];
   logic [31:0] data [Slots];
   logic [31:0] read_data [Slots];
   int          fall_edge = -1;
+  bit          fall_fab = 0;
   real         fall_offset = 0.0;
 
   task automatic clear_slots();
@@ -126,7 +127,7 @@ module ctrl_reset_tb;
       @(posedge fab_clk);
       if (k > 0 && k - 1 == fall_edge) begin
         fork
-          #(fall_offset) sched_rst_n = 1'b0;
+          #(fall_offset) if (fall_fab) fab_rst_n = 1'b0; else sched_rst_n = 1'b0;
         join_none
       end
       #1;
@@ -195,7 +196,8 @@ module ctrl_reset_tb;
   //   case 4: CTRL 0x7; E1 write REFRESH 0x1403; E2 read REFRESH (0x1403)
   //   case 5: CTRL 0x7; E2 read TIMING1 (its reset value, bit 1 set)
   //   case 6: CTRL 0x7; E1 read FAULT_STATUS (0x1000, copied); E2 read FAULT_STATUS (0)
-  localparam int Cases = 7;
+  //   case 7: CTRL 0x7; fab_rst_n alone falls; E1 read CTRL, E2 read TIMING1 (0, in reset)
+  localparam int Cases = 8;
 
   task automatic trial(int which, int offset);
     string       situation;
@@ -203,7 +205,8 @@ module ctrl_reset_tb;
     logic [31:0] ctrl_after;
     logic [31:0] value;
     trials++;
-    situation = $sformatf("case %0d, sched_rst_n falls %0.1f ns after E0", which, FallOffset[offset]);
+    situation = $sformatf("case %0d, %s falls %0.1f ns after E0", which, which == 7 ? "fab_rst_n" : "sched_rst_n",
+                          FallOffset[offset]);
 
     // set-up, with the copy taken
     ctrl_before = (which == 0 || which == 2) ? 32'h4 : 32'h7;
@@ -240,12 +243,17 @@ module ctrl_reset_tb;
       5: begin
         kind[2] = Read;  address[2] = RegTiming1;
       end
-      default: begin
+      6: begin
         kind[1] = Read;  address[1] = RegFaultStatus;
         kind[2] = Read;  address[2] = RegFaultStatus;
       end
+      default: begin
+        kind[1] = Read;  address[1] = RegCtrl;
+        kind[2] = Read;  address[2] = RegTiming1;
+      end
     endcase
     fall_edge = 0;
+    fall_fab = which == 7;
     fall_offset = FallOffset[offset];
     run_transfers(4);
 
@@ -277,10 +285,15 @@ module ctrl_reset_tb;
         expect_read(situation, "the read of TIMING1 at E2", read_data[2], Timing1Reset);
         ctrl_after = 32'h4;
       end
-      default: begin
+      6: begin
         expect_read(situation, "the read of FAULT_STATUS at E1", read_data[1], 32'h1000);
         expect_read(situation, "the read of FAULT_STATUS at E2", read_data[2], 32'h0);
         ctrl_after = 32'h4;
+      end
+      default: begin
+        expect_read(situation, "the read of CTRL at E1", read_data[1], 32'h0);
+        expect_read(situation, "the read of TIMING1 at E2", read_data[2], 32'h0);
+        ctrl_after = 32'h0;
       end
     endcase
 
@@ -288,6 +301,7 @@ module ctrl_reset_tb;
     repeat (ResetCycles) @(posedge fab_clk);
     #3.3;
     sched_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
     repeat (FirstTransfer) @(posedge fab_clk);
     read_register(RegCtrl, value);
     expect_read(situation, "the read of CTRL after the release", value, ctrl_after);
