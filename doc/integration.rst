@@ -7,24 +7,25 @@ SRAMs. The chip places it as a macro and joins its supply straps on TopMetal2. T
 registers are specified in the Pulsatilla-SCHED interface specification, and the floorplan and
 clocking in the Pulsatilla-SCHED specification.
 
-Release 1.2 lays both levels out anew from the release 1.2 RTL (Pulsatilla-SCHED specification,
-Release 1.2), with the outline, pins, partitions, grid and floorplan of release 1.1. The figures
-below are those of the release 1.2 run: one ``make signoff`` in a clean clone of commit 4ceb4ac,
-recorded in runs/release12.rst (fourth run), which signed off both levels and whose databases
-are byte for byte those of the working build. The tables marked as generated are written again by every ``make views`` into
-``build/views``, and were copied here from that run's ``make views`` by
-``scripts/integration_tables.py``. The release 1.1 figures are in this file as it stood at commit
+Release 1.3 lays both levels out anew from the release 1.3 RTL (Pulsatilla-SCHED specification,
+Release 1.3), with the outline, pins, partitions, grid and floorplan of release 1.2. Its partition
+is release 1.2's, byte for byte. The figures below are those of the release 1.3 run: one ``make
+signoff`` in a clean clone of commit 11cf9c9, recorded in runs/release13.rst, which signed off
+both levels and whose databases are byte for byte those of the working build. The tables marked
+as generated are written again by every ``make views`` into ``build/views``, and were copied here
+from that run's ``make views`` by ``scripts/integration_tables.py``. The release 1.2 figures are
+in this file as it stood at commit 91d8f10, the release 1.1 figures as it stood at commit
 4fbe3da, and the release 1.0 figures as it stood at commit 2925f22.
 
 Views
 -----
 
 ``make views`` writes the views of both levels from their final routed databases, the
-partition's ``build/release12/sched_channel/6_final.odb`` and the top's
-``build/release12/sched_top/6_final.odb``, into ``build/views/LEVEL``. ``make signoff`` runs it after
-the sign-off runs and the own checks, since the parasitics are sign-off's. A missing input or a
-failed step stops the target, and each step logs to ``build/views/logs``. In the third release 1.2 run
-it took about 7 min at ``NUM_CORES=8``. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
+partition's ``build/release13/sched_channel/6_final.odb`` and the top's
+``build/release13/sched_top/6_final.odb``, into ``build/views/LEVEL``. ``make signoff`` runs it
+after the sign-off runs and the own checks, since the parasitics are sign-off's. A missing input
+or a failed step stops the target, and each step logs to ``build/views/logs``. In the release 1.3
+run it took about 4 min at ``NUM_CORES=8``. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
 ``TOP_DIR``, ``CHANNEL_STAGE`` and ``TOP_STAGE`` choose the databases as for the own checks, and
 ``CHANNEL_PARASITICS``, ``TOP_PARASITICS``, ``CHANNEL_REPORT`` and ``TOP_REPORT`` point at the
 parasitics folder and ``report.json`` of other sign-off runs.
@@ -255,10 +256,10 @@ east or west edge.
      - 1034.88 to 2407.68
    * - ``sched_top``
      - north
-     - ``fab_clk``
-     - 1
+     - ``axi_ar*``
+     - 44
      - Metal2
-     - 1658.88 to 1658.88
+     - 1658.88 to 2397.60
    * - ``sched_top``
      - north
      - ``axi_aw*``
@@ -267,34 +268,34 @@ east or west edge.
      - 1659.36 to 2394.72
    * - ``sched_top``
      - north
-     - ``axi_ar*``
-     - 44
-     - Metal2
-     - 1661.76 to 2397.60
-   * - ``sched_top``
-     - north
-     - ``sched_clk``
+     - ``fab_clk``
      - 1
      - Metal2
-     - 1664.64 to 1664.64
+     - 1666.56 to 1666.56
    * - ``sched_top``
      - north
      - ``sched_rst_n``
      - 1
      - Metal2
-     - 1689.60 to 1689.60
-   * - ``sched_top``
-     - north
-     - ``fab_rst_n``
-     - 1
-     - Metal2
-     - 1698.24 to 1698.24
+     - 1678.08 to 1678.08
    * - ``sched_top``
      - north
      - ``scan_clk``
      - 1
      - Metal2
-     - 1720.32 to 1720.32
+     - 1683.84 to 1683.84
+   * - ``sched_top``
+     - north
+     - ``sched_clk``
+     - 1
+     - Metal2
+     - 1704.96 to 1704.96
+   * - ``sched_top``
+     - north
+     - ``fab_rst_n``
+     - 1
+     - Metal2
+     - 1724.64 to 1724.64
    * - ``sched_top``
      - north
      - ``test_mode``
@@ -475,215 +476,215 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - func
      - slow
      - flops
-     - 978
-     - 3.582
-     - 3.887
-     - 4.199
+     - 980
+     - 3.469
+     - 3.736
+     - 3.992
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - typ
      - flops
-     - 978
-     - 2.245
-     - 2.433
-     - 2.625
+     - 980
+     - 2.173
+     - 2.340
+     - 2.498
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - fast
      - flops
-     - 978
-     - 1.500
-     - 1.630
-     - 1.766
+     - 980
+     - 1.452
+     - 1.570
+     - 1.683
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - flops
      - 1155
-     - 3.481
-     - 3.797
-     - 4.077
+     - 3.304
+     - 3.689
+     - 4.061
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - partition clock pins
      - 4
-     - 2.060
-     - 2.277
-     - 2.472
+     - 2.121
+     - 2.336
+     - 2.525
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - partition registers by its view
      - 4
-     - 3.135
-     - 3.591
-     - 4.025
+     - 3.196
+     - 3.651
+     - 4.079
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - flops
      - 1155
-     - 2.194
-     - 2.370
-     - 2.584
+     - 2.087
+     - 2.300
+     - 2.552
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - partition clock pins
      - 4
-     - 1.315
-     - 1.419
-     - 1.556
+     - 1.348
+     - 1.454
+     - 1.587
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - partition registers by its view
      - 4
-     - 2.024
-     - 2.278
-     - 2.565
+     - 2.057
+     - 2.313
+     - 2.597
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - fast
      - flops
      - 1155
-     - 1.455
+     - 1.407
+     - 1.529
+     - 1.714
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - partition clock pins
+     - 4
+     - 0.876
+     - 0.953
+     - 1.048
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - partition registers by its view
+     - 4
+     - 1.367
+     - 1.543
+     - 1.739
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - slow
+     - flops
+     - 2135
+     - 3.493
+     - 3.929
+     - 4.270
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - slow
+     - partition clock pins
+     - 4
+     - 2.310
+     - 2.535
+     - 2.734
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - slow
+     - partition registers by its view
+     - 4
+     - 3.385
+     - 3.849
+     - 4.288
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - typ
+     - flops
+     - 2135
+     - 2.204
+     - 2.453
+     - 2.682
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - typ
+     - partition clock pins
+     - 4
+     - 1.466
      - 1.578
-     - 1.750
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - partition clock pins
-     - 4
-     - 0.851
-     - 0.926
-     - 1.027
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - partition registers by its view
-     - 4
-     - 1.341
-     - 1.517
-     - 1.718
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - slow
-     - flops
-     - 2133
-     - 3.644
-     - 3.978
-     - 4.290
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - slow
-     - partition clock pins
-     - 4
-     - 2.252
-     - 2.479
-     - 2.684
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - slow
-     - partition registers by its view
-     - 4
-     - 3.327
-     - 3.794
-     - 4.238
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - typ
-     - flops
-     - 2133
-     - 2.284
-     - 2.484
-     - 2.712
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - typ
-     - partition clock pins
-     - 4
-     - 1.431
-     - 1.541
-     - 1.684
+     - 1.717
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition registers by its view
      - 4
-     - 2.140
-     - 2.400
-     - 2.694
+     - 2.174
+     - 2.437
+     - 2.727
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - flops
-     - 2133
-     - 1.534
-     - 1.666
-     - 1.842
+     - 2135
+     - 1.495
+     - 1.646
+     - 1.811
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition clock pins
      - 4
-     - 0.934
-     - 1.013
-     - 1.118
+     - 0.965
+     - 1.046
+     - 1.146
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition registers by its view
      - 4
-     - 1.424
-     - 1.604
-     - 1.809
+     - 1.455
+     - 1.636
+     - 1.837
 
 The specification limits the insertion to 4.6 ns from the block's clock pin to any register, so
-that the chip can match the PHYs' trees. In this table the latest arrival is 4.077 ns for
-``sched_clk``, at a top register, and 4.199 ns for ``fab_clk``, both at slow in ``func``.
-``scan_clk`` reaches 4.290 ns in ``shift`` (``make check-skew-top-shift``), and flat timing of both
-netlists gives 4.118 ns for ``sched_clk`` and 4.199 ns for ``fab_clk`` (``make
-check-flat-timing``). The release 1.2 top has its own tree, built anew: its ``sched_clk``
-registers arrive from 3.481 to 4.077 ns at slow and the partitions' clock pins from 2.060 to
-2.472 ns. ``scan_clk`` reaches the ``fab_clk`` mux through its port buffer and the ``sched_clk``
+that the chip can match the PHYs' trees. In this table the latest arrival is 4.079 ns for
+``sched_clk``, at a partition register by its view, and 3.992 ns for ``fab_clk``, both at slow in
+``func``. ``scan_clk`` reaches 4.288 ns in ``shift`` (``make check-skew-top-shift``), and flat
+timing of both netlists gives 4.163 ns for ``sched_clk`` and 3.992 ns for ``fab_clk`` (``make
+check-flat-timing``). The release 1.3 top has its own tree, built anew: its ``sched_clk``
+registers arrive from 3.304 to 4.061 ns at slow and the partitions' clock pins from 2.121 to
+2.525 ns. ``scan_clk`` reaches the ``fab_clk`` mux through its port buffer and the ``sched_clk``
 mux through one more buffer, both ``buf_8``. With that buffer at ``buf_1``, as the shift round had
 left it, the shift mode's skew among the top's registers was 0.772 ns and its insertion 4.883 ns
 (runs/release12_layout.rst). The skew of ``sched_clk`` across the hierarchy, outside the
-schedule, is 0.476 ns at slow, within the specification's 0.6 ns (``make check-flat-timing``).
+schedule, is 0.485 ns at slow, within the specification's 0.6 ns (``make check-flat-timing``).
 
-The top's timing models give a rising ``sched_clk`` tree path of 3.041 to 3.705 ns at slow, 1.982
-to 2.380 ns at typical and 1.342 to 1.626 ns at fast, where flat timing of both netlists on
-sign-off's parasitics, without derating, gives 3.051 to 3.719, 1.984 to 2.387 and 1.346 to
-1.631 ns. These figures are those of the release 1.2 run, and ``make check-timing-model`` holds
+The top's timing models give a rising ``sched_clk`` tree path of 3.130 to 3.780 ns at slow, 2.030
+to 2.424 ns at typical and 1.377 to 1.656 ns at fast, where flat timing of both netlists on
+sign-off's parasitics, without derating, gives 3.145 to 3.787, 2.037 to 2.425 and 1.382 to
+1.655 ns. These figures are those of the release 1.3 run, and ``make check-timing-model`` holds
 the models to flat timing within 0.025 ns. ``write_timing_model`` (OpenROAD 26Q2, OpenSTA 3.1.0)
 picks a clock's earliest and latest sink by a latency that includes a hard block's own clock tree
 path from its Liberty, but writes only the arrival at that block's clock pin, so the top's model
 ended the tree at the partition's pin (2.042 to 2.236 ns at slow in release 1.1). After writing the model,
 ``flow/lib/handoff.tcl`` therefore removes the derating and rewrites the minimum and maximum clock
 tree path of each clock port from ``report_clock_latency -include_internal_latency``. The models'
-minimum and maximum remain up to 14 ps low at slow, because the partition's model gives its tree path as one figure
+minimum and maximum remain up to 15 ps low at slow, because the partition's model gives its tree path as one figure
 taken with an ideal edge on its clock pin. They leave out the clock pin's driving cell and the
 derating, so the insertion should still be taken from this table.
 
@@ -763,22 +764,22 @@ table gives the drop of each level and what remains for the chip.
      - VSS
      - 1.129
      - 2
-     - ``build/signoff/sched_channel_r12``
+     - ``build/signoff/sched_channel_r13``
    * - ``sched_channel``
      - VDD
      - 0.971
      - 2
-     - ``build/signoff/sched_channel_r12``
+     - ``build/signoff/sched_channel_r13``
    * - ``sched_top``
      - VDD
-     - 0.103
+     - 0.104
      - 1
-     - ``build/signoff/sched_top_r12``
+     - ``build/signoff/sched_top_r13``
    * - ``sched_top``
      - VSS
-     - 0.112
+     - 0.114
      - 1
-     - ``build/signoff/sched_top_r12``
+     - ``build/signoff/sched_top_r13``
    * - chip
      - VDD
      - at most 1.925
@@ -786,7 +787,7 @@ table gives the drop of each level and what remains for the chip.
      - -
    * - chip
      - VSS
-     - at most 1.759
+     - at most 1.757
      - 3 less the levels' drops
      - -
 
@@ -932,65 +933,65 @@ were these in the run above.
      - func
      - fab_clk
      - slow
-     - ``u_aw_ingress.entry[45]$_DFF_P_/CLK``
-     - 3.6876
-     - 4.0858
+     - ``u_ar_ingress.entry[231]$_DFF_P_/CLK``
+     - 3.5460
+     - 3.9258
    * - ``sched_top``
      - func
      - fab_clk
      - typ
-     - ``u_ar_ingress.entry[232]$_DFF_P_/CLK``
-     - 2.3092
-     - 2.5574
+     - ``ahb_hrdata[31]$_DFF_PN0_/CLK``
+     - 2.2213
+     - 2.4582
    * - ``sched_top``
      - func
      - fab_clk
      - fast
-     - ``u_aw_ingress.entry[145]$_DFF_P_/CLK``
-     - 1.5470
-     - 1.7121
+     - ``inject[14]$_DFFE_PN0P_/CLK``
+     - 1.4907
+     - 1.6489
    * - ``sched_top``
      - func
      - sched_clk
      - slow
-     - ``u_notice_retime3.g_lane[2].flush$_SDFF_PN0_/CLK``
-     - 3.6057
-     - 3.9869
+     - ``u_notice_retime1.g_lane[1].id[5]$_SDFF_PN0_/CLK``
+     - 3.5037
+     - 3.8748
    * - ``sched_top``
      - func
      - sched_clk
      - typ
-     - ``u_dfi_retime2.g_lane[2].address_p0[11]$_SDFF_PP0_/CLK``
-     - 2.2509
-     - 2.4898
+     - ``u_notice_retime2.g_lane[1].flush$_SDFF_PN0_/CLK``
+     - 2.1839
+     - 2.4162
    * - ``sched_top``
      - func
      - sched_clk
      - fast
-     - ``u_dfi_retime1.g_lane[0].bank_p0[0]$_SDFF_PP0_/CLK``
-     - 1.4981
-     - 1.6570
+     - ``req_row[27]$_DFF_P_/CLK``
+     - 1.4519
+     - 1.6060
    * - ``sched_top``
      - shift
      - scan_clk
      - slow
-     - ``cfg_timing0[22]$_DFF_PN0_/CLK``
-     - 3.7780
-     - 4.1773
+     - ``u_ar_ingress.entry[211]$_DFF_P_/CLK``
+     - 3.7292
+     - 4.1284
    * - ``sched_top``
      - shift
      - scan_clk
      - typ
-     - ``inject[12]$_DFFE_PN0P_/CLK``
-     - 2.3574
-     - 2.6107
+     - ``u_ar_ingress.entry[110]$_DFF_P_/CLK``
+     - 2.3286
+     - 2.5767
    * - ``sched_top``
      - shift
      - scan_clk
      - fast
-     - ``u_config_sync.sched_stopped$_DFF_PN0_/CLK``
-     - 1.5811
-     - 1.7499
+     - ``u_ar_ingress.entry[115]$_DFF_P_/CLK``
+     - 1.5630
+     - 1.7288
 
 Constraints
 -----------
@@ -1060,8 +1061,8 @@ are the 18 inputs that nothing reads.
 The top's flow reads the partition's figures from its abstract. ``apply_block_antennas`` in
 ``flow/sched_top/route.tcl`` gives them to the partition's master in the database before global
 routing, where the database was made from an abstract without them, and stops the flow where the
-database holds other figures. The global route of the release 1.2 top found 104 nets over the
-kit's ratios before antenna repair and none after it (60 jumpers on 51 nets, then 61 diodes).
+database holds other figures. The global route of the release 1.3 top found 78 nets over the
+kit's ratios before antenna repair and none after it (41 jumpers on 31 nets, then 48 diodes).
 A global route on a copy of an earlier top's trimmed clock-tree database (``3_1_trim`` of the
 flow of commit 8330a5e, with the abstract of the partition of commit bdb3cd1) found 88 nets over
 the ratios before repair, four of them at partition pins (``u_channel0/scan_in[2]``,
@@ -1175,10 +1176,10 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - under 8%
      - yes
    * - ``sched_top``
-     - 414
-     - 6760.5
-     - 261251.8
-     - 2.59%
+     - 367
+     - 5993.0
+     - 261083.1
+     - 2.30%
      - under 8%
      - yes
 
@@ -1223,40 +1224,40 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - scan
-     - 59
-     - 963.4
-     - 0.37%
-     - ``u_dfi_retime0.g_lane[0].phyupd_ack$_SDFF_PN0_/SCD``
+     - 41
+     - 669.5
+     - 0.26%
+     - ``u_ar_ingress.entry[73]$_DFF_P_/SCD``
    * - ``sched_top``
      - DFI retiming
-     - 37
-     - 604.2
-     - 0.23%
-     - ``u_dfi_retime1.g_lane[0].phyupd_req$_DFF_P_/D``
+     - 67
+     - 1094.1
+     - 0.42%
+     - ``u_dfi_retime0.g_lane[0].phyupd_req$_DFF_P_/D``
    * - ``sched_top``
      - notices
-     - 0
-     - 0.0
-     - 0.00%
-     - -
-   * - ``sched_top``
-     - crossings
-     - 123
-     - 2008.5
-     - 0.77%
-     - ``u_aw_ingress.entry[103]$_DFF_P_/D``
-   * - ``sched_top``
-     - router to partition
      - 1
      - 16.3
      - 0.01%
+     - ``u_notice_retime0.drop_valid$_DFF_PN0_/D``
+   * - ``sched_top``
+     - crossings
+     - 91
+     - 1486.0
+     - 0.57%
+     - ``u_ar_ingress.entry[104]$_DFF_P_/D``
+   * - ``sched_top``
+     - router to partition
+     - 10
+     - 163.3
+     - 0.06%
      - ``u_router.cfg_enable$_DFF_PN0_/D``
    * - ``sched_top``
      - configuration
-     - 182
-     - 2972.0
-     - 1.14%
-     - ``u_config_sync.snapshot[27]$_DFF_P_/D``
+     - 156
+     - 2547.4
+     - 0.98%
+     - ``ahb_hrdata[3]$_DFF_PN0_/D``
    * - ``sched_top``
      - faults
      - 0
@@ -1265,10 +1266,10 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - others
-     - 12
-     - 196.0
-     - 0.08%
-     - ``port ahb_hrdata[22]``
+     - 1
+     - 16.3
+     - 0.01%
+     - ``u_sched_reset_seen_sync.u_release.meta$_DFF_P_/D``
 
 Both levels are inside the specification's 8%. In the partition most hold buffers sit in front
 of ``channel_input``'s ``primary_*`` input registers (48), then on the SRAM inputs (38), with two
@@ -1296,7 +1297,7 @@ abstract obstructs every layer up to its top layer over its core, apart from its
      - 3901
    * - ``sched_top``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - 20923
+     - 20936
    * - ``sched_top`` (placement blockages of the database)
      - -
      - 5

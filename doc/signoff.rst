@@ -223,6 +223,15 @@ judge, and ``make views`` and the timing-model check passed. Its databases are b
 those of the working build. ``make signoff-channel signoff-top SIGNOFF_FLAGS=--release`` then
 passed both levels in the same clone, with the record compared (29 and 30 checks).
 
+For release 1.3, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit 11cf9c9 with an empty ``build/`` and an empty ``HOME``, from start to end without a stop
+(runs/release13.rst). It gave ``SIGNOFF PASS`` for ``sched_channel_r13`` (28 checks) and
+``sched_top_r13`` (29 checks); every own check passed, the clock-slew check had nothing to judge,
+and ``make views`` and the timing-model check passed. Its databases are byte for byte those of
+the working build, and the partition's those of release 1.2. ``make signoff-channel signoff-top
+SIGNOFF_FLAGS=--release`` then passed both levels in the same clone, with the record compared (29
+and 30 checks).
+
 Own checks
 ----------
 

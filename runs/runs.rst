@@ -547,3 +547,25 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 401,452 and 261,252 standard cells
      - release12.rst
+   * - release 1.3, working build of the top
+     - 11cf9c9
+     - top
+     - GDS, sign-off and own checks; every sign-off check but ``levels`` passes (the partition's report not yet recorded)
+     - +0.385 (top), +0.395 (flat)
+     - 0
+     - +0.066 (top), +0.033 (flat)
+     - 0
+     - 0
+     - 261,083 standard cells
+     - release13.rst
+   * - release 1.3, clean make signoff
+     - 11cf9c9
+     - both
+     - every item; SIGNOFF PASS at both levels, every own check passes
+     - +0.375 (partition), +0.385 (top), +0.395 (flat)
+     - 0
+     - +0.025 (partition), +0.066 (top), +0.033 (flat)
+     - 0
+     - 0
+     - 401,452 and 261,083 standard cells
+     - release13.rst

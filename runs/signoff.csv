@@ -27,6 +27,20 @@ sched_channel_r12,setup_slack_ns,0.375386
 sched_channel_r12,synth_cells,20296
 sched_channel_r12,timed_endpoints,17028
 sched_channel_r12,wire_length_um,1.2041e+06
+sched_channel_r13,bench_idle_latency_cycles,9
+sched_channel_r13,bench_rowhit_cas_per_1000,1000
+sched_channel_r13,cell_area_um2,401452
+sched_channel_r13,core_area_um2,1.00055e+06
+sched_channel_r13,die_area_um2,1.01264e+06
+sched_channel_r13,excepted_endpoints,0
+sched_channel_r13,exceptions,4
+sched_channel_r13,hold_slack_ns,0.024685
+sched_channel_r13,period_ns,7.142
+sched_channel_r13,power_mw,34.7176
+sched_channel_r13,setup_slack_ns,0.375386
+sched_channel_r13,synth_cells,20296
+sched_channel_r13,timed_endpoints,17028
+sched_channel_r13,wire_length_um,1.2041e+06
 sched_top,bench_idle_latency_cycles,9
 sched_top,bench_rowhit_cas_per_1000,1000
 sched_top,cell_area_um2,208827
@@ -72,3 +86,18 @@ sched_top_r12,setup_slack_ns,0.433862
 sched_top_r12,synth_cells,8380
 sched_top_r12,timed_endpoints,11628
 sched_top_r12,wire_length_um,1.29628e+06
+sched_top_r13,bench_idle_latency_cycles,9
+sched_top_r13,bench_rowhit_cas_per_1000,1000
+sched_top_r13,cell_area_um2,261083
+sched_top_r13,core_area_um2,5.13005e+06
+sched_top_r13,die_area_um2,5.16323e+06
+sched_top_r13,excepted_endpoints,516
+sched_top_r13,exceptions,10
+sched_top_r13,hold_slack_ns,0.066327
+sched_top_r13,max_delays_ns,7
+sched_top_r13,period_ns,7.142
+sched_top_r13,power_mw,156.835
+sched_top_r13,setup_slack_ns,0.38456
+sched_top_r13,synth_cells,8398
+sched_top_r13,timed_endpoints,11641
+sched_top_r13,wire_length_um,1.30177e+06
