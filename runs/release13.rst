@@ -221,9 +221,14 @@ since the working partition's report had failed ``record`` before that run wrote
      - 16 ps off
      - 18 ps off (``scan_out[16]``, 5.837 against 5.855 ns)
 
-The path to ``issue0_id[1]`` was not traced further; it is the top's layout, not the repair, that
-moved it, since the repair adds logic only between the AHB slave's read data register and its
-ports.
+The path to ``issue0_id[1]`` was timed in both releases' final databases on the flow's slow
+extraction (a scratch script outside the repository, ``report_checks -to issue0_id[1]``). It
+arrives at 6.219 ns in release 1.2 and 6.832 ns in release 1.3. Release 1.2 buffers the long wire
+from the bit's vote to the east edge with three cells (``buf_8``, ``buf_8``, ``buf_4``) and a
+``buf_4`` at the port; release 1.3 with two (``buf_8``, ``buf_4``) and a ``buf_1`` at the port, so
+the vote's ``nor2_2`` drives 87 fF in 0.504 ns, against 13 fF in 0.164 ns. The repair adds logic
+only between the AHB slave's read data register and its ports, so it is the top's new layout that
+moved this path.
 
 Release 1.2 from this checkout
 ------------------------------

@@ -49,7 +49,7 @@ What changed since release 1.2:
 
 | figure | release 1.2 | release 1.3 | cause |
 |---|---|---|---|
-| top setup, slow, sign-off | +0.434 ns (`scan_in[18]` into channel 3) | +0.385 ns (a lane of notice unit 0 to `issue0_id[1]`) | the new layout, not traced further; in release 1.2 every output path had at least +0.780 ns |
+| top setup, slow, sign-off | +0.434 ns (`scan_in[18]` into channel 3) | +0.385 ns (a lane of notice unit 0 to `issue0_id[1]`) | the new layout: the long wire from that bit's vote to its port has two buffers where release 1.2's had three, so the vote's `nor2_2` drives 87 fF (0.50 ns, against 0.16) and the path arrives 0.61 ns later at slow |
 | flat setup, slow | +0.131 ns (`scan_in[18]` into channel 3) | +0.395 ns (inside channel 0) | the same |
 | top hold, fast, sign-off | +0.067 ns (`shift`), +0.072 ns (`func`) | +0.066 ns in both | the new layout's hold repair, at the same margin |
 | insertion, slow | 4.118 ns (`sched_clk`), 4.199 ns (`fab_clk`), 4.290 ns (`scan_clk`) | 4.163, 3.992 and 4.288 ns | the top's clock trees built anew |
