@@ -1473,3 +1473,7 @@ partition's RTL is release 1.2's. The RTL is the 1.2 RTL with the patch of relea
      - a flop marks a ``CTRL`` read and another a ``FAULT_STATUS`` read, and bits 1:0 and bit
        12 of their read data pass an AND with the ``fab_clk`` side's reset of both pins, so that
        read returns them as 0 (Resets)
+
+The partition is built from the same RTL with the same flow, and its layout is release 1.2's. The
+top gains the two flops, and the gates' paths from the reset's synchronizer to ``ahb_hrdata`` are
+timed against the port's output delay like the AR and AW ready paths.
