@@ -1475,5 +1475,5 @@ partition's RTL is release 1.2's. The RTL is the 1.2 RTL with the patch of relea
        read returns them as 0 (Resets)
 
 The partition is built from the same RTL with the same flow, and its layout is release 1.2's. The
-top gains the two flops, and the gates' paths from the reset's synchronizer to ``ahb_hrdata`` are
-timed against the port's output delay like the AR and AW ready paths.
+top gains two flops, and the paths from the reset's synchronizer through the new gates to
+``ahb_hrdata`` are timed against the port's output delay, like those to AR and AW ready.
