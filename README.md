@@ -199,6 +199,10 @@ check.
   a `sched_rst_n` fall 0.05 ns after E1, which the RTL counts from the next edge, and both pins
   together on release 1.3, with no failure. The sign-off bench does not hold `ctrl-reset`, so
   the sign-off's mutants of the new gates are judged without it.
+- The tests of release 1.2's repairs (`inject-precharge`, `copy-status`, `reset-edge`,
+  `recovery-walk`, `reset-ready`, `frozen-r12`, `upset-r12`, `fourstate-r12`) run on release 1.2's
+  RTL, which differs from release 1.3's only in the AHB slave's read data. Bench, coverage and
+  mutants run on release 1.3.
 - `make upset-eco` runs on the release 1.1 RTL. On release 1.2, four of its six runs differ from
   the release 1.0 reference in the cycles after a `sched_clk` reset, where the reset now acts
   later.
