@@ -182,7 +182,8 @@ applied the release bars in the same clone, on the same databases, with the reco
 
 The release bars took 16 min 47 s. ``.ci/run`` in a fresh clone of commit 53abe08, whose later
 changes from 11cf9c9 are the ``ctrl-reset`` bench's case 7 and documents, ended with ``ci: 30
-passed, 0 failed`` in 9 min 26 s.
+passed, 0 failed`` in 9 min 26 s, and in a fresh clone of c65e87b, after these records, in 8 min
+47 s.
 
 The working build's own sign-off of the top (``--record``) passed every check but ``levels``,
 since the working partition's report had failed ``record`` before that run wrote its rows.

@@ -32,8 +32,8 @@ are `lock` (the clone has no lock folder), `record` (the run recorded), `frozen`
 `faults` and, in the partition, `levels`. Its databases are byte for byte those of the working
 build. `make signoff-channel signoff-top SIGNOFF_FLAGS=--release` in the same clone, on the same
 databases and with the record compared, gave `SIGNOFF PASS sched_channel_r13` (29 checks) and
-`SIGNOFF PASS sched_top_r13` (30). CI (`.ci/run`, fresh clone, empty `HOME`) at commit 53abe08
-ended with `ci: 30 passed, 0 failed` in 9 min 26 s.
+`SIGNOFF PASS sched_top_r13` (30). CI (`.ci/run`, fresh clone, empty `HOME`) ended with `ci: 30
+passed, 0 failed` at commits 53abe08 and c65e87b, in 9 min 26 s and 8 min 47 s.
 
 What changed since release 1.2:
 
