@@ -10,21 +10,22 @@ export NUM_CORES
 FLOW_CORES ?= 4
 FLOW = $(MAKE) -f flow/Makefile.flow NUM_CORES=$(FLOW_CORES)
 
-# The release that make signoff builds and judges: 1.3, the delivered design, or 1.2, which stays
-# buildable from this checkout (make signoff RELEASE=1.2).
-RELEASE ?= 1.3
-ifeq ($(filter 1.2 1.3,$(RELEASE)),)
-$(error RELEASE is 1.2 or 1.3, not $(RELEASE))
+# The release that make signoff builds and judges: 1.4, the delivered design, or 1.3 or 1.2, which
+# stay buildable from this checkout (make signoff RELEASE=1.3).
+RELEASE ?= 1.4
+ifeq ($(filter 1.2 1.3 1.4,$(RELEASE)),)
+$(error RELEASE is 1.2, 1.3 or 1.4, not $(RELEASE))
 endif
 R := $(subst .,,$(RELEASE))
 RELEASE_DIR = $(RELEASE$(R))
 RELEASE_FLOW = $(RELEASE$(R)_FLOW)
 
 # The released RTL and bench are held by the lock, so CI runs the bench and mutants of the
-# delivered design, release 1.3, and its flow (doc/signoff.rst). The tests of release 1.2's
-# repairs run on release 1.2, which release 1.3 changes only in the AHB slave's read data. The
+# delivered design, release 1.4, and its flow (doc/signoff.rst). Release 1.4 has release 1.3's RTL,
+# on which the AHB read test runs. The tests of release 1.2's repairs run on release 1.2, which
+# release 1.3 changes only in the AHB slave's read data. The
 # flow parts share one build, so they run in order as one group, beside the others.
-CI_PARTS = bench-r13 bench-channel-r13 mutants-r13 ctrl-reset ctrl-reset-before inject-precharge inject-precharge-before copy-status copy-status-before \
+CI_PARTS = bench-r14 bench-channel-r14 mutants-r14 bad-antennas ctrl-reset ctrl-reset-before inject-precharge inject-precharge-before copy-status copy-status-before \
   reset-edge reset-edge-before reset-ready reset-ready-before reset-ready-bad recovery-walk recovery-walk-before frozen-r12 upset-r12 upset-eco proofs fourstate fourstate-r12 \
   fourstate-r12-bad-lanes fourstate-bad fourstate-bad-refresh
 CI_FLOW_PARTS = place-channel early-channel early-top check-floorplan scan-check
@@ -43,7 +44,7 @@ ci-flow:
 ci:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/*.status
-	$(MAKE) --no-print-directory eco-rtl release12-rtl release12-tb release12-root release13-rtl release13-tb release13-root
+	$(MAKE) --no-print-directory eco-rtl release12-rtl release12-tb release12-root release13-rtl release13-tb release13-root release14-rtl release14-tb release14-root
 	@printf "%s\n" ci-flow $(CI_PARTS) | xargs -P $(CI_JOBS) -I PART sh -c \
 	  'if [ PART = ci-flow ]; then $(MAKE) --no-print-directory ci-flow; else \
 	   $(MAKE) --no-print-directory PART > $(CI_LOGS)/PART.log 2>&1; echo $$? > $(CI_LOGS)/PART.status; fi'
@@ -62,6 +63,7 @@ include tests/proofs/proofs.mk
 include eco/eco.mk
 include eco/release12.mk
 include eco/release13.mk
+include eco/release14.mk
 include tests/inject_precharge/inject_precharge.mk
 include tests/copy_status/copy_status.mk
 include tests/reset_edge/reset_edge.mk
@@ -135,10 +137,10 @@ BUILD_ITEMS = build-channel build-top
 SIGNOFF_ITEMS = signoff-channel signoff-top
 CHECK_ITEMS = check-flat-timing check-skew-channel check-skew-channel-fast check-skew-top check-skew-top-shift check-hold-buffers-channel \
   check-hold-buffers-top check-floorplan-channel check-floorplan-top check-scan-channel check-scan-top \
-  check-clock-slew check-lanes check-port-resets
+  check-clock-slew check-lanes check-port-resets check-antennas-channel check-antennas-top
 HANDOFF_ITEMS = views check-timing-model
 BAD_ITEMS = bad-timing-model bad-flat-timing bad-skew-channel bad-skew-top bad-hold-buffers bad-floorplan-channel bad-floorplan-top \
-  bad-scan-channel bad-scan-top bad-clock-slew bad-lanes bad-port-resets
+  bad-scan-channel bad-scan-top bad-clock-slew bad-lanes bad-port-resets bad-antennas
 
 RELEASED_ITEMS = build-released-channel build-released-top signoff-released-channel signoff-released-top
 
@@ -284,6 +286,19 @@ check-clock-slew:
 	@$(PYTHON) scripts/check_clock_slew.py constraints/*.sdc > $(CHECKS_OUT)/$@.log 2>&1; status=$$?; \
 	  cat $(CHECKS_OUT)/$@.log; exit $$status
 
+# antenna ratios of each level's GDS, with the metal and gates inside its macros, under the strict
+# copy of the kit's deck
+ANTENNA_GDS_channel = $(CHANNEL_DIR)/$(CHANNEL_STAGE).gds
+ANTENNA_GDS_top = $(TOP_DIR)/$(TOP_STAGE).gds
+ANTENNA_CELL_channel = sched_channel
+ANTENNA_CELL_top = sched_top
+check_antennas = $(PYTHON) scripts/check_antennas.py $(1) $(2) --out $(3) --threads $(NUM_CORES)
+
+check-antennas-channel check-antennas-top: check-antennas-%:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call check_antennas,$(ANTENNA_GDS_$*),$(ANTENNA_CELL_$*),$(CHECKS_OUT)/antennas_$*) > $(CHECKS_OUT)/$@.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|check_antennas)" $(CHECKS_OUT)/$@.log | head -n 40; exit $$status
+
 # three lanes of each voted retiming unit in the ECO top's final netlist, none merged by synthesis
 check-lanes:
 	@mkdir -p $(CHECKS_OUT)
@@ -391,6 +406,19 @@ bad-port-resets:
 	    grep " 1 with a live clear or set: FAIL$$" || \
 	  { echo "$@: check_port_resets failed without the expected lines" | tee $(CHECKS_OUT)/$@.log; exit 1; }; \
 	  echo "$@: check_port_resets failed on its bad input as expected" | tee $(CHECKS_OUT)/$@.log
+
+# one gate under 100 um2 of Metal2 with no diffusion joined, and the same gate with a diode on Metal1
+ANTENNA_FAIL = ^FAIL antenna_case gate at \(1.00, 0.50\): ratio 500.8 on Metal2, from Metal2
+bad-antennas:
+	@mkdir -p $(BAD_OUT)/$@
+	@$(PYTHON) tests/checks/antenna_case.py $(BAD_OUT)/$@/bad.gds $(BAD_OUT)/$@/good.gds > $(BAD_OUT)/$@/make.log 2>&1 || $(bad_input_failed)
+	@if $(call check_antennas,$(BAD_OUT)/$@/bad.gds,antenna_case,$(BAD_OUT)/$@/bad) > $(CHECKS_OUT)/$@.full.log 2>&1; then \
+	  echo "$@: check_antennas passed on its bad input" | tee $(CHECKS_OUT)/$@.log; exit 1; fi; \
+	  grep -E '$(ANTENNA_FAIL)' $(CHECKS_OUT)/$@.full.log || \
+	  { echo "$@: check_antennas failed without the expected line" | tee $(CHECKS_OUT)/$@.log; exit 1; }
+	@if ! $(call check_antennas,$(BAD_OUT)/$@/good.gds,antenna_case,$(BAD_OUT)/$@/good) > $(CHECKS_OUT)/$@.good.log 2>&1; then \
+	  tail -n 5 $(CHECKS_OUT)/$@.good.log; echo "$@: check_antennas failed on the case with a diode" | tee $(CHECKS_OUT)/$@.log; exit 1; fi; \
+	  echo "$@: check_antennas failed on its bad input as expected, and passed with the diode" | tee $(CHECKS_OUT)/$@.log
 
 bad-clock-slew:
 	@mkdir -p $(CHECKS_OUT)
