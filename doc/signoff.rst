@@ -302,6 +302,13 @@ line.
      - The top's minimum and maximum clock tree paths and every clock-to-output arc within
        0.025 ns of flat timing, at each corner.
      - ``bad-timing-model`` (the typical model judged at the slow corner)
+   * - antennas in the GDS
+     - ``check-antennas-channel``, ``check-antennas-top``, ``scripts/check_antennas.py``
+     - No gate over the kit's antenna ratios (200 for the cumulative metal, without the larger
+       ratio allowed with a diode) under the strict copy of the kit's deck, with the metal and
+       gates inside the SRAMs and partitions.
+     - ``bad-antennas`` (``tests/checks/antenna_case.py``: 100 um2 of Metal2 on a 0.2 um2 gate
+       fails at a ratio of 500.8, and passes with a diode joined on Metal1)
 
 The flow runs at ``FLOW_CORES`` threads (4 by default), since its results repeat exactly only at
 one thread count; ``NUM_CORES`` sets the threads of the sign-off runs and the own checks.
@@ -413,6 +420,23 @@ has no ``-data_path``. The SDCs of neither level set such a limit, so no measure
 the clock-pin slew is held only by ``signoff`` (150 ps at the typical corner).
 ``scripts/check_clock_slew.py`` fails as soon as an SDC sets such a limit, so that the measurement
 is written along with it.
+
+Antennas in the GDS
+~~~~~~~~~~~~~~~~~~~
+
+``signoff`` judges antennas with OpenROAD's ``check_antennas`` on the database, which sees a macro
+or partition only through the figures of its LEF. Those figures cannot say on which layer a
+driver or diode inside the macro joins the pin, so a net that crosses a partition's edge can pass
+there and still break the rule in the GDS. ``scripts/check_antennas.py`` stands in for that part.
+It writes a copy of the kit's ``antenna.drc`` into its output folder with three edits, so that a
+diode or driver counts on a layer only when the metal up to that layer joins it to the gate, and
+the ratio without a diode is applied everywhere. It then runs the copy with KLayout on the level's
+GDS, in which the partitions' and SRAMs' own layout is merged, and fails on every gate that the
+deck reports, printing its cell, position, the worst cumulative ratio and the layer where it
+first goes over. A deck run that does not finish or leaves no report fails as well. The run takes
+about TIME at the top.
+
+Not covered: the antenna rules of a chip-level route above the block.
 
 Timing model
 ~~~~~~~~~~~~

@@ -46,9 +46,6 @@ estimate_parasitics -placement
 # setup at slow, then hold at both corners
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $cts_hold_margin
-if {$flow_release >= 1.4} {
-  source flow/lib/diodes.tcl
-}
 detailed_placement
 check_placement
 set_case_analysis 0 [get_ports $test_controls]

@@ -1,4 +1,5 @@
-# Diodes inside a hardened level, placed before global routing and legalized by the caller.
+# Diodes inside a hardened level, placed once the global route's repairs have settled which gates
+# the input ports drive, then legalized and routed by the caller.
 #
 # The metal that the next level joins to an input pin is charged to the gates behind it, while the
 # driver and the next level's diodes may be joined only through a higher metal. A diode beside each

@@ -30,6 +30,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
+if {$flow_release >= 1.4} {
+  source flow/lib/diodes.tcl
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/4_route_global.repair_congestion.rpt
 
