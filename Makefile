@@ -297,7 +297,7 @@ check_antennas = $(PYTHON) scripts/check_antennas.py $(1) $(2) --out $(3) --thre
 check-antennas-channel check-antennas-top: check-antennas-%:
 	@mkdir -p $(CHECKS_OUT)
 	@$(call check_antennas,$(ANTENNA_GDS_$*),$(ANTENNA_CELL_$*),$(CHECKS_OUT)/antennas_$*) > $(CHECKS_OUT)/$@.log 2>&1; \
-	  status=$$?; grep -E "^(FAIL|check_antennas)" $(CHECKS_OUT)/$@.log | head -n 40; exit $$status
+	  status=$$?; grep -E "^(FAIL|NOTE|check_antennas)" $(CHECKS_OUT)/$@.log | head -n 40; exit $$status
 
 # three lanes of each voted retiming unit in the ECO top's final netlist, none merged by synthesis
 check-lanes:
@@ -407,18 +407,25 @@ bad-port-resets:
 	  { echo "$@: check_port_resets failed without the expected lines" | tee $(CHECKS_OUT)/$@.log; exit 1; }; \
 	  echo "$@: check_port_resets failed on its bad input as expected" | tee $(CHECKS_OUT)/$@.log
 
-# one gate under 100 um2 of Metal2 with no diffusion joined, and the same gate with a diode on Metal1
+# one gate under 100 um2 of Metal2 with no diffusion joined, the same gate with a diode on Metal1,
+# and the gate under 42 um2, whose ratio of 210.8 stands
 ANTENNA_FAIL = ^FAIL antenna_case gate at \(1.00, 0.50\): ratio 500.8 on Metal2, from Metal2
+ANTENNA_STANDS = ^NOTE stands at most 220: antenna_case gate at \(1.00, 0.50\): ratio 210.8 on Metal2
 bad-antennas:
 	@mkdir -p $(BAD_OUT)/$@
-	@$(PYTHON) tests/checks/antenna_case.py $(BAD_OUT)/$@/bad.gds $(BAD_OUT)/$@/good.gds > $(BAD_OUT)/$@/make.log 2>&1 || $(bad_input_failed)
+	@$(PYTHON) tests/checks/antenna_case.py $(BAD_OUT)/$@/bad.gds $(BAD_OUT)/$@/good.gds $(BAD_OUT)/$@/standing.gds \
+	  > $(BAD_OUT)/$@/make.log 2>&1 || $(bad_input_failed)
 	@if $(call check_antennas,$(BAD_OUT)/$@/bad.gds,antenna_case,$(BAD_OUT)/$@/bad) > $(CHECKS_OUT)/$@.full.log 2>&1; then \
 	  echo "$@: check_antennas passed on its bad input" | tee $(CHECKS_OUT)/$@.log; exit 1; fi; \
 	  grep -E '$(ANTENNA_FAIL)' $(CHECKS_OUT)/$@.full.log || \
 	  { echo "$@: check_antennas failed without the expected line" | tee $(CHECKS_OUT)/$@.log; exit 1; }
-	@if ! $(call check_antennas,$(BAD_OUT)/$@/good.gds,antenna_case,$(BAD_OUT)/$@/good) > $(CHECKS_OUT)/$@.good.log 2>&1; then \
-	  tail -n 5 $(CHECKS_OUT)/$@.good.log; echo "$@: check_antennas failed on the case with a diode" | tee $(CHECKS_OUT)/$@.log; exit 1; fi; \
-	  echo "$@: check_antennas failed on its bad input as expected, and passed with the diode" | tee $(CHECKS_OUT)/$@.log
+	@for case in good standing; do \
+	  if ! $(call check_antennas,$(BAD_OUT)/$@/$$case.gds,antenna_case,$(BAD_OUT)/$@/$$case) > $(CHECKS_OUT)/$@.$$case.log 2>&1; then \
+	    tail -n 5 $(CHECKS_OUT)/$@.$$case.log; echo "$@: check_antennas failed on the $$case case" | tee $(CHECKS_OUT)/$@.log; exit 1; fi; \
+	done
+	@grep -E '$(ANTENNA_STANDS)' $(CHECKS_OUT)/$@.standing.log || \
+	  { echo "$@: the standing case was not listed" | tee $(CHECKS_OUT)/$@.log; exit 1; }
+	@echo "$@: check_antennas failed on its bad input as expected, and passed with the diode and at 210.8" | tee $(CHECKS_OUT)/$@.log
 
 bad-clock-slew:
 	@mkdir -p $(CHECKS_OUT)

@@ -3,15 +3,16 @@ Sign-off
 
 Pulsatilla-SCHED is signed off when one rebuild of both levels from a clean checkout gives
 ``SIGNOFF PASS`` from ``signoff run`` for the delivered partition and top, and every own check
-below passes on the same databases. Release 1.3, the delivered design, is laid out anew at both
-levels from its patched RTL and is signed off as ``sched_channel_r13`` and ``sched_top_r13``;
-``make signoff RELEASE=1.2`` builds and judges release 1.2 as ``sched_channel_r12`` and
-``sched_top_r12`` in ``build/release12``. The ``signoff`` command judges
+below passes on the same databases. Release 1.4, the delivered design, is laid out anew at both
+levels from release 1.3's RTL and is signed off as ``sched_channel_r14`` and ``sched_top_r14``;
+``make signoff RELEASE=1.3`` and ``RELEASE=1.2`` build and judge releases 1.3 and 1.2 as
+``sched_*_r13`` and ``sched_*_r12`` in ``build/release13`` and ``build/release12``. The
+``signoff`` command judges
 the testbench on RTL and netlists, equivalence, crossings, timing of each level by itself, slew,
 capacitance and fanout, placement, routing, the power grid, IR drop, DRC and LVS. The own checks
 cover what it leaves out: timing across the hierarchy, the skew schedule and the insertion delay,
 the hold-buffer area, the floorplan figures on the routed databases, the scan shift, the voted
-lanes and the top's timing model.
+lanes, the antenna ratios in each level's GDS and the top's timing model.
 
 Make targets
 ------------
@@ -29,19 +30,19 @@ the last line of its log, and a count. The exit status is nonzero unless every i
      - runs
      - passes when
    * - ``build-channel``
-     - ``make release13-channel``: the patched RTL and bench copies in ``build/release13``, then
+     - ``make release14-channel``: the patched RTL and bench copies in ``build/release14``, then
        the flow for ``sched_channel`` from synthesis to GDS and its views from the routed database
      - every step ends without error
    * - ``build-top``
-     - ``make release13-top``: the flow for ``sched_top`` from synthesis to GDS on those views
+     - ``make release14-top``: the flow for ``sched_top`` from synthesis to GDS on those views
      - every step ends without error
    * - ``signoff-channel``, ``signoff-top``
-     - ``signoff run`` of ``signoff/sched_channel_r13.toml`` and of ``signoff/sched_top_r13.toml``,
+     - ``signoff run`` of ``signoff/sched_channel_r14.toml`` and of ``signoff/sched_top_r14.toml``,
        with ``--out build/signoff/NAME``
      - the verdict is ``SIGNOFF PASS`` (``SIGNOFF OPEN`` fails here, since the level is not
        signed off)
    * - ``check-*``
-     - the own checks, as in the next table, on the release 1.3 databases
+     - the own checks, as in the next table, on the release 1.4 databases
      - the check exits with 0
    * - ``views``
      - the hand-off views and tables of both levels into ``build/views`` (Integration notes)
@@ -57,12 +58,12 @@ the last line of its log, and a count. The exit status is nonzero unless every i
 outside ``make signoff``. The release 1.1 ECO (``eco/layout.mk``, ``flow/sched_top_eco``,
 ``scripts/eco_*.py``, ``signoff/sched_top_eco*.toml``) runs at commit 4fbe3da and is not part of
 the build. The variables ``CHANNEL_DIR``, ``TOP_DIR``, ``CHANNEL_STAGE`` and ``TOP_STAGE``
-(default ``build/release13/sched_channel``, ``build/release13/sched_top`` and ``6_final``) point
+(default ``build/release14/sched_channel``, ``build/release14/sched_top`` and ``6_final``) point
 the checks at other databases, ``CHECKS_OUT`` moves the logs, and ``NUM_CORES`` sets the threads
 of each tool. A level whose database is missing fails its checks.
 
-Releases 1.2 and 1.3 run the release 1.0 testbench with four patches in ``eco/release12/bench``,
-applied to a copy in ``build/release12/tb`` and ``build/release13/tb``. The testbench gains a
+Releases 1.2 to 1.4 run the release 1.0 testbench with four patches in ``eco/release12/bench``,
+applied to a copy in ``build/release12/tb``, ``build/release13/tb`` and ``build/release14/tb``. The testbench gains a
 ``flip_recovery`` run, the twelfth, which recovers channel 2 from two ID flips and channel 1 from
 bank flips and a row flip in traffic, each without a freeze, and then serves requests on the
 banks concerned. The channel monitor leaves
@@ -82,8 +83,8 @@ of the run kept. It runs in CI and not in the sign-off, whose mutants check buil
 netlist without the names that the forces need. ``tb/`` itself is unchanged and still judges
 release 1.0.
 
-CI (``make ci``) runs ``bench-r13``, ``bench-channel-r13``, ``mutants-r13``, ``ctrl-reset`` on
-release 1.3 with ``ctrl-reset-before``, which passes only when the same bench fails on release 1.2
+CI (``make ci``) runs ``bench-r14``, ``bench-channel-r14``, ``mutants-r14``, ``bad-antennas``,
+``ctrl-reset`` on release 1.3, whose RTL release 1.4 has, with ``ctrl-reset-before``, which passes only when the same bench fails on release 1.2
 with its 12 expected lines, and, on release 1.2, whose RTL differs from release 1.3's only in the
 AHB slave's read data, ``reset-ready`` with ``reset-ready-before`` (release 1.2 before its last
 patch) and ``reset-ready-bad``, the four repair tests and their runs on the release 1.1 RTL
@@ -92,7 +93,7 @@ patch) and ``reset-ready-bad``, the four repair tests and their runs on the rele
 ``frozen-r12`` and ``upset-r12``. It also runs ``upset-eco``, ``proofs``, ``fourstate``,
 ``fourstate-r12``, ``fourstate-r12-bad-lanes``, ``fourstate-bad``, ``fourstate-bad-refresh``, and
 ``place-channel``, ``early-channel``, ``early-top``, ``check-floorplan`` and ``scan-check``, the
-flow targets on release 1.3.
+flow targets on release 1.4.
 
 ``make fourstate-r12`` judges the outputs three ``sched_clk`` edges later than the other
 four-state runs (``--sched-reset-edges 3``), since the ``sched_clk`` side takes the reset after the
@@ -176,9 +177,8 @@ byte (DEF and netlist) as the one that the records of commit 8330a5e describe. I
    signoff: check-antenna-strict FAIL (check_antenna_strict sched_top: 6 failed)
    signoff: 14 passed, 1 failed, 1 not applicable
 
-The exit status was therefore nonzero. The strict antenna check has since been removed, because it
-ran the kit's antenna deck with a changed rule and so duplicated a check that ``signoff`` makes;
-the kit's deck as ``signoff`` runs it is the sign-off.
+The exit status was therefore nonzero. The same strict copy of the kit's deck now runs in
+``check-antennas-channel`` and ``check-antennas-top`` (Antennas in the GDS).
 
 After the notice, compare and refresh changes, ``make signoff NUM_CORES=8`` ran in a fresh clone
 of commit 111c071 with an empty ``build/``. It rebuilt the partition to GDS and views and the top
@@ -304,11 +304,12 @@ line.
      - ``bad-timing-model`` (the typical model judged at the slow corner)
    * - antennas in the GDS
      - ``check-antennas-channel``, ``check-antennas-top``, ``scripts/check_antennas.py``
-     - No gate over the kit's antenna ratios (200 for the cumulative metal, without the larger
-       ratio allowed with a diode) under the strict copy of the kit's deck, with the metal and
-       gates inside the SRAMs and partitions.
+     - No gate over the kit's antenna ratios under the strict copy of the kit's deck, with the
+       metal and gates inside the SRAMs and partitions. A cumulative metal ratio over the kit's
+       200 but at most 220 is listed and stands.
      - ``bad-antennas`` (``tests/checks/antenna_case.py``: 100 um2 of Metal2 on a 0.2 um2 gate
-       fails at a ratio of 500.8, and passes with a diode joined on Metal1)
+       fails at a ratio of 500.8, and passes with a diode joined on Metal1; 42 um2 stands at
+       210.8)
 
 The flow runs at ``FLOW_CORES`` threads (4 by default), since its results repeat exactly only at
 one thread count; ``NUM_CORES`` sets the threads of the sign-off runs and the own checks.
@@ -433,8 +434,10 @@ diode or driver counts on a layer only when the metal up to that layer joins it 
 the ratio without a diode is applied everywhere. It then runs the copy with KLayout on the level's
 GDS, in which the partitions' and SRAMs' own layout is merged, and fails on every gate that the
 deck reports, printing its cell, position, the worst cumulative ratio and the layer where it
-first goes over. A deck run that does not finish or leaves no report fails as well. The run takes
-about TIME at the top.
+first goes over. A cumulative metal ratio (Ant.b) of at most 220 against the kit's 200 is printed
+as a ``NOTE`` and stands, as 'signoff help closing' allows for this copy of the deck (section
+ihp-sg13g2); any other result fails. A deck run that does not finish or leaves no report fails as
+well. The partition's run took 8 min at four threads, and the top's 15 min at six (2 GB).
 
 Not covered: the antenna rules of a chip-level route above the block.
 

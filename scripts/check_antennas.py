@@ -17,6 +17,11 @@ import xml.etree.ElementTree as ElementTree
 
 DECK_EDIT = "s/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ \"d\" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/"
 
+# A cumulative metal ratio (Ant.b) up to 220 under this copy, against the kit's 200, may stand
+# ('signoff help closing', ihp-sg13g2). Such a gate is listed and does not fail.
+STANDING_RULE = "Ant.b"
+STANDING_RATIO = 220.0
+
 # cumulative ratio that each rule of the deck judges
 RULE_VALUES = {
     "Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
@@ -109,6 +114,8 @@ def main():
         key = (cell, polygon)
         gates.setdefault(key, []).append((rule, layer, value))
 
+    failed = 0
+    standing = 0
     for (cell, polygon), rules in sorted(gates.items(), key=lambda entry: -max(r[2] or 0 for r in entry[1])):
         point = centre(polygon)
         where = f"({point[0]:.2f}, {point[1]:.2f})" if point else polygon
@@ -116,11 +123,18 @@ def main():
         worst = max(rules, key=lambda rule: rule[2] or 0)
         judged = ", ".join(f"{rule}{'_' + layer if layer else ''}" + (f" {value:.0f}" if value is not None else "")
                            for rule, layer, value in rules)
-        print(f"FAIL {cell} gate at {where}: ratio {worst[2] or 0:.1f} on {worst[1] or worst[0]}, from {first[1] or first[0]} ({judged})")
+        stands = all(rule == STANDING_RULE and value is not None and value <= STANDING_RATIO for rule, _, value in rules)
+        verdict = f"NOTE stands at most {STANDING_RATIO:.0f}:" if stands else "FAIL"
+        print(f"{verdict} {cell} gate at {where}: ratio {worst[2] or 0:.1f} on {worst[1] or worst[0]}, from {first[1] or first[0]} ({judged})")
+        if stands:
+            standing += 1
+        else:
+            failed += 1
 
-    verdict = "PASS" if not gates else "FAIL"
-    print(f"check_antennas {args.top}: {len(items)} rule results on {len(gates)} gates over the deck's limits: {verdict}")
-    return 0 if not gates else 1
+    verdict = "PASS" if not failed else "FAIL"
+    print(f"check_antennas {args.top}: {len(items)} rule results on {len(gates)} gates over the deck's limits, "
+          f"{standing} of them at most {STANDING_RATIO:.0f}, {failed} failed: {verdict}")
+    return 0 if not failed else 1
 
 
 if __name__ == "__main__":

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Writes two one-gate layouts for the antenna check: in the first, 100 um2 of Metal2 reaches a
-0.2 um2 gate with no diffusion joined (a cumulative ratio of 500.8 from Metal2 on); in the second,
-a 1 um2 diffusion is joined to the gate on Metal1, which leaves nothing to charge."""
+"""Writes three one-gate layouts for the antenna check. In the first, 100 um2 of Metal2 reaches a
+0.2 um2 gate with no diffusion joined (a cumulative ratio of 500.8 from Metal2 on). In the second,
+a 1 um2 diffusion is joined to the gate on Metal1, which leaves nothing to charge. In the third,
+42 um2 of Metal2 gives a ratio of 210.8, which may stand."""
 
 import sys
 
 import klayout.db as db
 
 
-def write_case(path, with_diode):
+def write_case(path, with_diode, metal2_length=100.0):
     layout = db.Layout()
     layout.dbu = 0.001
     cell = layout.create_cell("antenna_case")
@@ -26,7 +27,7 @@ def write_case(path, with_diode):
 
     # long Metal2
     draw(via1, 0.92, 1.62, 1.08, 1.78)
-    draw(metal2, 0.8, 1.5, 100.8, 2.5)
+    draw(metal2, 0.8, 1.5, 0.8 + metal2_length, 2.5)
 
     if with_diode:
         draw(activ, 3, 1.2, 4, 2.2)
@@ -38,3 +39,4 @@ def write_case(path, with_diode):
 
 write_case(sys.argv[1], False)
 write_case(sys.argv[2], True)
+write_case(sys.argv[3], False, 42.0)
