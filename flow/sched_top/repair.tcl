@@ -112,6 +112,48 @@ if {[llength $shift_cells]} {
   unset_dont_touch [get_cells $shift_cells]
 }
 
+# A repair buffer can come between a partition pin and the gate that had a diode beside it, and the
+# diode then follows that gate onto the buffer's output. A partition's driver is joined to the top's
+# wire only at the pin's layer, so from release 1.4 every top gate on a partition's net without a
+# diode of that net within 25 um gets one. The route step routes every partition net again.
+if {$flow_release >= 1.4} {
+  set diode_master [[ord::get_db] findMaster $antenna_diode]
+  set diode_reach [dbu 25.0]
+  set added 0
+  foreach partition [block_instances] {
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set diodes {}
+      foreach load [net_loads $net] {
+        if {[[[$load getInst] getMaster] getName] eq $antenna_diode} {
+          lappend diodes [$load getInst]
+        }
+      }
+      foreach load [net_loads $net] {
+        set gate [$load getInst]
+        if {[[$gate getMaster] isBlock] || [[$gate getMaster] getName] eq $antenna_diode} continue
+        lassign [$gate getLocation] x y
+        set covered 0
+        foreach diode $diodes {
+          lassign [$diode getLocation] diode_x diode_y
+          if {abs($diode_x - $x) + abs($diode_y - $y) <= $diode_reach} {
+            set covered 1
+          }
+        }
+        if {$covered} continue
+        set cell [odb::dbInst_create $block $diode_master repair_diode_$added]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        lappend diodes $cell
+        incr added
+      }
+    }
+  }
+  puts "antenna: $added diodes beside gates on partition nets"
+}
+
 # the cells that stood at the start keep their places
 set held [unchanged_cells]
 return_to_strips $held
