@@ -7,22 +7,21 @@ SRAMs. The chip places it as a macro and joins its supply straps on TopMetal2. T
 registers are specified in the Pulsatilla-SCHED interface specification, and the floorplan and
 clocking in the Pulsatilla-SCHED specification.
 
-Release 1.3 lays both levels out anew from the release 1.3 RTL (Pulsatilla-SCHED specification,
-Release 1.3), with the outline, pins, partitions, grid and floorplan of release 1.2. Its partition
-is release 1.2's, byte for byte. The figures below are those of the release 1.3 run: one ``make
-signoff`` in a clean clone of commit 11cf9c9, recorded in runs/release13.rst, which signed off
-both levels and whose databases are byte for byte those of the working build. The tables marked
-as generated are written again by every ``make views`` into ``build/views``, and were copied here
-from that run's ``make views`` by ``scripts/integration_tables.py``. The release 1.2 figures are
-in this file as it stood at commit 91d8f10, the release 1.1 figures as it stood at commit
-4fbe3da, and the release 1.0 figures as it stood at commit 2925f22.
+Release 1.4 lays both levels out anew from release 1.3's RTL (Pulsatilla-SCHED specification,
+Release 1.4), with the outline, pins, partitions, grid and floorplan of release 1.3 and antenna
+diodes inside the partition. The figures below are those of the release 1.4 run in a clean clone,
+recorded in runs/release14.rst, which signed off both levels. The tables marked as generated are
+written again by every ``make views`` into ``build/views``, and were copied here from that run's
+``make views`` by ``scripts/integration_tables.py``. The release 1.3 figures are in this file as it
+stood at commit b48f27c, the release 1.2 figures as it stood at commit 91d8f10, the release 1.1
+figures as it stood at commit 4fbe3da, and the release 1.0 figures as it stood at commit 2925f22.
 
 Views
 -----
 
 ``make views`` writes the views of both levels from their final routed databases, the
-partition's ``build/release13/sched_channel/6_final.odb`` and the top's
-``build/release13/sched_top/6_final.odb``, into ``build/views/LEVEL``. ``make signoff`` runs it
+partition's ``build/release14/sched_channel/6_final.odb`` and the top's
+``build/release14/sched_top/6_final.odb``, into ``build/views/LEVEL``. ``make signoff`` runs it
 after the sign-off runs and the own checks, since the parasitics are sign-off's. A missing input
 or a failed step stops the target, and each step logs to ``build/views/logs``. In the release 1.3
 run it took about 4 min at ``NUM_CORES=8``. ``VIEWS_OUT`` moves the output, ``CHANNEL_DIR``,
@@ -369,322 +368,322 @@ the view's minimum and maximum clock tree path, so their mean is an estimate.
      - slow
      - SRAM clock pins
      - 4
-     - 1.296
-     - 1.562
-     - 1.910
+     - 1.285
+     - 1.547
+     - 1.889
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - flops
      - 3253
-     - 1.480
-     - 1.755
-     - 1.934
+     - 1.461
+     - 1.737
+     - 1.920
    * - ``sched_channel``
      - ``sched_clk`` (sched_clk)
      - func
      - typ
      - SRAM clock pins
      - 4
+     - 0.804
+     - 0.970
+     - 1.186
+   * - ``sched_channel``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - flops
+     - 3253
+     - 0.922
+     - 1.090
+     - 1.203
+   * - ``sched_channel``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - SRAM clock pins
+     - 4
+     - 0.544
+     - 0.658
+     - 0.806
+   * - ``sched_channel``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - flops
+     - 3253
+     - 0.619
+     - 0.736
      - 0.811
-     - 0.981
-     - 1.201
-   * - ``sched_channel``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - flops
-     - 3253
-     - 0.936
-     - 1.103
-     - 1.213
-   * - ``sched_channel``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - SRAM clock pins
-     - 4
-     - 0.549
-     - 0.667
-     - 0.820
-   * - ``sched_channel``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - flops
-     - 3253
-     - 0.631
-     - 0.746
-     - 0.819
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - slow
      - SRAM clock pins
      - 4
-     - 1.296
-     - 1.562
-     - 1.910
+     - 1.285
+     - 1.547
+     - 1.889
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - slow
      - flops
      - 3253
-     - 1.480
-     - 1.755
-     - 1.934
+     - 1.461
+     - 1.737
+     - 1.920
    * - ``sched_channel``
      - ``sched_clk`` (scan_clk)
      - shift
      - typ
      - SRAM clock pins
      - 4
+     - 0.804
+     - 0.970
+     - 1.186
+   * - ``sched_channel``
+     - ``sched_clk`` (scan_clk)
+     - shift
+     - typ
+     - flops
+     - 3253
+     - 0.922
+     - 1.090
+     - 1.203
+   * - ``sched_channel``
+     - ``sched_clk`` (scan_clk)
+     - shift
+     - fast
+     - SRAM clock pins
+     - 4
+     - 0.544
+     - 0.658
+     - 0.806
+   * - ``sched_channel``
+     - ``sched_clk`` (scan_clk)
+     - shift
+     - fast
+     - flops
+     - 3253
+     - 0.619
+     - 0.736
      - 0.811
-     - 0.981
-     - 1.201
-   * - ``sched_channel``
-     - ``sched_clk`` (scan_clk)
-     - shift
-     - typ
-     - flops
-     - 3253
-     - 0.936
-     - 1.103
-     - 1.213
-   * - ``sched_channel``
-     - ``sched_clk`` (scan_clk)
-     - shift
-     - fast
-     - SRAM clock pins
-     - 4
-     - 0.549
-     - 0.667
-     - 0.820
-   * - ``sched_channel``
-     - ``sched_clk`` (scan_clk)
-     - shift
-     - fast
-     - flops
-     - 3253
-     - 0.631
-     - 0.746
-     - 0.819
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - slow
      - flops
      - 980
-     - 3.469
-     - 3.736
-     - 3.992
+     - 3.468
+     - 3.806
+     - 4.136
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - typ
      - flops
      - 980
-     - 2.173
-     - 2.340
-     - 2.498
+     - 2.162
+     - 2.382
+     - 2.568
    * - ``sched_top``
      - ``fab_clk`` (fab_clk)
      - func
      - fast
      - flops
      - 980
-     - 1.452
-     - 1.570
-     - 1.683
+     - 1.437
+     - 1.591
+     - 1.709
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - flops
      - 1155
-     - 3.304
-     - 3.689
-     - 4.061
+     - 3.158
+     - 3.659
+     - 4.021
    * - ``sched_top``
      - ``sched_clk`` (sched_clk)
      - func
      - slow
      - partition clock pins
      - 4
-     - 2.121
-     - 2.336
-     - 2.525
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - slow
-     - partition registers by its view
-     - 4
-     - 3.196
-     - 3.651
-     - 4.079
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - flops
-     - 1155
-     - 2.087
-     - 2.300
-     - 2.552
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - partition clock pins
-     - 4
-     - 1.348
-     - 1.454
-     - 1.587
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - typ
-     - partition registers by its view
-     - 4
-     - 2.057
-     - 2.313
-     - 2.597
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - flops
-     - 1155
-     - 1.407
-     - 1.529
-     - 1.714
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - partition clock pins
-     - 4
-     - 0.876
-     - 0.953
-     - 1.048
-   * - ``sched_top``
-     - ``sched_clk`` (sched_clk)
-     - func
-     - fast
-     - partition registers by its view
-     - 4
-     - 1.367
-     - 1.543
-     - 1.739
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - slow
-     - flops
-     - 2135
-     - 3.493
-     - 3.929
-     - 4.270
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - slow
-     - partition clock pins
-     - 4
-     - 2.310
-     - 2.535
-     - 2.734
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - slow
-     - partition registers by its view
-     - 4
-     - 3.385
-     - 3.849
-     - 4.288
-   * - ``sched_top``
-     - ``scan_clk`` (scan_clk)
-     - shift
-     - typ
-     - flops
-     - 2135
+     - 1.975
      - 2.204
-     - 2.453
-     - 2.682
+     - 2.365
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - slow
+     - partition registers by its view
+     - 4
+     - 3.039
+     - 3.505
+     - 3.905
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - flops
+     - 1155
+     - 1.994
+     - 2.285
+     - 2.546
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - partition clock pins
+     - 4
+     - 1.266
+     - 1.381
+     - 1.489
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - typ
+     - partition registers by its view
+     - 4
+     - 1.965
+     - 2.229
+     - 2.486
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - flops
+     - 1155
+     - 1.337
+     - 1.524
+     - 1.725
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - partition clock pins
+     - 4
+     - 0.855
+     - 0.912
+     - 0.989
+   * - ``sched_top``
+     - ``sched_clk`` (sched_clk)
+     - func
+     - fast
+     - partition registers by its view
+     - 4
+     - 1.338
+     - 1.494
+     - 1.669
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - slow
+     - flops
+     - 2135
+     - 3.363
+     - 3.921
+     - 4.313
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - slow
+     - partition clock pins
+     - 4
+     - 2.180
+     - 2.419
+     - 2.592
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - slow
+     - partition registers by its view
+     - 4
+     - 3.244
+     - 3.721
+     - 4.131
+   * - ``sched_top``
+     - ``scan_clk`` (scan_clk)
+     - shift
+     - typ
+     - flops
+     - 2135
+     - 2.120
+     - 2.446
+     - 2.685
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition clock pins
      - 4
-     - 1.466
-     - 1.578
-     - 1.717
+     - 1.392
+     - 1.513
+     - 1.627
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - typ
      - partition registers by its view
      - 4
-     - 2.174
-     - 2.437
-     - 2.727
+     - 2.091
+     - 2.361
+     - 2.625
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - flops
      - 2135
-     - 1.495
-     - 1.646
-     - 1.811
+     - 1.427
+     - 1.639
+     - 1.825
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition clock pins
      - 4
-     - 0.965
-     - 1.046
-     - 1.146
+     - 0.945
+     - 1.007
+     - 1.089
    * - ``sched_top``
      - ``scan_clk`` (scan_clk)
      - shift
      - fast
      - partition registers by its view
      - 4
-     - 1.455
-     - 1.636
-     - 1.837
+     - 1.428
+     - 1.589
+     - 1.768
 
 The specification limits the insertion to 4.6 ns from the block's clock pin to any register, so
-that the chip can match the PHYs' trees. In this table the latest arrival is 4.079 ns for
-``sched_clk``, at a partition register by its view, and 3.992 ns for ``fab_clk``, both at slow in
-``func``. ``scan_clk`` reaches 4.288 ns in ``shift`` (``make check-skew-top-shift``), and flat
-timing of both netlists gives 4.163 ns for ``sched_clk`` and 3.992 ns for ``fab_clk`` (``make
-check-flat-timing``). The release 1.3 top has its own tree, built anew: its ``sched_clk``
-registers arrive from 3.304 to 4.061 ns at slow and the partitions' clock pins from 2.121 to
-2.525 ns. ``scan_clk`` reaches the ``fab_clk`` mux through its port buffer and the ``sched_clk``
+that the chip can match the PHYs' trees. In this table the latest arrival is 4.021 ns for
+``sched_clk``, at a top register, and 4.136 ns for ``fab_clk``, both at slow in ``func``.
+``scan_clk`` reaches 4.313 ns in ``shift`` (``make check-skew-top-shift``), and flat timing of both
+netlists gives 4.021 ns for ``sched_clk`` and 4.136 ns for ``fab_clk`` (``make
+check-flat-timing``). The release 1.4 top has its own tree, built anew: its ``sched_clk``
+registers arrive from 3.158 to 4.021 ns at slow and the partitions' clock pins from 1.975 to
+2.365 ns. ``scan_clk`` reaches the ``fab_clk`` mux through its port buffer and the ``sched_clk``
 mux through one more buffer, both ``buf_8``. With that buffer at ``buf_1``, as the shift round had
 left it, the shift mode's skew among the top's registers was 0.772 ns and its insertion 4.883 ns
 (runs/release12_layout.rst). The skew of ``sched_clk`` across the hierarchy, outside the
-schedule, is 0.485 ns at slow, within the specification's 0.6 ns (``make check-flat-timing``).
+schedule, is 0.504 ns at slow, within the specification's 0.6 ns (``make check-flat-timing``).
 
-The top's timing models give a rising ``sched_clk`` tree path of 3.130 to 3.780 ns at slow, 2.030
-to 2.424 ns at typical and 1.377 to 1.656 ns at fast, where flat timing of both netlists on
-sign-off's parasitics, without derating, gives 3.145 to 3.787, 2.037 to 2.425 and 1.382 to
-1.655 ns. These figures are those of the release 1.3 run, and ``make check-timing-model`` holds
+The top's timing models give a rising ``sched_clk`` tree path of 3.005 to 3.692 ns at slow, 1.955
+to 2.348 ns at typical and 1.356 to 1.603 ns at fast, where flat timing of both netlists on
+sign-off's parasitics, without derating, gives 3.023 to 3.692, 1.963 to 2.348 and 1.361 to
+1.603 ns. These figures are those of the release 1.4 run, and ``make check-timing-model`` holds
 the models to flat timing within 0.025 ns. ``write_timing_model`` (OpenROAD 26Q2, OpenSTA 3.1.0)
 picks a clock's earliest and latest sink by a latency that includes a hard block's own clock tree
 path from its Liberty, but writes only the arrival at that block's clock pin, so the top's model
 ended the tree at the partition's pin (2.042 to 2.236 ns at slow in release 1.1). After writing the model,
 ``flow/lib/handoff.tcl`` therefore removes the derating and rewrites the minimum and maximum clock
 tree path of each clock port from ``report_clock_latency -include_internal_latency``. The models'
-minimum and maximum remain up to 15 ps low at slow, because the partition's model gives its tree path as one figure
+minimum and maximum remain up to 18 ps low at slow, because the partition's model gives its tree path as one figure
 taken with an ideal edge on its clock pin. They leave out the clock pin's driving cell and the
 derating, so the insertion should still be taken from this table.
 
@@ -764,30 +763,30 @@ table gives the drop of each level and what remains for the chip.
      - VSS
      - 1.129
      - 2
-     - ``build/signoff/sched_channel_r13``
+     - ``build/signoff/sched_channel_r14``
    * - ``sched_channel``
      - VDD
-     - 0.971
+     - 0.969
      - 2
-     - ``build/signoff/sched_channel_r13``
+     - ``build/signoff/sched_channel_r14``
    * - ``sched_top``
      - VDD
-     - 0.104
+     - 0.109
      - 1
-     - ``build/signoff/sched_top_r13``
+     - ``build/signoff/sched_top_r14``
    * - ``sched_top``
      - VSS
-     - 0.114
+     - 0.112
      - 1
-     - ``build/signoff/sched_top_r13``
+     - ``build/signoff/sched_top_r14``
    * - chip
      - VDD
-     - at most 1.925
+     - at most 1.921
      - 3 less the levels' drops
      - -
    * - chip
      - VSS
-     - at most 1.757
+     - at most 1.760
      - 3 less the levels' drops
      - -
 
@@ -891,107 +890,107 @@ were these in the run above.
      - func
      - sched_clk
      - slow
-     - ``u_late_delay.stage[7]$_DFF_P_/CLK``
-     - 1.6673
-     - 1.8428
+     - ``u_delay.stage[43]$_DFF_P_/CLK``
+     - 1.6501
+     - 1.8237
    * - ``sched_channel``
      - func
      - sched_clk
      - typ
-     - ``u_input.u_settings_delay.stage[68]$_DFF_P_/CLK``
-     - 1.0477
-     - 1.1579
+     - ``primary_cfg_t_rpa[3]$_DFF_PN0_/CLK``
+     - 1.0355
+     - 1.1445
    * - ``sched_channel``
      - func
      - sched_clk
      - fast
-     - ``u_recovery_b.u_rfc.stored[0]$_DFF_PN1_/CLK``
-     - 0.7086
-     - 0.7832
+     - ``shadow_cfg_inject_we_n$_DFF_P_/CLK``
+     - 0.6992
+     - 0.7728
    * - ``sched_channel``
      - shift
      - scan_clk
      - slow
-     - ``u_late_delay.stage[7]$_DFF_P_/CLK``
-     - 1.6673
-     - 1.8428
+     - ``u_delay.stage[43]$_DFF_P_/CLK``
+     - 1.6501
+     - 1.8237
    * - ``sched_channel``
      - shift
      - scan_clk
      - typ
-     - ``u_input.u_settings_delay.stage[68]$_DFF_P_/CLK``
-     - 1.0477
-     - 1.1579
+     - ``primary_cfg_t_rpa[3]$_DFF_PN0_/CLK``
+     - 1.0355
+     - 1.1445
    * - ``sched_channel``
      - shift
      - scan_clk
      - fast
-     - ``u_recovery_b.u_rfc.stored[0]$_DFF_PN1_/CLK``
-     - 0.7086
-     - 0.7832
+     - ``shadow_cfg_inject_we_n$_DFF_P_/CLK``
+     - 0.6992
+     - 0.7728
    * - ``sched_top``
      - func
      - fab_clk
      - slow
-     - ``u_ar_ingress.entry[231]$_DFF_P_/CLK``
-     - 3.5460
-     - 3.9258
+     - ``timing1[22]$_DFFE_PN1P_/CLK``
+     - 3.6097
+     - 4.0031
    * - ``sched_top``
      - func
      - fab_clk
      - typ
-     - ``ahb_hrdata[31]$_DFF_PN0_/CLK``
-     - 2.2213
-     - 2.4582
+     - ``u_ar_ingress.entry[226]$_DFF_P_/CLK``
+     - 2.2598
+     - 2.5046
    * - ``sched_top``
      - func
      - fab_clk
      - fast
-     - ``inject[14]$_DFFE_PN0P_/CLK``
-     - 1.4907
-     - 1.6489
+     - ``u_aw_ingress.entry[50]$_DFF_P_/CLK``
+     - 1.5101
+     - 1.6719
    * - ``sched_top``
      - func
      - sched_clk
      - slow
-     - ``u_notice_retime1.g_lane[1].id[5]$_SDFF_PN0_/CLK``
-     - 3.5037
-     - 3.8748
+     - ``u_sched_reset_sync.u_release.meta$_DFF_P_/CLK``
+     - 3.4747
+     - 3.8422
    * - ``sched_top``
      - func
      - sched_clk
      - typ
-     - ``u_notice_retime2.g_lane[1].flush$_SDFF_PN0_/CLK``
-     - 2.1839
-     - 2.4162
+     - ``u_notice_retime0.g_lane[1].bank[0]$_SDFF_PN0_/CLK``
+     - 2.1696
+     - 2.4001
    * - ``sched_top``
      - func
      - sched_clk
      - fast
-     - ``req_row[27]$_DFF_P_/CLK``
-     - 1.4519
-     - 1.6060
+     - ``u_notice_retime1.g_lane[0].id[2]$_SDFF_PN0_/CLK``
+     - 1.4470
+     - 1.6004
    * - ``sched_top``
      - shift
      - scan_clk
      - slow
-     - ``u_ar_ingress.entry[211]$_DFF_P_/CLK``
-     - 3.7292
-     - 4.1284
+     - ``u_ar_ingress.entry[141]$_DFF_P_/CLK``
+     - 3.7182
+     - 4.1231
    * - ``sched_top``
      - shift
      - scan_clk
      - typ
-     - ``u_ar_ingress.entry[110]$_DFF_P_/CLK``
-     - 2.3286
-     - 2.5767
+     - ``u_notice_retime2.g_lane[0].bank[0]$_SDFF_PN0_/CLK``
+     - 2.3231
+     - 2.5698
    * - ``sched_top``
      - shift
      - scan_clk
      - fast
-     - ``u_ar_ingress.entry[115]$_DFF_P_/CLK``
-     - 1.5630
-     - 1.7288
+     - ``req_line[23]$_DFF_P_/CLK``
+     - 1.5562
+     - 1.7212
 
 Constraints
 -----------
@@ -1061,8 +1060,8 @@ are the 18 inputs that nothing reads.
 The top's flow reads the partition's figures from its abstract. ``apply_block_antennas`` in
 ``flow/sched_top/route.tcl`` gives them to the partition's master in the database before global
 routing, where the database was made from an abstract without them, and stops the flow where the
-database holds other figures. The global route of the release 1.3 top found 78 nets over the
-kit's ratios before antenna repair and none after it (41 jumpers on 31 nets, then 48 diodes).
+database holds other figures. The global route of the release 1.4 top found 78 nets over the
+kit's ratios before antenna repair and none after it (34 jumpers on 28 nets, then 62 diodes).
 A global route on a copy of an earlier top's trimmed clock-tree database (``3_1_trim`` of the
 flow of commit 8330a5e, with the abstract of the partition of commit bdb3cd1) found 88 nets over
 the ratios before repair, four of them at partition pins (``u_channel0/scan_in[2]``,
@@ -1101,8 +1100,8 @@ fast corner. The top has no entries of its own.
      - Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow.
      - slow
      - 2
-     - -0.391 / -0.384 / -0.377
-     - -0.091
+     - -0.384 / -0.377 / -0.369
+     - -0.084
      - yes
    * - ``sched_channel``
      - S3
@@ -1111,8 +1110,8 @@ fast corner. The top has no entries of its own.
      - Port A's address and write data come straight from registers and, at placement, missed the macro's hold check (0.95 ns at slow, 0.36 ns at fast) by up to 0.41 ns at slow and 0.16 ns at fast, with 4.5 ns of setup slack to spare. The early clock clears the fast corner, and hold buffers take the rest at slow.
      - fast
      - 2
-     - -0.168 / -0.165 / -0.162
-     - +0.138
+     - -0.164 / -0.161 / -0.159
+     - +0.141
      - yes
    * - ``sched_top``
      - none
@@ -1169,17 +1168,17 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - budget
      - within
    * - ``sched_channel``
-     - 89
-     - 1453.3
-     - 401452.3
-     - 0.36%
+     - 91
+     - 1486.0
+     - 402715.2
+     - 0.37%
      - under 8%
      - yes
    * - ``sched_top``
-     - 367
-     - 5993.0
-     - 261083.1
-     - 2.30%
+     - 307
+     - 5013.2
+     - 261743.5
+     - 1.92%
      - under 8%
      - yes
 
@@ -1194,8 +1193,8 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - an endpoint of the class
    * - ``sched_channel``
      - SRAM inputs
-     - 40
-     - 653.2
+     - 39
+     - 636.9
      - 0.16%
      - ``u_shadow.u_sram.u_macro/B_ADDR[1]``
    * - ``sched_channel``
@@ -1212,9 +1211,9 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - ``primary_cfg_t_refi[2]$_DFF_PN0_/D``
    * - ``sched_channel``
      - scan
-     - 3
-     - 49.0
-     - 0.01%
+     - 6
+     - 98.0
+     - 0.02%
      - ``u_primary.u_refresh.u_interval.remaining[4]$_DFF_PN0_/SCD``
    * - ``sched_channel``
      - others
@@ -1224,40 +1223,40 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - scan
-     - 41
-     - 669.5
-     - 0.26%
-     - ``u_ar_ingress.entry[73]$_DFF_P_/SCD``
+     - 50
+     - 816.5
+     - 0.31%
+     - ``u_dfi_retime0.g_lane[2].cas_n_p0$_SDFF_PP1_/SCD``
    * - ``sched_top``
      - DFI retiming
-     - 67
-     - 1094.1
-     - 0.42%
+     - 102
+     - 1665.6
+     - 0.64%
      - ``u_dfi_retime0.g_lane[0].phyupd_req$_DFF_P_/D``
    * - ``sched_top``
      - notices
-     - 1
-     - 16.3
-     - 0.01%
-     - ``u_notice_retime0.drop_valid$_DFF_PN0_/D``
+     - 0
+     - 0.0
+     - 0.00%
+     - -
    * - ``sched_top``
      - crossings
-     - 91
-     - 1486.0
-     - 0.57%
+     - 89
+     - 1453.3
+     - 0.56%
      - ``u_ar_ingress.entry[104]$_DFF_P_/D``
    * - ``sched_top``
      - router to partition
-     - 10
-     - 163.3
-     - 0.06%
-     - ``u_router.cfg_enable$_DFF_PN0_/D``
+     - 0
+     - 0.0
+     - 0.00%
+     - -
    * - ``sched_top``
      - configuration
-     - 156
-     - 2547.4
-     - 0.98%
-     - ``ahb_hrdata[3]$_DFF_PN0_/D``
+     - 66
+     - 1077.8
+     - 0.41%
+     - ``ahb_hrdata[10]$_DFF_PN0_/D``
    * - ``sched_top``
      - faults
      - 0
@@ -1266,10 +1265,10 @@ of its endpoints falls in. At each level 5 buffers reach endpoints of more than 
      - -
    * - ``sched_top``
      - others
-     - 1
-     - 16.3
-     - 0.01%
-     - ``u_sched_reset_seen_sync.u_release.meta$_DFF_P_/D``
+     - 0
+     - 0.0
+     - 0.00%
+     - -
 
 Both levels are inside the specification's 8%. In the partition most hold buffers sit in front
 of ``channel_input``'s ``primary_*`` input registers (48), then on the SRAM inputs (38), with two
@@ -1294,10 +1293,10 @@ abstract obstructs every layer up to its top layer over its core, apart from its
      - rectangles
    * - ``sched_channel``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
-     - 3901
+     - 3943
    * - ``sched_top``
      - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - 20936
+     - 20845
    * - ``sched_top`` (placement blockages of the database)
      - -
      - 5
@@ -1315,7 +1314,10 @@ Not checked at the block
 - The block has no seal ring and no pads.
 - Signal integrity, electromigration and dynamic IR drop were not analysed.
 - The static drop was computed with ideal supplies on the straps (see Supplies and power grid).
-- The antenna check is the kit's deck, which passes both levels. It takes any diffusion on a net
-  as protection, a driver that only a higher metal joins included.
+- Antennas are judged in each level's GDS by the kit's deck with a diode or driver counted only
+  from the metal that joins it (``make check-antennas-channel check-antennas-top``), which the
+  kit's deck as shipped does not do. At the block's own ports only the metal inside the block is
+  judged, so the chip must protect the gates behind the block's inputs from the metal that it
+  joins to them.
 - The partition's clock tree in shift mode is not judged by the own skew checks.
 - The SRAM's fast view is at -55 C, not at the block's -40 C.

@@ -664,6 +664,14 @@ between them. The pins are in two gaps east of the SRAMs: the north-east gap hol
 ``cfg_``, ``credit_``, ``issue_``, ``fault_``, ``scan_``, the clock and the resets, and the
 south-east gap holds ``dfi_``.
 
+An ``sg13g2_antennanp`` diode stands beside each gate that a partition input drives and beside
+each SRAM input that no tie cell drives. They are placed after the global route's repairs, so they
+stand beside the gates of the routed netlist, and each is joined to its gate on the lowest metal,
+which protects every layer of the net that the top adds. A tie cell's output is its own
+diffusion and needs none. At the top a diode stands beside each partition input pin, and within
+25 um of each top gate on a partition's net, checked again after the last repair of the routed
+layout, since a repair buffer can come between a partition pin and the gate that had the diode.
+
 The partition's grid is Metal1 rails, horizontal Metal5 straps of 2.2 um, extra Metal5 straps at
 a 22.68 um pitch over each SRAM that cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 ``VSS!``), and vertical TopMetal1 straps of 2.2 um at a 75.6 um pitch, which are the partition's
@@ -1477,3 +1485,11 @@ partition's RTL is release 1.2's. The RTL is the 1.2 RTL with the patch of relea
 The partition is built from the same RTL with the same flow, and its layout is release 1.2's. The
 top gains two flops, and the paths from the reset's synchronizer through the new gates to
 ``ahb_hrdata`` are timed against the port's output delay, like those to AR and AW ready.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's RTL, laid out anew at both levels with the partition's diodes
+described under Floorplan. Release 1.3 had diodes only at the top, placed before the repairs. The
+ports, pins, outline, register map and grid are those of release 1.3.
+

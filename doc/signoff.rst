@@ -232,6 +232,15 @@ the working build, and the partition's those of release 1.2. ``make signoff-chan
 SIGNOFF_FLAGS=--release`` then passed both levels in the same clone, with the record compared (29
 and 30 checks).
 
+For release 1.4, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit a41d25a with an empty ``build/`` and an empty ``HOME`` (runs/release14.rst). It built both
+levels and gave ``SIGNOFF PASS sched_channel_r14`` (28 checks); the strict antenna check then
+failed on two gates of that top, and the run was stopped. In the same clone, moved to commit
+4576586, ``make build-top`` rebuilt the top from its last repair, and ``make signoff-top``,
+``own-checks``, ``views`` and ``check-timing-model`` gave ``SIGNOFF PASS sched_top_r14`` (29
+checks) and passed every own check, the clock-slew check having nothing to judge. The release
+bars were not run on release 1.4.
+
 Own checks
 ----------
 

@@ -569,3 +569,47 @@ Each row is a run that decided something. The records beside this table give the
      - 0
      - 401,452 and 261,083 standard cells
      - release13.rst
+   * - release 1.3 rebuilt from this checkout, strict antenna deck on the top's GDS
+     - a41d25a
+     - top
+     - ``check-antennas-top RELEASE=1.3``: 16 gates (8 inputs) over 200, 4 inputs over 220 (224.6 to 289.5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release14.rst
+   * - release 1.4, working build with the diodes placed at the tree
+     - d4b33ce
+     - partition
+     - GDS and views; strict antenna deck on the partition: 0 gates; 26 diodes over 25 um from their gates
+     - +0.283 (flow)
+     - 0
+     - +0.027 (flow)
+     - 0
+     - 0
+     - n/a
+     - release14.rst
+   * - release 1.4, clean make signoff of the partition and first top
+     - a41d25a
+     - both
+     - SIGNOFF PASS ``sched_channel_r14``; the top's GDS fails the strict antenna deck on two gates (391.6, 296.0)
+     - +0.397 (partition)
+     - 0
+     - +0.026 (partition)
+     - 0
+     - 0
+     - 402,715 standard cells (partition)
+     - release14.rst
+   * - release 1.4, the top's last repair with diodes, in the same clone
+     - 4576586
+     - top
+     - every item; SIGNOFF PASS ``sched_top_r14``, every own check passes
+     - +0.497 (top), +0.397 (flat)
+     - 0
+     - +0.065 (top), +0.034 (flat)
+     - 0
+     - 0
+     - 261,744 standard cells
+     - release14.rst

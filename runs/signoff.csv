@@ -41,6 +41,20 @@ sched_channel_r13,setup_slack_ns,0.375386
 sched_channel_r13,synth_cells,20296
 sched_channel_r13,timed_endpoints,17028
 sched_channel_r13,wire_length_um,1.2041e+06
+sched_channel_r14,bench_idle_latency_cycles,9
+sched_channel_r14,bench_rowhit_cas_per_1000,1000
+sched_channel_r14,cell_area_um2,402715
+sched_channel_r14,core_area_um2,1.00055e+06
+sched_channel_r14,die_area_um2,1.01264e+06
+sched_channel_r14,excepted_endpoints,0
+sched_channel_r14,exceptions,4
+sched_channel_r14,hold_slack_ns,0.025855
+sched_channel_r14,period_ns,7.142
+sched_channel_r14,power_mw,34.7246
+sched_channel_r14,setup_slack_ns,0.39696
+sched_channel_r14,synth_cells,20296
+sched_channel_r14,timed_endpoints,17028
+sched_channel_r14,wire_length_um,1.20647e+06
 sched_top,bench_idle_latency_cycles,9
 sched_top,bench_rowhit_cas_per_1000,1000
 sched_top,cell_area_um2,208827
@@ -101,3 +115,18 @@ sched_top_r13,setup_slack_ns,0.38456
 sched_top_r13,synth_cells,8398
 sched_top_r13,timed_endpoints,11641
 sched_top_r13,wire_length_um,1.30177e+06
+sched_top_r14,bench_idle_latency_cycles,9
+sched_top_r14,bench_rowhit_cas_per_1000,1000
+sched_top_r14,cell_area_um2,261744
+sched_top_r14,core_area_um2,5.13005e+06
+sched_top_r14,die_area_um2,5.16323e+06
+sched_top_r14,excepted_endpoints,516
+sched_top_r14,exceptions,10
+sched_top_r14,hold_slack_ns,0.064792
+sched_top_r14,max_delays_ns,7
+sched_top_r14,period_ns,7.142
+sched_top_r14,power_mw,156.899
+sched_top_r14,setup_slack_ns,0.497097
+sched_top_r14,synth_cells,8398
+sched_top_r14,timed_endpoints,11641
+sched_top_r14,wire_length_um,1.30756e+06

@@ -8,13 +8,14 @@ of the scheduler two cycles apart, the second storing every queue bit inverted, 
 command to its DFI 2.1 port only when both agree. Each copy keeps eight bank queues of 32 entries
 in one two-port SRAM and picks one timing-legal command per cycle, row hits first, then oldest.
 The top holds its DFI and notice retiming registers in three voted lanes and checks its copy of
-the configuration by parity. Release 1.3 repairs one fault of release 1.2 in the AHB register
-port and is laid out anew at both levels.
+the configuration by parity. Release 1.4 has release 1.3's RTL and is laid out anew at both
+levels with antenna diodes inside the partition, beside each gate behind its inputs and beside
+each SRAM input.
 
-<img src="runs/sched_top_r13_final.png" alt="routed top level of release 1.3: the four partitions in a row, the top's logic along the north edge and the DFI lanes in the south strip" width="700">
+<img src="runs/sched_top_r14_final.png" alt="routed top level of release 1.4: the four partitions in a row, the top's logic along the north edge and the DFI lanes in the south strip" width="700">
 
-The routed partition, the same in releases 1.2 and 1.3, is in
-[runs/sched_channel_r12_final.png](runs/sched_channel_r12_final.png).
+The routed partition of release 1.4 is in
+[runs/sched_channel_r14_final.png](runs/sched_channel_r14_final.png).
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests in
 [doc/design_review.rst](doc/design_review.rst), and the sign-off targets and own checks in
@@ -23,44 +24,74 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-**Release 1.3 is signed off.** One `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a fresh
-clone of commit 11cf9c9 with an empty `build/` and `HOME` (runs/release13.rst) built both levels
-in 1 h 52 min and gave `SIGNOFF PASS sched_channel_r13` (28 checks passed) and `SIGNOFF PASS
-sched_top_r13` (29 passed), and every own check passed, the flat timing, skew, timing model and
-port reset checks included; `make views` wrote 36 views and 9 tables. The checks not applicable
-are `lock` (the clone has no lock folder), `record` (the run recorded), `frozen`, `rebuilt`,
-`faults` and, in the partition, `levels`. Its databases are byte for byte those of the working
-build. `make signoff-channel signoff-top SIGNOFF_FLAGS=--release` in the same clone, on the same
-databases and with the record compared, gave `SIGNOFF PASS sched_channel_r13` (29 checks) and
-`SIGNOFF PASS sched_top_r13` (30). CI (`.ci/run`, fresh clone, empty `HOME`) ended with `ci: 30
-passed, 0 failed` at commits 53abe08 and c65e87b, in 9 min 26 s and 8 min 47 s.
+**Release 1.4 is signed off.** In a fresh clone with an empty `build/` and `HOME`, `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record` of commit a41d25a built both levels and gave `SIGNOFF PASS
+sched_channel_r14` (28 checks passed). The strict antenna check then failed on two top gates on
+partition nets, so the run was stopped, the clone moved to commit 4576586, whose only change to the
+build is the top's last repair, and `make build-top`, `signoff-top`, `own-checks`, `views` and
+`check-timing-model` ran in it on the same partition (runs/release14.rst). They gave `SIGNOFF PASS
+sched_top_r14` (29 passed), every own check passed, the two antenna checks included, `make
+views` wrote 36 views and 9 tables, and the timing model passed at each corner. The checks not
+applicable are `lock` (the clone has no lock folder), `record` (the runs recorded), `frozen`,
+`rebuilt`, `faults` and, in the partition, `levels`. The release bars were not run on release 1.4.
+CI (`.ci/run`, fresh clone, empty `HOME`) CI_LINE.
 
-What changed since release 1.2:
+What changed since release 1.3:
 
-- The read taken at the second `fab_clk` edge after `sched_rst_n` falls, where the `fab_clk` side
-  takes the reset, returns `CTRL.enable`, `CTRL.refresh_en` and `FAULT_STATUS[12]` as 0. A flop
-  marks a `CTRL` read and another a `FAULT_STATUS` read, and those bits of their read data pass an
-  AND with the `fab_clk` side's reset. Release 1.2 returned them as they were before that edge,
-  and for `CTRL` the written value when a `CTRL` write's data phase ended there, such as 0xf where
-  the register holds 0xc from that edge (`make ctrl-reset`).
-- The partition's RTL, netlist and databases are release 1.2's byte for byte, and its GDS differs
-  only in its dates, so every partition figure is release 1.2's.
-- The top is laid out anew with release 1.2's flow. Each figure that moved, with its cause:
+- Each partition has an `sg13g2_antennanp` beside each of the 164 gates that its input ports
+  drive and beside each of the 98 SRAM inputs that logic drives, placed once the global route's
+  repairs are done (`flow/lib/diodes.tcl`). Such a diode is joined to its gate on the lowest
+  metal, so the metal that the top adds to a partition input is protected on every layer. In
+  release 1.3 only the top's diodes beside the partition pins protected those nets, and the top's
+  router joined some of them through a higher metal than the wire to the pin: in the top's GDS
+  the gates behind `u_channel3/cfg_t_rtp[0]`, `cfg_t_refi[11]` and `cfg_t_refi[6]` and
+  `u_channel2/cfg_t_rtp[0]` stood at antenna ratios of 224.6 to 289.5 on Metal4, against 200
+  (runs/release14.rst).
+- The top's last repair gives each top gate on a partition's net a diode of that net within
+  25 um where it has none (495 on this layout). Repair buffers on the routed layout come
+  between a partition pin and the gate that had a diode beside it, and the diode then follows that
+  gate: in the first release 1.4 top, two such buffers behind `credit_bank[10]` and `credit_valid[1]`
+  stood at 391.6 and 296.0 on Metal3.
+- `make check-antennas-channel` and `check-antennas-top` run the kit's antenna deck on each
+  level's GDS with a diode or driver counted only from the metal that joins it
+  (`scripts/check_antennas.py`). `signoff` judges antennas on the database, where it sees a
+  partition or SRAM only through its LEF, which cannot state that, so this own check stands in
+  for that part. A cumulative ratio of up to 220 stands and is listed, as 'signoff help closing'
+  allows for this copy of the deck. `make bad-antennas` (in CI) shows the check failing on a
+  one-gate layout at 500.8 and passing with a diode and at 210.8. On the release 1.3 top it fails
+  on four partition inputs over 220 and lists four more over 200; release 1.4 passes at both
+  levels, with one top input at 201.7.
+- Each figure that moved, with its cause:
 
-| figure | release 1.2 | release 1.3 | cause |
+| figure | release 1.3 | release 1.4 | cause |
 |---|---|---|---|
-| top setup, slow, sign-off | +0.434 ns (`scan_in[18]` into channel 3) | +0.385 ns (a lane of notice unit 0 to `issue0_id[1]`) | the new layout: the long wire from that bit's vote to its port has two buffers where release 1.2's had three, so the vote's `nor2_2` drives 87 fF (0.50 ns, against 0.16) and the path arrives 0.61 ns later at slow |
-| flat setup, slow | +0.131 ns (`scan_in[18]` into channel 3) | +0.395 ns (inside channel 0) | the same |
-| top hold, fast, sign-off | +0.067 ns (`shift`), +0.072 ns (`func`) | +0.066 ns in both | the new layout's hold repair, at the same margin |
-| insertion, slow | 4.118 ns (`sched_clk`), 4.199 ns (`fab_clk`), 4.290 ns (`scan_clk`) | 4.163, 3.992 and 4.288 ns | the top's clock trees built anew |
-| skew outside the schedule across the hierarchy | 0.476 ns (`sched_clk`), 0.219 ns (`fab_clk`) | 0.485 and 0.144 ns | the same |
-| top hold buffers | 414 (2.59%) | 367 (2.30%) | the new layout's hold repair |
-| top standard-cell area | 261,252 um2 | 261,083 um2 | fewer hold buffers; synthesis gives 2 flops more and maps the logic afresh (8,398 cells against 8,380) |
-| top power, workload | 156.85 mW | 156.83 mW | the new layout |
-| timing model, worst clock-to-output at slow | 16 ps off | 18 ps off | the new layout |
+| partition setup, slow, sign-off | +0.375 ns | +0.397 ns | the partition laid out anew with its diodes, which the global route's repairs and the detailed route then meet |
+| partition hold, fast, sign-off | +0.025 ns | +0.026 ns | the same |
+| partition standard-cell area | 401,452 um2 | 402,715 um2 | 262 diodes of 5.4 um2, and 6 from the antenna repair where release 1.3 had 42 |
+| partition hold buffers | 89 (0.36%) | 91 (0.37%) | the new layout's hold repair |
+| top setup, slow, sign-off | +0.385 ns (a lane of notice unit 0 to `issue0_id[1]`) | +0.497 ns (`ar_head_bank[1]` to `req_row[0]`) | the top laid out anew; the path to `issue0_id[1]` is no longer among the 20 worst |
+| flat setup, slow | +0.395 ns | +0.397 ns | the partition's new layout |
+| top hold, fast, sign-off | +0.066 ns in both modes | +0.081 ns (`func`), +0.065 ns (`shift`) | the new layout's hold repair, at the same margin |
+| flat hold, fast | +0.033 ns | +0.034 ns | the same |
+| insertion, slow | 4.163 ns (`sched_clk`), 3.992 ns (`fab_clk`), 4.288 ns (`scan_clk`) | 4.021, 4.136 and 4.313 ns | the top's clock trees built anew |
+| skew outside the schedule across the hierarchy | 0.485 ns (`sched_clk`), 0.144 ns (`fab_clk`) | 0.504 and 0.276 ns | the same |
+| top hold buffers | 367 (2.30%) | 307 (1.92%) | the new layout's hold repair |
+| top standard-cell area | 261,083 um2 | 261,744 um2 | 495 diodes of the last repair, fewer hold buffers |
+| top power, workload | 156.83 mW | 156.90 mW | the new layout |
+| timing model, worst clock-to-output at slow | 18 ps off | 19 ps off (`scan_out[16]`, 5.355 against 5.374 ns) | the new layout |
 
-`make ctrl-reset` passes on release 1.3, and `make ctrl-reset-before` passes only when the same
-bench fails on release 1.2 with its 16 expected lines; both are in CI.
+**Release 1.3 is commit b48f27c** (its databases are those of commit 11cf9c9, runs/release13.rst).
+`make signoff RELEASE=1.3` builds and signs off its levels from this checkout into
+`build/release13`, with release 1.3's flow, since the diodes apply only with `FLOW_RELEASE` 1.4.
+`make signoff-channel signoff-top RELEASE=1.3`, run here on release 1.3 databases rebuilt from
+this checkout, gave `SIGNOFF PASS sched_channel_r13` (30 checks, `lock` and `record` among them)
+and `SIGNOFF PASS sched_top_r13` (31). Release 1.3 returns `CTRL.enable`, `CTRL.refresh_en` and `FAULT_STATUS[12]` as 0 in
+the read taken at the second `fab_clk` edge after `sched_rst_n` falls, where the `fab_clk` side
+takes the reset: a flop marks a `CTRL` read and another a `FAULT_STATUS` read, and those bits of
+their read data pass an AND with the `fab_clk` side's reset (`make ctrl-reset`, and
+`ctrl-reset-before`, which passes only when the same bench fails on release 1.2 with its 16
+expected lines; both in CI). Its partition is release 1.2's, and its release 1.3 GDS breaks the
+antenna rule as stated above.
 
 **Release 1.2 is commit 91d8f10** (its databases are those of commit 4ceb4ac, runs/release12.rst).
 `make signoff RELEASE=1.2` builds and signs off its levels from this checkout into
@@ -75,9 +106,9 @@ register map and floorplan are those of release 1.1.
 1.0 top. Its scripts and patches (`eco/*.patch`, `eco/layout.mk`, `flow/sched_top_eco`,
 `scripts/eco_*.py`, `signoff/sched_top_eco*.toml`) stay in the tree outside the build and CI, and
 run at that commit. **Release 1.0 is commit 2925f22** (runs/release.rst); `make signoff-released`
-builds and signs off its levels from `rtl/` with this checkout's flow, whose release 1.2 and 1.3
-settings apply only with `FLOW_RELEASE` 1.2 or 1.3, and whose top constraints give `sched_rst_n`
-an input delay only in the netlists of releases 1.2 and 1.3 (Open items).
+builds and signs off its levels from `rtl/` with this checkout's flow, whose settings of releases 1.2
+to 1.4 apply only with `FLOW_RELEASE` 1.2 or later, and whose top constraints give `sched_rst_n`
+an input delay only in the netlists of releases 1.2 to 1.4 (Open items).
 
 What release 1.2 changed from release 1.1:
 
@@ -146,36 +177,46 @@ reset and leaves unjudged the six `sched_clk` edges after the pin falls.
 
 ## Targets and results
 
-Figures are from the fresh-clone run of runs/release13.rst (commit 11cf9c9): sign-off of
-`sched_channel_r13` and `sched_top_r13` and the own checks in that run. The last column names the
-check.
+Figures are from the fresh-clone run of runs/release14.rst: sign-off of `sched_channel_r14` and
+`sched_top_r14` and the own checks in that clone. The last column names the check.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.375 ns | signoff |
-| hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.025 ns | signoff |
-| `sched_clk` setup, top, slow corner | 7.142 ns | +0.385 ns (signoff), +0.395 ns flat | signoff, check-flat-timing |
-| hold, top, fast corner | >= 0 | +0.066 ns (signoff, both modes); flat +0.033 ns in both modes | signoff, check-flat-timing |
-| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | slow: -0.391 ns at the primary's SRAM and -0.377 ns at the shadow's (partition), -0.390 and -0.376 ns (flat); fast: -0.166 and -0.161 ns | check-skew-channel, check-flat-timing |
-| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.485 ns (`sched_clk`), 0.144 ns (`fab_clk`) | check-flat-timing |
-| insertion from the top's clock pin | at most 4.6 ns | 4.163 ns (`sched_clk`), 3.992 ns (`fab_clk`), 4.288 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
-| insertion inside a partition | at most 2.7 ns | 1.934 ns | check-skew-channel |
-| hold buffers | under 8% of standard-cell area | 0.36% partition (89), 2.30% top (367) | check-hold-buffers |
-| partition outline, utilization, aspect | 1,012,700 um2, 53%, 1.5:1 | 1,012,638 um2, 59.4% routed | signoff goals, check-floorplan |
+| `sched_clk` setup, partition, slow corner | 7.142 ns, WNS >= 0 | +0.397 ns | signoff |
+| hold, partition, fast corner | >= 0, 50 ps uncertainty | +0.026 ns | signoff |
+| `sched_clk` setup, top, slow corner | 7.142 ns | +0.497 ns (signoff), +0.397 ns flat | signoff, check-flat-timing |
+| hold, top, fast corner | >= 0 | +0.081 ns `func`, +0.065 ns `shift` (signoff); flat +0.034 ns in both modes | signoff, check-flat-timing |
+| skew schedule S3 (A_CLK early 0.3 ns), within 0.15 ns | met at slow and fast | slow: -0.384 ns at the primary's SRAM and -0.369 ns at the shadow's (partition), -0.383 and -0.368 ns (flat); fast: -0.162 and -0.158 ns | check-skew-channel, check-flat-timing |
+| skew outside the schedule, across the hierarchy | at most 0.6 ns | 0.504 ns (`sched_clk`), 0.276 ns (`fab_clk`) | check-flat-timing |
+| insertion from the top's clock pin | at most 4.6 ns | 4.021 ns (`sched_clk`), 4.136 ns (`fab_clk`), 4.313 ns (`scan_clk`, shift) | check-flat-timing, check-skew-top-shift |
+| insertion inside a partition | at most 2.7 ns | 1.920 ns | check-skew-channel |
+| hold buffers | under 8% of standard-cell area | 0.37% partition (91), 1.92% top (307) | check-hold-buffers |
+| partition outline, utilization, aspect | 1,012,700 um2, 53%, 1.5:1 | 1,012,638 um2, 59.5% routed | signoff goals, check-floorplan |
 | DRC, LVS, antennas | clean | clean at both levels | signoff |
+| antennas in the GDS, diode or driver counted from the metal that joins it | cumulative ratio 200 | no gate over 220 at either level; one input of the top (`axi_awaddr[22]`'s hold buffer) at 201.7 stands | check-antennas-channel, check-antennas-top |
 | static IR drop | 3% per rail, shared | 1.13% partition, 0.11% top | signoff |
 | row-hit column commands per 1000 cycles | 1000 | 1000 | bench, +test=workload |
 | idle latency, FIFO output to DFI port | at most 11 cycles | 9 | bench, +test=idle_latency |
 | mutants caught, all / control | 85% / 70% | partition 90% / 95%, top 90% / 95% | signoff mutants |
 | coverage, lines / branches | 90% | partition 100% / 98.2%, top 99.1% / 98.3% | signoff coverage |
 | no register with a live clear or set behind a DFI, notice or fault output | none | none of 456 | check-port-resets |
-| power, workload | none set | 34.7 mW partition, 156.8 mW top | signoff power |
+| power, workload | none set | 34.7 mW partition, 156.9 mW top | signoff power |
 
 ## Open items
 
+- `signoff` judges antennas on the database, where a partition or SRAM is seen only through its
+  LEF, which cannot state on which layer a diffusion inside it joins a pin. The own checks
+  `check-antennas-channel` and `check-antennas-top` stand in for that part, on the GDS. They let a
+  cumulative ratio of up to 220 stand, as 'signoff help closing' allows for that copy of the deck:
+  in release 1.4 the hold buffer on the top input `axi_awaddr[22]` (`hold5093`) reads 201.7 on Metal4
+  against 200, a net inside the top alone. Metal that the chip joins to the block's own pins is
+  not judged.
+- The release 1.3 GDS, which stays buildable, keeps its antenna faults: four partition inputs of
+  the top over 220 (224.6 to 289.5 on Metal4) and four more over 200.
+
 - `make proofs-r12`: `shadow_reset_retire` is undecided on release 1.2 (its induction fails), so
-  partition mutant 17 is not shown equivalent for release 1.2, nor for release 1.3, whose
-  partition is release 1.2's, and `proofs-r12` is not in CI.
+  partition mutant 17 is not shown equivalent for release 1.2, nor for releases 1.3 and 1.4,
+  whose partition RTL is release 1.2's, and `proofs-r12` is not in CI.
   Top mutant 96's three proofs pass.
 - The `frozen` run is not a sign-off run (see above), so at a release only CI's `make frozen-r12`
   checks the freeze at the top.
@@ -198,11 +239,11 @@ check.
   1:0 and 12 follow the reset pin within a data phase. A scratch bench outside the repository ran
   a `sched_rst_n` fall 0.05 ns after E1, which the RTL counts from the next edge, and both pins
   together on release 1.3, with no failure. The sign-off bench does not hold `ctrl-reset`, so
-  the sign-off's mutants of the new gates are judged without it.
+  the sign-off's mutants of the new gates are judged without it. Release 1.4 has the same RTL.
 - The tests of release 1.2's repairs (`inject-precharge`, `copy-status`, `reset-edge`,
   `recovery-walk`, `reset-ready`, `frozen-r12`, `upset-r12`, `fourstate-r12`) run on release 1.2's
-  RTL, which differs from release 1.3's only in the AHB slave's read data. Bench, coverage and
-  mutants run on release 1.3.
+  RTL, which differs from release 1.3's and 1.4's only in the AHB slave's read data. Bench,
+  coverage and mutants run on release 1.4.
 - `make upset-eco` runs on the release 1.1 RTL. On release 1.2, four of its six runs differ from
   the release 1.0 reference in the cycles after a `sched_clk` reset, where the reset now acts
   later.
@@ -220,8 +261,8 @@ check.
 The RTL was frozen at commit 44fc2c2 and changed once since, in commit 21f6dde, for review
 findings P4, P6 and P9 and the findings of the review of those changes (doc/design_review.rst).
 `rtl/` and `tb/` are those of release 1.0. Release 1.1 changes the RTL only through the patches in
-`eco/`, release 1.2 through those and the patches in `eco/release12/`, and release 1.3 through
-those and the patch in `eco/release13/`.
+`eco/`, release 1.2 through those and the patches in `eco/release12/`, and releases 1.3 and 1.4
+through those and the patch in `eco/release13/`.
 
 ## Building
 
@@ -236,12 +277,13 @@ every database that the records in `runs/` describe was built at 4.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of release 1.3, the register read test on release 1.3 and on release 1.2, the AXI ready test and its runs before the repair and on its bad input, the four repair tests of release 1.2 and their runs on release 1.1, the forced freeze, upset and four-state runs and their bad inputs, the proofs on release 1.0, the partition through global placement, early sign-off of both levels, the floorplan and scan checks |
-| `make signoff` | both levels of release 1.3 built to GDS in `build/release13`, `signoff run` on each, every own check, `make views` and the timing-model check; with `RELEASE=1.2`, the same for release 1.2 in `build/release12` |
+| `make ci` | the test command: bench, coverage and mutants of release 1.4, the antenna check's bad input, the register read test on release 1.3 and on release 1.2, the AXI ready test and its runs before the repair and on its bad input, the four repair tests of release 1.2 and their runs on release 1.1, the forced freeze, upset and four-state runs and their bad inputs, the proofs on release 1.0, the partition through global placement, early sign-off of both levels, the floorplan and scan checks |
+| `make signoff` | both levels of release 1.4 built to GDS in `build/release14`, `signoff run` on each, every own check, `make views` and the timing-model check; with `RELEASE=1.3` or `RELEASE=1.2`, the same for that release in `build/release13` or `build/release12` |
 | `make signoff-released` | release 1.0 built from `rtl/` in `build/sched_channel` and `build/sched_top` and signed off |
-| `make signoff-channel signoff-top SIGNOFF_FLAGS=--release` | the release bars on the built release 1.3 databases (release 1.2's with `RELEASE=1.2`) |
+| `make signoff-channel signoff-top SIGNOFF_FLAGS=--release` | the release bars on the built release 1.4 databases (release 1.3's or 1.2's with `RELEASE`) |
+| `make check-antennas-channel`, `check-antennas-top`, `bad-antennas` | the strict antenna deck on each level's GDS, and on its one-gate bad input |
 | `make own-checks`, `make own-checks-bad` | the own checks on the final databases, and each on a bad input, which it must fail |
-| `make release13-rtl`, `make release13-tb` | the release 1.3 RTL and bench copies in `build/release13`, and `release12-rtl`, `release12-tb` those of release 1.2 in `build/release12` |
+| `make release14-rtl`, `make release14-tb` | the release 1.4 RTL and bench copies in `build/release14`, which are release 1.3's, and `release13-*`, `release12-*` those of releases 1.3 and 1.2 |
 | `make ctrl-reset`, `ctrl-reset-before` | the register reads in the window of a `sched_clk` reset on release 1.3, and on release 1.2, where the test must fail with its 16 expected lines |
 | `make inject-precharge`, `copy-status`, `reset-edge`, `recovery-walk` | the repair tests on release 1.2; with `-before`, on release 1.1, where each must fail; `reset-edge-bad` and `recovery-walk-bad` run their bad inputs |
 | `make reset-ready`, `reset-ready-before`, `reset-ready-bad` | the AXI ready test on release 1.2, on release 1.2 without its last patch (`make release12-before-rtl`), where it must fail, and on its bad input |
