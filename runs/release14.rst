@@ -178,7 +178,9 @@ is signed off, though not by one uninterrupted ``make signoff``: the partition's
 first invocation and the top's in the second. The two gates that stand at the top are the two
 transistor gates of ``hold5093``, the hold buffer on the top input ``axi_awaddr[22]``, at 201.7 on
 Metal4 against 200, within the 220 that may stand. ``runs/signoff.csv`` holds this clone's
-figures. The release bars (``SIGNOFF_FLAGS=--release``) were not run on release 1.4.
+figures. The release bars (``SIGNOFF_FLAGS=--release``) were not run on release 1.4. ``.ci/run``
+in a fresh clone of commit 4576586 with an empty ``HOME`` ended with ``ci: 31 passed, 0 failed``
+in 22 min 3 s, beside the clone's views and timing model.
 
 Release 1.3 from this checkout
 ------------------------------

@@ -34,7 +34,8 @@ sched_top_r14` (29 passed), every own check passed, the two antenna checks inclu
 views` wrote 36 views and 9 tables, and the timing model passed at each corner. The checks not
 applicable are `lock` (the clone has no lock folder), `record` (the runs recorded), `frozen`,
 `rebuilt`, `faults` and, in the partition, `levels`. The release bars were not run on release 1.4.
-CI (`.ci/run`, fresh clone, empty `HOME`) CI_LINE.
+CI (`.ci/run`, fresh clone of commit 4576586, empty `HOME`) ended with `ci: 31 passed, 0 failed`
+in 22 min, run beside the clone's views and timing model.
 
 What changed since release 1.3:
 
@@ -85,9 +86,9 @@ What changed since release 1.3:
 `build/release13`, with release 1.3's flow, since the diodes apply only with `FLOW_RELEASE` 1.4.
 `make signoff-channel signoff-top RELEASE=1.3`, run here on release 1.3 databases rebuilt from
 this checkout, gave `SIGNOFF PASS sched_channel_r13` (30 checks, `lock` and `record` among them)
-and `SIGNOFF PASS sched_top_r13` (31). Release 1.3 returns `CTRL.enable`, `CTRL.refresh_en` and `FAULT_STATUS[12]` as 0 in
-the read taken at the second `fab_clk` edge after `sched_rst_n` falls, where the `fab_clk` side
-takes the reset: a flop marks a `CTRL` read and another a `FAULT_STATUS` read, and those bits of
+and `SIGNOFF PASS sched_top_r13` (31). Release 1.3 returns `CTRL.enable`, `CTRL.refresh_en` and
+`FAULT_STATUS[12]` as 0 in the read taken at the second `fab_clk` edge after `sched_rst_n` falls,
+where the `fab_clk` side takes the reset: a flop marks a `CTRL` read and another a `FAULT_STATUS` read, and those bits of
 their read data pass an AND with the `fab_clk` side's reset (`make ctrl-reset`, and
 `ctrl-reset-before`, which passes only when the same bench fails on release 1.2 with its 16
 expected lines; both in CI). Its partition is release 1.2's, and its release 1.3 GDS breaks the
