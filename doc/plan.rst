@@ -1463,8 +1463,11 @@ Release 1.3
 -----------
 
 Release 1.3 is the release 1.2 RTL with one repair in ``ahb_regs``, laid out anew at both levels.
-The ports, pins, outline, register map, floorplan and flow are those of release 1.2, and the
-partition's RTL is release 1.2's. The RTL is the 1.2 RTL with the patch of release 1.3 applied.
+The ports, pin regions, outline, register map, floorplan and flow are those of release 1.2, and
+the partition's RTL is release 1.2's. On the north edge ``fab_clk``, ``sched_clk``,
+``sched_rst_n``, ``fab_rst_n``, ``scan_clk`` and the west end of ``axi_ar*`` moved (integration
+notes, Outline and pins), so a chip that integrated release 1.2 moves its clock and reset routes.
+The RTL is the 1.2 RTL with the patch of release 1.3 applied.
 
 .. list-table::
    :header-rows: 1

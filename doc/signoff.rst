@@ -85,7 +85,7 @@ release 1.0.
 
 CI (``make ci``) runs ``bench-r14``, ``bench-channel-r14``, ``mutants-r14``, ``bad-antennas``,
 ``ctrl-reset`` on release 1.3, whose RTL release 1.4 has, with ``ctrl-reset-before``, which passes only when the same bench fails on release 1.2
-with its 12 expected lines, and, on release 1.2, whose RTL differs from release 1.3's only in the
+with its 16 expected lines, and, on release 1.2, whose RTL differs from release 1.3's only in the
 AHB slave's read data, ``reset-ready`` with ``reset-ready-before`` (release 1.2 before its last
 patch) and ``reset-ready-bad``, the four repair tests and their runs on the release 1.1 RTL
 (``inject-precharge``, ``copy-status``, ``reset-edge``, ``recovery-walk`` and each with
